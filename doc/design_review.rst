@@ -1,0 +1,177 @@
+Design review
+=============
+
+Each finding below was shown with a concrete failing case, worked through the
+plan step by step. R1 to R16 come from the review of the plan, and S1 to S6
+from a second review of the design. Every fix is part of :doc:`plan` and
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Port 0's record completes patch 9 in cycle 3, but port 1's write to
+       bank 7, granted in cycle 2, holds the SRAM pins in cycle 4. The read
+       moves to cycle 5 and ``dec_valid`` rises in cycle 9.
+     - serious
+     - Read and write slots alternate at a fixed phase, and the allocator
+       works only two cycles before a write slot.
+     - latency script, with traffic to other banks
+   * - R2
+     - A lone record for bank 0 keeps ``wq_req[0]`` at 1 in the cycle after
+       its grant, so it is granted again and the empty queue writes the old
+       ``wq_data`` a second time.
+     - serious
+     - Allocation every two cycles, after the request flop is updated. The
+       presence mask ignores a block already present.
+     - bench run test=single_records, assertion on stale grants
+   * - R3
+     - An 8-record frame moves the published Gray pointer from 0 to 8 in one
+       edge, and the core side can sample a value in between and read
+       unwritten entries.
+     - serious
+     - The published pointer steps one entry per ``rx_clk`` cycle.
+     - assertion on one-bit pointer steps, signoff crossings, bench run
+       test=long_frames at every ``rx_clk`` phase
+   * - R4
+     - Counting accepts a duplicate, a late record after the slot reopened,
+       random SRAM contents after reset that match a tag, and a block that
+       returns 256 rounds later.
+     - serious
+     - Presence mask per slot and patch in flops, cleared at reset and slot
+       open, and a time-difference valid flop per patch.
+     - bench runs test=duplicates, test=late_records, test=first_after_reset,
+       test=missing_block
+   * - R5
+     - ``dec_ready2`` low for 9 us stops every release, and the ninth strobe
+       reopens a slot over an unreleased round.
+     - serious
+     - A strobe into an occupied slot counts its patches as lost and clears
+       their valid flops. The timeout is 12 bits of core cycles.
+     - bench run test=link_stall
+   * - R6
+     - All four ports send 8-record frames to one bank at a time during a
+       release burst. The port FIFO overflows, and the lanes cannot be
+       stalled.
+     - serious
+     - A frame that finds fewer than 8 free entries is dropped whole and
+       counted. ``QUEUE_DEPTH`` is chosen among depths at which the sustained
+       workload drops nothing, and the contention result is recorded.
+     - bench runs test=contention and test=workload, drop counters read
+       through the register port
+   * - R7
+     - Registering ``wq_grant`` in the partition adds a ninth cycle to the
+       latency.
+     - serious
+     - ``wq_grant`` is the one unregistered partition input, and its period
+       is split between the levels.
+     - constraints of both levels, placed timing, flat timing script
+   * - R8
+     - A table that maps 7 banks to tile 0 needs 3 beats per syndrome, one
+       syndrome every 3 cycles and the last beat in cycle 9.
+     - serious
+     - A table must give each tile exactly three banks. Any other is
+       refused and flagged.
+     - bench run test=shard_table
+   * - R9
+     - With a 350 ps spine and a lane at +50 ps the setup slack is
+       150 - 50 - 37.5 - 33 - 30 = -0.5 ps.
+     - serious
+     - ``rx_clk`` insertion budgeted at 250 ps, delay lines aimed at -20 ps.
+     - lane report on the routed partition and flat through the top, SS and
+       FF
+   * - R10
+     - The first floorplan left a 30 um write region and up to 39 um to the
+       32x46 SRAMs, against channels of at most 12 um.
+     - serious
+     - Write channel of 10 um with only the allocator, crossbar muxes and
+       hold buffers, and the 32x46 SRAMs 4 um from the bank block.
+     - floorplan check script in CI
+   * - R11
+     - (4 x 102 x 68 + 4,485 + 2,800) / (210 x 315) is 53%, not 52%.
+     - minor
+     - Top outline of 212 x 318 um, set again from first synthesis.
+     - utilization script, die area goal at RTL freeze
+   * - R12
+     - The partition grid named M2 and M3 straps, but a partition has no M6
+       and the platform's straps are on M5 and M6.
+     - minor
+     - M1 and M2 rails, M4 and M5 straps, M5 straps as supply pins.
+     - signoff grid and ir at ``rx_port``
+   * - R13
+     - The link registers seemed to need an insertion below 424 ps to meet
+       the 400 ps output delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so the insertion cancels out.
+     - signoff sdc and slack at ``sgu_top``
+   * - R14
+     - Patch 7's round 40 times out and is released at read slot N, and round
+       41, already complete, at N+2. That read precedes round 40's
+       write-back at N+3, so round 41 is differenced against round 39.
+     - serious
+     - A per-patch interlock keeps a patch from being picked in the read slot
+       after its release.
+     - bench run test=timeout_then_complete
+   * - R15
+     - With release gated on link room, a two-entry link buffer gives one
+       syndrome in five to seven cycles.
+     - minor
+     - Link buffer of 4 beats, derived from the credit loop.
+     - bench run test=workload with ``dec_ready`` toggling
+   * - R16
+     - The cycle-4 pick measured about 1.14 ns at SS, and a shard crossbar
+       that compacts the table each cycle 1.05 ns.
+     - minor
+     - Ready vector registered in cycle 3, shard mux selects computed when
+       the table is written.
+     - placed timing of ``sgu_top`` at SS within 50 ps of the period
+   * - S1
+     - A block erased in round r leaves no outcomes of r in the
+       time-difference word, so round r+1 is differenced against older
+       outcomes and shows false detection events.
+     - serious
+     - A block whose stored erased flag is set is sent erased again in the
+       next round, and its new outcomes are still written back.
+     - bench run test=erasure
+   * - S2
+     - Three back-to-back 8-record frames start in rx cycles 0, 17 and 34.
+       With 16 records the write side sees only 6 free entries at cycle 34,
+       so the third frame is dropped in ordinary traffic.
+     - serious
+     - Port FIFO of 32 records.
+     - bench run test=back_to_back
+   * - S3
+     - After a core reset alone the round counter restarts at 0 while the
+       boards' tags run on, so every record is rejected from then on.
+     - serious
+     - ``ROUND_NEXT`` register, and the 7-bit tag check for the previous
+       round.
+     - bench run test=core_reset
+   * - S4
+     - A strobe that reuses a slot clears the mask of a syndrome that is
+       being read, and the syndrome leaves with false erasures.
+     - serious
+     - Mask and round number registered at the pick, ready bits cleared with
+       the masks, each patch counted once as released or lost.
+     - bench run test=strobe_reuse, pipeline model
+   * - S5
+     - A reset asserted asynchronously but used as synchronous data reaches
+       the two sides of a link handshake on different edges and corrupts a
+       beat that was just accepted.
+     - serious
+     - Reset synchronizers sample both edges with plain flops, and their
+       delay is part of the minimum reset length.
+     - bench run test=reset_in_transfer, four-state reset simulation
+   * - S6
+     - A receive reset clears the FIFO storage while the core side is still
+       reading an entry, and a corrupted record is delivered.
+     - serious
+     - FIFO storage without reset, and the FIFO clear handshake.
+     - bench run test=rx_reset

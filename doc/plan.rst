@@ -1,0 +1,694 @@
+Design of hailstone-sgu
+=======================
+
+hailstone-sgu gathers the measurement records of 32 patches of the
+[[144,12,12]] bivariate-bicycle code from four readout ports, puts them in
+order by round in twelve bank SRAMs, and sends one time-differenced patch
+syndrome to four decoder tiles every two core cycles. It is built in ASAP7 at
+1.0 GHz as the top level ``sgu_top``, which holds four copies of the hardened
+partition ``rx_port`` (``u_port0`` to ``u_port3``) and 16 SRAMs. Everything
+that can be seen at the pins, including the register map and the outcome of
+colliding requests, is fixed in :doc:`interface` and is not repeated here.
+
+Data flow
+---------
+
+Each port captures its 16 data lanes and its frame lane on both edges of its
+own ``rx_clk``, checks every frame's length and CRC, and writes the records
+of a good frame into its port FIFO. The core side of the FIFO takes one
+record every two cycles and places it in one of twelve bank queues, one for
+each type and block, so that a busy bank never blocks the others. The top
+grants each bank to one port per write slot, writes the record into that
+bank's SRAM at ``{slot, patch}``, and sets the block's bit in the presence
+mask of the round and patch.
+
+The round scheduler opens a round slot on each ``round_strobe`` and releases
+each patch of a round when its mask is full, or after the programmed timeout
+with the missing blocks erased. A release reads all twelve banks and the
+patch's word in the time-difference SRAMs, XORs the outcomes with the
+patch's previous round, and hands the result through the shard crossbar to
+the four link buffers, one beat per link.
+
+Units
+-----
+
+========================  ============  ==================================================
+Unit                      Level, clock  Contents
+========================  ============  ==================================================
+Lane capture              ``rx_port``,  34 capture flops (17 lanes, rising and falling
+                          ``rx_clk``    edge), each behind a placed delay line
+                                        (``lane_delay``)
+Deframer and CRC          ``rx_port``,  beat pairs into words, length check, CRC-16,
+                          ``rx_clk``    record assembly, block check
+Port FIFO                 ``rx_port``,  32 records of 41 bits in flops without reset,
+                          both          6-bit Gray pointers
+Bank queues               ``rx_port``,  12 queues of ``QUEUE_DEPTH`` records of 37 bits,
+                          ``core_clk``  a request flop each
+Write allocator and       ``sgu_top``   4 x 12 allocator, round robin per bank, and a 4:1
+crossbar                                mux at each bank SRAM
+Reorder banks             ``sgu_top``   twelve ``fakeram7_256x32``, address
+                                        ``{slot[2:0], patch[4:0]}``
+Completion state          ``sgu_top``   presence masks (8 slots x 32 patches x 12 bits)
+                                        and released flags in flops
+Round scheduler           ``sgu_top``   slot state, timers, per-patch ready vector, pick
+Time difference           ``sgu_top``   four ``fakeram_32x46``, a valid flop and an
+                                        interlock flop per patch
+Shard crossbar            ``sgu_top``   12-entry table, mux selects held in flops
+Link outputs              ``sgu_top``   four links, each an output register and a 3-entry
+                                        skid buffer
+Register port             ``sgu_top``,  four-phase handshake into ``core_clk``, registers
+                          both          and counters
+========================  ============  ==================================================
+
+Synchronizers, clock gates and SRAMs are used only through their wrappers
+(``sync_cell``, ``reset_sync``, ``clock_gate`` on ``ICGx1_ASAP7_75t_R``,
+``bank_ram``, ``diff_ram``).
+
+Pipeline
+--------
+
+Write and read slots
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are single-port, so the core cycles alternate at a fixed phase
+between write slots and read slots, whether or not anything is written or
+released. The phase is set by core reset. In a write slot each bank SRAM can
+take one record. In a read slot the scheduler picks one patch, and all twelve
+banks and the four time-difference SRAMs read it. A write never takes a read
+slot, so a completed patch is never delayed by traffic to other banks.
+
+The allocator works only in the cycle two before a write slot. It samples
+``wq_req`` of all four ports, gives each bank to at most one requesting port
+(round robin per bank), gives each port at most one bank, and registers the
+result as ``wq_grant``. In the next cycle the partition pops the granted
+queue head into its ``wq_`` output flops and updates ``wq_req``. The write
+slot follows, so the next allocation already sees the new request, and a
+stale request is never granted a second time.
+
+Latency
+~~~~~~~
+
+The bound is 8 cycles from a record in the port FIFO's output register to
+``dec_valid`` high, with no contention. The table counts from that register
+(cycle 0) and assumes that cycle 1 is an allocation cycle. Otherwise every
+step moves one cycle later and ``dec_valid`` rises in cycle 8. There is no
+spare cycle.
+
+=====  =========  ==========================================================
+Cycle  Level      Step
+=====  =========  ==========================================================
+0      rx_port    FIFO output register, write into the bank queue, request
+                  flop set
+1      sgu_top    allocator samples ``wq_req``, grant flop set
+2      rx_port    ``wq_grant`` selects the queue head into the ``wq_`` output
+                  flops
+3      sgu_top    write slot: crossbar mux to the SRAM pins, bank write, mask
+                  update, per-patch ready vector registered (a record that
+                  completes its patch counts in the same cycle)
+4      sgu_top    read slot: round-robin pick from the registered ready
+                  vector, read address to 16 SRAMs
+5      sgu_top    SRAM data, erasure from the mask, XOR, syndrome register
+6      sgu_top    shard crossbar into the link output register
+7      port       ``dec_valid`` high
+=====  =========  ==========================================================
+
+Every partition output comes from a flop, and every partition input goes to a
+flop except ``wq_grant``. Its period is split between the levels as given in
+`Boundary budgets`_. The cycle-4 pick only arbitrates and drives the address,
+because the ready vector is registered in cycle 3, and the shard mux selects
+are computed when the table is written, not in cycle 6.
+
+Throughput is one pick per read slot, which is one syndrome every two cycles.
+The sustained workload of the testbench prints this as
+``FIGURE syndrome_interval_cycles``, and it must be at most 2.0.
+
+Port FIFO and bank queues
+-------------------------
+
+Port FIFO
+~~~~~~~~~
+
+A frame is written into the FIFO ahead of the published write pointer and is
+kept only when its CRC and block checks pass. The published Gray pointer then
+steps one entry per ``rx_clk`` cycle up to the frame's end, so it never
+changes two bits at once, and a failed frame is rewound. A frame whose first
+beat finds fewer than 8 free entries is dropped whole and counted in
+``OVERFLOW_DROPS``. The storage has no reset, so that a reset of the receive
+side can never change an entry that the core side is reading.
+
+The FIFO holds 32 records. Sixteen would not be enough, because three
+back-to-back 8-record frames already drop the third one. Each such frame takes 17
+``rx_clk`` cycles, so frames start in cycles 0, 17 and 34. The table assumes
+both clocks in phase, which is the most favourable case.
+
+=========  ================================================================
+rx cycle   Event
+=========  ================================================================
+0          frame A starts
+17         frame B starts, and A's records are published one a cycle,
+           17 to 24
+20         the first record of A reaches the core side after three
+           synchronizer stages, which pops one record every two cycles
+           (20, 22, ..., 34)
+23 to 33   the pops of cycles 20 to 30 return to the write side, three
+           cycles after each
+34         frame C starts. The write side counts B's 8 entries and the 2
+           entries of A whose pop it has not seen yet, which leaves 6 of 16
+           free, fewer than 8, so C is dropped
+=========  ================================================================
+
+Any phase offset between the clocks delays both crossings and makes this
+worse. With 32 entries, 22 are free in cycle 34. The spare entries also
+absorb the time in which a full bank queue holds the FIFO. The Gray pointers
+need a power of two, so 32 is the next size.
+
+Bank queues
+~~~~~~~~~~~
+
+The partition takes at most one record from its FIFO every two cycles and
+writes it into the queue of its bank in the cycle after the record reaches
+the FIFO output register. A full queue holds the FIFO. Each queue has
+``QUEUE_DEPTH`` entries of 37 bits (tag, patch, confidence flags and
+outcomes).
+
+``QUEUE_DEPTH`` may be 4 to 8 and is planned at 6. When you change it,
+change the module default of ``rx_port``, since it is never overridden at
+instantiation. At first
+synthesis it is chosen, among the depths at which the sustained workload
+drops no frame, as the one whose ``rx_port`` cell count comes nearest 21,000.
+The contention run, in which all four ports send whole 8-record frames to one
+bank at a time during a release burst, is then recorded at the chosen depth.
+
+.. note::
+
+   Open until first synthesis. The table below is filled from that run, and
+   the chosen depth is set as the module default.
+
+   ===========  ==============  ========================  ======================
+   Depth        rx_port cells   Sustained workload drops  Contention run drops
+   ===========  ==============  ========================  ======================
+   4            open            open                      open
+   5            open            open                      open
+   6            open            open                      open
+   7            open            open                      open
+   8            open            open                      open
+   ===========  ==============  ========================  ======================
+
+Rounds and release
+------------------
+
+The scheduler keeps eight round slots. Each has an open flag, its 11-bit
+round number, a timer loaded from ``TIMEOUT`` when the slot opens, and for
+each of the 32 patches a 12-bit presence mask and a released flag. The masks
+are flops, cleared by reset and when the slot opens, so random SRAM contents
+after reset can never complete a patch. A record is written only when its
+slot is open with a matching round number, its patch is not released from
+that round, and its block bit is clear. Up to four bits are set in one
+cycle.
+
+Release rules:
+
+1. A patch is ready in a slot when that slot holds its oldest unreleased
+   round, and the mask is full or the slot's timer has run out. This keeps
+   each patch's rounds in the order in which they were opened.
+2. ``TIMEOUT`` is 12 bits of core cycles, at most 4,095 ns, so a round times
+   out well before its slot is reopened eight rounds later.
+3. In each read slot one ready patch is picked, round robin over the patch
+   numbers, and only while every link has room for it and for every syndrome
+   already in flight.
+4. At the pick, the patch's mask, round number and slot are registered, and
+   its released flag is set. A strobe that reopens the slot in the cycles
+   that follow cannot change a syndrome being read.
+5. A strobe into a slot that still holds unreleased patches counts each of
+   them in ``LOST_PATCHES`` and clears its time-difference valid flop. The
+   ready bits of the slot are cleared together with its masks, so each patch
+   of a round is counted exactly once, as released or as lost.
+6. A patch picked in one read slot is not picked in the next one (see
+   `Time difference`_).
+
+The round counter is ``ROUND_NEXT``, and the low 8 bits of a round number are
+the records' tag. After a core reset it restarts at 0 while the readout
+boards' tags run on, so every record would be stale. You realign it by
+writing ``ROUND_NEXT`` with the number that the boards will send next. The
+write closes every open round, as described in the interface specification.
+
+Time difference
+---------------
+
+Each patch has a 46-bit word in each of the four ``fakeram_32x46`` (banks 0
+to 2, 3 to 5, 6 to 8 and 9 to 11): 36 outcomes, three erased flags and the
+low 7 bits of the round number that the word holds. A valid flop per patch
+is cleared by core reset, by a lost round and by a ``ROUND_NEXT`` write.
+
+For a release of round r, the no-previous-round flag is set when the valid
+flop is clear or the stored tag is not the low 7 bits of r - 1. With the flag
+set, the outcomes are sent unchanged. For each block:
+
+* A block missing from the mask is erased.
+* A block whose stored erased flag is set is erased again when the
+  no-previous-round flag is clear, because its reference is missing.
+* Any other block carries its outcomes XOR the stored outcomes.
+
+An erased block is sent with events and flags at 0. The word written back
+holds the outcomes of every present block with its erased flag clear, the
+erased flag set for every missing block, whose stored outcomes are never
+used, and r's 7-bit tag. The valid flop is then set.
+
+The pick reads the word in cycle 4, and the write-back uses the write slot
+three cycles after the pick. A pick of the same patch in the next read slot
+would read the word one cycle before that write, so a per-patch interlock
+flop blocks the patch for one pick. It costs throughput only when one patch
+is the only one ready. The time-difference SRAMs are written only by
+write-back, so they never meet a bank write.
+
+Shard crossbar and links
+------------------------
+
+``SHARD_TABLE`` maps each bank to one of four tiles. A table that does not
+give each tile exactly three banks is refused and flagged in ``STATUS[0]``,
+because a tile with more banks would need more than one link beat per
+syndrome and break both the throughput and the latency bound. On an accepted
+write the mux selects of the three slots of each link are computed and held
+in flops.
+
+Each link has an output register and a 3-entry skid buffer, 4 beats in all.
+The depth follows from the credit loop that gates the pick:
+
+==================  =====================================================
+Cycle after pick p  Step
+==================  =====================================================
+p                   pick, one credit of every link taken
+p + 3               beat in the link output register
+p + 3               beat leaves at the earliest (``dec_ready`` high)
+p + 4               free count updated
+p + 5               room registered with the ready vector
+p + 6               next read slot that can use the credit
+==================  =====================================================
+
+A credit is away for 6 cycles, so a pick every two cycles needs 3 beats. The
+fourth beat keeps the rate when ``dec_ready`` drops for one cycle. A two-entry
+buffer would halve the rate or worse.
+
+Clocks and crossings
+--------------------
+
+=================  =============  ====================  ==================  ==========
+Clock              Period, func   Uncertainty, setup /  Source              Pin
+                   / shift        hold
+=================  =============  ====================  ==================  ==========
+``core_clk``       1.0 / 10 ns    30 / 10 ps            controller PLL      north
+``rx_clk0`` to 3   1.0 / 10 ns    30 / 10 ps            forwarded with      west
+                                                        each port
+``cfg_clk``        8.0 / 10 ns    240 / 10 ps           board controller    north
+=================  =============  ====================  ==================  ==========
+
+All six clocks are asynchronous to one another. Every crossing into a 1 GHz
+domain has three synchronizer stages, and every crossing into ``cfg_clk``
+two. Each crossing path is held to one period of 1.0 ns by a maximum delay
+that ignores clock latency, with its hold check removed.
+
+=======================  ======================  ======  ====================
+Crossing                 Into                    Stages  Bits
+=======================  ======================  ======  ====================
+published write pointer  ``core_clk``            3       6 per port, Gray
+read pointer             ``rx_clk``              3       6 per port, Gray
+event toggles            ``core_clk``            3       4 per port
+FIFO clear handshake     ``core_clk``,           3       3 per port
+                         ``rx_clk``
+register request         ``core_clk``            3       1
+register acknowledge     ``cfg_clk``             2       1
+resets                   own domain              3 or 2  core 5, rx 4, cfg 1
+=======================  ======================  ======  ====================
+
+The register address, write data and read data are qualified by the
+handshake and cross without synchronizers, since the protocol holds them
+stable. ``core_rst_n`` enters ``sgu_top`` and each partition at its pin and is
+synchronized by each level. Their releases can differ by one cycle, which the
+write-queue interface tolerates, because ``wq_req`` is 0 in reset and a grant
+follows only a sampled request.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+MTBF is worked out by the method of "MTBF by Hand" (section R6.1.1): a chain
+of N flops has N - 1 hops, each hop is the clock period less the wire delay
+to the next stage and that stage's setup time, and the settle times of all
+hops add in the exponent of MTBF = exp(t / tau) / (T0 x fclk x fdata), the
+formula of "MTBF and Failure Rates" (section "The formula, piece by piece").
+
+The stage counts follow "Resolution Time and MTBF" (section "Reading the
+model"): near 1 GHz a faster clock both samples more often and leaves less
+time to resolve, so every 1 GHz domain gets three stages.
+
+tau and T0 of the kit's flop at SS were measured with ngspice on the extracted
+netlist of ``DFFHQNx1_ASAP7_75t_R``, with the PDK's BSIM-CMG SS models at
+0.63 V and 100 C, 20 ps clock and data edges and a 1 fF load. The data edge
+was moved toward the point at which the captured value flips, from 10 ps to
+1e-20 s away. For falling data the clock-to-QN delay rose by 47 ps per decade
+of offset from 1e-14 to 1e-17 s (tau = 20.5 ps), and for rising data by 51 ps
+over its one clean decade (tau = 22 ps). T0 is referred to the clock edge, so
+it contains the flop's own clock-to-Q delay, as the hop of the method
+requires. It is 2 exp(C / tau), where C is the fitted delay at an
+offset of 1 ps and the factor 2 counts both sides of the flip point, which
+gives 150 ps. Runs with a 20 times finer time step and tighter tolerances
+resolved faster (tau of about 9 to 12 ps), so the larger tau is kept as the
+conservative value. The scan flop ``SDFHx1_ASAP7_75t_R`` of every
+``sync_cell`` has the same latch devices, and in schematic runs it showed the
+same tau and 2.3 times the T0 of ``DFFHQNx1``. Every chain is therefore worked
+out with tau = 22 ps and T0 = 400 ps.
+
+Each stage has a setup time of 45 ps (``SDFHx1`` D pin at SS, rounded up)
+and 50 ps of wire delay to the next stage, which also covers the synchronous
+reset gate in front of it. The stages of a chain must be placed next to each
+other. A hop is therefore 1000 - 50 - 45 = 905 ps at 1 GHz and
+8000 - 95 = 7905 ps on ``cfg_clk``. The data rates are upper bounds: a
+pointer steps at most once per two cycles on average, a port sends at most
+one event per frame of at least 3 cycles, a register access changes each
+handshake signal at most once per two ``cfg_clk`` cycles, and resets are
+taken as at most one a microsecond.
+
+=========================  ===========  ======  =========  =======  =============  ===========
+Crossing                   Stages,      Chains  Data rate  Settle   MTBF of one    MTBF of all
+                           clock                per chain  time     chain (years)  (years)
+=========================  ===========  ======  =========  =======  =============  ===========
+FIFO pointers (6 bits)     3, 1 GHz     8       500 MHz    1810 ps  1e19.9         1e19.0
+event toggles (4 bits)     3, 1 GHz     4       333 MHz    1810 ps  1e20.1         1e19.5
+register request           3, 1 GHz     1       62.5 MHz   1810 ps  1e20.8         1e20.8
+FIFO clear (3 bits)        3, 1 GHz     4       4 MHz      1810 ps  1e22.0         1e21.4
+resets                     3, 1 GHz     9       2 MHz      1810 ps  1e22.3         1e21.4
+register acknowledge       2, cfg_clk   1       62.5 MHz   7905 ps  1e142          1e142
+``cfg_rst_n``              2, cfg_clk   1       2 MHz      7905 ps  1e144          1e144
+=========================  ===========  ======  =========  =======  =============  ===========
+
+Together the crossings of the block fail about once in 7e18 years. If you
+place the stages of a chain apart, you lose about one decade of MTBF for each
+50 ps added to one of its hops.
+
+Resets
+------
+
+Every reset input is active low and enters its domain through a
+``reset_sync`` of plain flops, three stages for ``core_clk`` and ``rx_clk``
+and two for ``cfg_clk``. The synchronizer delays both edges, so assertion
+too reaches every register of the domain on one clock edge. Every functional
+flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. An asynchronously asserted reset used as synchronous data could reach
+some flops of a handshake one cycle before others and corrupt a beat that was
+just accepted. The reset synchronizers are the only flops outside the scan
+chains, and ``test_mode`` bypasses them.
+
+FIFO clear
+~~~~~~~~~~
+
+A reset of either side of a port FIFO empties it through a handshake that
+the receive side runs, with three synchronized bits: the core side's reset
+flag, the clear request and the acknowledge.
+
+1. The receive side raises its clear request in its own reset, or when it
+   sees the core side's reset flag.
+2. The core side acknowledges the request, and holds the acknowledge high
+   while it is in reset. Until it sees the request it may still pop
+   published records, each whole.
+3. With the acknowledge seen, the receive side sets both pointers to zero and
+   holds them there for two cycles. The pointers change while the other side
+   ignores them, so a Gray pointer never jumps under a live synchronizer.
+4. Once its own reset and the core reset are over, the receive side drops the
+   request, and the core side drops the acknowledge.
+5. The receive side publishes nothing until it sees the acknowledge low.
+
+The core side masks the event toggles from two cycles after it sees the
+request until two cycles after it drops the acknowledge, which hides the
+toggles' own clear but passes events sent before the request.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A crossing takes up to four cycles (three stages and one cycle of phase), and
+a handshake flop one more. The two clocks of a port have the same frequency,
+so the counts below are in cycles of either. The minimum low time covers the
+reset synchronizer and the clear, so that the FIFO is empty on both sides
+before the reset ends:
+
+================================================  =========  ============
+Cycle after the pin falls                         rx_rst_nN  core_rst_n
+================================================  =========  ============
+reset reaches its domain                          4          4
+request raised (rx), flag and acknowledge (core)  4          5
+seen on the other side                            8          9
+acknowledge raised (rx), request raised (core)    9          10
+pointers set to zero                              13         11
+pointers held at zero for two cycles              15         13
+minimum low time                                  16         16
+================================================  =========  ============
+
+``cfg_rst_n`` needs 8 ``cfg_clk`` cycles: 3 for its synchronizer, then the
+core side sees the request fall within one ``cfg_clk`` cycle and drops the
+acknowledge, which the ``cfg_clk`` side sees within 3 more, so the first
+request after the reset starts a new handshake. Each minimum assumes that the
+other clocks named in the interface specification are running.
+
+================================================  =========  ============
+Cycle after the pin rises                         rx_rst_nN  core_rst_n
+================================================  =========  ============
+domain leaves reset                               4          4
+flag falls (core)                                 none       5
+request falls                                     5          10
+acknowledge falls                                 10         15
+receive side may publish again                    14         19
+lanes open                                        24         24
+================================================  =========  ============
+
+Lane receive is counted from the receive side's synchronized release after
+``rx_rst_nN``, and from the reset flag seen through its synchronizer after
+``core_rst_n``, so after a core reset the lanes open within one cycle of
+cycle 24. When you test that edge, start no frame in cycles 23 to 25. A frame that starts at cycle 24 publishes its first record no
+earlier than its CRC beat, 3 cycles later, which leaves at least 8 cycles of
+margin over the handshake. The core side ignores ``round_strobe`` and holds
+every ``dec_validN`` at 0 for 4 cycles after ``core_rst_n`` rises, which is
+its synchronizer and one cycle of phase.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+===================================  =========================================
+Port                                 While the logic behind it is in reset
+===================================  =========================================
+``rx_dataN``, ``rx_frameN``          ignored during ``rx_rst_nN``, during the
+                                     FIFO clear after either reset, and until
+                                     the lanes open, a frame in progress is
+                                     dropped without count
+``round_strobe``                     ignored during ``core_rst_n`` and for 4
+                                     cycles after it
+``dec_validN``, ``dec_dataN``        valid held at 0 during ``core_rst_n`` and
+                                     for 4 cycles after it, a waiting beat is
+                                     withdrawn
+``dec_readyN``                       ignored during ``core_rst_n``
+``reg_req`` and its data             during ``cfg_rst_n`` ignored, during
+                                     ``core_rst_n`` held open and carried out
+                                     once the reset ends
+``reg_ack``, ``reg_rdata``           0 during ``cfg_rst_n``
+``wq_req``, ``wq_valid``, ``ev_*``   0 while the partition's core side is in
+                                     reset
+``wq_grant``                         ignored while the partition's core side is
+                                     in reset
+===================================  =========================================
+
+Timing
+------
+
+Targets
+~~~~~~~
+
+=====================================  ==========================================
+Target                                 Value
+=====================================  ==========================================
+setup corner                           SS, 0.63 V, 100 C, 5% OCV
+hold corners                           SS and FF (0.77 V, 0 C), 5% OCV
+modes                                  setup and hold met in ``func`` and
+                                       ``shift``
+SLVT share                             at most 35% of cells at each level
+FIFO output register to ``dec_valid``  at most 8 cycles without contention
+lane pin-to-D minus pin-to-CK          aimed at -20 ps, within +/-50 ps at both
+                                       capture flops, spread at most 40 ps over a
+                                       port's 17 lanes
+``rx_clk`` tree                        insertion at most 350 ps, skew at most
+                                       80 ps
+``core_clk`` tree                      insertion at most 600 ps, skew at most
+                                       100 ps through the hierarchy
+syndrome interval                      at most 2.0 cycles
+=====================================  ==========================================
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, except on
+the lanes, which count from the ``rx_clk`` pin. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis.
+
+=================================  ===========  =========================================
+Ports                              Clock        Budget in ``func``
+=================================  ===========  =========================================
+``rx_dataN``, ``rx_frameN``        ``rx_clkN``  valid 150 ps before to 150 ps after each
+                                                edge at the pin (input delay 150 ps min,
+                                                350 ps max, on both edges)
+``dec_validN``, ``dec_dataN``      core_clk     output delay 400 ps
+``dec_readyN``                     core_clk     input delay 400 ps
+``round_strobe``                   core_clk     input delay 500 ps
+``reg_req``, ``reg_write``,        cfg_clk      input delay 4.0 ns
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``         cfg_clk      output delay 3.6 ns
+=================================  ===========  =========================================
+
+In ``shift`` all six clocks run at 100 MHz, and ``scan_en`` and ``test_mode``
+are held at 1 by case analysis. Every ``scan_in`` bit has an input delay and
+every ``scan_out`` bit an output delay of 4.0 ns (0 ns min) from the clock of
+its chain, and a chain of ``rx_clk`` starts on falling-edge flops, so its
+input counts from the falling edge. The other ports keep their ``func``
+delays, counted from their clocks at 100 MHz.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+The 1.0 ns period of each path across the partition edge is split between
+the levels. Both levels count from the same mean clock arrival, because the
+top delivers ``core_clk`` to the partition pin early by the partition's own
+insertion. Each level applies its own uncertainty and OCV within its share.
+
+======================================  =================================  =============
+Path                                    Top                                rx_port
+======================================  =================================  =============
+``wq_grant``                            300 ps, grant flop to partition    700 ps, pin to
+                                        pin                                output flops
+``wq_data``, ``wq_bank``, ``wq_valid``  750 ps, partition pin to SRAM      250 ps, output
+                                        pins                               flops to pin
+every other partition port              500 ps                             500 ps
+======================================  =================================  =============
+
+Area and outline
+----------------
+
+The areas are estimates until first synthesis, from about 0.36 um2 for an
+ASAP7 scan flop and 0.08 um2 for an average logic cell. Top utilization
+counts standard cells, SRAMs and partition outlines over the core area.
+
+=========  =================  ====================  ===========  ============
+Level      Cells (estimate)   Cell area (estimate)  Utilization  Core (W x H)
+=========  =================  ====================  ===========  ============
+rx_port    21,000             4,000 um2             58%          102 x 68 um
+sgu_top    16,000 of its own  2,800 um2             52%          212 x 318 um
+=========  =================  ====================  ===========  ============
+
+The partition needs 4,000 / 0.58 = 6,897 um2. At 1.5:1, wider than tall,
+that is 101.7 x 67.8 um, rounded to 102 x 68 um (6,936 um2, 57.7%).
+
+The top holds four partitions (27,744 um2), twelve ``fakeram7_256x32`` of
+8.36 x 42.0 um (4,213 um2), four ``fakeram_32x46`` of 6.08 x 11.2 um
+(272 um2) and its own cells (2,800 um2), 35,029 um2 in all. At 52% that is
+67,363 um2, which at 1.5:1, taller than wide, is 211.9 x 317.9 um, rounded
+to 212 x 318 um (52.0%). A first outline of 210 x 315 um gave 53% (R11 in
+:doc:`design_review`). Both outlines are set again from first synthesis, and
+the floorplan script snaps them to the row and site grid.
+
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The data flows from west to east, so the floorplan is laid out in that
+order. Core coordinates are in um from the south-west corner.
+
+1. Partition column at the west core edge, ``u_port0`` at the north to
+   ``u_port3`` at the south, all R0, with 8 um channels. The column is 296 um
+   tall and centered, from y = 11 to y = 307.
+2. Write channel, x = 102 to 112: the allocator, the 4:1 crossbar muxes and
+   the input hold buffers of the west SRAM column.
+3. Bank block, x = 112 to 130.72: two columns of six ``fakeram7_256x32``,
+   2 um apart and 2 um between SRAMs, 262 um tall and centered on the
+   partition column (y = 28 to 290). The west column is R0, with its pins
+   facing the write channel. The east column is MY, with its pins facing the
+   read region. Write data for the east column and read data from the west
+   column cross the block on M5 and M6, above the SRAMs' obstruction up to
+   M4.
+4. The four ``fakeram_32x46``, MY, in a column 4 um east of the bank block
+   (x = 134.72 to 140.80), centered on the bank block (y = 133.6 to 184.4),
+   with 2 um between them and their pins facing east.
+5. Read region, x = 140.8 to 212 (about 71 um): completion state, scheduler,
+   XOR, shard crossbar, register port and link registers, with the input hold
+   buffers of the east bank column and of the 32x46 SRAMs next to their pin
+   edges.
+
+No channel between macros or partitions is wider than 12 um. Soft
+blockages keep logic out of the 2 um gaps and of the channels between
+partitions.
+
+=====  =========================================================================
+Edge   Pins
+=====  =========================================================================
+west   ``rx_clkN``, ``rx_dataN``, ``rx_frameN``, ``rx_rst_nN`` of each port, level
+       with the partition's own pins
+north  ``core_clk`` at the center, ``round_strobe``, ``core_rst_n``, ``cfg_clk``,
+       ``cfg_rst_n``, ``reg_*``
+east   ``dec_*0`` at the north to ``dec_*3`` at the south
+south  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+=====  =========================================================================
+
+Partition
+~~~~~~~~~
+
+``rx_clk`` sits at the middle of the west edge, with the 17 lane pins spread
+evenly on both sides of it and ``rx_rst_n`` beyond them. The capture flops
+and their delay lines form a column along the west edge. The deframer, CRC
+and FIFO storage fill the west third (the ``rx_clk`` domain), and the bank
+queues the east two thirds. The ``wq_`` and ``ev_`` pins, ``core_clk`` and
+``core_rst_n`` are on the east edge, and the scan pins on the south edge. The
+partition routes on M1 to M5.
+
+Clock trees
+-----------
+
+core_clk
+~~~~~~~~
+
+The partition's own ``core_clk`` insertion is budgeted at 250 ps at SS. The
+top's tree treats each partition clock pin as a sink with 250 ps of
+insertion behind it and reaches it early by that amount, so that every core
+flop and SRAM clock pin through the hierarchy has an insertion of at most
+600 ps and a skew of at most 100 ps. The SRAM clock pins hang on the
+register tree, not on a tree of their own.
+
+rx_clk
+~~~~~~
+
+A hand-placed spine from the ``rx_clk`` pin drives the 34 capture flops. The
+tree tool builds the rest of the domain and balances it to the spine within
+80 ps. The domain is small, so its insertion is budgeted at 250 ps at SS,
+under the 350 ps limit.
+
+The lane setup check has the least margin. With an insertion of I, a lane
+whose pin-to-D minus pin-to-CK is x, a setup time of 33 ps and a hold time
+of about 13 ps (``SDFHx1`` at SS), the slacks are:
+
+* setup: 150 - x - 0.05 (2I + x) - 33 - 30
+* hold: 150 + x - 0.05 (2I + x) - 13 - 10
+
+The two are equal at x = -20 ps, so each lane's delay line is sized from the
+spine's measured insertion to aim at -20 ps. With I = 250 ps, a lane at the
++50 ps edge of its window keeps 9.5 ps of setup slack. With I = 350 ps, the
+limit, the same lane has -0.5 ps (R9 in :doc:`design_review`), which is why
+the budget is 250 ps. The lane report gives, for each capture flop, x and its
+setup and hold slack with OCV, and each port's spread.
+
+Power grid
+----------
+
+The partition has M1 and M2 rails and M4 and M5 straps, with the M5 straps as
+its supply pins. The top has M6 and M7 straps that join the partitions' M5
+pins in a macro grid, and the SRAMs' M4 supply pins through M5 stubs.
+
+The static IR drop of 3% of the supply is shared as 1% inside a partition
+and 2% at the top, because the drops of the levels add. The top is fed at its
+M7 straps where an assumed chip grid above crosses them, every 40 um in y,
+starting 20 um from the south core edge. The power of each level is that of
+the workload simulation, with 2.0 mW added for each ``fakeram7_256x32`` and
+1.0 mW for each ``fakeram_32x46``.
