@@ -1,0 +1,104 @@
+"""Hand-worked checks of the reference model."""
+
+import binascii
+import unittest
+
+import sgu_model as model
+from sgu_model import Gatherer, Record
+
+
+def full_round(gatherer, time, tag, patch, outcomes, skip=()):
+    for bank in range(12):
+        if bank in skip:
+            continue
+        record = Record(tag, patch, bank // 6, bank % 6, outcomes[bank], 0x800 | bank)
+        gatherer.record(time, record)
+
+
+class CrcTest(unittest.TestCase):
+    def test_known_value(self):
+        # Check the lane CRC against the byte-wise CRC-16/CCITT of "12345678"
+        beats = [0x3132, 0x3334, 0x3536, 0x3738]
+        self.assertEqual(model.crc16(beats), binascii.crc_hqx(b"12345678", 0xFFFF))
+        self.assertEqual(model.crc16(beats), 0xA12B)
+
+    def test_frame_layout(self):
+        record = Record(0x15, 9, 1, 2, 0xABC, 0x123)
+        self.assertEqual(record.bank, 8)
+        self.assertEqual(record.beats(), [0x154D, 0x0000, 0x0012, 0x3ABC])
+        beats = model.frame_beats([record])
+        self.assertEqual(len(beats), 6)
+        self.assertEqual([bit for bit, _ in beats], [1, 1, 1, 1, 0, 0])
+        self.assertEqual(beats[4][1], model.crc16(record.beats()))
+
+
+class DeframerTest(unittest.TestCase):
+    def frames(self, beats):
+        return model.deframe(0, [(0.0, beats)])
+
+    def test_good_and_bad(self):
+        records = [Record(1, 2, 0, 3, 0x111, 0x222)]
+        self.assertEqual(self.frames(model.frame_beats(records))[0].status, "ok")
+        self.assertEqual(self.frames(model.frame_beats(records, crc_xor=1))[0].status, "crc")
+        records[0].block = 6
+        self.assertEqual(self.frames(model.frame_beats(records))[0].status, "format")
+
+    def test_length(self):
+        odd = [(1, 0)] * 5 + [(0, 0)] * 3
+        self.assertEqual(self.frames(odd)[0].status, "format")
+        long = [(1, 0)] * 40 + [(0, 0)] * 2
+        self.assertEqual([frame.status for frame in self.frames(long)], ["format"])
+
+
+class GathererTest(unittest.TestCase):
+    def test_interface_example(self):
+        # Patch 5 times out in round 20 with bank 3 missing
+        gatherer = Gatherer()
+        gatherer.write(0, model.ADDR_TIMEOUT, 100)
+        gatherer.write(1, model.ADDR_ROUND_NEXT, 20)
+        outcomes = {20: [0x100 + bank for bank in range(12)],
+                    21: [0x300 + 7 * bank for bank in range(12)],
+                    22: [0x0F0 ^ bank for bank in range(12)]}
+        for round_number, time in ((20, 10), (21, 200), (22, 400)):
+            gatherer.strobe(time)
+            full_round(gatherer, time + 20, round_number, 5, outcomes[round_number],
+                       skip=(3,) if round_number == 20 else ())
+        gatherer.finish(1000)
+        sent = {s.round: s for s in gatherer.syndromes if s.patch == 5}
+        self.assertTrue(sent[20].npr)
+        self.assertTrue(sent[20].erased[3])
+        self.assertFalse(sent[21].npr)
+        self.assertTrue(sent[21].erased[3])
+        self.assertEqual(sent[21].events[4], outcomes[21][4] ^ outcomes[20][4])
+        self.assertFalse(sent[22].erased[3])
+        self.assertEqual(sent[22].events[3], outcomes[22][3] ^ outcomes[21][3])
+        self.assertEqual(gatherer.counters["partial"].lo, 2 + 2 * 31 + 31)
+
+    def test_lost_on_reuse(self):
+        gatherer = Gatherer()
+        gatherer.write(0, model.ADDR_TIMEOUT, 4000)
+        for index in range(9):
+            gatherer.strobe(10 + 100 * index)
+        self.assertEqual(gatherer.counters["lost"].lo, 32)
+        self.assertFalse(any(gatherer.td_valid))
+
+    def test_stale_and_duplicate(self):
+        gatherer = Gatherer()
+        gatherer.strobe(10)
+        record = Record(0, 1, 0, 0, 5, 5)
+        self.assertEqual(gatherer.record(20, record), "accepted")
+        self.assertEqual(gatherer.record(30, record), "duplicate")
+        self.assertEqual(gatherer.record(40, Record(1, 1, 0, 0, 5, 5)), "stale")
+        self.assertEqual(gatherer.record(50, Record(0x80, 1, 0, 1, 5, 5)), "stale")
+
+    def test_shard_table(self):
+        self.assertTrue(model.table_valid(model.RESET_SHARD_TABLE))
+        self.assertFalse(model.table_valid(0))
+        gatherer = Gatherer()
+        gatherer.write(0, model.ADDR_SHARD_TABLE, 0)
+        self.assertEqual(gatherer.status, 1)
+        self.assertEqual(gatherer.shard_table, model.RESET_SHARD_TABLE)
+
+
+if __name__ == "__main__":
+    unittest.main()
