@@ -413,7 +413,9 @@ open round keeps the value that it opened with.
 
 Writing ``ROUND_NEXT`` sets the number that the next strobe opens, and
 closes every open round: each patch not yet released from them counts in
-``LOST_PATCHES`` and loses its previous round, as for a reopened slot below.
+``LOST_PATCHES``. Every patch loses its previous round, so its next syndrome
+carries the no-previous-round flag. A pick in the same cycle as the write
+takes effect is released before the rounds close.
 Use it after a core reset, or after a missed strobe, to align the round
 number with the tags that the readout boards send. If a strobe falls in the
 core cycle in which the write takes effect, the order is free: the strobe
@@ -474,8 +476,8 @@ core reset, after the patch lost a round, after a ``ROUND_NEXT`` write, or
 when the previous released round is not this round minus one.
 
 A block is erased, with its events and flags sent as 0, when it is missing
-from this round, or when it was erased in the previous released round and the
-no-previous-round flag is clear. The outcomes of a present block become the
+from this round, or when it was missing from the previous released round and
+the no-previous-round flag is clear. The outcomes of a present block become the
 reference for the next round in either case.
 
 Example: patch 5 times out in round 20 with bank 3 missing. Round 20 is sent
@@ -535,7 +537,8 @@ a transfer while the logic behind it is in reset.
      - bank queues, counters and everything else
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles, with ``core_clk`` running
-     - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake
+     - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake; a
+       request open at the reset may or may not be carried out, once
      - all registers and counters
 
 After ``core_rst_n`` rises, the gatherer ignores ``round_strobe`` and holds
@@ -547,9 +550,11 @@ FIFO clear: a reset of either side of a port FIFO empties it. Records that
 were published before the reset may be delivered or discarded, each whole,
 but never corrupted or delivered twice. A frame being received is dropped
 without being counted. After ``rx_rst_nN`` or ``core_rst_n`` rises, port N
-ignores the lanes until 24 ``rx_clkN`` cycles have passed; a frame that starts
-earlier is ignored whole and not counted, and the first frame that starts
-later is received.
+ignores the lanes for about 24 ``rx_clkN`` cycles. A frame that starts 22 or
+fewer cycles after the reset rises is ignored whole and not counted, and the
+first frame that starts 24 or more cycles after it is received. The cycle
+between depends on the phase of the clocks, because the count crosses from
+``core_clk`` after a core reset.
 
 Partition interface
 -------------------
