@@ -1,0 +1,30 @@
+include = "signoff/sgu_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sgu_top/1_synth.v"
+odb = "build/sgu_top/6_final.odb"
+gds = "build/sgu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sgu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgu_top.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[macro]]
+name = "rx_port"
+lef = "build/rx_port/views/rx_port.lef"
+gds = "build/rx_port/6_final.gds"
+lib = { slow = "build/rx_port/views/rx_port_ss.lib", typical = "build/rx_port/views/rx_port_tt.lib", fast = "build/rx_port/views/rx_port_ff.lib" }
