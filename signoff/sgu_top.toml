@@ -28,3 +28,46 @@ name = "rx_port"
 lef = "build/rx_port/views/rx_port.lef"
 gds = "build/rx_port/6_final.gds"
 lib = { slow = "build/rx_port/views/rx_port_ss.lib", typical = "build/rx_port/views/rx_port_tt.lib", fast = "build/rx_port/views/rx_port_ff.lib" }
+
+# Scan chain ports
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# The functional budgets hold in shift as well
+[[timing.port]]
+name = ["round_strobe"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["dec_valid*", "dec_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["dec_ready*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 3.6]

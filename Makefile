@@ -1,0 +1,131 @@
+# hailstone-sgu
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(LEF_DIR)/fakeram7_256x32.lef $(LEF_DIR)/fakeram_32x46.lef
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_RX_PORT := $(RTL_COMMON) $(sort $(wildcard rtl/rx_port/*.sv))
+RTL_SGU_TOP := $(RTL_RX_PORT) $(sort $(wildcard rtl/top/*.sv))
+FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/netlist.tcl
+
+.PHONY: all flow FORCE
+all: flow
+flow: sgu_top-place
+
+# Stamps
+# A stage reruns when the content of its inputs changes, not their dates, because the checkout is
+# laid anew while build/ is kept. Each stamp holds the hashes of its inputs and is rewritten only
+# when they change.
+define stamp
+@mkdir -p $(@D)
+@{ echo "THREADS $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one flow script of a level, with its log beside its results
+define openroad
+@echo "== $(1) $(2)"
+LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/$(2).tcl \
+  2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|MACRO|VIEW|\[ERROR)' || true; }
+endef
+
+# Stages of one level: synthesis, floorplan, power grid, global placement and placement
+define level_stages
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-grid: $(BUILD)/$(1)/3_grid.odb
+$(1)-global: $(BUILD)/$(1)/4_global.odb
+$(1)-place: $(BUILD)/$(1)/5_place.odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-global $(1)-place
+
+$(BUILD)/$(1)/synth.stamp: $(2) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
+	@echo "== $(1) synth"
+	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(2)" yosys -c flow/lib/synth.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/1_synth.log | { grep -E '^(SYNTH|ERROR)' || true; }
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(3) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl \
+    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call openroad,$(1),floorplan,2_floorplan)
+
+$(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/2_floorplan.odb flow/lib/power_grid.tcl flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
+	$$(call openroad,$(1),power_grid,3_grid)
+
+$(BUILD)/$(1)/global.stamp: $(BUILD)/$(1)/3_grid.odb flow/lib/global_place.tcl constraints/$(1).sdc \
+    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/global.stamp
+	$$(call openroad,$(1),global_place,4_global)
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/4_global.odb flow/lib/place.tcl flow/lib/picture.py constraints/$(1).sdc \
+    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
+	$$(call openroad,$(1),place,5_place)
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
+endef
+
+RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
+
+$(eval $(call level_stages,rx_port,$(RTL_RX_PORT),,))
+$(eval $(call level_stages,sgu_top,$(RTL_SGU_TOP),$(RX_PORT_VIEWS),$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef))
+
+# Partition views for the top: abstract LEF and one timing model per corner, each in a session of
+# its own
+.PHONY: rx_port-views
+rx_port-views: $(RX_PORT_VIEWS)
+$(BUILD)/rx_port/views.stamp: $(BUILD)/rx_port/5_place.odb flow/lib/views.tcl flow/lib/timing_model.tcl constraints/rx_port.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(BUILD)/rx_port/views/rx_port.lef: $(BUILD)/rx_port/views.stamp
+	$(call openroad,rx_port,views,views_lef)
+$(BUILD)/rx_port/views/rx_port_%.lib: $(BUILD)/rx_port/views.stamp
+	@echo "== rx_port timing model $*"
+	LEVEL=rx_port OUT=$(BUILD)/rx_port THREADS=$(THREADS) VIEW_CORNER=$* openroad -no_init -no_splash -exit \
+	  flow/lib/timing_model.tcl 2>&1 | tee $(BUILD)/rx_port/views_$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
+
+# Continuous integration: rx_port through global placement, with its constraints, macros and supplies
+# checked, then the floorplan check on that database and on the settings of both levels
+.PHONY: ci-flow check-floorplan test-floorplan-check
+ci-flow: $(BUILD)/rx_port/4_global.odb
+	LEVEL=rx_port OUT=$(BUILD)/rx_port THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/ci_checks.tcl \
+	  2>&1 | tee $(BUILD)/rx_port/ci_checks.log
+	@! grep -q '^\[WARNING STA' $(BUILD)/rx_port/ci_checks.log || { echo "FAIL: the constraints raised warnings"; exit 1; }
+	$(MAKE) check-floorplan test-floorplan-check
+
+check-floorplan: $(BUILD)/rx_port/4_global.odb
+	LEVEL=rx_port FLOORPLAN_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on the placed top, outside CI
+.PHONY: check-floorplan-sgu_top
+check-floorplan-sgu_top: $(BUILD)/sgu_top/5_place.odb
+	LEVEL=sgu_top FLOORPLAN_DB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+test-floorplan-check: $(BUILD)/rx_port/4_global.odb
+	tests/floorplan_check/run.sh $(BUILD)/rx_port/4_global.odb
+
+FORCE:
+
+# Checks of every landing: the function at both levels with mutants, the partition's flow through
+# global placement, and the early sign-off of both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh

@@ -1,0 +1,55 @@
+# OpenROAD session
+
+source flow/lib/platform.tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# The kit's RVT SIMPLE library at FF gives XOR, XNOR and HA cells other arcs than at SS (STA-1111).
+# Mapping never uses those cells in RVT, so the warning is silenced to keep SDC warnings visible.
+suppress_message STA 1111
+
+# The SRAMs have a typical view only, read once for both corners. The second read of the same
+# library is expected (STA-1140).
+suppress_message STA 1140
+
+# Read timing views at the slow and fast corners
+define_corners slow fast
+foreach file [concat [cell_libs SS] [dict get $macro_views slow]] {
+  read_liberty -corner slow $file
+}
+foreach file [concat [cell_libs FF] [dict get $macro_views fast]] {
+  read_liberty -corner fast $file
+}
+
+# Open a saved stage with its constraints and wire models
+proc open_stage {database} {
+  read_db $database
+  source $::platform_dir/setRC.tcl
+  read_sdc $::sdc_file
+  set_dont_use $::dont_use
+}
+
+# Print setup and hold slack with the design's size
+proc report_stage {stage} {
+  set setup_wns [sta::worst_slack_cmd max]
+  set hold_wns [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  set area 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "STAGE %s %s wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f cells %d area_um2 %.1f slvt_pct %.1f" \
+    $::level $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_wns] \
+    $cells $area [expr {100.0 * $slvt / $cells}]]
+}

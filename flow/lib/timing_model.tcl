@@ -1,0 +1,28 @@
+# Timing model at one corner
+
+source flow/lib/platform.tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level/setup.tcl
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# Load one corner alone, since with several loaded every model gets the slow clock-to-output
+set library [string toupper $::env(VIEW_CORNER)]
+set corner [dict get {SS slow TT typical FF fast} $library]
+foreach file [concat [cell_libs $library] [dict get $macro_views $corner]] {
+  read_liberty $file
+}
+read_db $out/5_place.odb
+source $platform_dir/setRC.tcl
+
+# Read the constraints without the port drivers, which the model would otherwise count into
+# every arc
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+set view $out/views/${top}_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${top}_$::env(VIEW_CORNER) -cell_name $top $view
+puts "VIEW $view"

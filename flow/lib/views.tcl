@@ -1,0 +1,11 @@
+# Abstract view
+
+source flow/lib/platform.tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level/setup.tcl
+read_db $out/5_place.odb
+
+file mkdir $out/views
+write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
+puts "VIEW $out/views/$top.lef"

@@ -1,0 +1,52 @@
+# sgu_top settings
+
+set top sgu_top
+set black_boxes {rx_port {QUEUE_DEPTH}}
+set sdc_file constraints/sgu_top.sdc
+set partition_views build/rx_port/views
+set macro_views [dict create \
+  lef [concat $macro_lefs [list $partition_views/rx_port.lef]] \
+  slow [concat $macro_libs [list $partition_views/rx_port_ss.lib]] \
+  typical [concat $macro_libs [list $partition_views/rx_port_tt.lib]] \
+  fast [concat $macro_libs [list $partition_views/rx_port_ff.lib]]]
+
+# Synthesis
+set clock_period 1000
+
+# Scan chains of the top's own flops, by clock port. The partitions carry chains 2 to 9.
+set scan_chains {core_clk 0 cfg_clk 1}
+
+# Floorplan, west to east: partition column, write channel, bank block, time-difference SRAMs,
+# read region
+set utilization 0.52
+set aspect 1.5
+set core_margin 1.08
+set partition_channel 8.0
+set write_channel 12.0
+set bank_gap 2.0
+set difference_gap 8.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers. M1 carries only cell pins and rails.
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+
+# Power grid: M1 and M2 rails, M5 straps over the cells, M6 and M7 straps, the M7 straps as
+# supply pins. The partitions join at their M5 pins, the SRAMs at their M4 pins through M5 stubs.
+set grid_pin_layer M7
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+}
+set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
+set grid_macros {
+  partitions {cells rx_port halo {1.0 1.0 1.0 1.0} options {} connections {{M5 M6}}}
+  srams {cells {fakeram7_256x32 fakeram_32x46} halo {0.5 0.5 0.5 0.5} options {} connections {{M4 M5} {M5 M6}}}
+}
+
+# Placement
+set place_density 0.62
+set unbuffered_ports {rx_data* rx_frame*}
