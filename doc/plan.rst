@@ -173,26 +173,27 @@ outcomes).
 
 ``QUEUE_DEPTH`` may be 4 to 8 and is planned at 6. When you change it,
 change the module default of ``rx_port``, since it is never overridden at
-instantiation. At first
-synthesis it is chosen, among the depths at which the sustained workload
+instantiation. It is chosen, among the depths at which the sustained workload
 drops no frame, as the one whose ``rx_port`` cell count comes nearest 21,000.
-The contention run, in which all four ports send whole 8-record frames to one
-bank at a time during a release burst, is then recorded at the chosen depth.
+The partition came out well below that estimate at every depth, so the depth
+is 8. The counts are from synthesis with scan flops mapped (run 1 of the run
+table), with the default edited in a scratch copy for depths 4 and 6.
 
-.. note::
+=====  =============  ===================  ================================
+Depth  rx_port cells  Cell area            Sustained workload (depth 8 run)
+=====  =============  ===================  ================================
+4      8,779          1,664 um2            not run
+6      10,113         2,008 um2            not run
+8      11,849         2,368 um2            no frame dropped
+=====  =============  ===================  ================================
 
-   Open until first synthesis. The table below is filled from that run, and
-   the chosen depth is set as the module default.
-
-   ===========  ==============  ========================  ======================
-   Depth        rx_port cells   Sustained workload drops  Contention run drops
-   ===========  ==============  ========================  ======================
-   4            open            open                      open
-   5            open            open                      open
-   6            open            open                      open
-   7            open            open                      open
-   8            open            open                      open
-   ===========  ==============  ========================  ======================
+Depths 5 and 7 were not synthesized. The sustained workload was run at depth
+8 only, since a deeper queue can only drop less. The planned size of the
+partition is therefore about 12,000 cells, not 21,000: three quarters of its
+area is flop storage, which the function fixes. The contention run (all four
+ports sending whole frames to one bank at a time during a release burst) is
+checked against the envelope of the interface specification, and its drop
+count at depth 8 is not yet recorded.
 
 Rounds and release
 ------------------
@@ -567,27 +568,34 @@ every other partition port              500 ps                             500 p
 Area and outline
 ----------------
 
-The areas are estimates until first synthesis, from about 0.36 um2 for an
-ASAP7 scan flop and 0.08 um2 for an average logic cell. Top utilization
-counts standard cells, SRAMs and partition outlines over the core area.
+The outlines are set from first synthesis with scan flops (run 1 and run 2 of
+the run table). Top utilization counts standard cells, SRAMs and partition
+outlines over the core area.
 
-=========  =================  ====================  ===========  ============
-Level      Cells (estimate)   Cell area (estimate)  Utilization  Core (W x H)
-=========  =================  ====================  ===========  ============
-rx_port    21,000             4,000 um2             58%          102 x 68 um
-sgu_top    16,000 of its own  2,800 um2             52%          212 x 318 um
-=========  =================  ====================  ===========  ============
+=========  ====================  ==========  ===========  ================  ================
+Level      Cells at synthesis    Cell area   Utilization  Core (W x H)      Die (W x H)
+=========  ====================  ==========  ===========  ================  ================
+rx_port    11,849                2,778 um2   58.0%        85.32 x 56.16 um  87.48 x 58.32 um
+sgu_top    37,117 of its own     5,672 um2   52.2%        197.59 x 297.54   199.75 x 299.70
+=========  ====================  ==========  ===========  ================  ================
 
-The partition needs 4,000 / 0.58 = 6,897 um2. At 1.5:1, wider than tall,
-that is 101.7 x 67.8 um, rounded to 102 x 68 um (6,936 um2, 57.7%).
+The partition needs 2,778 / 0.58 = 4,790 um2. At 1.5:1, wider than tall,
+that is 84.8 x 56.5 um, which the floorplan script snaps to the site and row
+grid as 85.32 x 56.16 um, with a 1.08 um margin on each side for the core
+ring. The first estimate (21,000 cells, 4,000 um2, 102 x 68 um) was too
+large by a third in area.
 
-The top holds four partitions (27,744 um2), twelve ``fakeram7_256x32`` of
-8.36 x 42.0 um (4,213 um2), four ``fakeram_32x46`` of 6.08 x 11.2 um
-(272 um2) and its own cells (2,800 um2), 35,029 um2 in all. At 52% that is
-67,363 um2, which at 1.5:1, taller than wide, is 211.9 x 317.9 um, rounded
-to 212 x 318 um (52.0%). A first outline of 210 x 315 um gave 53% (R11 in
-:doc:`design_review`). Both outlines are set again from first synthesis, and
-the floorplan script snaps them to the row and site grid.
+The top holds four partition outlines (4 x 5,102 um2), twelve
+``fakeram7_256x32`` of 8.36 x 42.0 um (4,213 um2), four ``fakeram_32x46`` of
+6.08 x 11.2 um (272 um2) and its own cells (5,672 um2), 30,564 um2 in all. At
+52% that is 58,777 um2, which at 1.5:1, taller than wide, is 198.0 x 297.0 um,
+snapped to 197.59 x 297.54 um. The first estimate (212 x 318 um) assumed
+2,800 um2 of top cells and 102 x 68 um partitions (R11 in
+:doc:`design_review`). The top has 37,117 cells of its own at synthesis,
+3,837 of them buffers that synthesis inserts, against the estimate of 16,000.
+Most of the difference is the presence masks (3,072 flops with their set and
+clear logic) and the link buffers (1,664 flops), which the plan's estimate did
+not count.
 
 Floorplan
 ---------
@@ -682,8 +690,11 @@ setup and hold slack with OCV, and each port's spread.
 Power grid
 ----------
 
-The partition has M1 and M2 rails and M4 and M5 straps, with the M5 straps as
-its supply pins. The top has M6 and M7 straps that join the partitions' M5
+The partition has M1 and M2 rails, an M4 and M5 ring in the core margin, and
+M5 straps (0.12 um at a 5.4 um pitch) that are its supply pins. M4 straps
+across the rows were tried first and stop the grid generator (PDN-0179),
+because every M2 rail within about 0.6 um of an M4 strap loses its via stack
+to M5, so M4 carries only the ring. The top has M6 and M7 straps that join the partitions' M5
 pins in a macro grid, and the SRAMs' M4 supply pins through M5 stubs.
 
 The static IR drop of 3% of the supply is shared as 1% inside a partition

@@ -52,6 +52,11 @@ output_ns = [0.0, 4.0]
 
 # The functional budgets hold in shift as well
 [[timing.port]]
+name = ["rx_data*", "rx_frame*"]
+modes = ["shift"]
+input_ns = [0.15, 0.35]
+
+[[timing.port]]
 name = ["round_strobe"]
 modes = ["shift"]
 input_ns = [0.0, 0.5]

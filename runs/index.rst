@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF, with
+ideal clocks until the clock trees are built. Overflow and DRC counts need
+global and detailed routing, which no run has reached yet.
+
+===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
+Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  DRC    Area um2    Record
+===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
+1    rx_port, depth 6     global place    -91.4    n/a       n/a      n/a       n/a    n/a         :doc:`rx_port_place`
+2    rx_port, depth 8     grid            n/a      n/a       n/a      n/a       n/a    n/a         :doc:`rx_port_grid`
+3    rx_port, depth 8     detail place    -29.9    -913      -9.1     n/a       n/a    2,755       :doc:`rx_port_place`
+4    sgu_top              detail place    -73.5    -7,107    -16.2    n/a       n/a    27,572      :doc:`sgu_top_place`
+5    sgu_top              detail place    -19.4    -1,323    -16.1    n/a       n/a    30,698      :doc:`sgu_top_place`
+6    sgu_top bench        bench           n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
+7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
+===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
+
+The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
+partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
+views and on timing models of the placed partition, so they are estimates.
+The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
+5.

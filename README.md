@@ -1,0 +1,102 @@
+# hailstone-sgu
+
+hailstone-sgu is the syndrome gatherer of a quantum error-correction
+controller. It takes the measurement records of 32 patches of the
+[[144,12,12]] bivariate-bicycle code from four DDR readout ports, puts them
+in order by round in twelve bank SRAMs, and sends one time-differenced patch
+syndrome every two core cycles to four decoder tiles. It is built in ASAP7 at
+a 1.0 GHz core clock as the top level `sgu_top`, which holds four copies of
+the hardened receive-port partition `rx_port` and 16 SRAMs.
+
+![sgu_top after placement](runs/sgu_top_small.png)
+
+The picture shows `sgu_top` after placement (run 5 of [runs](runs/index.rst)):
+the four partitions on the west edge, the bank SRAM block in the middle and
+the read region to the east.
+
+**The design is not signed off.** Both levels are placed on their designed
+floorplans. Clock trees, routing, GDS and a full `signoff run` have not been
+reached, and the items that a full run would miss are listed in
+`signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, see commit log |
+| Setup at SS, rx_port, placed, ideal clocks | WNS at least -50 ps | -29.9 ps (lanes) | run 3 |
+| Setup at SS, sgu_top, placed, ideal clocks | WNS at least -50 ps | -19.4 ps (lanes) | run 5 |
+| Hold at FF, placed, before hold repair | met | -9.1 ps (rx_port), -16.1 ps (sgu_top) | runs 3, 5 |
+| SLVT share | at most 35% of cells | 0.0% (rx_port), 0.1% (sgu_top) | runs 3, 5 |
+| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0%, 87.48 x 58.32 um | run 3 |
+| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.2%, 199.75 x 299.70 um | run 5 |
+| rx_port cells | 21,000 planned | 11,849 at synthesis, QUEUE_DEPTH 8 | run 3 |
+| sgu_top cells of its own | 16,000 planned | 37,117 at synthesis | run 5 |
+| FIFO output to link latency | at most 8 core cycles | not measured yet | |
+| Lane report: pin-to-D minus pin-to-CK | within +/-50 ps, spread 40 ps | not measured yet (no clock tree) | |
+| rx_clk insertion and skew | 350 ps, 80 ps | not built yet | |
+| core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not built yet | |
+| Static IR drop | 1% partition, 2% top | not analysed yet | |
+
+The figures of `sgu_top` rest on typical-only SRAM views and on timing
+models of the placed partition, so they are estimates.
+
+## What is closed and what is open
+
+Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
+[review](doc/design_review.rst)), the protocol models
+([models](doc/models.rst)), the full RTL at both levels, the reference model
+and the self-checking bench, the constraints of both modes, and the flow
+through placement of both levels with partition views.
+
+Open: scan chain stitching and the scan shift simulation, clock trees,
+routing, GDS and the hand-off views, the own scripts (lane report, flat
+timing, clock insertion through the hierarchy, latency, SLVT share, four-state
+reset simulation) and every sign-off check after placement.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command,
+which judges every level), Yosys with its built-in `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, and, for `make model` only, Rumur (Debian package
+`rumur`).
+
+## Running
+
+The test command is:
+
+    make ci
+
+It runs the reference model's own tests, `signoff run --only
+lock,design,bench,mutants` at both levels, the partition through global
+placement with its floorplan check, and `signoff run --early` at both
+levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
+
+Other targets:
+
+| Target | Result |
+| --- | --- |
+| `make` | both levels through placement (`build/<level>/5_place.odb`) |
+| `make rx_port-views` | the partition's abstract LEF and Liberty at SS, TT and FF |
+| `make model` | the two Murphi models (outside CI) |
+| `make check-floorplan-sgu_top` | the floorplan check on the placed top |
+
+Build results go to `build/`, which is never committed. A stage is redone
+when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL: `common/` wrappers, `rx_port/`, `top/` |
+| `sim/` | simulation models of the two SRAMs |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the Python reference model and the Murphi models |
+| `tests/cases/` | generated bench cases with their generator |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | the Tcl flow: `lib/` stages, per-level setup and floorplan |
+| `scripts/` | CI and the floorplan check |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, interface, review, protocol models |
+| `runs/` | run table, run records and layout pictures |
