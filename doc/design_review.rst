@@ -30,7 +30,7 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - Allocation every two cycles, after the request flop is updated. The
        presence mask ignores a block already present.
-     - bench run test=single_records, assertion on stale grants
+     - bench run test=review, assertion on stale grants
    * - R3
      - An 8-record frame moves the published Gray pointer from 0 to 8 in one
        edge, and the core side can sample a value in between and read
@@ -38,23 +38,23 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - The published pointer steps one entry per ``rx_clk`` cycle.
      - assertion on one-bit pointer steps, signoff crossings, bench run
-       test=long_frames at every ``rx_clk`` phase
+       test=back_to_back at every ``rx_clk`` phase
    * - R4
      - Counting accepts a duplicate, a late record after the slot reopened,
        random SRAM contents after reset that match a tag, and a block that
        returns 256 rounds later.
      - serious
-     - Presence mask per slot and patch in flops, cleared at reset and slot
-       open, and a time-difference valid flop per patch.
-     - bench runs test=duplicates, test=late_records, test=first_after_reset,
-       test=missing_block
+     - Presence mask per slot and patch in flops, cleared when the slot
+       opens (a closed slot accepts nothing, so reset need not clear it),
+       and a time-difference valid flop per patch.
+     - bench run test=review
    * - R5
      - ``dec_ready2`` low for 9 us stops every release, and the ninth strobe
        reopens a slot over an unreleased round.
      - serious
      - A strobe into an occupied slot counts its patches as lost and clears
        their valid flops. The timeout is 12 bits of core cycles.
-     - bench run test=link_stall
+     - bench run test=stall
    * - R6
      - All four ports send 8-record frames to one bank at a time during a
        release burst. The port FIFO overflows, and the lanes cannot be
@@ -63,7 +63,7 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - A frame that finds fewer than 8 free entries is dropped whole and
        counted. ``QUEUE_DEPTH`` is chosen among depths at which the sustained
        workload drops nothing, and the contention result is recorded.
-     - bench runs test=contention and test=workload, drop counters read
+     - bench runs test=frame_errors and test=workload, drop counters read
        through the register port
    * - R7
      - Registering ``wq_grant`` in the partition adds a ninth cycle to the
@@ -78,7 +78,7 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - A table must give each tile exactly three banks. Any other is
        refused and flagged.
-     - bench run test=shard_table
+     - bench run test=workload
    * - R9
      - With a 350 ps spine and a lane at +50 ps the setup slack is
        150 - 50 - 37.5 - 33 - 30 = -0.5 ps.
@@ -118,7 +118,7 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - A per-patch interlock keeps a patch from being picked in the read slot
        after its release.
-     - bench run test=timeout_then_complete
+     - bench run test=review
    * - R15
      - With release gated on link room, a two-entry link buffer gives one
        syndrome in five to seven cycles.
@@ -153,14 +153,14 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - ``ROUND_NEXT`` register, and the 7-bit tag check for the previous
        round.
-     - bench run test=core_reset
+     - bench run test=erasure
    * - S4
      - A strobe that reuses a slot clears the mask of a syndrome that is
        being read, and the syndrome leaves with false erasures.
      - serious
      - Mask and round number registered at the pick, ready bits cleared with
        the masks, each patch counted once as released or lost.
-     - bench run test=strobe_reuse, pipeline model
+     - bench run test=stall, pipeline model
    * - S5
      - A reset asserted asynchronously but used as synchronous data reaches
        the two sides of a link handshake on different edges and corrupts a
@@ -168,10 +168,10 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - Reset synchronizers sample both edges with plain flops, and their
        delay is part of the minimum reset length.
-     - bench run test=reset_in_transfer, four-state reset simulation
+     - bench run test=reset_core, test=reset_min, four-state reset simulation
    * - S6
      - A receive reset clears the FIFO storage while the core side is still
        reading an entry, and a corrupted record is delivered.
      - serious
      - FIFO storage without reset, and the FIFO clear handshake.
-     - bench run test=rx_reset
+     - bench run test=reset_rx
