@@ -69,7 +69,7 @@ The test command is:
     make ci
 
 It runs the reference model's own tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition through global
+lock,design,bench,coverage,mutants` at both levels, the partition through global
 placement with its floorplan check, and `signoff run --early` at both
 levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 
