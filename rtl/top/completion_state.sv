@@ -3,7 +3,7 @@ module completion_state (
   input  logic                clk,
   input  logic                scan_en,
   input  logic [11:0]         record_valid,
-  input  logic [11:0]         record_match,
+  input  logic [11:0][7:0]    record_slot_match,
   input  logic [11:0][2:0]    record_slot,
   input  logic [11:0][4:0]    record_patch,
   input  logic [7:0]          slot_opening,
@@ -35,7 +35,7 @@ module completion_state (
   // Set bits only for records of the slot's round, and never in a slot that opens now
   always_comb begin
     for (int b = 0; b < 12; b++) begin
-      slot_set[b] = {8{record_match[b]}} & slot_hot[b] & ~slot_opening;
+      slot_set[b] = record_slot_match[b] & ~slot_opening;
     end
   end
 
@@ -48,6 +48,8 @@ module completion_state (
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic [31:0][11:0] slot_mask;
+
     clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (slot_enable[s]),
@@ -59,10 +61,12 @@ module completion_state (
     always_ff @(posedge slot_clk[s]) begin
       for (int p = 0; p < 32; p++) begin
         for (int b = 0; b < 12; b++) begin
-          mask[s][p][b] <= (mask[s][p][b] && !slot_opening[s]) || (slot_set[b][s] && patch_hot[b][p]);
+          slot_mask[p][b] <= (slot_mask[p][b] && !slot_opening[s]) || (slot_set[b][s] && patch_hot[b][p]);
         end
       end
     end
+
+    assign mask[s] = slot_mask;
   end
 
   // Look up each record's bank bit, by slot row and then across slots

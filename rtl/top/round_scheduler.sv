@@ -25,6 +25,7 @@ module round_scheduler (
   output logic [11:0]        pick_mask,
   output logic               pick_first,
   output logic [10:0]        pick_round,
+  output logic [6:0]         pick_previous,
   output logic               lost_valid,
   output logic [31:0]        lost_row
 );
@@ -42,6 +43,7 @@ module round_scheduler (
   logic [7:0]        close_hot;
   logic [2:0]        clear_slot;
   logic [7:0][10:0]  slot_round;
+  logic [7:0][6:0]   slot_previous;
   logic [7:0][11:0]  slot_timer;
   logic [7:0]        slot_expired;
   logic [7:0]        round_clk;
@@ -178,19 +180,23 @@ module round_scheduler (
       .gated_clk   (round_clk[s])
     );
 
+    // Keep the tag of the round before, which the time difference compares with
     always_ff @(posedge round_clk[s]) begin
       slot_round[s] <= round_next;
+      slot_previous[s] <= round_next[6:0] - 7'd1;
     end
 
+    // Count down, and flag the timeout in a register of its own to keep it off the pick path
     always_ff @(posedge clk) begin
       if (slot_opening[s]) begin
         slot_timer[s] <= timeout;
+        slot_expired[s] <= timeout == 12'd0;
       end else if (slot_timer[s] != 12'd0) begin
         slot_timer[s] <= slot_timer[s] - 12'd1;
+        slot_expired[s] <= slot_timer[s] == 12'd1;
       end
     end
 
-    assign slot_expired[s] = slot_timer[s] == 12'd0;
     assign slot_tag[s] = slot_round[s][7:3];
   end
 
@@ -355,6 +361,7 @@ module round_scheduler (
 
   // The slot's round stays until the end of the following write slot, so it is read one cycle late
   assign pick_round = slot_round[pick_slot_held];
+  assign pick_previous = slot_previous[pick_slot_held];
 
   // Check that a patch released in one read slot is never ready for the next
   assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && pick_valid && ready[pick_patch]));

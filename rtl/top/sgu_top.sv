@@ -66,6 +66,7 @@ module sgu_top (
   logic [11:0][3:0]     bank_select;
   logic [11:0]          record_valid;
   logic [11:0]          record_match;
+  logic [11:0][7:0]     record_slot_match;
   logic [11:0]          record_pending;
   logic [11:0]          record_present;
   logic [11:0][2:0]     record_slot;
@@ -89,6 +90,7 @@ module sgu_top (
   logic [11:0]          pick_mask;
   logic                 pick_first;
   logic [10:0]          pick_round;
+  logic [6:0]           pick_previous;
   logic                 lost_valid;
   logic [31:0]          lost_row;
 
@@ -235,17 +237,18 @@ module sgu_top (
 
   // Steer the granted records to their banks
   write_crossbar u_crossbar (
-    .bank_select    (bank_select),
-    .record_ready   (wq_valid),
-    .record         (wq_data),
-    .slot_tag       (slot_tag),
-    .pending        (pending),
-    .record_valid   (record_valid),
-    .record_match   (record_match),
-    .record_pending (record_pending),
-    .record_slot    (record_slot),
-    .record_patch   (record_patch),
-    .record_word    (record_word)
+    .bank_select       (bank_select),
+    .record_ready      (wq_valid),
+    .record            (wq_data),
+    .slot_tag          (slot_tag),
+    .pending           (pending),
+    .record_valid      (record_valid),
+    .record_match      (record_match),
+    .record_slot_match (record_slot_match),
+    .record_pending    (record_pending),
+    .record_slot       (record_slot),
+    .record_patch      (record_patch),
+    .record_word       (record_word)
   );
 
   reorder_banks u_banks (
@@ -264,17 +267,17 @@ module sgu_top (
 
   // Track present blocks
   completion_state u_completion (
-    .clk            (core_clk),
-    .scan_en        (scan_en),
-    .record_valid   (record_valid),
-    .record_match   (record_match),
-    .record_slot    (record_slot),
-    .record_patch   (record_patch),
-    .slot_opening   (slot_opening),
-    .release_slot   (release_slot),
-    .record_present (record_present),
-    .oldest_mask    (oldest_mask),
-    .complete       (complete)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .record_valid      (record_valid),
+    .record_slot_match (record_slot_match),
+    .record_slot       (record_slot),
+    .record_patch      (record_patch),
+    .slot_opening      (slot_opening),
+    .release_slot      (release_slot),
+    .record_present    (record_present),
+    .oldest_mask       (oldest_mask),
+    .complete          (complete)
   );
 
   // Open rounds and pick patches
@@ -304,6 +307,7 @@ module sgu_top (
     .pick_mask        (pick_mask),
     .pick_first       (pick_first),
     .pick_round       (pick_round),
+    .pick_previous    (pick_previous),
     .lost_valid       (lost_valid),
     .lost_row         (lost_row)
   );
@@ -322,6 +326,7 @@ module sgu_top (
     .pick_mask        (pick_mask),
     .pick_first       (pick_first),
     .pick_round       (pick_round),
+    .pick_previous    (pick_previous),
     .syndrome_valid   (syndrome_valid),
     .syndrome_partial (syndrome_partial),
     .syndrome_patch   (syndrome_patch),

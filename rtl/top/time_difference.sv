@@ -12,6 +12,7 @@ module time_difference (
   input  logic [11:0]        pick_mask,
   input  logic               pick_first,
   input  logic [10:0]        pick_round,
+  input  logic [6:0]         pick_previous,
   output logic               syndrome_valid,
   output logic               syndrome_partial,
   output logic [4:0]         syndrome_patch,
@@ -31,8 +32,8 @@ module time_difference (
   logic [11:0][11:0]  writeback_outcomes;
   logic [11:0][11:0]  stored_outcomes;
   logic [11:0]        stored_erased;
-  logic [6:0]         previous_tag;
   logic               no_previous;
+  logic               partial;
   logic [11:0]        erased;
   logic [11:0][11:0]  events;
   logic [11:0][11:0]  flags;
@@ -67,8 +68,10 @@ module time_difference (
   end
 
   // Decide whether the stored word is the previous round of this patch
-  assign previous_tag = pick_round[6:0] - 7'd1;
-  assign no_previous = pick_first || reference_word[0][45:39] != previous_tag;
+  assign no_previous = pick_first || reference_word[0][45:39] != pick_previous;
+
+  // Flag a partial release from the mask and the stored flags, ahead of the per-block erasure
+  assign partial = pick_mask != 12'hfff || (!no_previous && stored_erased != 12'd0);
 
   // Erase missing blocks, and blocks erased in the previous round
   always_comb begin
@@ -91,7 +94,7 @@ module time_difference (
     syndrome_patch <= pick_patch;
     syndrome_round <= pick_round;
     syndrome_first <= no_previous;
-    syndrome_partial <= erased != 12'd0;
+    syndrome_partial <= partial;
     syndrome_erased <= erased;
     syndrome_events <= events;
     syndrome_flags <= flags;
