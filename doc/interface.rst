@@ -417,10 +417,12 @@ closes every open round: each patch not yet released from them counts in
 carries the no-previous-round flag. A pick in the same cycle as the write
 takes effect is released before the rounds close.
 Use it after a core reset, or after a missed strobe, to align the round
-number with the tags that the readout boards send. If a strobe falls in the
-core cycle in which the write takes effect, the order is free: the strobe
+number with the tags that the readout boards send. The write closes one slot
+every two cycles, so it takes 16 core cycles, and it is acknowledged after
+the last slot is closed. No patch is picked and every strobe is ignored
+meanwhile. A strobe in the cycle in which the write reaches the core side
 either opens the old number, which the write then closes (its 32 patches
-count as lost), or it is ignored.
+count as lost), or is ignored.
 
 Writing ``SHARD_TABLE`` with a table that gives each tile exactly three banks
 replaces the table and clears ``STATUS[0]``. Any other table is refused:
@@ -439,6 +441,8 @@ Opening a round
 
 Each cycle in which ``round_strobe`` is sampled 1 opens round ``ROUND_NEXT``
 in slot ``ROUND_NEXT[2:0]`` and then increments ``ROUND_NEXT`` modulo 2048.
+The round opens within two cycles of the strobe, at the end of the next write
+slot, so strobes must be at least two cycles apart.
 The new round has no blocks present for any of the 32 patches, and its timer
 starts from ``TIMEOUT``. If the slot still holds a round with patches not yet
 released, those patches are lost: each counts in ``LOST_PATCHES``, and the
