@@ -129,3 +129,17 @@ ci:
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# Own checks: four-state reset simulation and FIFO-output-to-link latency, each with its bad-input test
+.PHONY: reset-xcheck latency test-reset-xcheck test-latency
+reset-xcheck:
+	scripts/reset_xcheck
+
+latency:
+	scripts/latency
+
+test-reset-xcheck:
+	tests/reset_xcheck/run.sh
+
+test-latency:
+	tests/latency/run.sh

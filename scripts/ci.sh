@@ -30,6 +30,8 @@ check "rx_port flow through global placement" make ci-flow
 check "rx_port early sign-off" signoff run signoff/rx_port.toml --early build/rx_port/4_global.odb --out build/ci/rx_port_early
 check "sgu_top synthesis" make sgu_top-synth
 check "sgu_top early sign-off" signoff run signoff/sgu_top.toml --early build/sgu_top/1_synth.v --out build/ci/sgu_top_early
+check "four-state reset simulation" make reset-xcheck
+check "FIFO output to link latency" make latency
 
 for name in "${missed[@]}"; do
   echo "missed: $name"
