@@ -117,7 +117,8 @@
       "+test=reset_rx +seed=8 +verilator+quiet",
       "+test=reset_cfg +seed=9 +verilator+quiet",
       "+test=reset_min +seed=10 +verilator+quiet",
-      "+test=registers +seed=11 +verilator+quiet"
+      "+test=registers +seed=11 +verilator+quiet",
+      "+test=counting +seed=12 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

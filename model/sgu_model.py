@@ -26,6 +26,10 @@ ARRIVAL_EARLY = 6
 ARRIVAL_NOMINAL = 30
 ARRIVAL_LATE = 80
 
+# Lane window after a reset rises: frames that start this many cycles after it
+QUIET_IGNORED = 22
+QUIET_RECEIVED = 24
+
 
 def crc16(beats):
     crc = 0xFFFF
@@ -186,17 +190,20 @@ def apply_port_windows(frames, resets, overflow_windows):
     """
     for frame in frames:
         for low, high in resets:
-            quiet_end = high + 24
+            # A frame start is known to half a cycle either side of frame.start.
+            earliest = frame.start - 0.5
+            latest = frame.start + 0.5
             if low - 120 <= frame.end <= low + 8:
                 if frame.status != "ok":
                     raise ValueError(f"port {frame.port}: error frame at reset {low}")
                 frame.uncertain = True
             elif frame.start < low < frame.end:
                 frame.status = "ignored"
-            elif low <= frame.start < quiet_end - 2:
+            elif low <= frame.start and latest <= high + QUIET_IGNORED + 1e-6:
                 frame.status = "ignored"
-            elif quiet_end - 2 <= frame.start < quiet_end + 3:
-                raise ValueError(f"port {frame.port}: frame at {frame.start} on the quiet edge {quiet_end}")
+            elif low <= frame.start and earliest < high + QUIET_RECEIVED - 1e-6:
+                raise ValueError(f"port {frame.port}: frame at {frame.start} on the quiet edge "
+                                 f"after the reset at {high}")
         for low, high in overflow_windows:
             if low <= frame.start < high:
                 if frame.status != "ok":
@@ -326,6 +333,8 @@ class Gatherer:
 
     def core_reset(self, low, high):
         self._release_until(low)
+        # Drop the timeouts of rounds that the reset closes
+        self.critical = [item for item in self.critical if item[2] == -1 or item[1] < low - 8]
         self.critical.append((low - 8, high + 8, -1))
         for slot in self.slots:
             if slot is not None and low - 8 <= slot.timeout_at <= high + 8:
@@ -361,10 +370,14 @@ class Gatherer:
             self.counters["lost"].add(1)
             self.td_valid[patch] = False
             self.seq[patch] += 1
+            # A later round of the patch waits for this one to close
+            self.patch_free[patch] = max(self.patch_free[patch], time)
             self.log.append((time, f"lost patch {patch} round {slot.round}"))
             index = self.slots.index(slot)
             self.order[patch].remove(index)
-        self.slots[self.slots.index(slot)] = None
+        index = self.slots.index(slot)
+        self.critical = [item for item in self.critical if item[2] != index or item[0] <= time]
+        self.slots[index] = None
 
     def record(self, time, record, maybe=False):
         self._release_until(time)

@@ -101,8 +101,57 @@ def back_to_back():
         shares = deal(case, round_records(case, number))
         send_shares(case, strobe + 50, shares)
     case.read_counters(300 + period * 4 + 100, (0, 3))
+    shard_tables(case, case.reg_free + 50, 4)
     case.end(case.reg_model_next + 200)
     return case
+
+
+def table_slots(tiles):
+    """(tile, slot, bank) of every link slot under a table given as the tile of each bank."""
+    slots = set()
+    for tile in range(4):
+        banks = [bank for bank in ALL_BANKS if tiles[bank] == tile]
+        slots |= {(tile, slot, bank) for slot, bank in enumerate(banks)}
+    return slots
+
+
+def covering_tables(rng):
+    """Valid tables that put every bank in every tile and link slot it can reach."""
+    wanted = {(tile, slot, bank) for tile in range(4) for slot in range(3)
+              for bank in range(slot, slot + 10)}
+    tables = []
+    while wanted:
+        best = None
+        for _ in range(2000):
+            tiles = [tile for tile in range(4) for _ in range(3)]
+            rng.shuffle(tiles)
+            gain = len(table_slots(tiles) & wanted)
+            if best is None or gain > best[0]:
+                best = (gain, tiles)
+        wanted -= table_slots(best[1])
+        tables.append(sum(tile << (2 * bank) for bank, tile in enumerate(best[1])))
+    return tables
+
+
+def shard_tables(case, time, number):
+    """One round under each table, most blocks present, the rest erased at the timeout."""
+    rng = case.rng
+    case.write(time, model.ADDR_TIMEOUT, 180)
+    time = case.reg_free
+    tables = covering_tables(rng)
+    for index, table in enumerate(tables):
+        case.write(time, model.ADDR_SHARD_TABLE, table)
+        case.strobe(time + 20)
+        patches = range(16 * (index % 2), 16 * (index % 2) + 16)
+        records = [random_record(rng, number, patch, bank)
+                   for patch in patches for bank in ALL_BANKS if rng.random() < 0.7]
+        send_shares(case, time + 30, deal(case, records))
+        number += 1
+        time += 250
+    case.write(time, model.ADDR_SHARD_TABLE, model.RESET_SHARD_TABLE)
+    case.read(None, model.ADDR_STATUS)
+    case.read(None, model.ADDR_PARTIAL)
+    case.read(None, model.ADDR_SYNDROMES)
 
 
 # Lane errors and FIFO overflow under bank contention
@@ -467,6 +516,23 @@ def reset_rx():
     for port in ALL_PORTS:
         case.frame(port, together + 50, take(3))
 
+    # Lane window after an rx reset on every port
+    window = together + 220
+    for offset in (21, 24, 18, 25):
+        for port in ALL_PORTS:
+            low = window + 2 * port + 0.3
+            high = low + 16
+            case.rx_reset([port], low, 16)
+            tested = take(2)
+            case.frame(port, high + offset, tested)
+            if offset < model.QUIET_IGNORED:
+                # Resend the blocks with new data, so a frame let through shows in the syndrome.
+                again = [random_record(rng, 0, record.patch, record.bank) for record in tested]
+                case.frame(port, high + 40, again + take(2))
+        window += 200
+    if window > 300 + 2500 - 200:
+        raise ValueError("reset_rx: the window sweep runs into the timeout of round 0")
+
     # The next round is complete, so each erased block carries over
     case.strobe(300 + 2500 + 200)
     send_shares(case, 300 + 2500 + 240, deal(case, round_records(case, 1)))
@@ -549,6 +615,24 @@ def reset_min():
     run_round(time + 220, 0)
     case.read(time + 800, model.ADDR_STALE)
     case.read_counters(None, (0, 2))
+
+    # Lane window after a core reset on every port
+    time = case.reg_free + 100
+    for offset in (21, 24):
+        case.core_reset(time, 16)
+        high = time + 16
+        case.strobe(high + 6)
+        for port in ALL_PORTS:
+            tested = round_records(case, 0, patches=[port], banks=range(4))
+            case.frame(port, high + offset, tested)
+            rest = round_records(case, 0, patches=[port], banks=range(4, 12))
+            if offset < model.QUIET_IGNORED:
+                rest = round_records(case, 0, patches=[port], banks=range(4)) + rest
+            case.frames(port, high + 40, rest)
+        case.read(high + 400, 0x10)
+        for port in range(1, 4):
+            case.read(None, 0x10 + 4 * port)
+        time = case.reg_free + 100
     case.end(case.reg_model_next + 200)
     return case
 
@@ -609,8 +693,95 @@ def registers():
     return case
 
 
+# Duplicates in every slot, lost patches and timeout values
+
+LOST_SIZES = (1, 7, 21, 32, 13, 27, 3, 19)
+TIMEOUTS = (0x0D5, 0x32A, 0x4B3)
+
+
+def lost_sets(rng):
+    """Patches left incomplete in each of rounds 0 to 7, odd in every group of eight somewhere."""
+    while True:
+        sets = [set(rng.sample(range(32), size)) for size in LOST_SIZES]
+        odd = [sum(1 for lost in sets if len([p for p in lost if p // 8 == group]) % 2)
+               for group in range(4)]
+        if min(odd) >= 2:
+            return sets
+
+
+def counting():
+    case = Case("counting", 1212)
+    start(case)
+    rng = case.rng
+    case.write(100, model.ADDR_TIMEOUT, 0xFFF)
+
+    # Send every block but one twice, then the last block once
+    time = 300
+    finals_after = None
+    pending = []
+    for number, lost in enumerate(lost_sets(rng)):
+        case.strobe(time)
+        complete = [patch for patch in ALL_PATCHES if patch not in lost]
+        held = {patch: (patch + 5 * number) % 12 for patch in complete}
+        records = [random_record(rng, number, patch, bank)
+                   for patch in complete for bank in ALL_BANKS if bank != held[patch]]
+        copies = [Record(r.tag, r.patch, r.kind, r.block, r.outcomes, r.flags) for r in records]
+        end = send_shares(case, max([time + 20] + [case.port_free[p] + 1 for p in ALL_PORTS]),
+                          deal(case, records + copies))
+        if pending:
+            send_shares(case, max([finals_after] + [case.port_free[p] + 1 for p in ALL_PORTS]),
+                        deal(case, pending))
+        pending = [random_record(rng, number, patch, held[patch]) for patch in complete]
+        finals_after = end + 120
+        time = end - 20
+    send_shares(case, max([finals_after] + [case.port_free[p] + 1 for p in ALL_PORTS]),
+                deal(case, pending))
+
+    # Reopen every slot, then close them all with ROUND_NEXT
+    time = max(case.port_free) + 150
+    for number in range(8, 16):
+        case.strobe(time)
+        count = number - 8
+        records = round_records(case, number, patches=rng.sample(range(32), count))
+        if records:
+            send_shares(case, max([time + 10] + [case.port_free[p] + 1 for p in ALL_PORTS]),
+                        deal(case, records))
+        # Leave room for the picks that each lost round unblocks
+        time += 100
+    close = max(case.port_free + [time]) + 150
+    case.write(close, model.ADDR_ROUND_NEXT, 100)
+    case.read(None, model.ADDR_LOST)
+    case.read(None, model.ADDR_DUPLICATE)
+    case.read(None, model.ADDR_STALE)
+
+    # Timeouts: early blocks must count, a late block must be erased
+    time = case.reg_free + 20
+    for value in TIMEOUTS:
+        case.write(time, model.ADDR_TIMEOUT, value)
+        opened = time + 150
+        case.strobe(opened)
+        number = 100 + TIMEOUTS.index(value)
+        for port in ALL_PORTS:
+            patch = 4 * TIMEOUTS.index(value) + port
+            late_bank = (patch * 5) % 12
+            early = [random_record(rng, number, patch, bank) for bank in ALL_BANKS if bank != late_bank]
+            case.frame(port, opened + value - 90 - 20 - 2 * 11, early[:8])
+            case.frame(port, None, early[8:])
+            # Leave time for the 32 picks that follow the timeout
+            case.frame(port, opened + value + 80, [random_record(rng, number, patch, late_bank)])
+        time = case.reg_free + 20
+    last = time + max(TIMEOUTS) + 200
+    case.read(last, model.ADDR_STALE)
+    case.read(None, model.ADDR_DUPLICATE)
+    case.read(None, model.ADDR_PARTIAL)
+    case.read(None, model.ADDR_SYNDROMES)
+    case.read_counters(None, (0, 3))
+    case.end(case.reg_model_next + 200)
+    return case
+
+
 CASES = [workload, back_to_back, frame_errors, review, stall, erasure, reset_core,
-         reset_rx, reset_cfg, reset_min, registers]
+         reset_rx, reset_cfg, reset_min, registers, counting]
 EXTRA_READS = {"frame_errors": frame_errors_reads}
 
 
