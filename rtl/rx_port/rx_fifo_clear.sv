@@ -16,7 +16,7 @@ module rx_fifo_clear (
   // at the synchronized release, and a core reset is seen here about five
   // cycles later than a receive reset, so it starts further on.
   localparam logic [4:0] WINDOW_OPEN = 5'd21;
-  localparam logic [4:0] WINDOW_CORE_START = 5'd5;
+  localparam logic [4:0] WINDOW_CORE_START = 5'd2;
   localparam logic [1:0] CLEAR_CYCLES = 2'd2;
 
   logic       core_reset_seen;
