@@ -23,7 +23,10 @@ reached, and the items that a full run would miss are listed in
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, see commit log |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, CI of e3e5906 |
+| FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
+| Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; sgu_top 27/30 and 19/20, rx_port 29/30 and 18/20 | `signoff --only`, CI of e3e5906 |
 | Setup at SS, rx_port, placed, ideal clocks | WNS at least -50 ps | -29.9 ps (lanes) | run 3 |
 | Setup at SS, sgu_top, placed, ideal clocks | WNS at least -50 ps | -19.4 ps (lanes) | run 5 |
 | Hold at FF, placed, before hold repair | met | -9.1 ps (rx_port), -16.1 ps (sgu_top) | runs 3, 5 |
@@ -31,12 +34,15 @@ reached, and the items that a full run would miss are listed in
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0%, 87.48 x 58.32 um | run 3 |
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.2%, 199.75 x 299.70 um | run 5 |
 | rx_port cells | 21,000 planned | 11,849 at synthesis, QUEUE_DEPTH 8 | run 3 |
-| sgu_top cells of its own | 16,000 planned | 37,117 at synthesis | run 5 |
-| FIFO output to link latency | at most 8 core cycles | not measured yet | |
+| sgu_top cells of its own | 16,000 planned | 38,167 at synthesis | `make sgu_top-synth` at d67d5d4 |
 | Lane report: pin-to-D minus pin-to-CK | within +/-50 ps, spread 40 ps | not measured yet (no clock tree) | |
 | rx_clk insertion and skew | 350 ps, 80 ps | not built yet | |
 | core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not built yet | |
 | Static IR drop | 1% partition, 2% top | not analysed yet | |
+
+Run numbers refer to the [run table](runs/index.rst). Run 5 placed the top
+with the RTL as it stood before commit 4783a1c, which changed only the
+register port's acknowledge; the top has not been placed again since.
 
 The figures of `sgu_top` rest on typical-only SRAM views and on timing
 models of the placed partition, so they are estimates.
@@ -50,9 +56,10 @@ and the self-checking bench, the constraints of both modes, and the flow
 through placement of both levels with partition views.
 
 Open: scan chain stitching and the scan shift simulation, clock trees,
-routing, GDS and the hand-off views, the own scripts (lane report, flat
-timing, clock insertion through the hierarchy, latency, SLVT share, four-state
-reset simulation) and every sign-off check after placement.
+routing, GDS and the hand-off views, the own scripts that need them (lane
+report, flat timing, clock insertion through the hierarchy, SLVT share,
+utilization) and every sign-off check after placement. RTL freeze has not
+been declared.
 
 ## Tools
 
