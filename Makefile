@@ -35,7 +35,7 @@ endef
 define openroad
 @echo "== $(1) $(2)"
 LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/$(2).tcl \
-  2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|MACRO|VIEW|\[ERROR)' || true; }
+  2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|MACRO|VIEW|CLOCK|LANES|\[ERROR)' || true; }
 endef
 
 # Stages of one level: synthesis, floorplan, power grid, global placement and placement
@@ -78,6 +78,42 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call openroad,$(1),place,5_place)
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
 endef
+
+# Stages after placement: clock tree with its repair, global and detailed routing, and filler with
+# the GDS and a picture of the routed block
+define routed_stages
+$(1)-cts: $(BUILD)/$(1)/6_cts.odb
+$(1)-route: $(BUILD)/$(1)/7_route.odb
+$(1)-final: $(BUILD)/$(1)/8_final.gds
+.PHONY: $(1)-cts $(1)-route $(1)-final
+
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/lanes.tcl) \
+    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call openroad,$(1),clock_tree,6_cts)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard flow/$(1)/lanes.tcl) constraints/$(1).sdc \
+    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call openroad,$(1),route,7_route)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
+    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp
+	$$(call openroad,$(1),final,8_final)
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>|' \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(BUILD)/$(1)/klayout.lyt
+	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_final.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file="" \
+	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/8_gds.log | { grep -E '^\[ERROR' || true; }
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.png $(KIT_LEFS) $(2)
+endef
+
+$(eval $(call routed_stages,rx_port,))
 
 RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
 

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF, with
-ideal clocks until the clock trees are built. Overflow and DRC counts need
-global and detailed routing, which no run has reached yet.
+ideal clocks until the clock trees are built (run 8 has them). Overflow and
+DRC counts need global and detailed routing, which no run has finished yet.
 
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  DRC    Area um2    Record
@@ -16,6 +16,8 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 5    sgu_top              detail place    -19.4    -1,323    -16.1    n/a       n/a    30,698      :doc:`sgu_top_place`
 6    sgu_top bench        bench           n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
 7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
+8    rx_port, depth 8     clock tree      +92.8    0         +2.5     n/a       n/a    3,266       :doc:`rx_port_cts`
+9    rx_port, depth 8     global route    n/a      n/a       n/a      stopped   n/a    3,266       :doc:`rx_port_cts`
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four

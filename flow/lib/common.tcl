@@ -53,3 +53,16 @@ proc report_stage {stage} {
     $::level $stage [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_wns] \
     $cells $area [expr {100.0 * $slvt / $cells}]]
 }
+
+# Print each clock's insertion and skew at the register clock pins, at both corners
+proc report_clocks {stage} {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {slow fast} {
+      set times [lmap {pin corners} $pins {expr {[dict get $corners $corner] * 1e12}}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts [format "CLOCK %s %s %s insertion mean %.1f min %.1f max %.1f skew %.1f ps, %d sinks" $stage $clock $corner \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $low $high [expr {$high - $low}] [llength $times]]
+    }
+  }
+}

@@ -35,3 +35,21 @@ set grid_connections {{M1 M2} {M2 M5} {M4 M5}}
 # Placement
 set place_density 0.72
 set unbuffered_ports {rx_data[*] rx_frame}
+
+# Clock tree and repair after it
+set constant_ports {scan_en test_mode}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 5
+set hold_margin 5
+
+# Hold repair may use the kit's delay cells, which the platform keeps from mapping. The scan
+# paths between neighbouring flops need about 2,800 buffers at both corners, over the tool's
+# default share of 20%.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# Routing
+set route_adjustment 0.15
+set route_slack_floor -20
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,34 @@
+# Routing
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage $out/6_cts.odb
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Route globally. The router stops on overflow that it cannot clear.
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $out/7_1_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clocks groute
+report_stage groute
+if {[file exists flow/$level/lanes.tcl]} {
+  source flow/$level/lanes.tcl
+  set capture_flops [lane_capture_flops]
+  report_lanes groute
+}
+write_db $out/7_1_groute.odb
+
+# Stop short of detailed routing while timing is still far from met
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_wns < $route_slack_floor || $hold_wns < $route_slack_floor} {
+  error [format "global route leaves setup %.1f ps and hold %.1f ps, below %.1f ps" $setup_wns $hold_wns $route_slack_floor]
+}
+
+# Route in detail
+detailed_route -output_drc $out/7_route.drc.rpt -droute_end_iter 64 -verbose 1
+set markers [llength [lsearch -all [split [read [set channel [open $out/7_route.drc.rpt]]][close $channel] \n] {violation type:*}]]
+puts "STAGE $level route drc $markers"
+write_db $out/7_route.odb

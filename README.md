@@ -15,9 +15,10 @@ the four partitions on the west edge, the bank SRAM block in the middle and
 the read region to the east.
 
 **The design is not signed off.** Both levels are placed on their designed
-floorplans. Clock trees, routing, GDS and a full `signoff run` have not been
-reached, and the items that a full run would miss are listed in
-`signoff/pending`.
+floorplans, and `rx_port` has its clock trees (run 8). Its global routing did
+not converge (run 9), so routing, GDS and a full `signoff run` have not been
+reached at either level, and the items that a full run would miss are listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,9 +36,9 @@ reached, and the items that a full run would miss are listed in
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.2%, 199.75 x 299.70 um | run 5 |
 | rx_port cells | 21,000 planned | 11,849 at synthesis, QUEUE_DEPTH 8 | run 3 |
 | sgu_top cells of its own | 16,000 planned | 38,167 at synthesis | `make sgu_top-synth` at d67d5d4 |
-| Lane report: pin-to-D minus pin-to-CK | within +/-50 ps, spread 40 ps | not measured yet (no clock tree) | |
-| rx_clk insertion and skew | 350 ps, 80 ps | not built yet | |
-| core_clk insertion and skew through the hierarchy | 600 ps, 100 ps | not built yet | |
+| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -26.0 to -12.7 ps at SS (spread 13.4), -33.0 to -28.1 ps at FF (spread 4.9), flow timing on placement parasitics; the lane report script is not written | run 8 |
+| rx_clk insertion and skew, rx_port | 350 ps, 80 ps | 218.6 ps mean, 34.3 ps skew at SS | run 8 |
+| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | rx_port alone: 215.9 ps mean, 27.2 ps skew at SS; the top's tree is not built | run 8 |
 | Static IR drop | 1% partition, 2% top | not analysed yet | |
 
 Run numbers refer to the [run table](runs/index.rst). Run 5 placed the top
@@ -85,6 +86,7 @@ Other targets:
 | Target | Result |
 | --- | --- |
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
+| `make rx_port-cts`, `rx_port-route`, `rx_port-final` | the partition's clock trees, routing, and filler with GDS |
 | `make rx_port-views` | the partition's abstract LEF and Liberty at SS, TT and FF |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
