@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
+THREADS ?= 6
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -102,36 +102,60 @@ $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
     constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
 	$$(stamp)
-$(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp
+$(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)
 	$$(call openroad,$(1),final,8_final)
 	sed 's|<lef-files>.*</lef-files>|<lef-files>$(LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>|' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(BUILD)/$(1)/klayout.lyt
-	klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_final.def \
-	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)" -rd seal_file="" \
+	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_final.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(3)" -rd seal_file="" \
 	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/8_gds.log | { grep -E '^\[ERROR' || true; }
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.png $(KIT_LEFS) $(2)
 endef
 
-$(eval $(call routed_stages,rx_port,))
+# The SRAMs come with an abstract only, so their cells stay empty in the top's GDS
+$(eval $(call routed_stages,rx_port,,,))
+$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*))
 
 RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
 
 $(eval $(call level_stages,rx_port,$(RTL_RX_PORT),,))
 $(eval $(call level_stages,sgu_top,$(RTL_SGU_TOP),$(RX_PORT_VIEWS),$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef))
 
-# Partition views for the top: abstract LEF and one timing model per corner, each in a session of
-# its own
-.PHONY: rx_port-views
-rx_port-views: $(RX_PORT_VIEWS)
-$(BUILD)/rx_port/views.stamp: $(BUILD)/rx_port/5_place.odb flow/lib/views.tcl flow/lib/timing_model.tcl constraints/rx_port.sdc $(FLOW_COMMON) FORCE
-	$(stamp)
-$(BUILD)/rx_port/views/rx_port.lef: $(BUILD)/rx_port/views.stamp
-	$(call openroad,rx_port,views,views_lef)
-$(BUILD)/rx_port/views/rx_port_%.lib: $(BUILD)/rx_port/views.stamp
-	@echo "== rx_port timing model $*"
-	LEVEL=rx_port OUT=$(BUILD)/rx_port THREADS=$(THREADS) VIEW_CORNER=$* openroad -no_init -no_splash -exit \
-	  flow/lib/timing_model.tcl 2>&1 | tee $(BUILD)/rx_port/views_$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
+# Views of a routed level: abstract LEF, one timing model per corner and the constraints of each
+# mode, each in an OpenROAD session of its own. The top reads the partition's LEF and models.
+define level_views
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+  $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+.PHONY: $(1)-views
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/8_final.gds flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/sdc_view.tcl \
+    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.stamp
+	$$(call openroad,$(1),views,views_lef)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	@echo "== $(1) timing model $$*"
+	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) VIEW_CORNER=$$* openroad -no_init -no_splash -exit \
+	  flow/lib/timing_model.tcl 2>&1 | tee $(BUILD)/$(1)/views_$$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/views.stamp
+	@echo "== $(1) constraints $$*"
+	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) VIEW_MODE=$$* openroad -no_init -no_splash -exit \
+	  flow/lib/sdc_view.tcl 2>&1 | tee $(BUILD)/$(1)/views_$$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
+endef
+$(eval $(call level_views,rx_port))
+$(eval $(call level_views,sgu_top))
+
+# Hand-off: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
+# mode, for both levels
+.PHONY: views
+views: rx_port-views sgu_top-views
+	for level in rx_port sgu_top; do \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  cp $(BUILD)/$$level/8_final.gds $(BUILD)/$$level/8_final.v $(BUILD)/$$level/8_final.spef \
+	    $(BUILD)/$$level/views/* $(BUILD)/handoff/$$level/; \
+	done
+	@ls -l $(BUILD)/handoff/*
 
 # Continuous integration: rx_port through global placement, with its constraints, macros and supplies
 # checked, then the floorplan check on that database and on the settings of both levels
@@ -179,3 +203,23 @@ test-reset-xcheck:
 
 test-latency:
 	tests/latency/run.sh
+
+# Own checks on the final layouts, each with its bad-input test
+.PHONY: slvt-share utilization lane-report test-slvt-share test-utilization test-lane-report
+slvt-share:
+	scripts/slvt_share
+
+utilization:
+	scripts/utilization
+
+lane-report:
+	scripts/lane_report
+
+test-slvt-share:
+	tests/slvt_share/run.sh
+
+test-utilization:
+	tests/utilization/run.sh
+
+test-lane-report:
+	tests/lane_report/run.sh

@@ -646,9 +646,12 @@ Partition
 
 ``rx_clk`` sits at the middle of the west edge, with the 17 lane pins spread
 evenly on both sides of it and ``rx_rst_n`` beyond them. The capture flops
-and their delay lines form a column along the west edge. The deframer, CRC
-and FIFO storage fill the west third (the ``rx_clk`` domain), and the bank
-queues the east two thirds. The ``wq_`` and ``ev_`` pins, ``core_clk`` and
+and their delay lines form a column along the west edge. The deframer, CRC,
+FIFO storage and the FIFO's read multiplexer fill a region on the west edge,
+sized to their share of the cell area (about 26 um of the 85 um), and the bank
+queues the rest. The read multiplexer sits with the storage so that only its
+41 outputs and 32 selects cross the region's edge, not the 1,312 storage
+outputs. The ``wq_`` and ``ev_`` pins, ``core_clk`` and
 ``core_rst_n`` are on the east edge, and the scan pins on the south edge. The
 partition routes on M1 to M5.
 

@@ -157,8 +157,10 @@ if {$level eq "rx_port"} {
   check "[llength $column] capture cells fixed within 3 um of the west core edge" \
     {[llength $column] == 34 * 5 && ![llength $loose]} "[llength $column] found, loose: [lrange $loose 0 4]"
   set region [$block findRegion rx_clk_domain]
-  check "rx_clk domain region covers the west third" \
-    {$region ne "NULL" && abs([[lindex [$region getBoundaries] 0] xMax] - [$core xMin] - [$core dx] / 3) < $dbu}
+  check "rx_clk domain region spans the west edge, a fifth to two fifths of the core wide" \
+    {$region ne "NULL" && [set box [lindex [$region getBoundaries] 0]] ne "" && [$box xMin] == [$core xMin] &&
+     [$box yMin] == [$core yMin] && [$box yMax] == [$core yMax] &&
+     [$box getDX] >= [$core dx] / 5 && [$box getDX] <= 2 * [$core dx] / 5}
 }
 
 # Top macros: orientation and channels

@@ -3,8 +3,8 @@ design = "designs/rx_port.json"
 
 [files]
 synth = "build/rx_port/1_synth.v"
-odb = "build/rx_port/6_final.odb"
-gds = "build/rx_port/6_final.gds"
+odb = "build/rx_port/8_final.odb"
+gds = "build/rx_port/8_final.gds"
 
 [[mode]]
 name = "func"

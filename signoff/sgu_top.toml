@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sgu_top/1_synth.v"
-odb = "build/sgu_top/6_final.odb"
-gds = "build/sgu_top/6_final.gds"
+odb = "build/sgu_top/8_final.odb"
+gds = "build/sgu_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ model = ["sim/fakeram_32x46.sv"]
 [[macro]]
 name = "rx_port"
 lef = "build/rx_port/views/rx_port.lef"
-gds = "build/rx_port/6_final.gds"
+gds = "build/rx_port/8_final.gds"
 lib = { slow = "build/rx_port/views/rx_port_ss.lib", typical = "build/rx_port/views/rx_port_tt.lib", fast = "build/rx_port/views/rx_port_ff.lib" }
 
 # Scan chain ports

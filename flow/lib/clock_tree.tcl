@@ -19,8 +19,15 @@ detailed_placement
 # Build the trees
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
 global_connect
 detailed_placement
+
+# Stitch the chains again leaf by leaf. A scan link between flops on one leaf has about 10 ps of
+# hold slack at FF, while one between leaves needs a hold buffer about half the time.
+stitch_scan_chains leaf
 
 # Read the constraints again now that the port budgets can follow the tree
 set ::clock_tree_built 1

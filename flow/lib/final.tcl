@@ -10,8 +10,14 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Save the database, its DEF and its netlist ahead of extraction, which drops the router's patches
+write_db $out/8_final.odb
+write_def $out/8_final.def
+write_verilog $out/8_final.v
+
 # Time the routed block on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/8_final.spef
 report_clocks final
 report_stage final
 if {[file exists flow/$level/lanes.tcl]} {
@@ -20,10 +26,7 @@ if {[file exists flow/$level/lanes.tcl]} {
   report_lanes final
 }
 
-# Save the stage, its netlist and its reports
-write_db $out/8_final.odb
-write_def $out/8_final.def
-write_verilog $out/8_final.v
+# Save the reports
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded > $out/8_final.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \

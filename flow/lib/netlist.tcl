@@ -60,25 +60,56 @@ proc reset_synchronizers {} {
   return [dict values $found]
 }
 
-# Stitch one chain per clock domain, in name order or, once placed, in bands across the core.
+# Sort key of a point in bands 5 um tall across the core, east and west in turn
+proc band_key {x y} {
+  set band [expr {int($y / (5.0 * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+  return [format "%06d %012d" $band [expr {$band % 2 ? 1000000000 - $x : $x}]]
+}
+
+# Stitch one chain per clock domain, in name order, in placement order, or once the tree is
+# built, by leaf: each leaf net's flops in a row, the leaves in placement order.
 # Falling-edge flops lead each chain, and no chain ends on a synchronizer's first stage.
 proc stitch_scan_chains {order} {
   set block [ord::get_db_block]
   set chains [dict create]
+  set leaves [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {^SDF([HL])} [[$inst getMaster] getName] -> edge]} continue
     set domain [clock_source [$inst findITerm CLK]]
     if {![dict exists $::scan_chains $domain]} {
       error "scan flop [$inst getName] is clocked from '$domain', which has no chain"
     }
-    if {$order eq "name"} {
-      set key [$inst getName]
-    } else {
-      lassign [$inst getLocation] x y
-      set band [expr {int($y / (5.0 * [$block getDbUnitsPerMicron]))}]
-      set key [format "%06d %012d" $band [expr {$band % 2 ? 1000000000 - $x : $x}]]
+    lassign [$inst getLocation] x y
+    switch $order {
+      name {set key [$inst getName]}
+      location {set key [band_key $x $y]}
+      leaf {
+        set leaf [[$inst findITerm CLK] getNet]
+        dict lappend leaves $leaf [list $x $y]
+        set key [list $leaf [format %012d $x]]
+      }
     }
     dict lappend chains $domain [list [expr {$edge eq "L" ? 0 : 1}] $key $inst]
+  }
+
+  # Order the leaves by the centre of their flops
+  if {$order eq "leaf"} {
+    set leaf_keys [dict create]
+    dict for {leaf points} $leaves {
+      set x_sum 0
+      set y_sum 0
+      foreach point $points {
+        set x_sum [expr {$x_sum + [lindex $point 0]}]
+        set y_sum [expr {$y_sum + [lindex $point 1]}]
+      }
+      dict set leaf_keys $leaf [band_key [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]
+    }
+    dict for {domain members} $chains {
+      dict set chains $domain [lmap member $members {
+        lassign $member edge key inst
+        list $edge "[dict get $leaf_keys [lindex $key 0]] [lindex $key 0] [lindex $key 1]" $inst
+      }]
+    }
   }
   dict for {domain members} $chains {
     set index [dict get $::scan_chains $domain]
@@ -92,11 +123,17 @@ proc stitch_scan_chains {order} {
     set flops [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set old_nets {}
     foreach inst $flops {
       set scan_input [$inst findITerm SI]
+      set old_net [$scan_input getNet]
       $scan_input disconnect
       $scan_input connect $previous
+      lappend old_nets $old_net
       set previous [[$inst findITerm QN] getNet]
+    }
+    foreach net $old_nets {
+      remove_unloaded_buffers $net
     }
     connect_scan_output $index $previous
     puts "SCAN chain $index $domain flops [llength $flops]"
@@ -137,4 +174,21 @@ proc remove_unused_ties {net} {
     odb::dbNet_destroy $net
     remove_unused_ties $input
   }
+}
+
+# Remove the buffers that drove only the old scan links, once a chain is stitched again
+proc remove_unloaded_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver $iterm
+  }
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} return
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  remove_unloaded_buffers $input
 }

@@ -13,15 +13,15 @@ set corner [dict get {SS slow TT typical FF fast} $library]
 foreach file [concat [cell_libs $library] [dict get $macro_views $corner]] {
   read_liberty $file
 }
-read_db $out/5_place.odb
-source $platform_dir/setRC.tcl
+read_db $out/8_final.odb
 
 # Read the constraints without the port drivers, which the model would otherwise count into
 # every arc
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+read_spef $out/8_final.spef
 
 set view $out/views/${top}_$::env(VIEW_CORNER).lib
 write_timing_model -library_name ${top}_$::env(VIEW_CORNER) -cell_name $top $view

@@ -70,7 +70,7 @@ set x $spine_x
 set stage_input $root_net
 set spine_nets [list $trunk]
 for {set stage 0} {$stage < $spine_delay_stages} {incr stage} {
-  set stage_net [odb::dbNet_create $block rx_spine_delay$stage]
+  set stage_net [odb::dbNet_create $block rx_spine_stage$stage]
   set cell [place_spine_cell rx_spine_delay$stage BUFx2_ASAP7_75t_L $stage_input $stage_net $x $pin_y]
   set x [expr {$x + [[$cell getMaster] getWidth]}]
   set stage_input $stage_net

@@ -123,15 +123,64 @@ foreach inst [$block getInsts] {
   }
   dict set members [$inst getName] $domain 1
 }
-set west_edge [expr {[$core_box xMin] + [$core_box dx] / 3}]
+set rx_cells {}
+dict for {name domains} $members {
+  if {[dict keys $domains] eq "rx_clk"} {
+    lappend rx_cells [$block findInst $name]
+  }
+}
+
+# Add the FIFO's read multiplexer, the logic between the storage flops and the next flops. Left
+# to the core_clk side, it drew all 1,312 storage outputs across the region's edge, and one
+# global-routing edge there took 2,606 wires (GRT-0229).
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match u_fifo_storage.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend frontier [[$inst findITerm QN] getNet]
+  }
+}
+set read_side [dict create]
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$cell getMaster] getName]] || [dict exists $read_side [$cell getName]]} continue
+    dict set read_side [$cell getName] 1
+    lappend rx_cells $cell
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "REGION read multiplexer: [dict size $read_side] cells"
+
+set rx_area 0.0
+foreach inst $rx_cells {
+  set master [$inst getMaster]
+  set rx_area [expr {$rx_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isFixed] && [$master getType] ne "CORE_WELLTAP"} {
+    set rx_area [expr {$rx_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# Size the region to the domain's share of the cell area, so that both domains are placed at the
+# same density. A region of a fixed third left its corners empty and packed the core_clk domain
+# to about 75% after the tree, which global routing could not clear.
+set region_width [expr {[$core_box dx] * $rx_area / $cell_area}]
+set region_width [expr {round($region_width / ($site_width * $dbu)) * round($site_width * $dbu)}]
+set west_edge [expr {[$core_box xMin] + $region_width}]
 set region [odb::dbRegion_create $block rx_clk_domain]
 odb::dbBox_create $region [$core_box xMin] [$core_box yMin] $west_edge [$core_box yMax]
 set group [odb::dbGroup_create $region rx_clk_domain]
-set count 0
-dict for {name domains} $members {
-  if {[dict keys $domains] eq "rx_clk"} {
-    $group addInst [$block findInst $name]
-    incr count
-  }
+foreach inst $rx_cells {
+  $group addInst $inst
 }
-puts "REGION rx_clk_domain: $count cells in the west third"
+puts [format "REGION rx_clk_domain: %d cells, %.1f um2, %.2f um wide" [llength $rx_cells] $rx_area \
+  [expr {double($region_width) / $dbu}]]
