@@ -157,6 +157,13 @@ views: rx_port-views sgu_top-views
 	done
 	@ls -l $(BUILD)/handoff/*
 
+# Both levels from the RTL to GDS and their views, then sign-off and the own checks on them. The
+# sign-off command's verdicts stay open while signoff/pending lists misses, and the summary counts
+# them as failed.
+.PHONY: signoff
+signoff: views
+	scripts/signoff.sh
+
 # Continuous integration: rx_port through global placement, with its constraints, macros and supplies
 # checked, then the floorplan check on that database and on the settings of both levels
 .PHONY: ci-flow check-floorplan test-floorplan-check
@@ -223,3 +230,12 @@ test-utilization:
 
 test-lane-report:
 	tests/lane_report/run.sh
+
+# Scan shift simulation of both levels' final netlists, and its bad-input test on the partition
+.PHONY: scan-shift test-scan-shift
+scan-shift: $(BUILD)/rx_port/8_final.gds $(BUILD)/sgu_top/8_final.gds
+	LEVEL=rx_port scripts/scan_shift
+	LEVEL=sgu_top scripts/scan_shift
+
+test-scan-shift: $(BUILD)/rx_port/8_final.gds
+	tests/scan_shift/run.sh

@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 
 # Hand-built clock structure of the level, and the nets left to the tree tool
 source flow/$level/clock.tcl
+join_regions
 detailed_placement
 
 # Build the trees
@@ -23,6 +24,7 @@ if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
 global_connect
+join_regions
 detailed_placement
 
 # Stitch the chains again leaf by leaf. A scan link between flops on one leaf has about 10 ps of
@@ -58,6 +60,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 global_connect
+join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

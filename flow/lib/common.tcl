@@ -66,3 +66,21 @@ proc report_clocks {stage} {
     }
   }
 }
+
+# Let the cells that lie inside a region join its group, since the legalizer treats a region as a
+# fence and would push new buffers out of it, away from their loads
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}

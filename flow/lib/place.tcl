@@ -23,22 +23,8 @@ repair_design
 repair_timing -setup -skip_last_gasp
 global_connect
 
-# Cells that global placement left inside a region join its group, since the legalizer treats a
-# region as a fence
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # Legalize
+join_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,6 +6,10 @@ open_stage $out/6_cts.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
+if {[file exists flow/$level/lanes.tcl]} {
+  source flow/$level/lanes.tcl
+  set capture_flops [lane_capture_flops]
+}
 
 # Route globally. The router stops on overflow that it cannot clear.
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
@@ -13,10 +17,22 @@ global_route -congestion_iterations 100 -congestion_report_file $out/7_1_groute.
 estimate_parasitics -global_routing
 report_clocks groute
 report_stage groute
-if {[file exists flow/$level/lanes.tcl]} {
-  source flow/$level/lanes.tcl
-  set capture_flops [lane_capture_flops]
-  report_lanes groute
+
+# Repair setup and hold on the routed wires, and route the changed nets again
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+global_connect
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/7_1_groute.congestion.rpt
+estimate_parasitics -global_routing
+report_clocks grepair
+report_stage grepair
+if {[info exists capture_flops]} {
+  report_lanes grepair
 }
 write_db $out/7_1_groute.odb
 

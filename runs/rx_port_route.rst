@@ -1,0 +1,91 @@
+rx_port scan restitch, region and routing
+=========================================
+
+Runs 10 to 12 took ``rx_port`` from a new floorplan to a routed database
+(commit 5b07987 and the routing changes after it, THREADS=6).
+
+Hold buffers
+------------
+
+Run 8 needed 2,827 hold buffers. A probe of its tree database (before hold
+repair, FF, placement parasitics) split the scan links by whether both flops
+hang on one clock-tree leaf:
+
+===================  =====  ==========================
+Scan links           Count  Hold slack below +5 ps
+===================  =====  ==========================
+on one leaf          668    none (all +10 ps or more)
+between leaves       4,960  2,764
+===================  =====  ==========================
+
+The chains had been stitched in bands across the core at global placement,
+before any leaf existed. The clock stage now stitches them again leaf by
+leaf right after ``clock_tree_synthesis`` (flops of one leaf in a row, the
+leaves in placement order, falling-edge flops first, no chain ending on a
+synchronizer's first stage). Hold repair then inserted 146 buffers
+(RSZ-0032), and the block fell from 15,754 to 13,100 cells.
+
+Global routing
+--------------
+
+Run 10 routed that tree database globally and stopped at once:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (42, 66) usage=2606 limit=2600
+
+Gcell column 42 lies at x = 22.7 um, on the east edge of the ``rx_clk``
+region, which held the FIFO storage while its read multiplexer stayed with
+the ``core_clk`` logic outside. All 1,312 storage outputs crossed that edge.
+The region now takes the multiplexer too (940 cells, found as the logic
+between the storage flops and the next flops) and is sized to its cells'
+share of the area (25.97 um of 85.32 um) in place of a fixed third, so that
+both domains are placed at one density. Only the multiplexer's 41 outputs and
+32 selects cross the edge.
+
+Run 11 then routed globally without overflow, but the ``rx_clk`` insertion
+rose from 235 ps to 321 ps at SS (skew 86 ps) and hold fell to -34.7 ps. The
+legalizer had pushed the storage's clock buffers out of the region, which it
+treats as a fence, away from their flops:
+
+.. code-block:: text
+
+   56.00  194.51 ^ clkbuf_2_0__f_u_fifo_storage.g_entry[20].entry_clk/Y (BUFx12_ASAP7_75t_L)
+
+Every legalization now first lets the cells that lie inside a region join its
+group, and global routing is followed by setup and hold repair with
+incremental routing.
+
+Run 12
+------
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2              118929         46049           38.72%             0 /  0 /  0
+   M3              191256         76056           39.77%             0 /  0 /  0
+   M4              148355         42186           28.44%             0 /  0 /  0
+   M5              143016         12738            8.91%             0 /  0 /  0
+
+==================  =========  ======  =======  ======  ========
+Stage               WNS SS ps  TNS ps  Hold ps  Cells   Area um2
+==================  =========  ======  =======  ======  ========
+placement           -29.9      -913    -9.5     11,483  2,757
+tree, repaired      +90.8      0       +3.3     13,066  3,072
+global route        +86.2      0       +1.6     13,066  3,072
+global route, fix   +86.2      0       +5.1     13,095  3,074
+==================  =========  ======  =======  ======  ========
+
+========  ======  =========  =========  =====
+Clock     Corner  Mean ps    Range ps   Skew
+========  ======  =========  =========  =====
+core_clk  SS      221.3      205-230    25.5
+core_clk  FF      124.7      118-131    12.7
+rx_clk    SS      210.5      198-227    28.3
+rx_clk    FF      120.3      112-129    16.7
+========  ======  =========  =========  =====
+
+The lane figure at global route lies between -22.5 and -11.2 ps at SS (spread
+11.4 ps) and between -27.2 and -20.0 ps at FF (spread 7.3 ps). These are the
+flow's own figures with global-route parasitics; the routed figures come from
+the lane report on the extracted netlist.
