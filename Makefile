@@ -239,3 +239,17 @@ scan-shift: $(BUILD)/rx_port/8_final.gds $(BUILD)/sgu_top/8_final.gds
 
 test-scan-shift: $(BUILD)/rx_port/8_final.gds
 	tests/scan_shift/run.sh
+
+# Flat timing and clock insertion through the hierarchy, on the final netlists and SPEFs
+.PHONY: flat-timing clock-hierarchy test-flat-timing test-clock-hierarchy
+flat-timing:
+	scripts/flat_timing
+
+clock-hierarchy:
+	scripts/clock_hierarchy
+
+test-flat-timing:
+	tests/flat_timing/run.sh
+
+test-clock-hierarchy:
+	tests/clock_hierarchy/run.sh
