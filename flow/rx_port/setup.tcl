@@ -53,3 +53,7 @@ set hold_buffer_percent 40
 set route_adjustment 0.15
 set route_slack_floor -20
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Detailed routing stops after its first iteration and leaves its markers for sign-off. Run 12 took
+# 28 minutes for that iteration and 37 for each of the next two, which left 2,132 markers.
+set route_iterations 1
