@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided
-something. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF, with
-ideal clocks until the clock trees are built (run 8 has them). Overflow and
-DRC counts need global and detailed routing, which no run has finished yet.
+something, with the commit that holds its scripts. Setup is at SS with 5% OCV
+and 30 ps uncertainty, hold at FF, with ideal clocks until the clock trees are
+built (run 8 and later). Flow figures use the flow's own parasitics
+(placement or global-route estimates) until the final stage extracts them.
 
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  DRC    Area um2    Record

@@ -52,8 +52,16 @@ set hold_buffer_percent 40
 # Routing
 set route_adjustment 0.15
 set route_slack_floor -20
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
+# with its own (DPL-0050)
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
-# Detailed routing stops after its first iteration and leaves its markers for sign-off. Run 12 took
-# 28 minutes for that iteration and 37 for each of the next two, which left 2,132 markers.
+# Detailed routing stops after its second iteration (the router counts from 0) and leaves its
+# markers for sign-off. Run 12 took 28 minutes for the first and 37 for each of the next two, which
+# left 2,132 markers.
 set route_iterations 1

@@ -57,6 +57,14 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Round a coordinate up onto the M4 and M5 tracks. Both levels take their tracks from the platform
+# with the same offset, so a partition whose origin lies on the pitch has its pins on the top's
+# tracks. Off them, the detailed router found no access to its core_clk pins (DRT-0073, run 14).
+set track_pitch [[[$db getTech] findLayer M4] getPitch]
+proc on_tracks {value} {
+  return [expr {(($value + $::track_pitch - 1) / $::track_pitch) * $::track_pitch}]
+}
+
 # Partition column on the west core edge, u_port0 to the north, with 8 um channels
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [$partition_master getWidth]
@@ -65,11 +73,11 @@ set channel [on_rows $partition_channel]
 set column_height [expr {4 * $partition_height + 3 * $channel}]
 set centre_y [expr {[$core_box yMin] + [$core_box dy] / 2}]
 set column_top [expr {[$core_box yMin] + [on_rows [expr {($centre_y - [$core_box yMin] + $column_height / 2.0) / $dbu}]]}]
-set x [$core_box xMin]
+set x [on_tracks [$core_box xMin]]
 set y $column_top
 foreach inst $partitions {
   set y [expr {$y - $partition_height}]
-  place $inst $x $y R0
+  place $inst $x [on_tracks $y] R0
   set y [expr {$y - $channel}]
 }
 

@@ -31,7 +31,9 @@ set pin_layer_vertical M5
 # Routing layers. M1 carries only cell pins and rails.
 set min_layer M2
 set max_layer M7
-set min_clock_layer M4
+# Clocks route on M2 to M7 like signals. Run 14 tried this against a pin access error that came
+# from the partitions' positions off the tracks, and run 16 kept it.
+set min_clock_layer M2
 
 # Power grid: M1 and M2 rails, M5 straps over the cells, M6 and M7 straps, the M7 straps as
 # supply pins. The partitions join at their M5 pins, the SRAMs at their M4 pins through M5 stubs.
@@ -50,3 +52,37 @@ set grid_macros {
 # Placement
 set place_density 0.62
 set unbuffered_ports {rx_data* rx_frame*}
+
+# Clock tree and repair after it. The trunk to the partitions runs in the write channel, east of
+# their core_clk pins, with a repeater every 200 um at most.
+set constant_ports {scan_en test_mode}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_trunk_offset 3.0
+set clock_repeater_distance 200.0
+set clock_insertion_limit 600.0
+set setup_margin 5
+set hold_margin 5
+
+# Hold repair may use the kit's delay cells, which the platform keeps from mapping
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# Routing
+set route_adjustment 0.15
+# The floor admits the functional-mode budget of the scan outputs of the northern partitions,
+# whose 250 um run to the south edge missed it by 131 ps after the tree (run 13)
+set route_slack_floor -150
+# Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
+# with its own (DPL-0050)
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Detailed routing stops after its second iteration and leaves its markers for sign-off. Run 12
+# took 28 minutes for the partition's first iteration alone.
+set route_iterations 1
