@@ -104,7 +104,7 @@ $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/final.tcl flow/lib
 	$$(stamp)
 $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)
 	$$(call openroad,$(1),final,8_final)
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(LEF_DIR)/asap7_tech_1x_201209.lef</lef-files>|' \
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(2),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(BUILD)/$(1)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/8_final.def \
 	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(3)" -rd seal_file="" \

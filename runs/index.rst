@@ -19,10 +19,21 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
 8    rx_port, depth 8     clock tree      +92.8    0         +2.5     n/a       n/a    3,266       :doc:`rx_port_cts`
 9    rx_port, depth 8     global route    n/a      n/a       n/a      stopped   n/a    3,266       :doc:`rx_port_cts`
+10   rx_port              global route    n/a      n/a       n/a      GRT-0229  n/a    3,075       :doc:`rx_port_route`
+11   rx_port              global route    +102.2   0         -34.7    0         n/a    3,075       :doc:`rx_port_route`
+12   rx_port              detail route    +86.2    0         +5.1     0         n/a    3,074       :doc:`rx_port_route`
+13   sgu_top              clock tree      -130.7   -250      +3.9     n/a       n/a    31,417      :doc:`sgu_top_route`
+14   sgu_top              global route    -72.6    -140      -0.8     0         n/a    31,473      :doc:`sgu_top_route`
+15   rx_port              final           +69.6    0         -22.6    0         2,383  3,074       :doc:`rx_port_route`
+16   sgu_top              global route    -72.9    -723      -1.8     0         n/a    31,521      :doc:`sgu_top_route`
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
 partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
 views and on timing models of the placed partition, so they are estimates.
 The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
-5.
+5, ``rx_port_final.png`` run 15. Runs 10 to 12 and 15 used commits 5b07987,
+f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
+leaves out fillers and decaps, and its timing is the flow's on extracted
+parasitics; sign-off's own figures for run 15 (setup +86.5 ps at SS, hold
++3.5 ps at FF, in both modes) are in the README.

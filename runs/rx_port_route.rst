@@ -89,3 +89,61 @@ The lane figure at global route lies between -22.5 and -11.2 ps at SS (spread
 11.4 ps) and between -27.2 and -20.0 ps at FF (spread 7.3 ps). These are the
 flow's own figures with global-route parasitics; the routed figures come from
 the lane report on the extracted netlist.
+
+Run 12's detailed routing (64 iterations allowed) took 28 minutes for its
+first iteration and 37 for each of the next two, leaving 11,398, 2,383 and
+2,132 markers, and was stopped in its fourth. For the first full pass the
+partition's routing stops after its second iteration (the router counts from
+0) and keeps its markers for sign-off to show.
+
+Run 15
+------
+
+Run 15 repeated run 12 with detailed routing capped (commit e299b44, with
+the earlier stages kept by ``make -o``). The final stage first stopped on
+``[ERROR DPL-0050] No fillers found for LVTN``, because only RVT fillers were
+listed, and was run again with fillers and decaps of all three flavours.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2383.
+   STAGE rx_port final wns_ps 69.6 tns_ps 0.0 hold_wns_ps -22.6 cells 27447 area_um2 4770.3 slvt_pct 0.6
+
+=======================  =====
+Router marker            Count
+=======================  =====
+Lef58EolKeepOut          925
+Metal Spacing            501
+Short                    321
+Recheck                  292
+Lef58SpacingEndOfLine    216
+Lef58CutSpacingTable     121
+Cut Short                7
+=======================  =====
+
+The cell count and area of the final stage include fillers and decaps. On
+extracted parasitics the clocks come out faster than the global-route
+estimate:
+
+========  ======  =========  =========  =====
+Clock     Corner  Mean ps    Range ps   Skew
+========  ======  =========  =========  =====
+core_clk  SS      161.6      152-163    11.1
+core_clk  FF      92.4       90-93      3.3
+rx_clk    SS      161.1      158-187    29.2
+rx_clk    FF      92.4       90-102     12.1
+========  ======  =========  =========  =====
+
+The lane figure (flow timing on the extracted parasitics) lies between +4.0
+and +7.5 ps at SS (spread 3.4 ps) and between -12.9 and -7.7 ps at FF (spread
+5.1 ps). The delay lines were sized at the tree against the estimated spine,
+which the extraction made faster than the rest of ``rx_clk``, so the lanes
+moved about 25 ps from the aimed -20 ps while staying inside the +/-50 ps.
+
+The worst hold paths at FF are from ports (``scan_in[1]`` to the first rx
+chain flop, -16.5 ps; ``rx_rst_n`` to its synchronizer, -8.7 ps) and two
+queue paths (-2.2 and -0.9 ps). They and the router's markers are left for
+an ECO on the routed database; none was run.
+
+.. image:: rx_port_final.png
+   :width: 600

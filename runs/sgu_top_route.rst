@@ -48,3 +48,19 @@ pin lay between two tracks. A probe that moved ``u_port0`` alone onto the
 pitch cleared its error and left the other three. Letting clocks use M2 and
 M3 did not help. The floorplan now rounds each partition's origin up onto
 the track pitch, and run 16 started again from the floorplan.
+
+Run 16 (partitions on the tracks, views from the partition's final database
+of run 15) routed globally without overflow, with setup at -72.9 ps (the
+scan outputs in functional mode) and hold at -1.8 ps after repair. Detailed
+routing then stopped in its first iteration on SRAM pins that still lay off
+the tracks:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_difference.g_reference\[1\].u_reference.rdata[30] in worker of routeBox ( 131670 151620 ) ( 135660 155610 ).
+
+The floorplan now rounds every macro's origin onto the track pitch, SRAMs
+included, and detailed routing stops after its first iteration. That run
+(run 17) was started from the floorplan and had not finished when this
+record was written, so the top has no routed database, GDS or sign-off run
+yet.

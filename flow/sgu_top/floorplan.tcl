@@ -51,18 +51,18 @@ proc on_rows {um} {
   set row [expr {round($::row_height * $::dbu)}]
   return [expr {round($um * $::dbu / $row) * $row}]
 }
-proc place {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-}
-
-# Round a coordinate up onto the M4 and M5 tracks. Both levels take their tracks from the platform
-# with the same offset, so a partition whose origin lies on the pitch has its pins on the top's
-# tracks. Off them, the detailed router found no access to its core_clk pins (DRT-0073, run 14).
+# Place a macro with its origin rounded up onto the M4 and M5 tracks. Partitions and SRAMs take
+# their tracks from the platform with the same offset, so a macro whose origin lies on the pitch
+# has its pins on the top's tracks. Off them, the detailed router found no access to the
+# partitions' core_clk pins (DRT-0073, run 14) and no path to some SRAM pins (DRT-0255, run 16).
 set track_pitch [[[$db getTech] findLayer M4] getPitch]
 proc on_tracks {value} {
   return [expr {(($value + $::track_pitch - 1) / $::track_pitch) * $::track_pitch}]
+}
+proc place {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [on_tracks $x] [on_tracks $y]
+  $inst setPlacementStatus FIRM
 }
 
 # Partition column on the west core edge, u_port0 to the north, with 8 um channels
@@ -73,11 +73,11 @@ set channel [on_rows $partition_channel]
 set column_height [expr {4 * $partition_height + 3 * $channel}]
 set centre_y [expr {[$core_box yMin] + [$core_box dy] / 2}]
 set column_top [expr {[$core_box yMin] + [on_rows [expr {($centre_y - [$core_box yMin] + $column_height / 2.0) / $dbu}]]}]
-set x [on_tracks [$core_box xMin]]
+set x [$core_box xMin]
 set y $column_top
 foreach inst $partitions {
   set y [expr {$y - $partition_height}]
-  place $inst $x [on_tracks $y] R0
+  place $inst $x $y R0
   set y [expr {$y - $channel}]
 }
 

@@ -83,6 +83,6 @@ foreach vt {R L SL} {
   }
 }
 
-# Detailed routing stops after its second iteration and leaves its markers for sign-off. Run 12
-# took 28 minutes for the partition's first iteration alone.
-set route_iterations 1
+# Detailed routing stops after its first iteration (the router counts from 0) and leaves its
+# markers for sign-off. The first iteration took 56 minutes at the top (runs 14 and 16).
+set route_iterations 0
