@@ -43,7 +43,7 @@ so it has no GDS and no sign-off run yet.
 | core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | rx_port alone 207.3 ps mean, 26.5 ps skew at SS (sign-off); top flops 433.7 to 512.5 ps, 78.9 ps skew (flow, after the tree) | runs 13, 15 |
 | Static IR drop | 1% partition, 2% top | 0.19% (rx_port) | sign-off run 15 |
 | Power, rx_port | | 2.92 mW on the workload | sign-off run 15 |
-| Detailed routing | no marker | rx_port 2,383 router markers after two iterations | run 15 |
+| Detailed routing and DRC | no marker | rx_port 2,383 router markers after two iterations, 138 deck markers in 7 rules | run 15 |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
