@@ -87,7 +87,7 @@ $(1)-route: $(BUILD)/$(1)/7_route.odb
 $(1)-final: $(BUILD)/$(1)/8_final.gds
 .PHONY: $(1)-cts $(1)-route $(1)-final
 
-$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/lanes.tcl) \
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/lanes.tcl flow/$(1)/clock_report.tcl) \
     constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.stamp

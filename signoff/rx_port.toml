@@ -57,3 +57,48 @@ input_ns = [0.0, 4.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Scan chains are stitched after the clock tree, so neither the RTL nor the synthesized netlist has
+# them
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan multiplexers and chain outputs are stitched on the placed database after the clock tree"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_write.g_read_sync[*].u_sync.d_reg", "u_fifo_read.g_publish_sync[*].u_sync.d_reg"]
+stages = 3
+reason = "Gray-coded FIFO pointers, one bit to each three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clear.clear_request_reg", "u_clear.clear_ack_reg", "u_clear.core_reset_seen_reg"]
+stages = 3
+reason = "levels of the FIFO clear handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_events.g_sync[*].u_sync.d_reg"]
+stages = 3
+reason = "event toggles, which change at most once in a record"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.stage[*]_reg"]
+reason = "receive reset pin, asserted asynchronously and released through its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage[*]_reg"]
+reason = "core reset pin, asserted asynchronously and released through its three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_storage.entry[*]_reg"]
+to = ["push_data[*]_reg", "u_fifo_read.out_bank[*]_reg"]
+reason = "FIFO words, written a cycle before the write pointer moves and read only when the synchronized write pointer shows them"

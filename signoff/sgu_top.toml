@@ -15,6 +15,14 @@ sdc = ["constraints/sgu_top.sdc"]
 name = "shift"
 sdc = ["constraints/sgu_top.sdc"]
 
+# The top's own chains are stitched after the clock tree, and the partitions' chain ports are
+# wired to the top's scan ports in the RTL already
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan multiplexers of the top's own flops and chain outputs 0 and 1 are stitched on the placed database after the clock tree"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]

@@ -324,6 +324,21 @@ module sgu_tb;
         $finish(0);
     end
 
+    // Hold the design's assertions off until every reset pin has been released once. Gate-level
+    // runs start from random state, and the reset synchronizers need three edges to clear it.
+    initial begin
+        $assertoff;
+        fork
+            @(posedge core_rst_n);
+            @(posedge cfg_rst_n);
+            @(posedge rx_rst_n[0]);
+            @(posedge rx_rst_n[1]);
+            @(posedge rx_rst_n[2]);
+            @(posedge rx_rst_n[3]);
+        join
+        $asserton;
+    end
+
     // Core reset edges
     always @(negedge core_rst_n) begin
         core_reset_low_cycle = core_cycle;
@@ -338,6 +353,10 @@ module sgu_tb;
         lost_mark = '{syndromes_total, syndromes_total};
         partial_mark = '{partial_total, partial_total};
         finish_phase(1'b1);
+        for (int link = 0; link < 4; link++) begin
+            held_valid[link] = 1'b0;
+            pending[link] = 1'b0;
+        end
         core_reset_seen = 1'b1;
     end
 
@@ -375,55 +394,59 @@ module sgu_tb;
     always @(posedge core_clk) begin
         bit moved;
         moved = 1'b0;
-        for (int link = 0; link < 4; link++) begin
-            if (core_reset_seen && core_rst_n && $isunknown(dec_valid[link]))
-                fail($sformatf("dec_valid%0d is unknown", link));
-            if (dec_valid[link] && $isunknown(dec_data[link]))
-                fail($sformatf("dec_data%0d is unknown while valid", link));
+        // Judge the links from the first release of the core reset, since a gate-level run
+        // starts from random state
+        if (core_reset_seen) begin
+            for (int link = 0; link < 4; link++) begin
+                if (core_reset_seen && core_rst_n && $isunknown(dec_valid[link]))
+                    fail($sformatf("dec_valid%0d is unknown", link));
+                if (dec_valid[link] && $isunknown(dec_data[link]))
+                    fail($sformatf("dec_data%0d is unknown while valid", link));
 
-            // Check that a waiting beat holds until taken
-            if (held_valid[link]) begin
-                if (core_rst_n && !dec_valid[link])
-                    fail($sformatf("dec_valid%0d fell before its beat moved", link));
-                if (dec_valid[link] && dec_data[link] != held_data[link])
-                    fail($sformatf("dec_data%0d changed while waiting", link));
-            end
-
-            // Keep dec_valid low through a core reset and 4 cycles after it
-            if (core_reset_low_cycle >= 0 && dec_valid[link]
-                    && ((!core_rst_n && core_cycle > core_reset_low_cycle + 5)
-                        || (core_rst_n && core_cycle <= core_reset_high_cycle + 4)))
-                fail($sformatf("dec_valid%0d high in or just after a core reset", link));
-
-            if (dec_valid[link] && !pending[link]) begin
-                pending[link] = 1'b1;
-                pending_appear[link] = core_cycle;
-            end
-            if (dec_valid[link] && !dec_ready[link]) backpressure = 1'b1;
-            if (dec_valid[link] && dec_ready[link]) begin
-                link_beats[link].push_back(dec_data[link]);
-                link_appear[link].push_back(pending_appear[link]);
-                pending[link] = 1'b0;
-                moved = 1'b1;
-            end
-            if (!dec_valid[link]) pending[link] = 1'b0;
-            held_valid[link] = dec_valid[link] && !dec_ready[link];
-            held_data[link] = dec_data[link];
-        end
-        if (!core_rst_n) for (int link = 0; link < 4; link++) pending[link] = 1'b0;
-        if (table_cycle != 0 && dec_ready != 4'hF) table_ready_held = 1'b0;
-        if (moved) begin
-            while (link_beats[0].size() > 0 && link_beats[1].size() > 0
-                   && link_beats[2].size() > 0 && link_beats[3].size() > 0) begin
-                logic [103:0] beat [4];
-                longint appear;
-                appear = 64'h7FFF_FFFF_FFFF_FFFF;
-                for (int link = 0; link < 4; link++) begin
-                    beat[link] = link_beats[link].pop_front();
-                    if (link_appear[link][0] < appear) appear = link_appear[link][0];
-                    void'(link_appear[link].pop_front());
+                // Check that a waiting beat holds until taken
+                if (held_valid[link]) begin
+                    if (core_rst_n && !dec_valid[link])
+                        fail($sformatf("dec_valid%0d fell before its beat moved", link));
+                    if (dec_valid[link] && dec_data[link] != held_data[link])
+                        fail($sformatf("dec_data%0d changed while waiting", link));
                 end
-                check_syndrome(beat, appear);
+
+                // Keep dec_valid low through a core reset and 4 cycles after it
+                if (core_reset_low_cycle >= 0 && dec_valid[link]
+                        && ((!core_rst_n && core_cycle > core_reset_low_cycle + 5)
+                            || (core_rst_n && core_cycle <= core_reset_high_cycle + 4)))
+                    fail($sformatf("dec_valid%0d high in or just after a core reset", link));
+
+                if (dec_valid[link] && !pending[link]) begin
+                    pending[link] = 1'b1;
+                    pending_appear[link] = core_cycle;
+                end
+                if (dec_valid[link] && !dec_ready[link]) backpressure = 1'b1;
+                if (dec_valid[link] && dec_ready[link]) begin
+                    link_beats[link].push_back(dec_data[link]);
+                    link_appear[link].push_back(pending_appear[link]);
+                    pending[link] = 1'b0;
+                    moved = 1'b1;
+                end
+                if (!dec_valid[link]) pending[link] = 1'b0;
+                held_valid[link] = dec_valid[link] && !dec_ready[link];
+                held_data[link] = dec_data[link];
+            end
+            if (!core_rst_n) for (int link = 0; link < 4; link++) pending[link] = 1'b0;
+            if (table_cycle != 0 && dec_ready != 4'hF) table_ready_held = 1'b0;
+            if (moved) begin
+                while (link_beats[0].size() > 0 && link_beats[1].size() > 0
+                       && link_beats[2].size() > 0 && link_beats[3].size() > 0) begin
+                    logic [103:0] beat [4];
+                    longint appear;
+                    appear = 64'h7FFF_FFFF_FFFF_FFFF;
+                    for (int link = 0; link < 4; link++) begin
+                        beat[link] = link_beats[link].pop_front();
+                        if (link_appear[link][0] < appear) appear = link_appear[link][0];
+                        void'(link_appear[link].pop_front());
+                    end
+                    check_syndrome(beat, appear);
+                end
             end
         end
     end

@@ -83,6 +83,7 @@ foreach vt {R L SL} {
   }
 }
 
-# Detailed routing stops after its first iteration (the router counts from 0) and leaves its
-# markers for sign-off. The first iteration took 56 minutes at the top (runs 14 and 16).
-set route_iterations 0
+# Detailed routing stops after its second iteration (the router counts from 0) and leaves its
+# markers for sign-off. The first iteration took 56 minutes at six threads (runs 14 and 16) and
+# left 34,115 markers.
+set route_iterations 1
