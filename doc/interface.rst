@@ -163,6 +163,12 @@ In ``shift`` mode every clock runs at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The reset synchronizers are the only registers outside the
 chains.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture) the design works as in
+functional mode, except that each reset pin acts on its domain at once,
+without its synchronizer's delay. A frame that arrives while a port's
+``rx_rst_nN`` is low is ignored, and frames after its release are received as
+after a functional reset.
+
 Receive lanes
 -------------
 

@@ -52,3 +52,51 @@ are reached by no bench run yet, since each changes only cycles inside the
 clear handshake that the lanes cannot see. The timer's low six bits cannot
 be seen either, because 32 patches may time out together and the
 specification fixes no record latency.
+
+Gate-level runs and the partition's survivors
+---------------------------------------------
+
+The partition's gate-level runs (sign-off's gatesim check, with the
+partition's netlist in place of ``u_port0``) all failed at 1 ns on an
+assertion in ``link_output``. Gatesim starts every register and every bench
+variable from random values or from all ones, and the same RTL failed the
+same way from such a start, so the fault lay in the bench: it judged the
+design before reset had acted. The bench now turns the design's assertions on
+when every reset pin has been released once, and watches the decoder links
+from the first release of the core reset. All 24 gate-level runs then passed
+on the synthesized and the routed netlists (sign-off run 20).
+
+The survivors of run 20 were then examined one by one, each mutant applied
+by hand to a scratch copy of the RTL:
+
+=========  =====================================  ===================================
+Survivor   Change                                 Outcome
+=========  =====================================  ===================================
+19 (all)   reset synchronizer's test-mode bypass  caught by ``test=reset_rx``
+           ignores the reset pin
+6 (all)    clear count ignores the acknowledge    no port shows it
+96         pop enable ignores the clear request   allowed by the specification
+103        clear count runs during the reset      no port shows it
+=========  =====================================  ===================================
+
+The bench now drives ``test_mode``, and ``test=reset_rx`` gained a section in
+test mode. Each port gets a 16-cycle ``rx_rst_nN`` pulse, a frame sent while
+the pin is low must be ignored, and the same blocks sent again 30 cycles
+after the release must be received. With mutant 19 the frame sent in reset
+gets through and the run fails with 12 errors.
+
+Mutants 6 and 103 were run against the real partition in a differential
+bench that compared every output each core cycle, through about 1,000 random
+core and receive resets of legal and illegal lengths per run. No cycle
+differed in 19 and 16 runs. Both change only how long the FIFO pointers are
+held at zero inside the clear handshake, which matters only if the
+synchronizers settle in different cycles, and simulation does not model
+that. Mutant 96 lets a port take at most one more record from its FIFO
+during a receive reset. Every such record was sent in a good frame and is
+delivered once, and the interface specification lets records published
+before a reset be delivered or discarded, so both designs comply.
+
+Note that the mutant runs of ``test=workload`` and ``test=back_to_back``
+take 8.4 s and 5.4 s against the command's 10 s limit for each run. On a
+loaded machine a survivor can time out and be counted as caught, which
+happened once to mutant 6 while another sign-off run shared the cores.

@@ -147,3 +147,66 @@ an ECO on the routed database; none was run.
 
 .. image:: rx_port_final.png
    :width: 600
+
+Run 19: ECO trial on the routed database
+----------------------------------------
+
+Sign-off's slew check of run 15 found 21 to 29 pins above 320 ps, the worst
+on a ``BUFx10`` (``place486``) that drives 59 ``NOR2x1`` inputs. The flow's
+own check on its extraction found none above the library limit, so the trial
+repaired the routed database with a 25% slew margin on placement estimates,
+legalized the new cells and started detailed routing again (3 threads).
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO DRT-0184] Done with 72839 vertical wires in 4 frboxes and 59882 horizontal wires in 3 frboxes.
+
+The router assigned tracks to every wire again, so it was routing the whole
+partition from its guides rather than the changed nets alone. That costs the
+full routing time (28 minutes and more per iteration at six threads, run 12),
+and the trial was stopped before its first iteration ended. The slew misses
+and the router's markers therefore stay open. The fix that follows from it
+is a stronger slew margin in the repair after global routing, before
+detailed routing starts, in the next full pass of the partition.
+
+Run 20: full sign-off of run 15
+-------------------------------
+
+Run 20 is a whole ``signoff run signoff/rx_port.toml --record`` on the
+layout of run 15, after three changes that touch no layout:
+
+- The bench holds the design's assertions off until every reset pin has been
+  released once, and judges the decoder links from the first release of the
+  core reset. Gate-level runs start from random state (three seeds and all
+  ones), and the reset synchronizers need three edges to clear it. Before the
+  change every gate-level run stopped at 1 ns on an assertion in
+  ``link_output``, and the RTL failed the same way when started from random
+  state, so the netlist was never at fault.
+- The scan multiplexers and chain outputs are declared as inserted at layout,
+  held with ``scan_en`` at 0.
+- The crossings have entries: the Gray-coded FIFO pointers, the clear
+  handshake and the event toggles into three-stage synchronizers, the two
+  reset pins, and the FIFO words as data qualified by the synchronized write
+  pointer.
+
+========================  ======================  ==========================
+Check                     Run 15's sign-off       Run 20
+========================  ======================  ==========================
+gatesim                   0 of 24 runs            24 of 24 runs
+equiv, rtl                5,628 registers differ  pass (scan_en held at 0)
+crossings                 1,333 without entry     pass, 1,333 crossings
+mutants                   96.7%, 90%              93.3%, 90%
+routing                   1,826 markers           1,826 markers
+drc                       138 markers, 7 rules    138 markers, 7 rules
+lvs                       107 shorts              107 shorts
+electrical                21 to 29 slew misses    21 to 29 slew misses
+========================  ======================  ==========================
+
+Everything else passes as in run 15: setup +86.5 ps at SS and hold +3.5 ps
+at FF in both modes, power 2.92 mW, IR drop 0.19%, coverage 100% of lines
+and 98.9% of branches. The run wrote the block's figures to
+``runs/signoff.csv``. The surviving mutants are 6 and 19 of all (the clear
+handshake's count and the reset synchronizer's test-mode bypass) and 96 of
+control (``core_run``).

@@ -19,6 +19,7 @@ module sgu_tb;
     localparam int OP_READY = 8;
     localparam int OP_PHASE_END = 9;
     localparam int OP_END = 10;
+    localparam int OP_TEST_MODE = 11;
 
     localparam int CHECK_NONE = 0;
     localparam int CHECK_RANGE = 1;
@@ -39,6 +40,7 @@ module sgu_tb;
     logic        core_rst_n = 1'b0;
     logic        cfg_rst_n = 1'b0;
     logic [3:0]  rx_rst_n = '0;
+    logic        test_mode = 1'b0;
 
     // Design ports
     logic [15:0] rx_data [4];
@@ -97,7 +99,7 @@ module sgu_tb;
         .reg_ack     (reg_ack),
         .reg_rdata   (reg_rdata),
         .scan_en     (1'b0),
-        .test_mode   (1'b0),
+        .test_mode   (test_mode),
         .scan_in     (10'b0),
         .scan_out    (scan_out)
     );
@@ -302,6 +304,10 @@ module sgu_tb;
                     end
                 end
                 OP_PHASE_END: finish_phase(1'b0);
+                OP_TEST_MODE: begin
+                    test_mode = argument[0];
+                    $display("%0.1f ns: test_mode %0d", $realtime, test_mode);
+                end
                 OP_END: begin
                     finish_test();
                     wait (1'b0);

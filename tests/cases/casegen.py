@@ -25,7 +25,7 @@ OP_CFG_RELEASE = 7
 OP_READY = 8
 OP_PHASE_END = 9
 OP_END = 10
-OP_SHARD_CHECK = 11
+OP_TEST_MODE = 11
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -155,6 +155,9 @@ class Case:
     def phase_end(self, time):
         self.phase_ends.append(time)
         self.control.append((time, OP_PHASE_END, 0))
+
+    def test_mode(self, time, enabled):
+        self.control.append((time, OP_TEST_MODE, int(enabled)))
 
     def end(self, time):
         self.end_time = time

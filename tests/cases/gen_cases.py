@@ -536,7 +536,23 @@ def reset_rx():
     # The next round is complete, so each erased block carries over
     case.strobe(300 + 2500 + 200)
     send_shares(case, 300 + 2500 + 240, deal(case, round_records(case, 1)))
-    case.read_counters(300 + 2500 + 800, (0, 3))
+
+    # Receive resets in test mode, where each reset pin acts without its synchronizer. A frame
+    # sent while the pin is low must be ignored, so its blocks are sent again with new data.
+    test = 300 + 2500 + 600
+    case.test_mode(test, True)
+    case.strobe(test + 20)
+    resent = {(port, bank) for port in ALL_PORTS for bank in (0, 1)}
+    for port in ALL_PORTS:
+        low = test + 40 + 3 * port + 0.3
+        high = low + 16
+        case.rx_reset([port], low, 16)
+        case.frame(port, low + 4, [random_record(rng, 2, port, bank) for bank in (0, 1)])
+        case.frame(port, high + 30, [random_record(rng, 2, port, bank) for bank in (0, 1)])
+    others = round_records(case, 2, patches=range(8), skip=resent)
+    send_shares(case, test + 130, deal(case, others))
+    case.test_mode(test + 350, False)
+    case.read_counters(test + 400, (0, 3))
     case.end(case.reg_model_next + 200)
     return case
 
