@@ -35,7 +35,7 @@ endef
 define openroad
 @echo "== $(1) $(2)"
 LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/$(2).tcl \
-  2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|MACRO|VIEW|CLOCK|LANES|\[ERROR)' || true; }
+  2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|SWAP|MACRO|VIEW|CLOCK|LANES|\[ERROR)' || true; }
 endef
 
 # Stages of one level: synthesis, floorplan, power grid, global placement and placement
@@ -79,8 +79,8 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
 endef
 
-# Stages after placement: clock tree with its repair, global and detailed routing, and filler with
-# the GDS and a picture of the routed block
+# Stages after placement: clock tree with its repair, global and detailed routing, filler with
+# extraction, and the threshold swap on the routed block with its GDS and picture
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -99,7 +99,13 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call openroad,$(1),route,7_route)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/fill.tcl \
+    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_3_fill.odb: $(BUILD)/$(1)/fill.stamp
+	$$(call openroad,$(1),fill,7_3_fill)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_3_fill.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
     constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)

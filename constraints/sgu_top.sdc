@@ -96,7 +96,14 @@ for {set port 0} {$port < 4} {incr port} {
   set_input_delay {*}[at_mean_arrival rx_clk$port] -min 0 [get_ports rx_rst_n$port]
   set_input_delay {*}[at_mean_arrival rx_clk$port] -max 0 [get_ports rx_rst_n$port]
 }
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
+# In shift the synchronizers are bypassed and each reset pin reaches the registers' reset logic
+# directly, so it gets the 4 ns of a scan input instead of one functional period.
+if {$mode eq "shift"} {
+  set reset_budget 4000
+} else {
+  set reset_budget 1000
+}
+set_max_delay $reset_budget -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 
 # core_clk and cfg_clk are asynchronous. The register port's request and acknowledge cross through
 # synchronizers, and its address and data are held by the handshake while they are sampled. Bound

@@ -148,6 +148,26 @@ an ECO on the routed database; none was run.
 .. image:: rx_port_final.png
    :width: 600
 
+The final stage's timing in run 15 had no wire parasitics, because
+``extract_parasitics`` writes to the database alone and timing reads nothing
+until the SPEF is read back (found at the top, run 21). Read back from run
+15's SPEF, the partition has +86.5 ps of setup at SS and +2.1 ps of hold,
+and its clocks are close to sign-off's own figures:
+
+========  ======  =========  =============  =====
+Clock     Corner  Mean ps    Range ps       Skew
+========  ======  =========  =============  =====
+core_clk  SS      207.3      191.3-215.8    24.6
+core_clk  FF      113.8      108.0-118.6    10.6
+rx_clk    SS      199.1      186.2-212.7    26.5
+rx_clk    FF      110.8      103.4-117.5    14.1
+========  ======  =========  =============  =====
+
+The +69.6 ps, -22.6 ps, the clock table above and the lane figures of the
+final stage are therefore figures without wires. The hold paths named above
+were read from the same report and are not misses on the extracted layout.
+The timing views were written with the SPEF, so they are not affected.
+
 Run 19: ECO trial on the routed database
 ----------------------------------------
 

@@ -60,7 +60,76 @@ the tracks:
    [ERROR DRT-0255] Maze Route cannot find path of net u_difference.g_reference\[1\].u_reference.rdata[30] in worker of routeBox ( 131670 151620 ) ( 135660 155610 ).
 
 The floorplan now rounds every macro's origin onto the track pitch, SRAMs
-included, and detailed routing stops after its first iteration. That run
-(run 17) was started from the floorplan and had not finished when this
-record was written, so the top has no routed database, GDS or sign-off run
-yet.
+included. Run 17 started from the floorplan with one detailed-routing
+iteration and ended with the session before detailed routing, leaving no
+results.
+
+Run 18: the top routed to GDS
+-----------------------------
+
+Run 18 (THREADS=12, commit eab7c81, with the partition's run 15 views kept by
+``make -o``) started again from synthesis, with two detailed-routing
+iterations. Every macro now lies on the tracks and detailed routing found
+access to every pin.
+
+==================  =========  ========  =======  ======  ========
+Stage               WNS SS ps  TNS ps    Hold ps  Cells   Area um2
+==================  =========  ========  =======  ======  ========
+placement           -88.7      -6,012    -32.4    40,022  30,898
+tree, repaired      -100.6     -207      +4.1     43,433  31,402
+global route        -85.8      -1,730    -58.7    43,433  31,402
+global route, fix   -42.7      -177      -1.9     44,569  31,486
+final, SPEF         -119.3     -10,584   -23.4    44,549  31,486
+==================  =========  ========  =======  ======  ========
+
+The area counts the top's cells, its SRAMs and the four partition outlines,
+without fillers. Global routing had no overflow (15.7% of the resources
+used, M3 the fullest at 28.5%). The two router iterations took 25.5 and 38.0
+minutes at 12 threads (peak memory 30.3 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34619.
+   [INFO DRT-0199]   Number of violations = 12019.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing       62    351      0   1722      0    138      0     34      0      1      0
+   Short                0    793     60    911      6    241      3     47      0      1      0
+   eolKeepOut           0   3138      0   1323      0    910      0    189      0      3      0
+
+After the tree the worst setup paths were still the functional-mode scan
+outputs of the partitions (-100.6 ps on ``scan_out[3]``) and one partition
+output into a completion clock gate (-25.8 ps). The final stage of run 18
+printed +29.3 ps of setup and core_clk at 273.3 ps, but those figures had no
+wire parasitics: ``extract_parasitics`` writes to the database alone, and
+timing reads nothing until the SPEF is read back. With the SPEF read back
+(the final row above), 273 endpoints miss setup at SS by up to 119.3 ps. The
+worst is a release-slot register whose path runs 1,063 ps through weak
+cells on long wires (an ``INVx1`` with fanout 8 at 160 ps slew, an ``OR3x1``
+at 209 ps). Hold misses by 23.4 ps from the partitions' rx scan inputs.
+
+========  ======  =========  =============  =====
+Clock     Corner  Mean ps    Range ps       Skew
+========  ======  =========  =============  =====
+core_clk  SS      488.1      451.1-530.9    79.8
+core_clk  FF      310.0      284.7-346.4    61.8
+cfg_clk   SS      137.0      135.8-138.7    2.9
+cfg_clk   FF      77.6       75.5-79.7      4.2
+========  ======  =========  =============  =====
+
+Run 21: the final stage again
+-----------------------------
+
+The first sign-off run on run 18 could not read the final netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\core_clk_branch_delay1' because a signal with the same name was already created
+
+The top's clock script names each buffer after the net it drives, and
+Verilog and SPEF keep cells and nets in one namespace (166 such cells). The
+same 166 cells had no supply connections (332 pins), because they are held
+as dont-touch after the tree and ``global_connect`` passes over held cells.
+The final stage now connects the supplies of held cells and renames every
+cell that shares a net's name, and run 21 repeated the final stage alone on
+run 18's routed database. Its timing is the same as run 18's, with no name
+clash and no unconnected supply pin left.

@@ -84,3 +84,57 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 3.6]
+
+# Register fields are at most 24 bits wide, and unused bits read as 0
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has a field above bit 23, and unused bits read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 23, so writes ignore the upper bits"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_cfg_reg"]
+stages = 3
+reason = "register request level, held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge_reg"]
+stages = 2
+reason = "register acknowledge level, held until the request falls; two stages at the 125 MHz cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.write_cfg_reg", "u_registers.address_cfg[*]_reg", "u_registers.data_cfg[*]_reg"]
+to = ["u_registers.command_write_reg", "u_registers.command_address[*]_reg", "u_registers.command_data[*]_reg", "round_next_value[*]_reg"]
+reason = "register command, held by the requester from the request until the acknowledge and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data, held by the core until the next request and loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage[*]_reg"]
+reason = "core reset pin, asserted asynchronously and released through its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage[*]_reg"]
+reason = "register reset pin, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
+reason = "reset pins of the partitions, each taken into the partition's own three-stage reset synchronizer, which the partition's sign-off checks"

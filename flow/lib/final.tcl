@@ -1,23 +1,87 @@
-# Filler and views
+# Threshold swap on the routed and filled block
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage $out/7_route.odb
+open_stage $out/7_3_fill.odb
+read_spef $out/7_3_fill.spef
+set db [ord::get_db]
 set block [ord::get_db_block]
+report_stage swap_start
 
-# Fill the rows and connect the fillers' supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# Return the SLVT master of a cell, or nothing. The three flavours share footprints and pins, so a
+# swap leaves the placement and the routing as they are.
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL slvt]} {
+    return {}
+  }
+  if {[$::db findMaster $slvt] eq "NULL"} {
+    return {}
+  }
+  return $slvt
+}
 
-# Save the database, its DEF and its netlist ahead of extraction, which drops the router's patches
-write_db $out/8_final.odb
-write_def $out/8_final.def
-write_verilog $out/8_final.v
+# Swap one cell unless it is held, a register or part of a clock tree
+proc swap_to_slvt {inst} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  set slvt [slvt_master $inst]
+  if {$slvt eq ""} {
+    return 0
+  }
+  replace_cell [$inst getName] $slvt
+  return 1
+}
 
-# Time the routed block on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/8_final.spef
+# Swap the cells of every failing setup path, worst first, until none fails or nothing is left
+set swapped 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 5000 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL"} {
+        incr changed [swap_to_slvt $inst]
+      }
+    }
+  }
+  incr swapped $changed
+  puts [format "SWAP pass %d: %d failing endpoints, %d cells swapped, worst %.1f ps" $pass [llength $paths] \
+    $changed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$changed} {
+    break
+  }
+}
+
+# Swap the drivers of nets whose slew is over the limit
+set drivers 0
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin_name]} continue
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL"} {
+      incr drivers [swap_to_slvt $inst]
+    }
+  }
+}
+puts "SWAP slew drivers swapped $drivers"
+puts "SWAP cells swapped [expr {$swapped + $drivers}]"
 report_clocks final
 report_stage final
 if {[file exists flow/$level/lanes.tcl]} {
@@ -26,7 +90,12 @@ if {[file exists flow/$level/lanes.tcl]} {
   report_lanes final
 }
 
-# Save the reports
+# Save the database with its DEF and netlist. The wires are unchanged, so the SPEF of the fill
+# stage still holds.
+write_db $out/8_final.odb
+write_def $out/8_final.def
+write_verilog $out/8_final.v
+file copy -force $out/7_3_fill.spef $out/8_final.spef
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded > $out/8_final.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -1,0 +1,46 @@
+# Filler and extraction
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage $out/7_route.odb
+set block [ord::get_db_block]
+
+# Fill the rows and connect the supplies of the fillers and of every cell held as dont-touch,
+# since global_connect passes over held cells
+filler_placement $fill_cells
+set held_cells [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : ""}}] {}]
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+
+# Rename the cells that share a name with a net, since Verilog and SPEF keep both in one namespace
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+  }
+}
+
+# Save the database, its DEF and its netlist ahead of extraction, which drops the router's patches
+write_db $out/7_3_fill.odb
+write_def $out/7_3_fill.def
+write_verilog $out/7_3_fill.v
+
+# Time the routed block on extracted parasitics. The extraction goes to the database alone, so
+# timing reads it back from the SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/7_3_fill.spef
+read_spef $out/7_3_fill.spef
+report_clocks fill
+report_stage fill
+
+# Save the reports
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+  -format full_clock_expanded > $out/7_3_fill.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  > $out/7_3_fill.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/7_3_fill.electrical.rpt
