@@ -97,13 +97,16 @@ for {set port 0} {$port < 4} {incr port} {
   set_input_delay {*}[at_mean_arrival rx_clk$port] -max 0 [get_ports rx_rst_n$port]
 }
 # In shift the synchronizers are bypassed and each reset pin reaches the registers' reset logic
-# directly, so it gets the 4 ns of a scan input instead of one functional period.
+# directly, so it is timed as a scan input, with 4 ns of the period outside.
 if {$mode eq "shift"} {
-  set reset_budget 4000
+  set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
+  set_input_delay {*}$cfg -max 4000 [get_ports cfg_rst_n]
+  for {set port 0} {$port < 4} {incr port} {
+    set_input_delay {*}[at_mean_arrival rx_clk$port] -max 4000 [get_ports rx_rst_n$port]
+  }
 } else {
-  set reset_budget 1000
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 }
-set_max_delay $reset_budget -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 
 # core_clk and cfg_clk are asynchronous. The register port's request and acknowledge cross through
 # synchronizers, and its address and data are held by the handshake while they are sampled. Bound

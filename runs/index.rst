@@ -26,6 +26,15 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 14   sgu_top              global route    -72.6    -140      -0.8     0         n/a    31,473      :doc:`sgu_top_route`
 15   rx_port              final           +69.6    0         -22.6    0         2,383  3,074       :doc:`rx_port_route`
 16   sgu_top              global route    -72.9    -723      -1.8     0         n/a    31,521      :doc:`sgu_top_route`
+17   sgu_top              floorplan       n/a      n/a       n/a      n/a       n/a    n/a         :doc:`sgu_top_route`
+18   sgu_top              final           -119.3   -10,584   -23.4    0         12,019 31,486      :doc:`sgu_top_route`
+19   rx_port ECO trial    detail route    n/a      n/a       n/a      n/a       n/a    3,074       :doc:`rx_port_route`
+20   rx_port sign-off     sign-off        +86.5    0         +3.5     0         138    3,074       :doc:`rx_port_route`
+21   sgu_top              final           -119.3   -10,584   -23.4    0         12,019 31,486      :doc:`sgu_top_route`
+22   sgu_top sign-off     stopped         -119.3   n/a       -23.4    0         n/a    31,486      :doc:`sgu_top_route`
+23   sgu_top              final, swap     -32.7    -65       -23.4    0         12,019 31,486      :doc:`sgu_top_route`
+24   sgu_top sign-off     sign-off        -32.7    -36       -23.4    0         756    31,486      :doc:`sgu_top_route`
+25   sgu_top sign-off     timing only     -32.7    -36       -23.4    n/a       n/a    31,486      :doc:`sgu_top_route`
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -34,6 +43,17 @@ views and on timing models of the placed partition, so they are estimates.
 The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
 5, ``rx_port_final.png`` run 15. Runs 10 to 12 and 15 used commits 5b07987,
 f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
-leaves out fillers and decaps, and its timing is the flow's on extracted
-parasitics; sign-off's own figures for run 15 (setup +86.5 ps at SS, hold
+leaves out fillers and decaps, and its timing is the flow's, printed without
+wire parasitics (see its record); sign-off's own figures for run 15 (setup +86.5 ps at SS, hold
 +3.5 ps at FF, in both modes) are in the README.
+
+Runs 17 to 25 are this pass's: runs 17 and 18 used commit eab7c81, run 21
+the fill stage of commit c425e1f, runs 23 and 24 commit c425e1f and run 25 the
+shift-mode reset budget that followed it, each
+keeping earlier stages by ``make -o``. The sign-off rows give sign-off's own
+figures, with the deck's DRC count in the DRC column (run 20 and 24); the
+flow rows give the router's markers. Run 18's final row is timed on its SPEF
+read back, since the final stage of that commit printed figures without
+wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
+reroute the whole partition, run 22 once its timing had shown the misses.
+

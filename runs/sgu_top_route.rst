@@ -133,3 +133,95 @@ The final stage now connects the supplies of held cells and renames every
 cell that shares a net's name, and run 21 repeated the final stage alone on
 run 18's routed database. Its timing is the same as run 18's, with no name
 clash and no unconnected supply pin left.
+
+Run 22: first sign-off of the routed top
+----------------------------------------
+
+Run 22 was a whole ``signoff run`` on run 21's layout, stopped after 28
+minutes once its timing had shown the misses that the final stage had hidden.
+The checks that had finished by then:
+
+.. code-block:: text
+
+   OPEN  slack        27 of 36 items passed, 290 s
+           fail setup/func/SS: -0.11929 ns (at least 0), release_slot[56]_reg/QN to release_slot[56]_reg/D; 271 of 14621 endpoints miss
+           fail hold/func/FF: -0.01525 ns (at least 0), scan_in[3] to u_port0/scan_in[1]; 10 of 14578 endpoints miss
+           fail setup/shift/SS: -0.24263 ns (at least 0), core_rst_n to u_scheduler.previous_valid[1]_reg/D; 746 of 14619 endpoints miss
+   OPEN  ir           1 of 2 items passed, 1339 s
+           fail drop/VDD: 2.0449 % (at most 2), 14.3 mV at u_difference.g_reference[2].u_reference.u_sram (130.336, 143.28)
+   OPEN  lvs          6 of 7 items passed, 855 s
+           fail shorts: 743 shorts: VDD to VSS to _00436_ to _00548_, ...
+
+Bench, coverage, gatesim, equiv, rtl, power, macros, grid, placement,
+parasitics, corners, sdc, constrained and exceptions passed. Structure and
+crossings failed for want of entries, which were then written (the unused
+upper register bits, the register port's request, acknowledge, command and
+read data, and the reset pins), and passed in a run of their own. The shift
+misses came from the reset pins: with the synchronizers bypassed in test
+mode, each pin reaches the reset logic of thousands of registers, and the
+constraints bounded that path to one functional period. It now has the 4 ns
+of a scan input in shift mode.
+
+Run 23: fill and threshold swap
+-------------------------------
+
+Run 23 repeated the last stages on run 18's routed database (``make -o
+build/sgu_top/7_route.odb``, since the edit of the shift-mode reset budget
+would otherwise have restarted the top from global placement, although the
+flow times functional mode only). The fill stage now reads its SPEF back,
+and a new final stage swaps cells to SLVT on every failing setup path and on
+the drivers of nets over the slew limit. The three threshold flavours share
+footprints and pins, so the placement and the routing stay as they are.
+
+.. code-block:: text
+
+   SWAP pass 1: 273 failing endpoints, 1223 cells swapped, worst -47.4 ps
+   SWAP pass 2: 22 failing endpoints, 83 cells swapped, worst -39.0 ps
+   SWAP pass 6: 4 failing endpoints, 0 cells swapped, worst -32.7 ps
+   SWAP slew drivers swapped 4
+   STAGE sgu_top final wns_ps -32.7 tns_ps -64.5 hold_wns_ps -23.4 cells 162328 area_um2 56377.0 slvt_pct 2.2
+
+The four endpoints left are a partition output into a completion clock gate
+(-32.7 ps), two functional-mode scan outputs (-22.3 and -6.5 ps) and a
+partition output into a bank SRAM (-3.0 ps). The last pass found no cell on
+them left to swap, since the rest of each path lies inside a partition or on
+held clock cells. The same swap on the partition
+(a trial on run 15) changed one driver and took the worst slew from 336 to
+328 ps, which is still over the limit, so the partition keeps run 15's
+layout.
+
+Runs 24 and 25: sign-off of the routed top
+------------------------------------------
+
+Run 24 is a whole ``signoff run signoff/sgu_top.toml --record`` on run 23's
+layout. Its one constraint fault was the shift-mode reset budget: a 4 ns
+``set_max_delay`` broke the specification's bound of 1 ns on maximum delays.
+In shift the reset pins are now timed as scan inputs, with 4 ns of input
+delay and a port budget to match, and run 25 repeated the timing checks
+(sdc, slack, constrained, exceptions, clocks, corners, electrical) on the
+same layout with ``--record``.
+
+==========  ========================================================
+Check       Runs 24 and 25
+==========  ========================================================
+pass        bench, gatesim, coverage, mutants, size, design, equiv,
+            rtl, structure, crossings, placement, macros, grid, power,
+            parasitics, corners, sdc, constrained, exceptions, goals
+slack       setup -32.7 ps at SS (2 endpoints), scan_out[3] -22.3 ps,
+            hold -23.4 ps at SS and -15.3 ps at FF (scan_in[3], [5]);
+            shift setup +839.1 ps
+electrical  54 slew misses at SS (worst 358 ps), 68 unbuffered lane
+            ports
+clocks      one sink at 64.7 ps of slew at TT (limit 60)
+ir          2.04% at a difference SRAM (limit 2%)
+routing     11,527 markers
+drc         756 deck markers in 11 rules, 68,301 in stock classes
+lvs         743 shorts, no open net
+levels      the partition's run is not PASS
+==========  ========================================================
+
+The power of the top with its four partitions is 90.4 mW on the workload.
+Bench coverage at the top is 100% of lines and branches, and 28 of 30 and
+20 of 20 mutants are caught. The two survivors are the clear count during a
+receive reset, which no port shows, and the write allocator's round-robin
+pointer, which the interface specification leaves free.

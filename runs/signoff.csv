@@ -13,3 +13,17 @@ rx_port,setup_slack_ns,0.086501
 rx_port,synth_cells,11870
 rx_port,timed_endpoints,22903
 rx_port,wire_length_um,102264
+sgu_top,bench_syndrome_interval_cycles,1.894
+sgu_top,cell_area_um2,6592.59
+sgu_top,core_area_um2,58993
+sgu_top,die_area_um2,60069
+sgu_top,excepted_endpoints,280
+sgu_top,exceptions,6
+sgu_top,hold_slack_ns,-0.023364
+sgu_top,max_delays_ns,1
+sgu_top,period_ns,1
+sgu_top,power_mw,90.3859
+sgu_top,setup_slack_ns,-0.032722
+sgu_top,synth_cells,38147
+sgu_top,timed_endpoints,30150
+sgu_top,wire_length_um,604943

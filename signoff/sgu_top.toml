@@ -58,6 +58,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# Reset pins in shift, where they bypass their synchronizers like scan inputs
+[[timing.port]]
+name = ["core_rst_n", "cfg_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # The functional budgets hold in shift as well
 [[timing.port]]
 name = ["rx_data*", "rx_frame*"]

@@ -8,46 +8,53 @@ syndrome every two core cycles to four decoder tiles. It is built in ASAP7 at
 a 1.0 GHz core clock as the top level `sgu_top`, which holds four copies of
 the hardened receive-port partition `rx_port` and 16 SRAMs.
 
-![rx_port after routing](runs/rx_port_final.png)
+![sgu_top after routing](runs/sgu_top_final.png)
 
-The picture shows the partition `rx_port` after routing and fill (run 15 of
-[runs](runs/index.rst)): the `rx_clk` domain with the FIFO storage on the
-west, the bank queues to the east. The top's picture after placement is
-`runs/sgu_top_small.png`.
+The picture shows the top `sgu_top` after routing, fill and the threshold
+swap (run 23 of [runs](runs/index.rst)): the four partitions stacked on the
+west edge, the column of 16 SRAMs beside them, and the top's logic to the
+east. The partition alone after routing is `runs/rx_port_final.png`.
 
-**The design is not signed off.** `rx_port` has GDS and a full `signoff run`
-in both modes (run 15, commit e299b44 for its flow): its timing, power, IR,
-placement, grid and antenna checks pass, and the misses are listed in
-`signoff/pending` with their figures. `sgu_top` is placed with its clock
-trees and routed globally (run 16); its detailed routing has not finished,
-so it has no GDS and no sign-off run yet.
+**The design is not signed off.** Both levels have GDS and a whole
+`signoff run` in both modes (run 20 for `rx_port`, run 24 for `sgu_top`),
+and every miss is listed in `signoff/pending` with its figure. Function,
+equivalence, crossings, power, placement and the grid pass at both levels.
+The misses are the router's markers, with the DRC and LVS shorts that follow
+from them, because detailed routing stopped after two iterations. They also
+include slew at both levels and, at the top, 32.7 ps of setup, 23.4 ps of
+hold from two scan inputs, an IR drop of 2.04% at one SRAM, and the core_clk
+skew through the hierarchy.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, CI of e3e5906; sign-off run 15 |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, sign-off runs 20 and 24 |
 | FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
 | Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 of 12 runs; rx_port 100% lines, 98.9% branches, mutants 96.7% and 90% | sign-off run 15 |
-| Setup at SS, rx_port, routed | met | +86.5 ps (func), +145.2 ps (shift) | sign-off run 15 |
-| Hold at FF, rx_port, routed | met | +3.5 ps in both modes | sign-off run 15 |
-| Setup, sgu_top | met | -72.9 ps at global route (scan outputs in functional mode) | run 16 |
-| SLVT share | at most 35% of cells | 0.6% (rx_port final); the top 2.9% at global route | runs 15, 16 |
-| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0% at the floorplan, 64.6% routed; die 87.48 x 58.32 um, core 85.32 x 56.16 um | run 15 |
-| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0%; die 200.07 x 300.24 um, core 197.91 x 298.08 um | run 16 |
+| Bench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all pass at both levels; rx_port 100% lines, 98.9% branches, mutants 93.3% and 90%; sgu_top 100% and 100%, mutants 93.3% and 100% | sign-off runs 20, 24 |
+| Setup at SS, rx_port | met | +86.5 ps (func), +145.2 ps (shift) | sign-off run 20 |
+| Hold at FF, rx_port | met | +3.5 ps in both modes | sign-off run 20 |
+| Setup at SS, sgu_top | met | -32.7 ps at 2 endpoints (func), +839 ps (shift) | sign-off run 24 |
+| Hold, sgu_top | met | -23.4 ps at SS, -15.3 ps at FF, from `scan_in[3]` and `scan_in[5]` | sign-off run 24 |
+| SLVT share | at most 35% of cells | 0.8% (rx_port), 5.3% (sgu_top's own), 2.9% overall | `make slvt-share`, runs 15, 23 |
+| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0% at the floorplan, 64.2% routed; die 87.48 x 58.32 um, core 85.32 x 56.16 um | `make utilization`, run 15 |
+| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.4% routed; die 200.07 x 300.24 um, core 197.91 x 298.08 um | `make utilization`, run 23 |
 | rx_port cells | 21,000 planned | 11,870 at synthesis, 13,095 routed, QUEUE_DEPTH 8 | run 15 |
-| sgu_top cells of its own | 16,000 planned | 38,167 at synthesis | run 16 |
-| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -24.5 to -10.5 ps, spread 0.7 ps (routed partition, lane report) | `scripts/lane_report`, run 15 |
-| rx_clk insertion and skew, rx_port | 350 ps, 80 ps | 199.1 ps mean at SS (sign-off); flow: 161.1 ps mean, 29.2 ps skew on extracted parasitics | run 15 |
-| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | rx_port alone 207.3 ps mean, 26.5 ps skew at SS (sign-off); top flops 433.7 to 512.5 ps, 78.9 ps skew (flow, after the tree) | runs 13, 15 |
-| Static IR drop | 1% partition, 2% top | 0.19% (rx_port) | sign-off run 15 |
-| Power, rx_port | | 2.92 mW on the workload | sign-off run 15 |
-| Detailed routing and DRC | no marker | rx_port 2,383 router markers after two iterations, 138 deck markers in 7 rules | run 15 |
+| sgu_top cells of its own | 16,000 planned | 38,147 at synthesis, 44,549 routed | run 23 |
+| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -24.5 to -10.5 ps, spread 0.8 ps from the top's pins | `make lane-report`, run 23 |
+| rx_clk insertion and skew | 350 ps, 80 ps | 199.4 ps mean, 26.5 ps skew at SS | `make clock-hierarchy`, run 23 |
+| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 422.2 to 530.9 ps, 108.7 ps skew at SS (76.9 ps at FF) | `make clock-hierarchy`, run 23 |
+| Static IR drop | 1% partition, 2% top | 0.19% (rx_port), 2.04% (sgu_top) | sign-off runs 20, 24 |
+| Power | | 2.92 mW (rx_port), 90.4 mW (sgu_top with four partitions) on the workload | sign-off runs 20, 24 |
+| Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `make scan-shift`, runs 15, 23 |
+| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port 2,383 router markers, 138 deck markers in 7 rules, 107 shorts; sgu_top 12,019 router markers, 756 deck markers in 11 rules, 743 shorts | runs 15, 18; sign-off runs 20, 24 |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
-models, so they are estimates.
+models, so they are estimates. Both levels' flows ran with earlier stages
+kept by `make -o` (see the run records), so a clean `make` repeats them from
+synthesis.
 
 RTL freeze: the RTL is frozen at commit e3e5906. Coverage is checked in CI
 (`signoff run --only ...,coverage,...`). After the freeze an RTL change needs
@@ -59,16 +66,17 @@ Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [review](doc/design_review.rst)), the protocol models
 ([models](doc/models.rst)), the full RTL at both levels, the reference model
 and the self-checking bench, the constraints of both modes, scan stitching by
-clock domain at both levels, the partition's flow to GDS and its views, and
+clock domain at both levels, both levels' flows to GDS with their views, and
 the own checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
-Open: everything in `signoff/pending`. At the partition: the gate-level
-bench failure, the scan declarations for equivalence, the crossing entries,
-the router's markers and slew misses. At the top: detailed routing, GDS,
-views and the whole sign-off run, and with them flat timing, the clock check
-through the hierarchy and the scan shift simulation of the top.
+Open: everything in `signoff/pending`. The next pass should route both
+levels to convergence, repair slew with a margin before detailed routing
+(the repair after global routing works on estimates, and long nets such as a
+59-load enable come out over the limit once routed), add hold buffers on the partitions' rx scan inputs, strengthen the grid
+near the difference SRAMs, and bring the partitions' functional-mode scan
+outputs closer to their pins.
 
 ## Tools
 
