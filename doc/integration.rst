@@ -9,13 +9,26 @@ you place the block in the controller.
 Status of the views
 -------------------
 
-Only the placed databases exist so far. Clock trees, routing, GDS and the
-hand-off views of ``sgu_top`` (LEF, Liberty at SS, TT and FF, netlist, SPEF)
-are not built yet, and the block is not signed off. The partition's abstract
-LEF and its timing models at SS, TT and FF are built from its placed
-database by ``make rx_port-views``, one corner in each OpenROAD session,
-from an SDC without a driving cell. They serve the top's placement and are
-not hand-off views.
+``make views`` gathers the hand-off views of both levels under
+``build/handoff/``: GDS, abstract LEF, Liberty at SS, TT and FF, netlist,
+SPEF, and the SDC of each mode. Each timing model is written from the routed
+database with its SPEF, one corner in each OpenROAD session, from an SDC
+without a driving cell. The top's GDS holds the partitions' layout, and the
+SRAM cells stay empty, since the kit gives their abstract alone.
+
+The block is not signed off. Its open items are listed in
+``signoff/pending`` with their figures; those that matter at integration are
+below. The top's timing rests on typical-only SRAM views, so its figures are
+estimates.
+
+- The receive lanes (``rx_dataN``, ``rx_frameN``) run from the pins to the
+  partitions' capture cells with no buffer, as the lane budget plans. Place
+  the I/O driver next to the pins, and do not buffer the lanes and their
+  ``rx_clkN`` apart.
+- Hold from ``scan_in[3]`` and ``scan_in[5]`` misses by up to 23.4 ps, so
+  their drivers must hold each bit that much longer after the falling edge
+  of ``rx_clk0`` and ``rx_clk1`` until the block adds its own delay.
+- Static IR drop reaches 2.04% at one difference SRAM against the top's 2%.
 
 Clocks
 ------
@@ -36,8 +49,11 @@ They choose the mode from the environment variable ``SIGNOFF_MODE``
 (``func`` or ``shift``, default ``func``). Times are in ps and loads in fF.
 Port budgets count from the mean clock arrival at the registers, except on
 the lanes, which count from the clock pin. Every clock-domain crossing and
-every reset input is bounded by a 1.0 ns ``set_max_delay`` with the hold
-check removed, and each exception carries its reason in the file.
+every reset input in functional mode is bounded by a 1.0 ns
+``set_max_delay`` with the hold check removed, and each exception carries its
+reason in the file. In shift mode the reset pins bypass their synchronizers
+and are timed as scan inputs, with 4 ns of the 10 ns period outside the
+block.
 
 Resets
 ------
@@ -54,4 +70,5 @@ Power
 The top is to be fed at its M7 straps from the chip grid above. The
 specification assumes feed points every 40 um in y, starting 20 um from the
 south core edge, and shares the 3% static IR budget as 2% at the top and 1%
-in each partition. Static drop has not been analysed yet.
+in each partition. Static drop on the workload is 0.19% in a partition and
+2.04% at the top, with the supplies taken as ideal at the M7 straps.
