@@ -102,7 +102,7 @@ Other targets:
 | Target | Result |
 | --- | --- |
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
-| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing, and filler with GDS, for `rx_port` or `sgu_top` |
+| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
 | `make signoff` | both levels to GDS and views, then `signoff run` on both and the own checks (`scripts/signoff.sh`) |
 | `make scan-shift`, `lane-report`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the own checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
