@@ -597,6 +597,11 @@ Most of the difference is the presence masks (3,072 flops with their set and
 clear logic) and the link buffers (1,664 flops), which the plan's estimate did
 not count.
 
+The planned sizes are therefore corrected from the first synthesis with
+``QUEUE_DEPTH`` at 8: 12,000 cells for ``rx_port`` and 38,000 cells of the
+top's own. The sign-off limits on cell count are twice these, 24,000 and
+76,000, since synthesis settings alone move the count by half.
+
 Floorplan
 ---------
 

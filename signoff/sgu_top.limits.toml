@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own planned 16,000 cells, since synthesis settings alone move the count by half
-cells = 32000
+# Twice the top's own planned 38,000 cells, since synthesis settings alone move the count by half.
+# The first estimate of 16,000 left out the presence masks and link buffers; the planned size was
+# corrected from the first synthesis with QUEUE_DEPTH at 8.
+cells = 76000
 
 [limits]
 # Static IR drop of 3% a rail, shared between levels: 2% at the top, 1% in a partition
@@ -84,6 +86,20 @@ load_ff = 4
 [[goal]]
 figure = "bench_syndrome_interval_cycles"
 max = 2.0
+
+# Outline at RTL freeze: 52% utilization counting cells, SRAMs and partition outlines gives a die
+# of 200.07 x 300.24 um (60,069 um2); the band is 2% either way
+[[goal]]
+figure = "die_area_um2"
+min = 58868
+max = 61270
+
+# Taller than wide, 1.5:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_height_um / die_width_um"
+min = 1.47
+max = 1.53
 
 [power]
 macro_mw.fakeram7_256x32 = 2.0

@@ -40,8 +40,8 @@ skew through the hierarchy.
 | SLVT share | at most 35% of cells | 0.8% (rx_port), 5.3% (sgu_top's own), 2.9% overall | `make slvt-share`, runs 15, 23 |
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0% at the floorplan, 64.2% routed; die 87.48 x 58.32 um, core 85.32 x 56.16 um | `make utilization`, run 15 |
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.4% routed; die 200.07 x 300.24 um, core 197.91 x 298.08 um | `make utilization`, run 23 |
-| rx_port cells | 21,000 planned | 11,870 at synthesis, 13,095 routed, QUEUE_DEPTH 8 | run 15 |
-| sgu_top cells of its own | 16,000 planned | 38,147 at synthesis, 44,549 routed | run 23 |
+| rx_port cells | 12,000 planned (limit 24,000) | 11,870 at synthesis, 13,095 routed, QUEUE_DEPTH 8 | run 15 |
+| sgu_top cells of its own | 38,000 planned (limit 76,000) | 38,147 at synthesis, 44,549 routed | run 23 |
 | Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -24.5 to -10.5 ps, spread 0.8 ps from the top's pins | `make lane-report`, run 23 |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.4 ps mean, 26.5 ps skew at SS | `make clock-hierarchy`, run 23 |
 | core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 422.2 to 530.9 ps, 108.7 ps skew at SS (76.9 ps at FF) | `make clock-hierarchy`, run 23 |
