@@ -31,6 +31,10 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Settings files of a level up to a stage group: setup.tcl is read by every stage,
+# setup_place.tcl from global placement on, setup_route.tcl from routing on
+settings = flow/$(1)/setup.tcl flow/$(1)/setup_place.tcl $(if $(filter route,$(2)),flow/$(1)/setup_route.tcl)
+
 # Run one flow script of a level, with its log beside its results
 define openroad
 @echo "== $(1) $(2)"
@@ -66,13 +70,13 @@ $(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
 	$$(call openroad,$(1),power_grid,3_grid)
 
 $(BUILD)/$(1)/global.stamp: $(BUILD)/$(1)/3_grid.odb flow/lib/global_place.tcl constraints/$(1).sdc \
-    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    $(call settings,$(1),place) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/global.stamp
 	$$(call openroad,$(1),global_place,4_global)
 
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/4_global.odb flow/lib/place.tcl flow/lib/picture.py constraints/$(1).sdc \
-    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    $(call settings,$(1),place) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call openroad,$(1),place,5_place)
@@ -88,25 +92,25 @@ $(1)-final: $(BUILD)/$(1)/8_final.gds
 .PHONY: $(1)-cts $(1)-route $(1)-final
 
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/5_place.odb flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/lanes.tcl flow/$(1)/clock_report.tcl) \
-    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    constraints/$(1).sdc $(call settings,$(1),place) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call openroad,$(1),clock_tree,6_cts)
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard flow/$(1)/lanes.tcl) constraints/$(1).sdc \
-    flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call openroad,$(1),route,7_route)
 
 $(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/fill.tcl \
-    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_3_fill.odb: $(BUILD)/$(1)/fill.stamp
 	$$(call openroad,$(1),fill,7_3_fill)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_3_fill.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
-    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)
 	$$(call openroad,$(1),final,8_final)
@@ -136,7 +140,7 @@ $(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)
 .PHONY: $(1)-views
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/8_final.gds flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/sdc_view.tcl \
-    constraints/$(1).sdc flow/$(1)/setup.tcl $(FLOW_COMMON) FORCE
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call openroad,$(1),views,views_lef)
@@ -259,3 +263,11 @@ test-flat-timing:
 
 test-clock-hierarchy:
 	tests/clock_hierarchy/run.sh
+
+# Timing model of the partition against its routed netlist, and its bad-input test
+.PHONY: model-check test-model-check
+model-check: $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
+	scripts/model_check
+
+test-model-check: $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
+	tests/model_check/run.sh

@@ -61,11 +61,16 @@ if {$mode eq "shift"} {
 } else {
   set scan_budget 500
 }
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+
+# A scan input may arrive 50 ps before the mean clock arrival. The hierarchy's core_clk skew of up
+# to 100 ps can clock the top's launching flop that much before the partition's, less about 50 ps
+# of clock-to-output and wire, and at the top an rx chain starts straight from its port.
+set scan_hold_budget -50
+set_input_delay {*}$core -min $scan_hold_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[0]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[0]}]
-set_input_delay {*}$rx -clock_fall -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$rx -clock_fall -min $scan_hold_budget [get_ports {scan_in[1]}]
 set_input_delay {*}$rx -clock_fall -max $scan_budget [get_ports {scan_in[1]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[1]}]
 set_output_delay {*}$rx -max $scan_budget [get_ports {scan_out[1]}]

@@ -73,17 +73,26 @@ set_output_delay {*}$cfg -max 3600 [get_ports {reg_ack reg_rdata[*]}]
 # falling-edge flops, so their inputs count from the falling edge.
 if {$mode eq "shift"} {
   set scan_budget 4000
+  set scan_out_budget 4000
 } else {
   set scan_budget 500
+  set scan_out_budget 300
 }
+
+# In func the chains hold still and the tester samples no scan output, so an output only has to
+# settle within the cycle. Its budget outside is 300 ps, which leaves 700 ps for the 250 um run
+# from the northern partitions to the south edge.
+# A scan input may arrive 50 ps before the mean clock arrival, since the chip's tree may clock
+# the tester's launching flop that much ahead of the block's flops.
+set scan_hold_budget -50
 set scan_clocks {0 core_clk 1 cfg_clk 2 core_clk 3 rx_clk0 4 core_clk 5 rx_clk1 6 core_clk 7 rx_clk2 8 core_clk 9 rx_clk3}
 foreach {chain clock} $scan_clocks {
   set outside [at_mean_arrival $clock]
   set edge [expr {[string match rx_clk* $clock] ? "-clock_fall" : ""}]
-  set_input_delay {*}$outside {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside {*}$edge -min $scan_hold_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside {*}$edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_out_budget [get_ports "scan_out\[$chain\]"]
 }
 
 # Resets assert asynchronously. Each is timed from its port on the clock of its synchronizer and

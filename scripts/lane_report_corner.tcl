@@ -68,6 +68,35 @@ foreach entry $lanes {
   set hold($flop) [sta::time_sta_ui [[lane_path $pin $flop min] slack]]
 }
 
+# Follow each lane of the top through its own lane buffer, between the top's pin and the
+# partition's, or through none where the top has no lane buffers
+if {$view eq "sgu_top"} {
+  set buffered $::env(LANE_TOP_BUFFERS)
+  set through 0
+  foreach entry $lanes {
+    lassign $entry port lane edge pin flop
+    set buffer [expr {$lane < 16 ? "rx_data${port}_buffer\\\[$lane\\\]" : "rx_frame${port}_buffer"}]
+    set buffers [get_cells -quiet $buffer]
+    set path_pins {}
+    foreach path_pin [[[lane_path $pin $flop max] path] pins] {
+      lappend path_pins [get_full_name $path_pin]
+    }
+    set buffer_name [string map {\\ {}} $buffer]
+    if {$buffered} {
+      if {![llength $buffers]} {
+        error "lane buffer $buffer_name not found"
+      }
+      if {"$buffer_name/A" ni $path_pins || "$buffer_name/Y" ni $path_pins} {
+        error "the path from $pin to [string map {\\ {}} $flop]/D does not pass through $buffer_name"
+      }
+      incr through
+    } elseif {[llength $buffers] || [llength [lsearch -all -glob $path_pins rx_*_buffer*]]} {
+      error "$pin has a lane buffer, but LANE_TOP_BUFFERS is 0"
+    }
+  }
+  puts "LANE_INFO $view $corner $through lane paths through their lane buffers"
+}
+
 # Take pin-to-D and pin-to-CK without derates, from the setup path
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

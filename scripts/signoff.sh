@@ -37,6 +37,7 @@ check "sgu_top scan shift" env LEVEL=sgu_top scripts/scan_shift
 check "four-state reset simulation" scripts/reset_xcheck
 check "FIFO output to link latency" scripts/latency
 check "lane report" scripts/lane_report
+check "partition timing models against the routed partition" scripts/model_check
 check "flat timing" scripts/flat_timing
 check "clock insertion and skew through the hierarchy" scripts/clock_hierarchy
 check "SLVT share" scripts/slvt_share

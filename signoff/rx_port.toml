@@ -41,7 +41,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.05, 0.5]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -51,7 +51,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.05, 4.0]
 
 [[timing.port]]
 name = ["scan_out*"]

@@ -41,17 +41,17 @@ lib = { slow = "build/rx_port/views/rx_port_ss.lib", typical = "build/rx_port/vi
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.05, 0.5]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.05, 4.0]
 
 [[timing.port]]
 name = ["scan_out*"]

@@ -15,18 +15,16 @@ set_wire_rc -clock -layer M5
 # Hand-built clock structure of the level, and the nets left to the tree tool
 source flow/$level/clock.tcl
 join_regions
-detailed_placement
-
+legalize
 # Build the trees
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable {*}$clock_tree_options
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
 global_connect
 join_regions
-detailed_placement
-
+legalize
 # Stitch the chains again leaf by leaf. A scan link between flops on one leaf has about 10 ps of
 # hold slack at FF, while one between leaves needs a hold buffer about half the time.
 stitch_scan_chains leaf
@@ -51,7 +49,7 @@ write_db $out/6_1_tree.odb
 # left scan_en with one driver for 5,757 pins and stalled global routing.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $constant_ports]
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports $constant_ports]
 
 # Repair setup at the slow corner, then hold at both
@@ -61,7 +59,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use $hold_cells
 global_connect
 join_regions
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_clocks cts

@@ -3,7 +3,12 @@
 source flow/lib/platform.tcl
 set level $::env(LEVEL)
 set out $::env(OUT)
+# Settings of the level: those shared by every stage, then those of placement and the clock tree,
+# then those of routing. Each stage's stamp hashes the files up to its own, so that a routing
+# setting reruns routing alone.
 source flow/$level/setup.tcl
+source flow/$level/setup_place.tcl
+source flow/$level/setup_route.tcl
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
@@ -30,6 +35,19 @@ proc open_stage {database} {
   source $::platform_dir/setRC.tcl
   read_sdc $::sdc_file
   set_dont_use $::dont_use
+  set_max_fanout $::max_fanout [current_design]
+  set_placement_padding -global -right $::cell_padding
+}
+
+# Legalize with the fixed cells unpadded, since the lanes' delay lines and the clock spines abut
+# by design
+proc legalize {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
+  detailed_placement
 }
 
 # Print setup and hold slack with the design's size

@@ -10,7 +10,7 @@ set_dont_touch [get_nets $unbuffered_ports]
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # Place, timing-driven
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Connect the supplies of the buffers added since the grid
 global_connect

@@ -19,13 +19,13 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -skip_last_gasp
 global_connect
 
 # Legalize
 join_regions
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_stage place

@@ -30,6 +30,12 @@ if {[info exists grid_macros]} {
   foreach {name spec} $grid_macros {
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells [dict get $spec cells] \
       -halo [dict get $spec halo] {*}[dict get $spec options]
+    if {[dict exists $spec straps]} {
+      foreach {layer strap} [dict get $spec straps] {
+        add_pdn_stripe -grid $name -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+          -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+      }
+    }
     foreach layers [dict get $spec connections] {
       add_pdn_connect -grid $name -layers [lrange $layers 0 1] {*}[lrange $layers 2 end]
     }

@@ -12,21 +12,24 @@ if {[file exists flow/$level/lanes.tcl]} {
 }
 
 # Route globally. The router stops on overflow that it cannot clear.
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $out/7_1_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clocks groute
 report_stage groute
 
-# Repair setup and hold on the routed wires, and route the changed nets again
+# Repair slew, setup and hold on the routed wires, and route the changed nets again
 global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 global_connect
 join_regions
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/7_1_groute.congestion.rpt
 estimate_parasitics -global_routing
 report_clocks grepair
@@ -43,12 +46,8 @@ if {$setup_wns < $route_slack_floor || $hold_wns < $route_slack_floor} {
   error [format "global route leaves setup %.1f ps and hold %.1f ps, below %.1f ps" $setup_wns $hold_wns $route_slack_floor]
 }
 
-# Route in detail. A level may cap the router's iterations, and keeps its markers for sign-off to
-# show.
-if {![info exists route_iterations]} {
-  set route_iterations 64
-}
-detailed_route -output_drc $out/7_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+# Route in detail
+detailed_route -output_drc $out/7_route.drc.rpt -verbose 1
 set markers [llength [lsearch -all [split [read [set channel [open $out/7_route.drc.rpt]]][close $channel] \n] {violation type:*}]]
 puts "STAGE $level route drc $markers"
 write_db $out/7_route.odb

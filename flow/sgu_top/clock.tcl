@@ -216,7 +216,7 @@ proc after_clock_tree {} {
   set stage_delay 25.0
   set probed {}
   for {set round 0} {$round < 3} {incr round} {
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set branches [branch_latencies slow]
     set latest [tcl::mathfunc::max {*}[dict values $branches]]
@@ -294,7 +294,7 @@ proc after_clock_tree {} {
   set tree_roots [lsearch -all -inline -not -exact [net_loads $root_net] $trunk_head]
   set count 0
   for {set round 0} {$round < 5} {incr round} {
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set flops [register_arrivals slow]
     set latest [tcl::mathfunc::max {*}$flops {*}[sram_arrivals slow]]

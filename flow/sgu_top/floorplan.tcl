@@ -73,7 +73,7 @@ set channel [on_rows $partition_channel]
 set column_height [expr {4 * $partition_height + 3 * $channel}]
 set centre_y [expr {[$core_box yMin] + [$core_box dy] / 2}]
 set column_top [expr {[$core_box yMin] + [on_rows [expr {($centre_y - [$core_box yMin] + $column_height / 2.0) / $dbu}]]}]
-set x [$core_box xMin]
+set x [expr {[$core_box xMin] + [on_sites $lane_column]}]
 set y $column_top
 foreach inst $partitions {
   set y [expr {$y - $partition_height}]
@@ -137,6 +137,42 @@ puts [format "MACRO read region %.1f um wide" $read_width]
 
 # Insert taps and end caps, clear of the macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.0 -halo_width_y 1.0
+
+# Buffer each lane between its port and the partition pin, in a column along the west edge of
+# the core. Every lane gets the same cell at the same distance, so the lanes stay matched, and
+# rx_clk stays a bare wire. Each buffer takes the row of its pin, behind the row's end cap.
+set lane_buffer_master [$db findMaster $lane_buffer]
+set tap_width [[$db findMaster $tap_cell] getWidth]
+set lane_buffers 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(rx_data|rx_frame)(\[\d+\])?$} [[$iterm getMTerm] getName]]} continue
+    set port_net [$iterm getNet]
+    set port_name [$port_net getName]
+    regexp {^([a-z_]+\d)(\[\d+\])?$} $port_name -> base bit
+    set lane_net [odb::dbNet_create $block "${base}_lane$bit"]
+    set buffer [odb::dbInst_create $block $lane_buffer_master "${base}_buffer$bit"]
+    [$buffer findITerm A] connect $port_net
+    $iterm disconnect
+    $iterm connect $lane_net
+    [$buffer findITerm Y] connect $lane_net
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set row_y [expr {[$core_box yMin] + [on_rows [expr {($pin_y - [$core_box yMin]) / double($dbu)}]]}]
+    if {$row_y > $pin_y} {
+      set row_y [expr {$row_y - round($row_height * $dbu)}]
+    }
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $row_y} {
+        $buffer setOrient [$row getOrient]
+        break
+      }
+    }
+    $buffer setLocation [expr {[$core_box xMin] + $tap_width}] $row_y
+    $buffer setPlacementStatus FIRM
+    incr lane_buffers
+  }
+}
+puts "MACRO $lane_buffers lane buffers in the west column"
 
 # Lane, clock and reset pins of each port on the west edge, level with the partition's own
 set port 0

@@ -16,11 +16,13 @@ set clock_period 1000
 # Scan chains of the top's own flops, by clock port. The partitions carry chains 2 to 9.
 set scan_chains {core_clk 0 cfg_clk 1}
 
-# Floorplan, west to east: partition column, write channel, bank block, time-difference SRAMs,
-# read region
+# Floorplan, west to east: lane buffer column, partition column, write channel, bank block,
+# time-difference SRAMs, read region
 set utilization 0.52
 set aspect 1.5
 set core_margin 1.08
+set lane_column 2.16
+set lane_buffer BUFx2_ASAP7_75t_L
 set partition_channel 8.0
 set write_channel 12.0
 set bank_gap 2.0
@@ -44,46 +46,12 @@ set grid_straps {
   M7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
+# The time-difference SRAMs are 6 um wide, so the core's M5 straps cross each of their M4 supply
+# bars once, and the drop reached 2.04% there (sign-off run 24). Their own grid adds M5 straps
+# every 1.08 um over them.
 set grid_macros {
   partitions {cells rx_port halo {1.0 1.0 1.0 1.0} options {} connections {{M5 M6}}}
-  srams {cells {fakeram7_256x32 fakeram_32x46} halo {0.5 0.5 0.5 0.5} options {} connections {{M4 M5} {M5 M6}}}
+  banks {cells fakeram7_256x32 halo {0.5 0.5 0.5 0.5} options {} connections {{M4 M5} {M5 M6}}}
+  references {cells fakeram_32x46 halo {0.5 0.5 0.5 0.5} options {}
+    straps {M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}} connections {{M4 M5} {M5 M6}}}
 }
-
-# Placement
-set place_density 0.62
-set unbuffered_ports {rx_data* rx_frame*}
-
-# Clock tree and repair after it. The trunk to the partitions runs in the write channel, east of
-# their core_clk pins, with a repeater every 200 um at most.
-set constant_ports {scan_en test_mode}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_trunk_offset 3.0
-set clock_repeater_distance 200.0
-set clock_insertion_limit 600.0
-set setup_margin 5
-set hold_margin 5
-
-# Hold repair may use the kit's delay cells, which the platform keeps from mapping
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_buffer_percent 40
-
-# Routing
-set route_adjustment 0.15
-# The floor admits the functional-mode budget of the scan outputs of the northern partitions,
-# whose 250 um run to the south edge missed it by 131 ps after the tree (run 13)
-set route_slack_floor -150
-# Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
-# with its own (DPL-0050)
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-
-# Detailed routing stops after its second iteration (the router counts from 0) and leaves its
-# markers for sign-off. The first iteration took 56 minutes at six threads (runs 14 and 16) and
-# left 34,115 markers.
-set route_iterations 1
