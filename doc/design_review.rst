@@ -2,8 +2,9 @@ Design review
 =============
 
 Each finding below was shown with a concrete failing case, worked through the
-plan step by step. R1 to R16 come from the review of the plan, and S1 to S6
-from a second review of the design. Every fix is part of :doc:`plan` and
+plan step by step. R1 to R16 come from the review of the plan, S1 to S6
+from a second review of the design, and P1 to P4 from the closure of the
+layout, where sign-off showed them. Every fix is part of :doc:`plan` and
 :doc:`interface`.
 
 .. list-table::
@@ -175,3 +176,34 @@ from a second review of the design. Every fix is part of :doc:`plan` and
      - serious
      - FIFO storage without reset, and the FIFO clear handshake.
      - bench run test=reset_rx
+   * - P1
+     - The completion masks' clock gates take their enables from the
+       southern partition's ``wq_valid`` pin through the write crossbar and
+       the record's slot field, and the gate's enable misses setup at SS by
+       32.7 ps after routing.
+     - serious
+     - One gate for each slot and bank, enabled by the slot's opening or by
+       the bank's registered grant (``bank_select``). A gate then opens about
+       2.4 times as often, and its flops reload their own value.
+     - one-step proof in ``tests/gate_enable``, bench, latency script
+   * - P2
+     - The top's 68 lane ports drive the partitions' pins with no cell
+       between, which the rule that every digital port has a buffer forbids.
+     - minor
+     - A column of equal lane buffers between the west edge and the
+       partitions, with ``rx_clk`` left a bare wire.
+     - sign-off electrical check, lane report
+   * - P3
+     - The partition's model asks 76.8 ps of hold at ``scan_in``, and the
+       top's rx chains, which start straight at the ports, miss it by 23.4 ps
+       at SS.
+     - serious
+     - A scan input may arrive 50 ps before the mean clock arrival, so the
+       partition's own hold repair delays its scan inputs.
+     - sign-off slack at both levels, flat timing
+   * - P4
+     - The 6 um wide time-difference SRAMs meet one M5 strap each, and the
+       static drop at them reaches 2.04% against the top's 2%.
+     - minor
+     - M5 straps every 1.08 um over those SRAMs.
+     - sign-off IR check

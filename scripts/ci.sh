@@ -32,6 +32,7 @@ check "sgu_top synthesis" make sgu_top-synth
 check "sgu_top early sign-off" signoff run signoff/sgu_top.toml --early build/sgu_top/1_synth.v --out build/ci/sgu_top_early
 check "four-state reset simulation" make reset-xcheck
 check "FIFO output to link latency" make latency
+check "completion clock gates reload where only one design opens" tests/gate_enable/run.sh
 
 for name in "${missed[@]}"; do
   echo "missed: $name"

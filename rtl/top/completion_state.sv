@@ -2,6 +2,7 @@
 module completion_state (
   input  logic                clk,
   input  logic                scan_en,
+  input  logic [11:0][3:0]    bank_select,
   input  logic [11:0]         record_valid,
   input  logic [11:0][7:0]    record_slot_match,
   input  logic [11:0][2:0]    record_slot,
@@ -19,8 +20,7 @@ module completion_state (
   logic [11:0][31:0]       patch_hot;
   logic [11:0][7:0]        slot_set;
   logic [11:0][7:0]        row_present;
-  logic [7:0]              slot_enable;
-  logic [7:0]              slot_clk;
+  logic [11:0]             bank_written;
   logic [31:0][7:0]        release_hot;
   logic [31:0][11:0]       arriving;
 
@@ -39,43 +39,52 @@ module completion_state (
     end
   end
 
-  // Clock a slot's masks only when it opens or takes a record
+  // Take the clock enables from the allocator's select flops, since the partition's record
+  // arrives too late to set up the clock gates
   always_comb begin
-    slot_enable = slot_opening;
     for (int b = 0; b < 12; b++) begin
-      slot_enable = slot_enable | ({8{record_valid[b]}} & slot_hot[b]);
+      bank_written[b] = bank_select[b] != 4'd0;
     end
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
-    logic [31:0][11:0] slot_mask;
+    for (genvar b = 0; b < 12; b++) begin : g_bank
+      logic        column_clk;
+      logic [31:0] column;
 
-    clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (slot_enable[s]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk[s])
-    );
+      clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (slot_opening[s] || bank_written[b]),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
 
-    // Clear the masks at open, then collect present blocks
-    always_ff @(posedge slot_clk[s]) begin
+      // Clear the column at open, then collect present blocks
+      always_ff @(posedge column_clk) begin
+        for (int p = 0; p < 32; p++) begin
+          column[p] <= (column[p] && !slot_opening[s]) || (slot_set[b][s] && patch_hot[b][p]);
+        end
+      end
+
+      assign mask_column[b][s] = column;
+    end
+  end
+
+  // Gather the columns into rows by patch
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
       for (int p = 0; p < 32; p++) begin
         for (int b = 0; b < 12; b++) begin
-          slot_mask[p][b] <= (slot_mask[p][b] && !slot_opening[s]) || (slot_set[b][s] && patch_hot[b][p]);
+          mask[s][p][b] = mask_column[b][s][p];
         end
       end
     end
-
-    assign mask[s] = slot_mask;
   end
 
   // Look up each record's bank bit, by slot row and then across slots
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       for (int s = 0; s < 8; s++) begin
-        for (int p = 0; p < 32; p++) begin
-          mask_column[b][s][p] = mask[s][p][b];
-        end
         row_present[b][s] = |(patch_hot[b] & mask_column[b][s]);
       end
       record_present[b] = |(slot_hot[b] & row_present[b]);

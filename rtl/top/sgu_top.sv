@@ -269,6 +269,7 @@ module sgu_top (
   completion_state u_completion (
     .clk               (core_clk),
     .scan_en           (scan_en),
+    .bank_select       (bank_select),
     .record_valid      (record_valid),
     .record_slot_match (record_slot_match),
     .record_slot       (record_slot),
@@ -415,6 +416,13 @@ module sgu_top (
     for (genvar q = 0; q < 4; q++) begin : g_port
       assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !bank_select[b][q] || (wq_valid[q] && wq_bank[q] == 4'(b)));
     end
+  end
+
+  // Check that a slot match comes only with a selected record of that slot, since the mask
+  // clock gates open on the select alone
+  for (genvar b = 0; b < 12; b++) begin : g_match_check
+    assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+      (record_slot_match[b] & ~({8{bank_select[b] != 4'd0 && record_valid[b]}} & (8'b1 << record_slot[b]))) == 8'd0);
   end
 
 endmodule
