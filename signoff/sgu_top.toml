@@ -144,3 +144,66 @@ scheme = "other"
 from = ["core_rst_n", "rx_rst_n*"]
 to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
 reason = "reset pins of the partitions, each taken into the partition's own three-stage reset synchronizer, which the partition's sign-off checks"
+
+# Supply feed points where the assumed chip grid crosses the M7 straps: every 40 um in y from
+# 20 um above the south core edge (y = 21.08 um), on each of the 19 straps of a net, VDD at
+# x = 3.72 + 10.8 k um and VSS at x = 3.08 + 10.8 k um
+[power]
+sources.VDD = [
+  ["M7", 3.72, 21.08], ["M7", 3.72, 61.08], ["M7", 3.72, 101.08], ["M7", 3.72, 141.08], ["M7", 3.72, 181.08],
+  ["M7", 3.72, 221.08], ["M7", 3.72, 261.08], ["M7", 14.52, 21.08], ["M7", 14.52, 61.08], ["M7", 14.52, 101.08],
+  ["M7", 14.52, 141.08], ["M7", 14.52, 181.08], ["M7", 14.52, 221.08], ["M7", 14.52, 261.08], ["M7", 25.32, 21.08],
+  ["M7", 25.32, 61.08], ["M7", 25.32, 101.08], ["M7", 25.32, 141.08], ["M7", 25.32, 181.08], ["M7", 25.32, 221.08],
+  ["M7", 25.32, 261.08], ["M7", 36.12, 21.08], ["M7", 36.12, 61.08], ["M7", 36.12, 101.08], ["M7", 36.12, 141.08],
+  ["M7", 36.12, 181.08], ["M7", 36.12, 221.08], ["M7", 36.12, 261.08], ["M7", 46.92, 21.08], ["M7", 46.92, 61.08],
+  ["M7", 46.92, 101.08], ["M7", 46.92, 141.08], ["M7", 46.92, 181.08], ["M7", 46.92, 221.08], ["M7", 46.92, 261.08],
+  ["M7", 57.72, 21.08], ["M7", 57.72, 61.08], ["M7", 57.72, 101.08], ["M7", 57.72, 141.08], ["M7", 57.72, 181.08],
+  ["M7", 57.72, 221.08], ["M7", 57.72, 261.08], ["M7", 68.52, 21.08], ["M7", 68.52, 61.08], ["M7", 68.52, 101.08],
+  ["M7", 68.52, 141.08], ["M7", 68.52, 181.08], ["M7", 68.52, 221.08], ["M7", 68.52, 261.08], ["M7", 79.32, 21.08],
+  ["M7", 79.32, 61.08], ["M7", 79.32, 101.08], ["M7", 79.32, 141.08], ["M7", 79.32, 181.08], ["M7", 79.32, 221.08],
+  ["M7", 79.32, 261.08], ["M7", 90.12, 21.08], ["M7", 90.12, 61.08], ["M7", 90.12, 101.08], ["M7", 90.12, 141.08],
+  ["M7", 90.12, 181.08], ["M7", 90.12, 221.08], ["M7", 90.12, 261.08], ["M7", 100.92, 21.08], ["M7", 100.92, 61.08],
+  ["M7", 100.92, 101.08], ["M7", 100.92, 141.08], ["M7", 100.92, 181.08], ["M7", 100.92, 221.08], ["M7", 100.92, 261.08],
+  ["M7", 111.72, 21.08], ["M7", 111.72, 61.08], ["M7", 111.72, 101.08], ["M7", 111.72, 141.08], ["M7", 111.72, 181.08],
+  ["M7", 111.72, 221.08], ["M7", 111.72, 261.08], ["M7", 122.52, 21.08], ["M7", 122.52, 61.08], ["M7", 122.52, 101.08],
+  ["M7", 122.52, 141.08], ["M7", 122.52, 181.08], ["M7", 122.52, 221.08], ["M7", 122.52, 261.08], ["M7", 133.32, 21.08],
+  ["M7", 133.32, 61.08], ["M7", 133.32, 101.08], ["M7", 133.32, 141.08], ["M7", 133.32, 181.08], ["M7", 133.32, 221.08],
+  ["M7", 133.32, 261.08], ["M7", 144.12, 21.08], ["M7", 144.12, 61.08], ["M7", 144.12, 101.08], ["M7", 144.12, 141.08],
+  ["M7", 144.12, 181.08], ["M7", 144.12, 221.08], ["M7", 144.12, 261.08], ["M7", 154.92, 21.08], ["M7", 154.92, 61.08],
+  ["M7", 154.92, 101.08], ["M7", 154.92, 141.08], ["M7", 154.92, 181.08], ["M7", 154.92, 221.08], ["M7", 154.92, 261.08],
+  ["M7", 165.72, 21.08], ["M7", 165.72, 61.08], ["M7", 165.72, 101.08], ["M7", 165.72, 141.08], ["M7", 165.72, 181.08],
+  ["M7", 165.72, 221.08], ["M7", 165.72, 261.08], ["M7", 176.52, 21.08], ["M7", 176.52, 61.08], ["M7", 176.52, 101.08],
+  ["M7", 176.52, 141.08], ["M7", 176.52, 181.08], ["M7", 176.52, 221.08], ["M7", 176.52, 261.08], ["M7", 187.32, 21.08],
+  ["M7", 187.32, 61.08], ["M7", 187.32, 101.08], ["M7", 187.32, 141.08], ["M7", 187.32, 181.08], ["M7", 187.32, 221.08],
+  ["M7", 187.32, 261.08], ["M7", 198.12, 21.08], ["M7", 198.12, 61.08], ["M7", 198.12, 101.08], ["M7", 198.12, 141.08],
+  ["M7", 198.12, 181.08], ["M7", 198.12, 221.08], ["M7", 198.12, 261.08],
+]
+sources.VSS = [
+  ["M7", 3.08, 21.08], ["M7", 3.08, 61.08], ["M7", 3.08, 101.08], ["M7", 3.08, 141.08], ["M7", 3.08, 181.08],
+  ["M7", 3.08, 221.08], ["M7", 3.08, 261.08], ["M7", 13.88, 21.08], ["M7", 13.88, 61.08], ["M7", 13.88, 101.08],
+  ["M7", 13.88, 141.08], ["M7", 13.88, 181.08], ["M7", 13.88, 221.08], ["M7", 13.88, 261.08], ["M7", 24.68, 21.08],
+  ["M7", 24.68, 61.08], ["M7", 24.68, 101.08], ["M7", 24.68, 141.08], ["M7", 24.68, 181.08], ["M7", 24.68, 221.08],
+  ["M7", 24.68, 261.08], ["M7", 35.48, 21.08], ["M7", 35.48, 61.08], ["M7", 35.48, 101.08], ["M7", 35.48, 141.08],
+  ["M7", 35.48, 181.08], ["M7", 35.48, 221.08], ["M7", 35.48, 261.08], ["M7", 46.28, 21.08], ["M7", 46.28, 61.08],
+  ["M7", 46.28, 101.08], ["M7", 46.28, 141.08], ["M7", 46.28, 181.08], ["M7", 46.28, 221.08], ["M7", 46.28, 261.08],
+  ["M7", 57.08, 21.08], ["M7", 57.08, 61.08], ["M7", 57.08, 101.08], ["M7", 57.08, 141.08], ["M7", 57.08, 181.08],
+  ["M7", 57.08, 221.08], ["M7", 57.08, 261.08], ["M7", 67.88, 21.08], ["M7", 67.88, 61.08], ["M7", 67.88, 101.08],
+  ["M7", 67.88, 141.08], ["M7", 67.88, 181.08], ["M7", 67.88, 221.08], ["M7", 67.88, 261.08], ["M7", 78.68, 21.08],
+  ["M7", 78.68, 61.08], ["M7", 78.68, 101.08], ["M7", 78.68, 141.08], ["M7", 78.68, 181.08], ["M7", 78.68, 221.08],
+  ["M7", 78.68, 261.08], ["M7", 89.48, 21.08], ["M7", 89.48, 61.08], ["M7", 89.48, 101.08], ["M7", 89.48, 141.08],
+  ["M7", 89.48, 181.08], ["M7", 89.48, 221.08], ["M7", 89.48, 261.08], ["M7", 100.28, 21.08], ["M7", 100.28, 61.08],
+  ["M7", 100.28, 101.08], ["M7", 100.28, 141.08], ["M7", 100.28, 181.08], ["M7", 100.28, 221.08], ["M7", 100.28, 261.08],
+  ["M7", 111.08, 21.08], ["M7", 111.08, 61.08], ["M7", 111.08, 101.08], ["M7", 111.08, 141.08], ["M7", 111.08, 181.08],
+  ["M7", 111.08, 221.08], ["M7", 111.08, 261.08], ["M7", 121.88, 21.08], ["M7", 121.88, 61.08], ["M7", 121.88, 101.08],
+  ["M7", 121.88, 141.08], ["M7", 121.88, 181.08], ["M7", 121.88, 221.08], ["M7", 121.88, 261.08], ["M7", 132.68, 21.08],
+  ["M7", 132.68, 61.08], ["M7", 132.68, 101.08], ["M7", 132.68, 141.08], ["M7", 132.68, 181.08], ["M7", 132.68, 221.08],
+  ["M7", 132.68, 261.08], ["M7", 143.48, 21.08], ["M7", 143.48, 61.08], ["M7", 143.48, 101.08], ["M7", 143.48, 141.08],
+  ["M7", 143.48, 181.08], ["M7", 143.48, 221.08], ["M7", 143.48, 261.08], ["M7", 154.28, 21.08], ["M7", 154.28, 61.08],
+  ["M7", 154.28, 101.08], ["M7", 154.28, 141.08], ["M7", 154.28, 181.08], ["M7", 154.28, 221.08], ["M7", 154.28, 261.08],
+  ["M7", 165.08, 21.08], ["M7", 165.08, 61.08], ["M7", 165.08, 101.08], ["M7", 165.08, 141.08], ["M7", 165.08, 181.08],
+  ["M7", 165.08, 221.08], ["M7", 165.08, 261.08], ["M7", 175.88, 21.08], ["M7", 175.88, 61.08], ["M7", 175.88, 101.08],
+  ["M7", 175.88, 141.08], ["M7", 175.88, 181.08], ["M7", 175.88, 221.08], ["M7", 175.88, 261.08], ["M7", 186.68, 21.08],
+  ["M7", 186.68, 61.08], ["M7", 186.68, 101.08], ["M7", 186.68, 141.08], ["M7", 186.68, 181.08], ["M7", 186.68, 221.08],
+  ["M7", 186.68, 261.08], ["M7", 197.48, 21.08], ["M7", 197.48, 61.08], ["M7", 197.48, 101.08], ["M7", 197.48, 141.08],
+  ["M7", 197.48, 181.08], ["M7", 197.48, 221.08], ["M7", 197.48, 261.08],
+]

@@ -46,12 +46,11 @@ set grid_straps {
   M7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
-# The time-difference SRAMs are 6 um wide, so the core's M5 straps cross each of their M4 supply
-# bars once, and the drop reached 2.04% there (sign-off run 24). Their own grid adds M5 straps
-# every 1.08 um over them.
+# The SRAMs are 6 and 8 um wide, so the core's M5 straps cross each of their M4 supply bars once
+# or twice. Fed at the chip grid's points, the drop reached 4.1% at the time-difference SRAMs and
+# 2.0% at the banks (sign-off run 29). Their own grids add M5 straps every 1.08 um over them.
 set grid_macros {
   partitions {cells rx_port halo {1.0 1.0 1.0 1.0} options {} connections {{M5 M6}}}
-  banks {cells fakeram7_256x32 halo {0.5 0.5 0.5 0.5} options {} connections {{M4 M5} {M5 M6}}}
-  references {cells fakeram_32x46 halo {0.5 0.5 0.5 0.5} options {}
+  srams {cells {fakeram7_256x32 fakeram_32x46} halo {0.5 0.5 0.5 0.5} options {}
     straps {M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}} connections {{M4 M5} {M5 M6}}}
 }

@@ -4,9 +4,7 @@
 # Capacity kept back from the global router on each layer. M2 and M3 carry the access to every
 # cell pin, which the global router does not count.
 set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-# The floor admits the functional-mode budget of the scan outputs of the northern partitions,
-# whose 250 um run to the south edge missed it by 131 ps after the tree (run 13)
-set route_slack_floor -150
+set route_slack_floor -20
 # Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
 # with its own (DPL-0050)
 set fill_cells {}
