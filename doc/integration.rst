@@ -1,74 +1,445 @@
 Integration notes
 =================
 
-``sgu_top`` is delivered as one hard block with four placed copies of the
-``rx_port`` partition inside it. Its pins, their timing, the register map and
-the reset rules are in :doc:`interface`. This page covers what you need when
-you place the block in the controller.
+``sgu_top`` is placed in the controller as one hard block, 200.07 um wide and
+300.24 um tall at the floorplan of run 23. It holds four placed copies of the
+receive-port partition ``rx_port`` along its west edge, 16 SRAMs and its own
+logic, and it routes on M1 to M7. Records enter on the west edge and patch
+syndromes leave on the east edge. The ports, formats, registers and reset
+rules are defined in *Interface of hailstone-sgu*.
 
-Status of the views
--------------------
+Every figure below names the run that made it, by its number in the run
+table (*Runs*). Every figure of the top rests on typical-only SRAM views and
+on the partition's timing models, so it is an estimate, and the tables say so.
 
-``make views`` gathers the hand-off views of both levels under
-``build/handoff/``: GDS, abstract LEF, Liberty at SS, TT and FF, netlist,
-SPEF, and the SDC of each mode. Each timing model is written from the routed
-database with its SPEF, one corner in each OpenROAD session, from an SDC
-without a driving cell. The top's GDS holds the partitions' layout, and the
-SRAM cells stay empty, since the kit gives their abstract alone.
+Status
+------
 
-The block is not signed off. Its open items are listed in
-``signoff/pending`` with their figures; those that matter at integration are
-below. The top's timing rests on typical-only SRAM views, so its figures are
-estimates.
+The block is not signed off. Every open item is listed in
+``signoff/pending`` with its figure and the run that measured it. The views
+come from the last routed layouts, run 15 for the partition and run 23 for
+the top. The scripts have since gained the lane buffers, balanced clock
+levels at the top and extra straps over the time-difference SRAMs. Figures
+for a layout built with them are not yet measured.
 
-- The receive lanes (``rx_dataN``, ``rx_frameN``) run from the pins to the
-  partitions' capture cells with no buffer, as the lane budget plans. Place
-  the I/O driver next to the pins, and do not buffer the lanes and their
-  ``rx_clkN`` apart.
-- Hold from ``scan_in[3]`` and ``scan_in[5]`` misses by up to 23.4 ps, so
-  their drivers must hold each bit that much longer after the falling edge
-  of ``rx_clk0`` and ``rx_clk1`` until the block adds its own delay.
-- Static IR drop reaches 2.04% at one difference SRAM against the top's 2%.
+Pins
+----
+
+Every signal pin lies on the die boundary. West and east pins are on M4,
+north and south pins on M5, at least 0.288 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Interface
+   * - west
+     - M4
+     - ports 0 to 3 from north to south, each from north to south as
+       ``rx_frameN``, ``rx_dataN[15:8]``, ``rx_clkN``, ``rx_dataN[7:0]``,
+       ``rx_rst_nN``
+     - receive port N
+   * - north
+     - M5
+     - ``core_clk`` at the centre, ``round_strobe``, ``cfg_clk``,
+       ``cfg_rst_n``, ``core_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - core clock and reset, round strobe, register port
+   * - east
+     - M4
+     - ``dec_validN``, ``dec_readyN`` and ``dec_dataN``, each link in a
+       quarter of the edge of its own, link 0 in the northern quarter
+     - decoder links
+   * - south
+     - M5
+     - ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en``, ``test_mode``
+     - scan
+   * - top surface
+     - M7
+     - ``VDD`` and ``VSS`` straps
+     - supply
+
+The 19 pins of each port lie level with the matching pins of ``u_portN``, at
+its lane pitch of 0.576 um, with ``rx_clkN`` in the middle of the group.
+``core_clk`` is placed at the centre of the north edge. The pin placer
+orders the other north pins, the pins within each east quarter and the
+south pins, so take their positions from the abstract LEF.
 
 Clocks
 ------
 
-Every clock is asynchronous to every other. ``core_clk`` enters on the north
-edge at the centre, and ``cfg_clk`` on the north edge. Each ``rx_clkN``
-arrives on the west edge with the lanes of its port, centred on the data, and
-must be routed from the I/O neighbour with the lanes, since the lane budget
-counts from the block's ``rx_clkN`` pin (valid from 150 ps before to 150 ps
-after every edge). In the scan shift mode every clock runs at 100 MHz with
-``scan_en`` and ``test_mode`` at 1.
+Every clock is asynchronous to every other. ``core_clk`` and every
+``rx_clkN`` run at 1.0 GHz and ``cfg_clk`` at 125 MHz. In the scan shift
+mode all six run at 100 MHz.
 
-Constraints
+``core_clk`` and ``cfg_clk`` each drive a tree inside the block. Their port
+budgets count from the mean clock arrival at the top's own registers, so your
+tree must deliver each of them to its pin early by that mean. Your flops then
+line up with the block's. ``rx_clkN`` is a bare wire from its pin to
+``u_portN``, and every budget on its ports counts from the pin. You deliver
+it together with its lanes and do not balance it against the insertion
+inside. The Liberty models count the insertion in their arcs from the clock
+pins, so a chip timed on them sees it directly.
+
+Measured by ``make clock-hierarchy`` on run 23 with its SPEF, all figures
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Insertion at SS, mean (range), ps
+     - Insertion at FF, mean (range), ps
+     - Skew SS / FF, ps
+   * - ``core_clk``, the top's 6,798 flops (reference of the port budgets)
+     - 488.1 (451.1 to 530.9)
+     - 315.8 (289.7 to 355.2)
+     - 79.8 / 65.5
+   * - ``core_clk``, all 22,778 sinks through the hierarchy, the 16 SRAM
+       clock pins included
+     - 459.8 (422.2 to 530.9)
+     - 300.6 (278.3 to 355.2)
+     - 108.7 / 76.9
+   * - ``cfg_clk``, 71 flops
+     - 137.0 (135.8 to 138.7)
+     - 79.9 (78.0 to 81.9)
+     - 2.9 / 3.9
+   * - ``rx_clkN``, 1,643 flops of each port
+     - 199.4 (186.5 to 213.0)
+     - 115.0 (106.4 to 122.4)
+     - 26.5 / 16.0
+
+The specification limits ``core_clk`` to 600 ps of insertion and 100 ps of
+skew through the hierarchy, and ``rx_clk`` to 350 ps and 80 ps. The
+``core_clk`` skew at SS misses by 8.7 ps. The balanced clock levels in the
+current scripts address this, and their result is not yet measured.
+
+Port budgets
+------------
+
+A budget is the time that the chip takes outside the block. For an input it
+is the earliest and latest arrival at the pin after the clock edge, and for
+an output the time that the chip needs between the pin and its next capturing
+edge. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock, counted from
+     - Dir
+     - ``func`` min / max
+     - ``shift`` min / max
+   * - ``rx_dataN``, ``rx_frameN``
+     - ``rx_clkN``, both edges, pin
+     - in
+     - 150 / 350
+     - 150 / 350
+   * - ``dec_validN``, ``dec_dataN``
+     - ``core_clk``, mean arrival
+     - out
+     - 0 / 400
+     - 0 / 400
+   * - ``dec_readyN``
+     - ``core_clk``, mean arrival
+     - in
+     - 0 / 400
+     - 0 / 400
+   * - ``round_strobe``
+     - ``core_clk``, mean arrival
+     - in
+     - 0 / 500
+     - 0 / 500
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``, mean arrival
+     - in
+     - 0 / 4,000
+     - 0 / 4,000
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``, mean arrival
+     - out
+     - 0 / 3,600
+     - 0 / 3,600
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - own clock, mean arrival
+     - in
+     - asynchronous
+     - 0 / 4,000
+   * - ``rx_rst_nN``
+     - ``rx_clkN``, pin
+     - in
+     - asynchronous
+     - 0 / 4,000
+   * - ``scan_in`` of chains 0, 1 and 2 + 2N
+     - chain clock, mean arrival
+     - in
+     - -50 / 500
+     - -50 / 4,000
+   * - ``scan_in`` of chain 3 + 2N
+     - ``rx_clkN``, falling edge, pin
+     - in
+     - -50 / 500
+     - -50 / 4,000
+   * - ``scan_out``
+     - chain clock, mean arrival
+     - out
+     - 0 / 300
+     - 0 / 4,000
+   * - ``scan_en``, ``test_mode``
+     - none
+     - in
+     - held at 0
+     - held at 1
+
+The lane budget means that each beat is valid from 150 ps before to 150 ps
+after its ``rx_clkN`` edge at the pins.
+
+In ``func`` the chains hold still and no scan output is sampled, so a scan
+output only has to settle within the cycle. Its budget outside is 300 ps,
+which leaves 700 ps inside for the 250 um run from the northern partitions to
+the south edge. A scan input may arrive 50 ps before the mean clock arrival,
+because your tree may clock the tester's launching flop that much ahead of
+the block's flops. The ``rx_clk`` chains start on falling-edge flops, so
+their inputs count from the falling edge.
+
+In ``func`` each reset pin is asserted asynchronously. It is timed from the
+pin with a 1.0 ns maximum delay to its synchronizer, which absorbs the
+arrival time, so your reset needs no timing relation to the clocks. In
+``shift`` the synchronizers are bypassed and the reset pins act on the
+registers directly, so they are timed as scan inputs.
+
+The constraints take a ``BUFx4_ASAP7_75t_R`` as the driver of every input
+and 4 fF on every output. They add 30 ps of setup uncertainty (240 ps on
+``cfg_clk``), 10 ps of hold uncertainty and 5% OCV, doubled to 10% on the
+SRAMs. The crossings between ``cfg_clk`` and ``core_clk`` are bounded to
+1.0 ns without a hold check, each with its reason in the constraints.
+
+Supply
+------
+
+``VDD`` and ``VSS`` leave the block as vertical M7 straps over its whole
+width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, um
+     - Pitch, um
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the cells, and stubs to the SRAMs' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M5
+     - straps over the time-difference SRAMs
+     - 0.12
+     - 1.08
+   * - M6
+     - straps, joined to the partitions' M5 supply pins
+     - 0.288
+     - 5.4
+   * - M7
+     - straps, the supply pins
+     - 0.544
+     - 10.8
+
+Inside each partition the M1 and M2 rails reach M5 straps of 0.12 um at a
+5.4 um pitch, joined by an M4 and M5 ring in the core margin. Those M5
+straps are the partition's supply pins.
+
+The specification assumes that your grid feeds the M7 straps where it
+crosses them, every 40 um in y, starting 20 um from the south core edge. Its
+static IR drop limit of 3% per rail is used inside the block, 2% in the top's
+grid and 1% in a partition, because the drops of the levels add. Your grid
+must leave the block that whole 3%, so count its own drop to the feed points
+outside it.
+
+Sign-off measured 0.19% in the partition (run 20) and 2.04% (14.3 mV) at the
+top (run 24, estimate), at the time-difference SRAM
+``u_difference.g_reference[2]``, over the top's 2%. Both runs took every
+strap of the level's top supply layer as an ideal source, so the assumed
+feed points are not yet analysed. The straps at 1.08 um over the
+time-difference SRAMs address the top's miss and are not yet measured. The
+top with its four partitions draws 90.4 mW on the workload (run 24,
+estimate), with 2.0 mW assumed for each bank SRAM and 1.0 mW for each
+time-difference SRAM.
+
+Scan chains
 -----------
 
-``constraints/sgu_top.sdc`` and ``constraints/rx_port.sdc`` hold both modes.
-They choose the mode from the environment variable ``SIGNOFF_MODE``
-(``func`` or ``shift``, default ``func``). Times are in ps and loads in fF.
-Port budgets count from the mean clock arrival at the registers, except on
-the lanes, which count from the clock pin. Every clock-domain crossing and
-every reset input in functional mode is bounded by a 1.0 ns
-``set_max_delay`` with the hold check removed, and each exception carries its
-reason in the file. In shift mode the reset pins bypass their synchronizers
-and are timed as scan inputs, with 4 ns of the 10 ns period outside the
-block.
+The block has ten chains, stitched by clock domain. Shift runs at 100 MHz on
+all six clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs with
+``test_mode`` at 1 and ``scan_en`` at 0, in which the design works as in
+functional mode except that each reset pin acts on its domain at once. In
+functional mode both are held at 0.
+
+Lengths from ``make scan-shift`` on run 15 (partition) and run 23 (top),
+which shifted every chain through the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Flops
+     - Inverting
+   * - 0
+     - ``core_clk``
+     - the top's own
+     - 6,795
+     - yes
+   * - 1
+     - ``cfg_clk``
+     - the top's own
+     - 69
+     - yes
+   * - 2 + 2N
+     - ``core_clk``
+     - ``u_portN``
+     - 3,988
+     - no
+   * - 3 + 2N
+     - ``rx_clkN``
+     - ``u_portN``, its 17 falling-edge flops first
+     - 1,640
+     - no
+
+The chains hold 29,376 flops. The 29 reset synchronizer flops are on no
+chain. Chains 0 and 1 are stitched on each placed database after the clock
+tree, so their order and length follow the layout. Take them from the
+hand-off netlist.
+
+In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
+23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
+arrive no earlier than the mean clock arrival. The partition now adds the
+hold delay itself for an input 50 ps early, which is not yet measured in a
+layout.
 
 Resets
 ------
 
-Each reset is active low, may be asserted at any time, and is synchronized
-on both edges inside the block, so assertion takes effect two or three clock
-cycles after the pin falls. Hold each reset for its minimum length from
-:doc:`interface` with the named clocks running. In test mode the reset
-synchronizers are bypassed, so the reset pins act directly.
+Each reset is active low and may fall at any time. It is taken into its own
+domain by a synchronizer that delays both of its edges by the cycles given
+below. No port accepts a transfer while the logic
+behind it is in reset. Hold each reset for its minimum with the named clocks
+running. Where two resets overlap, the longer minimum applies to the overlap.
 
-Power
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 3 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles, with every ``rx_clkN`` and ``cfg_clk``
+       running
+     - rounds, scheduler, links, every register and counter, each port's
+       bank queues and FIFO
+   * - ``rx_rst_nN``
+     - 3 ``rx_clkN`` cycles
+     - 16 ``rx_clkN`` cycles, with ``core_clk`` running
+     - port N's lane capture, deframer and FIFO
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles
+     - 8 ``cfg_clk`` cycles, with ``core_clk`` running
+     - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake
+
+After ``core_rst_n`` rises, the block ignores ``round_strobe`` and holds
+every ``dec_validN`` at 0 for 4 cycles. After ``core_rst_n`` or
+``rx_rst_nN`` rises, port N ignores the lanes for about 24 ``rx_clkN``
+cycles. A frame that starts 22 or fewer cycles after the release is ignored
+whole, and the first frame that starts 24 or more cycles after it is
+received. A register request that is open during a core reset is carried out
+and acknowledged when the reset ends. A request open at a ``cfg_rst_n`` may
+or may not be carried out, at most once. *Interface of hailstone-sgu*,
+section Resets, gives what each reset leaves untouched.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both routed levels and gathers them under
+``build/handoff/sgu_top/`` and ``build/handoff/rx_port/``. You need the top's
+set. The partition's set is the one that the top was built and timed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents and how it is made
+   * - ``8_final.gds``
+     - Layout streamed by KLayout from the final DEF, with the kit's cell
+       layouts and the partition's GDS merged in. The SRAM cells stay empty,
+       since the kit gives only their abstracts.
+   * - ``sgu_top.lef``
+     - Abstract written by ``write_abstract_lef -bloat_occupied_layers`` from
+       the final database.
+   * - ``sgu_top_ss.lib``, ``sgu_top_tt.lib``, ``sgu_top_ff.lib``
+     - Timing models written by ``write_timing_model`` from the final
+       database with its SPEF and propagated clocks, each in an OpenROAD
+       session with one corner loaded. With several corners loaded, every
+       model gets the slow clock-to-output. The constraints are read without
+       ``set_driving_cell``, which the model would otherwise count into every
+       arc.
+   * - ``8_final.v``
+     - Netlist of the final database, after the threshold swap.
+   * - ``8_final.spef``
+     - Parasitics extracted after fill. The threshold swap changes no wire,
+       so they hold for the final netlist.
+   * - ``sgu_top_func.sdc``, ``sgu_top_shift.sdc``
+     - The constraints of each mode, read on the final database at SS with
+       propagated clocks and written flat.
+
+Each mean-arrival budget in the written SDC names the register whose clock
+arrival lies nearest the mean as its reference pin, so use the SDC with the
+netlist and SPEF, not with the Liberty models. The models carry no OCV.
+Apply your own derate to their arcs.
+
+Two checks of the project's own cover the views:
+
+* The timing-model check (``make model-check``, ``scripts/model_check``)
+  times the partition's SS, TT and FF models against its routed netlist with
+  its SPEF, each corner in a session of its own, and fails on any arc more
+  than 5 ps apart or missing on one side. On the partition layout of run 15,
+  which predates the current scripts, the largest difference was 1.3 ps at
+  SS. The derates add up to 29.1 ps at SS inside the partition (setup at
+  ``wq_grant``), which the model does not carry. Only flat timing
+  (``make flat-timing``) covers them, and its misses are listed in
+  ``signoff/pending``.
+* The lane report (``make lane-report``, ``scripts/lane_report``) times each
+  of the 17 lanes of every port to both capture flops at SS and FF, for the
+  partition alone and flat through the top. It holds pin-to-D minus
+  pin-to-CK to within 50 ps either way, the spread over a port's lanes to
+  40 ps, and the setup and hold slack with OCV to at least 0. On run 23,
+  which had no lane buffers, the figures from the top's pins were -24.5 to
+  -10.5 ps, a spread of 0.8 ps, and at least 86.6 ps of setup and 43.9 ps of
+  hold slack (estimates).
+
+Lanes
 -----
 
-The top is to be fed at its M7 straps from the chip grid above. The
-specification assumes feed points every 40 um in y, starting 20 um from the
-south core edge, and shares the 3% static IR budget as 2% at the top and 1%
-in each partition. Static drop on the workload is 0.19% in a partition and
-2.04% at the top, with the supplies taken as ideal at the M7 straps.
+Each of the 68 lanes passes one ``BUFx2_ASAP7_75t_L`` between its pin and
+the partition. The buffers stand in a column at the west core edge, each in
+the row of its pin just behind the row's end cap, so every lane has the same
+cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
+``u_portN``, marked do-not-touch in the flow, because a buffer on the
+clock alone would move the partition's lane window. The buffers add delay to
+the lanes and not to the clock. Their effect on the lane window is not yet
+measured, since no routed layout has them.
+
+Inside the partition each lane has a delay line sized so that its pin-to-D
+minus pin-to-CK sits near -20 ps, where its setup and hold slack are equal.
+Any delay that the chip adds to a lane and not to its ``rx_clkN``, or the
+other way round, takes margin out of the 150 ps on either side of each edge.
+Place the I/O driver next to the pins, and route the 17 lanes and
+``rx_clkN`` of each port together, on the same layers and with matched
+lengths. Never buffer ``rx_clkN`` apart from its lanes.
