@@ -83,8 +83,8 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
 endef
 
-# Stages after placement: clock tree with its repair, global and detailed routing, filler with
-# extraction, and the threshold swap on the routed block with its GDS and picture
+# Stages after placement: clock tree with its repair, global and detailed routing, the routing
+# ECO on the router's last markers, filler with extraction, and the threshold swap on the routed block with its GDS and picture
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -103,7 +103,13 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call openroad,$(1),route,7_route)
 
-$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/fill.tcl \
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/route_eco.tcl \
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call openroad,$(1),route_eco,7_2_eco)
+
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_2_eco.odb flow/lib/fill.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_3_fill.odb: $(BUILD)/$(1)/fill.stamp

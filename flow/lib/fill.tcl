@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage $out/7_route.odb
+open_stage $out/7_2_eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows and connect the supplies of the fillers and of every cell held as dont-touch,

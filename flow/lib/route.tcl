@@ -46,8 +46,9 @@ if {$setup_wns < $route_slack_floor || $hold_wns < $route_slack_floor} {
   error [format "global route leaves setup %.1f ps and hold %.1f ps, below %.1f ps" $setup_wns $hold_wns $route_slack_floor]
 }
 
-# Route in detail
-detailed_route -output_drc $out/7_route.drc.rpt -verbose 1
+# Route in detail, up to the level's last iteration, and leave the remaining markers to the ECO
+# stage
+detailed_route -output_drc $out/7_route.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set markers [llength [lsearch -all [split [read [set channel [open $out/7_route.drc.rpt]]][close $channel] \n] {violation type:*}]]
 puts "STAGE $level route drc $markers"
 write_db $out/7_route.odb

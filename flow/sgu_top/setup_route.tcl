@@ -5,6 +5,13 @@
 # cell pin, which the global router does not count.
 set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slack_floor -20
+
+# Detailed routing
+# The router's stubborn-tile iterations, from the eighth on, took 38 minutes to bring 6 markers to
+# 1 and then held that one through four more (run 26). It stops after the seventh iteration,
+# and the ECO stage reroutes the nets at the markers that remain.
+set route_end_iteration 6
+set eco_rounds 3
 # Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
 # with its own (DPL-0050)
 set fill_cells {}
