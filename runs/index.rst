@@ -35,6 +35,12 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 23   sgu_top              final, swap     -32.7    -65       -23.4    0         12,019 31,486      :doc:`sgu_top_route`
 24   sgu_top sign-off     sign-off        -32.7    -36       -23.4    0         756    31,486      :doc:`sgu_top_route`
 25   sgu_top sign-off     timing only     -32.7    -36       -23.4    n/a       n/a    31,486      :doc:`sgu_top_route`
+26   rx_port              detail route    +85.3    0         +5.1     0         1      3,087       :doc:`closure`
+27   sgu_top trial        detail route    +0.2     0         +0.7     0         17,085 31,650      :doc:`closure`
+28   rx_port trial        detail route    n/a      n/a       n/a      0         8,387  n/a         :doc:`closure`
+29   sgu_top sign-off     power, IR       n/a      n/a       n/a      n/a       n/a    31,486      :doc:`closure`
+30   sgu_top trial        running         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`closure`
+31   rx_port              running         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`closure`
 ===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -57,3 +63,9 @@ read back, since the final stage of that commit printed figures without
 wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
 reroute the whole partition, run 22 once its timing had shown the misses.
 
+Runs 26 to 31 are recorded in :doc:`closure`. The flow figures of runs 26 and
+27 are at global route after repair. Run 26's DRC column gives the router's
+last marker, from a run stopped in the router's stubborn-tile iterations with
+no database written, run 27's the markers after its first router iteration,
+and run 28's the same for the padding trial. Runs 27, 28 and 30 are trials in
+scratch folders (run 27 and 30 on the partition views of run 15).
