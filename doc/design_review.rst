@@ -63,7 +63,8 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - A frame that finds fewer than 8 free entries is dropped whole and
        counted. ``QUEUE_DEPTH`` is chosen among depths at which the sustained
-       workload drops nothing, and the contention result is recorded.
+       workload drops nothing. The contention run's drop count is not yet
+       recorded.
      - bench runs test=frame_errors and test=workload, drop counters read
        through the register port
    * - R7

@@ -1,11 +1,13 @@
 Interface of hailstone-sgu
 ==========================
 
-This page gives everything that can be seen at the pins of ``sgu_top`` and of
-its partition ``rx_port``: ports, their timing, the lane and link formats, the
-register map, resets, and the outcome wherever two requests meet on one
-address or resource. It is written so that you can build a testbench or a
-reference model from it without reading the RTL.
+``sgu_top`` takes frames of records on four receive ports, each with its own
+forwarded clock, and sends patch syndromes on four decoder links. A register
+port on ``cfg_clk`` sets it up and reads its counters. Inside, four copies
+of the partition ``rx_port`` receive the lanes. What is given here about the
+pins of both levels, including the outcome wherever two requests meet on one
+address or resource, is enough to build a testbench or a reference model
+without reading the RTL.
 
 A bit range ``[h:l]`` counts from bit 0 as the least significant bit. A cycle
 without a clock name is a ``core_clk`` cycle.
@@ -124,7 +126,7 @@ of their ``rx_clk``.
      - in
      - 1
      -
-     - test mode, 0 in functional mode; bypasses the reset synchronizers
+     - test mode (0 in functional mode), bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 10
@@ -176,7 +178,7 @@ Beats
 ~~~~~
 
 Each port carries one 16-bit beat on ``rx_dataN`` and one bit on
-``rx_frameN`` at every edge of ``rx_clkN``: a rising-edge beat and then a
+``rx_frameN`` at every edge of ``rx_clkN``, a rising-edge beat and then a
 falling-edge beat in each cycle. A beat is valid from 150 ps before to 150 ps
 after its edge at the pins.
 
@@ -206,7 +208,7 @@ A record is 64 bits. The 23 reserved bits are sent as zero and ignored.
      - outcomes, bit i for check i of the block
 
 The record's bank is ``type * 6 + block`` (0 to 11). A record takes four
-beats, most significant first: beat 0 carries [63:48], beat 3 carries [15:0].
+beats, most significant first (beat 0 carries [63:48], beat 3 carries [15:0]).
 
 Frames
 ~~~~~~
@@ -320,7 +322,7 @@ The register port is a four-phase request/acknowledge handshake on
    until it sees ``reg_ack`` at 1.
 2. The gatherer carries out the access in ``core_clk``, then raises
    ``reg_ack``. After a read, ``reg_rdata`` holds the value from the cycle in
-   which ``reg_ack`` rises until the next request; at other times its value is
+   which ``reg_ack`` rises until the next request. At other times its value is
    not defined.
 3. The requester lowers ``reg_req``.
 4. The gatherer lowers ``reg_ack``. The requester may start the next access
@@ -386,13 +388,13 @@ Registers
      - ``STALE_RECORDS``
      - rc [15:0]
      - 0
-     - records not written: slot closed, tag not the slot's open round, or
-       patch already released from that round
+     - records not written because the slot is closed, the tag is not the
+       slot's open round, or the patch was already released from that round
    * - 0x021
      - ``DUPLICATE_RECORDS``
      - rc [15:0]
      - 0
-     - records not written: the block is already present
+     - records not written because the block is already present
    * - 0x022
      - ``LOST_PATCHES``
      - rc [15:0]
@@ -410,15 +412,15 @@ Registers
      - 0
      - syndromes released
 
-Access ``rc``: read-only count, cleared to 0 by a write of any value. Counters
+An ``rc`` register is a read-only count, cleared to 0 by a write of any value. Counters
 wrap from 0xFFFF to 0. Unused bits read as 0. An event in the same cycle as
 the write that clears its counter may or may not be counted.
 
-Writing ``TIMEOUT`` changes the timeout of rounds opened after the write; an
+Writing ``TIMEOUT`` changes the timeout of rounds opened after the write. An
 open round keeps the value that it opened with.
 
 Writing ``ROUND_NEXT`` sets the number that the next strobe opens, and
-closes every open round: each patch not yet released from them counts in
+closes every open round, and each patch not yet released from them counts in
 ``LOST_PATCHES``. Every patch loses its previous round, so its next syndrome
 carries the no-previous-round flag. A pick in the same cycle as the write
 takes effect is released before the rounds close.
@@ -431,8 +433,8 @@ either opens the old number, which the write then closes (its 32 patches
 count as lost), or is ignored.
 
 Writing ``SHARD_TABLE`` with a table that gives each tile exactly three banks
-replaces the table and clears ``STATUS[0]``. Any other table is refused:
-``STATUS[0]`` is set and the previous table stays. Each syndrome is sent
+replaces the table and clears ``STATUS[0]``. Any other table is refused, in
+which case ``STATUS[0]`` is set and the previous table stays. Each syndrome is sent
 wholly under the old or wholly under the new table. Every syndrome picked
 after the write takes effect uses the new table, and the write takes effect
 before ``reg_ack`` rises. While every ``dec_readyN`` is 1, every syndrome that
@@ -451,7 +453,7 @@ The round opens within two cycles of the strobe, at the end of the next write
 slot, so strobes must be at least two cycles apart.
 The new round has no blocks present for any of the 32 patches, and its timer
 starts from ``TIMEOUT``. If the slot still holds a round with patches not yet
-released, those patches are lost: each counts in ``LOST_PATCHES``, and the
+released, those patches are lost. Each counts in ``LOST_PATCHES``, and the
 patch's previous round is forgotten, so its next syndrome carries the
 no-previous-round flag.
 
@@ -490,7 +492,7 @@ from this round, or when it was missing from the previous released round and
 the no-previous-round flag is clear. The outcomes of a present block become the
 reference for the next round in either case.
 
-Example: patch 5 times out in round 20 with bank 3 missing. Round 20 is sent
+For example, patch 5 times out in round 20 with bank 3 missing. Round 20 is sent
 with bank 3 erased. Round 21 arrives complete and is sent with bank 3 erased
 again and its other banks differenced against round 20. Round 22 has bank 3
 differenced against round 21.
@@ -504,17 +506,17 @@ Collisions
    * - Requests that meet
      - Outcome
    * - Two ports, one bank, one write slot
-     - One port is granted, round robin; the other keeps its record queued
-       for a later slot.
+     - One port is granted, round robin, and the other keeps its record
+       queued for a later slot.
    * - A record and the pick of its patch
-     - A record is accepted only before the pick of its patch from that round;
-       after it, the record counts as stale.
+     - A record is accepted only before the pick of its patch from that round.
+       After the pick, the record counts as stale.
    * - A strobe into a slot and a pick from that slot in the same cycle
      - The picked patch is released with the blocks present before the
        strobe; the slot's other unreleased patches count as lost.
    * - A register write and a release
-     - A ``TIMEOUT`` write affects later rounds; ``SHARD_TABLE`` as above;
-       counters as above.
+     - A ``TIMEOUT`` write affects later rounds. ``SHARD_TABLE`` writes and
+       counter clears behave as described above.
    * - Two resets
      - Each takes effect as described alone; the longer minimum length
        applies to the overlap.
@@ -547,7 +549,7 @@ a transfer while the logic behind it is in reset.
      - bank queues, counters and everything else
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles, with ``core_clk`` running
-     - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake; a
+     - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake. A
        request open at the reset may or may not be carried out, once
      - all registers and counters
 
@@ -556,7 +558,7 @@ After ``core_rst_n`` rises, the gatherer ignores ``round_strobe`` and holds
 during a core reset is carried out once the reset ends, and is acknowledged
 then.
 
-FIFO clear: a reset of either side of a port FIFO empties it. Records that
+A reset of either side of a port FIFO empties it (the FIFO clear). Records that
 were published before the reset may be delivered or discarded, each whole,
 but never corrupted or delivered twice. A frame being received is dropped
 without being counted. After ``rx_rst_nN`` or ``core_rst_n`` rises, port N

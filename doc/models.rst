@@ -118,8 +118,8 @@ The model steps one ``core_clk`` cycle at a time. Inputs are chosen freely in
 each cycle: a new record in a port's FIFO output register, a strobe, a
 timeout of one slot or a ``ROUND_NEXT`` write, and ``dec_ready``. The
 ``ROUND_NEXT`` write leaves the number unchanged, which is the case that
-matters for the time difference. The core
-cycles alternate between write and read slots.
+matters for the time difference. The core cycles alternate between write and
+read slots.
 
 ==========  ==============================================================
 Cycle       Step
@@ -291,9 +291,10 @@ Write-back in flight
 Previous round after a ``ROUND_NEXT`` write
   The register map of :doc:`interface` (Registers) says that the patches not
   yet released lose their previous round. Its time-difference rules (Rounds
-  and release) say that every patch has no previous round after the write. With the narrower rule, a patch released
-  before the write keeps its reference. The models use the wider rule, and
-  the register map should say "every patch".
+  and release) say that every patch has no previous round after the write.
+  With the narrower rule, a patch released before the write keeps its
+  reference. The models use the wider rule, which the register map now
+  states as well ("Every patch loses its previous round").
 
 Hazards of the review
   Allocation in every cycle either grants a lone record twice and pops an
@@ -307,7 +308,7 @@ Latency
   cycle 1 is an allocation cycle and in cycle 8 otherwise, which meets the
   bound with no spare cycle.
 
-Each counterexample is written up as a bench scenario in
+Each counterexample is written up as a testbench scenario in
 ``tests/cases/murphi``.
 
 Rules decided for the models

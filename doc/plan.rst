@@ -189,8 +189,8 @@ Depth  rx_port cells  Cell area            Sustained workload (depth 8 run)
 
 Depths 5 and 7 were not synthesized. The sustained workload was run at depth
 8 only, since a deeper queue can only drop less. The planned size of the
-partition is therefore about 12,000 cells, not 21,000: three quarters of its
-area is flop storage, which the function fixes. The contention run (all four
+partition is therefore about 12,000 cells, not 21,000, because three quarters
+of its area is flop storage, which the function fixes. The contention run (all four
 ports sending whole frames to one bank at a time during a release burst) is
 checked against the envelope of the interface specification, and its drop
 count at depth 8 is not yet recorded.
@@ -331,15 +331,15 @@ follows only a sampled request.
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
-MTBF is worked out by the method of "MTBF by Hand" (section R6.1.1): a chain
-of N flops has N - 1 hops, each hop is the clock period less the wire delay
-to the next stage and that stage's setup time, and the settle times of all
+MTBF is worked out by the method of "MTBF by Hand" (section R6.1.1). A chain
+of N flops has N - 1 hops, and each hop is the clock period less the wire
+delay to the next stage and that stage's setup time. The settle times of all
 hops add in the exponent of MTBF = exp(t / tau) / (T0 x fclk x fdata), the
 formula of "MTBF and Failure Rates" (section "The formula, piece by piece").
 
 The stage counts follow "Resolution Time and MTBF" (section "Reading the
-model"): near 1 GHz a faster clock both samples more often and leaves less
-time to resolve, so every 1 GHz domain gets three stages.
+model"). Near 1 GHz a faster clock both samples more often and leaves less
+time to resolve, which is why every 1 GHz domain gets three stages.
 
 tau and T0 of the kit's flop at SS were measured with ngspice on the extracted
 netlist of ``DFFHQNx1_ASAP7_75t_R``, with the PDK's BSIM-CMG SS models at
@@ -442,10 +442,10 @@ pointers held at zero for two cycles              15         13
 minimum low time                                  16         16
 ================================================  =========  ============
 
-``cfg_rst_n`` needs 8 ``cfg_clk`` cycles: 3 for its synchronizer, then the
-core side sees the request fall within one ``cfg_clk`` cycle and drops the
-acknowledge, which the ``cfg_clk`` side sees within 3 more, so the first
-request after the reset starts a new handshake. Each minimum assumes that the
+``cfg_rst_n`` needs 8 ``cfg_clk`` cycles. Its synchronizer takes 3, the
+core side then sees the request fall within one ``cfg_clk`` cycle and drops
+the acknowledge, and the ``cfg_clk`` side sees that within 3 more, so the
+first request after the reset starts a new handshake. Each minimum assumes that the
 other clocks named in the interface specification are running.
 
 ================================================  =========  ============
@@ -462,8 +462,9 @@ lanes open                                        24         24
 Lane receive is counted from the receive side's synchronized release after
 ``rx_rst_nN``, and from the reset flag seen through its synchronizer after
 ``core_rst_n``, so after a core reset the lanes open within one cycle of
-cycle 24. When you test that edge, start no frame in cycles 23 to 25. A frame that starts at cycle 24 publishes its first record no
-earlier than its CRC beat, 3 cycles later, which leaves at least 8 cycles of
+cycle 24. When you test that edge, start no frame in cycles 23 to 25. A
+frame that starts at cycle 24 publishes its first record no earlier than its
+CRC beat, 3 cycles later, which leaves at least 8 cycles of
 margin over the handshake. The core side ignores ``round_strobe`` and holds
 every ``dec_validN`` at 0 for 4 cycles after ``core_rst_n`` rises, which is
 its synchronizer and one cycle of phase.
@@ -594,7 +595,7 @@ snapped to 197.59 x 297.54 um. The first estimate (212 x 318 um) assumed
 :doc:`design_review`). The top has 37,117 cells of its own at synthesis,
 3,837 of them buffers that synthesis inserts, against the estimate of 16,000.
 Most of the difference is the presence masks (3,072 flops with their set and
-clear logic) and the link buffers (1,664 flops), which the plan's estimate did
+clear logic) and the link buffers (1,664 flops), which the first estimate did
 not count.
 
 The planned sizes are therefore corrected from the first synthesis with
@@ -702,8 +703,8 @@ The partition has M1 and M2 rails, an M4 and M5 ring in the core margin, and
 M5 straps (0.12 um at a 5.4 um pitch) that are its supply pins. M4 straps
 across the rows were tried first and stop the grid generator (PDN-0179),
 because every M2 rail within about 0.6 um of an M4 strap loses its via stack
-to M5, so M4 carries only the ring. The top has M6 and M7 straps that join the partitions' M5
-pins in a macro grid, and the SRAMs' M4 supply pins through M5 stubs.
+to M5, so M4 carries only the ring. The top has M6 and M7 straps that join
+the partitions' M5 pins in a macro grid, and the SRAMs' M4 supply pins through M5 stubs.
 
 The static IR drop of 3% of the supply is shared as 1% inside a partition
 and 2% at the top, because the drops of the levels add. The top is fed at its

@@ -2,7 +2,7 @@ Bench and mutants
 =================
 
 Run 6 was the first ``signoff run --only design,bench`` of ``sgu_top``. It
-took 559 s, almost all of it in building the bench: Verilator's dataflow
+took 559 s, almost all of it in building the testbench. Verilator's dataflow
 optimization spent 537 s on the presence masks, which were one packed array
 of 3,072 bits written bit by bit from eight slot processes. Giving each slot
 its own mask register took the Verilator build of ``sgu_top`` from 546 s to
@@ -20,12 +20,12 @@ request was then carried out a second time. The ``cfg_clk`` side now holds
 its request toward the core until the acknowledge returns, and holds
 ``reg_ack`` until ``reg_req`` falls.
 
-Run 7 was the first mutant run of ``sgu_top``: 25 of 30 mutants caught over
-all modules, one short of the bar of 26. The survivors pointed at checks the
-bench did not make exactly: the duplicate count of one block position, the
+Run 7 was the first mutant run of ``sgu_top``. It caught 25 of 30 mutants
+over all modules, one short of the bar of 26. The survivors pointed at checks
+that the testbench did not make exactly: the duplicate count of one block position, the
 population count of lost patches, one field of one shard table select, the
 lane window after an rx reset, and the allocator's round-robin pointer. The
-bench gained the run ``test=counting``, which checks every counter exactly,
+testbench gained the run ``test=counting``, which checks every counter exactly,
 20 shard tables in ``test=back_to_back``, and the lane window of each reset
 to the cycle. That check then found the lanes of every port open two cycles
 early after a core reset (a frame that starts 21 cycles after ``core_rst_n``
@@ -43,7 +43,7 @@ sgu_top mutants  25 of 30, control passed    27 of 30, 19 of 20
 rx_port mutants  not run                     29 of 30, 18 of 20
 ===============  ==========================  ==================
 
-The allocator's round-robin pointer cannot be seen at the pins: the
+The allocator's round-robin pointer cannot be seen at the pins, because the
 interface specification fixes no order between ports and no latency from a
 frame to its bank, so a wrong pointer only changes which port waits. Three
 survivors in the partition's FIFO clear (the clear count's reset, the
@@ -58,10 +58,10 @@ Gate-level runs and the partition's survivors
 
 The partition's gate-level runs (sign-off's gatesim check, with the
 partition's netlist in place of ``u_port0``) all failed at 1 ns on an
-assertion in ``link_output``. Gatesim starts every register and every bench
+assertion in ``link_output``. Gatesim starts every register and every testbench
 variable from random values or from all ones, and the same RTL failed the
-same way from such a start, so the fault lay in the bench: it judged the
-design before reset had acted. The bench now turns the design's assertions on
+same way from such a start, so the fault lay in the testbench, which judged
+the design before reset had acted. The testbench now turns the design's assertions on
 when every reset pin has been released once, and watches the decoder links
 from the first release of the core reset. All 24 gate-level runs then passed
 on the synthesized and the routed netlists (sign-off run 20).
@@ -79,7 +79,7 @@ Survivor   Change                                 Outcome
 103        clear count runs during the reset      no port shows it
 =========  =====================================  ===================================
 
-The bench now drives ``test_mode``, and ``test=reset_rx`` gained a section in
+The testbench now drives ``test_mode``, and ``test=reset_rx`` gained a section in
 test mode. Each port gets a 16-cycle ``rx_rst_nN`` pulse, a frame sent while
 the pin is low must be ignored, and the same blocks sent again 30 cycles
 after the release must be received. With mutant 19 the frame sent in reset

@@ -1,14 +1,14 @@
 Routing closure, runs 26 to 31
 ==============================
 
-Runs 26 to 31 attack the router's markers at their cause and bring in the
+Runs 26 to 31 address the router's markers at their cause and bring in the
 fixes of the setup, hold, port-buffer, clock-skew and IR misses of runs 20 and
 24. Runs 26 and 31 are full flow runs of ``rx_port`` in ``build/`` (THREADS=8,
 commits 56c5fc8 and 9d17818). Runs 27, 28 and 30 are trials in scratch
-folders, kept out of the run table's figures of record: run 27 (commit 56c5fc8,
-THREADS=5) and run 30 (commit 7331cef, THREADS=7) read the partition views of
-run 15 and keep earlier stages by ``make -o``; run 28 (THREADS=6) differs from
-run 26 in its cell padding alone. Run 29 is a sign-off run of power and IR
+folders, kept out of the run table's figures of record. Run 27 (commit
+56c5fc8, THREADS=5) and run 30 (commit 7331cef, THREADS=7) read the partition
+views of run 15 and keep earlier stages by ``make -o``. Run 28 (THREADS=6)
+differs from run 26 in its cell padding alone. Run 29 is a sign-off run of power and IR
 drop on the run 18 layout.
 
 Cause of the markers
@@ -66,13 +66,13 @@ Router iteration            Run 15 (6 threads)       Run 26 (8 threads)
 8 to 11                                              1, stopped
 ==========================  =======================  =======================
 
-Run 26 converged to a single marker (M4 metal spacing) after about two hours,
+Run 26 converged to a single marker (M4 metal spacing) after 162 minutes,
 and then held it through four more iterations, the stubborn-tile ones taking
 20 to 30 minutes each. It was stopped with no routed database written. The
 router now stops after its seventh iteration (index 6), and a scripted ECO
 stage (``flow/lib/route_eco.tcl``) destroys the wires of the nets at the
 remaining markers and routes them again, up to three rounds. Run 31 repeats
-run 26's routing with that bound and is the first to reach the ECO stage; its
+run 26's routing with that bound and is the first to reach the ECO stage. Its
 result is not yet recorded.
 
 Run 28 padded every cell by one site on both sides. Its first iteration left
@@ -112,12 +112,13 @@ within the 600 ps limit, with the SRAMs latest. After global routing and its
 repair the top's flops spread over 61.4 ps at SS. Setup at global route after
 repair was +0.2 ps and hold +0.7 ps (run 27, old RTL and views).
 
-IR drop at the plan's feed points
----------------------------------
+IR drop at the specified feed points
+------------------------------------
 
 Sign-off had fed the top's grid at every M7 strap. Run 29 took the supplies
-at the plan's 133 points of each net where the assumed chip grid crosses the
-M7 straps (every 40 um in y from 20 um above the south core edge):
+at the 133 points of each net where the assumed chip grid crosses the M7
+straps, as the specification places them (every 40 um in y from 20 um above
+the south core edge):
 
 .. code-block:: text
 
@@ -127,12 +128,12 @@ M7 straps (every 40 um in y from 20 um above the south core edge):
 The drop is local: about 7 mV over the logic, 10 to 14 mV at the bank SRAMs
 and 23 to 29 mV at the time-difference SRAMs, whose M4 supply bars meet one
 M5 strap each. Every SRAM now has M5 straps every 1.08 um in a grid of its
-own; no layout with them has been analysed yet.
+own. No layout with them has been analysed yet.
 
 Run 30 takes the top through the flow with the new completion gates and all
 fixes above, on the partition views of run 15, and run 31 routes the
-partition with the bound on the router; both were still running when this
-record was written.
+partition with the bound on the router. Neither had finished when these
+figures were taken.
 
 Not run
 -------

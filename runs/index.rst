@@ -7,41 +7,41 @@ and 30 ps uncertainty, hold at FF, with ideal clocks until the clock trees are
 built (run 8 and later). Flow figures use the flow's own parasitics
 (placement or global-route estimates) until the final stage extracts them.
 
-===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
-Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  DRC    Area um2    Record
-===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
-1    rx_port, depth 6     global place    -91.4    n/a       n/a      n/a       n/a    n/a         :doc:`rx_port_place`
-2    rx_port, depth 8     grid            n/a      n/a       n/a      n/a       n/a    n/a         :doc:`rx_port_grid`
-3    rx_port, depth 8     detail place    -29.9    -913      -9.1     n/a       n/a    2,755       :doc:`rx_port_place`
-4    sgu_top              detail place    -73.5    -7,107    -16.2    n/a       n/a    27,572      :doc:`sgu_top_place`
-5    sgu_top              detail place    -19.4    -1,323    -16.1    n/a       n/a    30,698      :doc:`sgu_top_place`
-6    sgu_top bench        bench           n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
-7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`bench`
-8    rx_port, depth 8     clock tree      +92.8    0         +2.5     n/a       n/a    3,266       :doc:`rx_port_cts`
-9    rx_port, depth 8     global route    n/a      n/a       n/a      stopped   n/a    3,266       :doc:`rx_port_cts`
-10   rx_port              global route    n/a      n/a       n/a      GRT-0229  n/a    3,075       :doc:`rx_port_route`
-11   rx_port              global route    +102.2   0         -34.7    0         n/a    3,075       :doc:`rx_port_route`
-12   rx_port              detail route    +86.2    0         +5.1     0         n/a    3,074       :doc:`rx_port_route`
-13   sgu_top              clock tree      -130.7   -250      +3.9     n/a       n/a    31,417      :doc:`sgu_top_route`
-14   sgu_top              global route    -72.6    -140      -0.8     0         n/a    31,473      :doc:`sgu_top_route`
-15   rx_port              final           +69.6    0         -22.6    0         2,383  3,074       :doc:`rx_port_route`
-16   sgu_top              global route    -72.9    -723      -1.8     0         n/a    31,521      :doc:`sgu_top_route`
-17   sgu_top              floorplan       n/a      n/a       n/a      n/a       n/a    n/a         :doc:`sgu_top_route`
-18   sgu_top              final           -119.3   -10,584   -23.4    0         12,019 31,486      :doc:`sgu_top_route`
-19   rx_port ECO trial    detail route    n/a      n/a       n/a      n/a       n/a    3,074       :doc:`rx_port_route`
-20   rx_port sign-off     sign-off        +86.5    0         +3.5     0         138    3,074       :doc:`rx_port_route`
-21   sgu_top              final           -119.3   -10,584   -23.4    0         12,019 31,486      :doc:`sgu_top_route`
-22   sgu_top sign-off     stopped         -119.3   n/a       -23.4    0         n/a    31,486      :doc:`sgu_top_route`
-23   sgu_top              final, swap     -32.7    -65       -23.4    0         12,019 31,486      :doc:`sgu_top_route`
-24   sgu_top sign-off     sign-off        -32.7    -36       -23.4    0         756    31,486      :doc:`sgu_top_route`
-25   sgu_top sign-off     timing only     -32.7    -36       -23.4    n/a       n/a    31,486      :doc:`sgu_top_route`
-26   rx_port              detail route    +85.3    0         +5.1     0         1      3,087       :doc:`closure`
-27   sgu_top trial        detail route    +0.2     0         +0.7     0         17,085 31,650      :doc:`closure`
-28   rx_port trial        detail route    n/a      n/a       n/a      0         8,387  n/a         :doc:`closure`
-29   sgu_top sign-off     power, IR       n/a      n/a       n/a      n/a       n/a    31,486      :doc:`closure`
-30   sgu_top trial        running         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`closure`
-31   rx_port              running         n/a      n/a       n/a      n/a       n/a    n/a         :doc:`closure`
-===  ===================  ==============  =======  ========  =======  ========  =====  ==========  ====================
+===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
+Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  DRC     Area um2    Record
+===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
+1    rx_port, depth 6     global place    -91.4    n/a       n/a      n/a       n/a     n/a         :doc:`rx_port_place`
+2    rx_port, depth 8     grid            n/a      n/a       n/a      n/a       n/a     n/a         :doc:`rx_port_grid`
+3    rx_port, depth 8     detail place    -29.9    -913      -9.1     n/a       n/a     2,755       :doc:`rx_port_place`
+4    sgu_top              detail place    -73.5    -7,107    -16.2    n/a       n/a     27,572      :doc:`sgu_top_place`
+5    sgu_top              detail place    -19.4    -1,323    -16.1    n/a       n/a     30,698      :doc:`sgu_top_place`
+6    sgu_top bench        bench           n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
+7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
+8    rx_port, depth 8     clock tree      +92.8    0         +2.5     n/a       n/a     3,266       :doc:`rx_port_cts`
+9    rx_port, depth 8     global route    n/a      n/a       n/a      stopped   n/a     3,266       :doc:`rx_port_cts`
+10   rx_port              global route    n/a      n/a       n/a      GRT-0229  n/a     3,075       :doc:`rx_port_route`
+11   rx_port              global route    +102.2   0         -34.7    0         n/a     3,075       :doc:`rx_port_route`
+12   rx_port              detail route    +86.2    0         +5.1     0         n/a     3,074       :doc:`rx_port_route`
+13   sgu_top              clock tree      -130.7   -250      +3.9     n/a       n/a     31,417      :doc:`sgu_top_route`
+14   sgu_top              global route    -72.6    -140      -0.8     0         n/a     31,473      :doc:`sgu_top_route`
+15   rx_port              final           +69.6    0         -22.6    0         2,383   3,074       :doc:`rx_port_route`
+16   sgu_top              global route    -72.9    -723      -1.8     0         n/a     31,521      :doc:`sgu_top_route`
+17   sgu_top              floorplan       n/a      n/a       n/a      n/a       n/a     n/a         :doc:`sgu_top_route`
+18   sgu_top              final           -119.3   -10,584   -23.4    0         12,019  31,486      :doc:`sgu_top_route`
+19   rx_port ECO trial    detail route    n/a      n/a       n/a      n/a       n/a     3,074       :doc:`rx_port_route`
+20   rx_port sign-off     sign-off        +86.5    0         +3.5     0         138     3,074       :doc:`rx_port_route`
+21   sgu_top              final           -119.3   -10,584   -23.4    0         12,019  31,486      :doc:`sgu_top_route`
+22   sgu_top sign-off     stopped         -119.3   n/a       -23.4    0         n/a     31,486      :doc:`sgu_top_route`
+23   sgu_top              final, swap     -32.7    -65       -23.4    0         12,019  31,486      :doc:`sgu_top_route`
+24   sgu_top sign-off     sign-off        -32.7    -36       -23.4    0         756     31,486      :doc:`sgu_top_route`
+25   sgu_top sign-off     timing only     -32.7    -36       -23.4    n/a       n/a     31,486      :doc:`sgu_top_route`
+26   rx_port              detail route    +85.3    0         +5.1     0         1       3,087       :doc:`closure`
+27   sgu_top trial        detail route    +0.2     0         +0.7     0         17,085  31,650      :doc:`closure`
+28   rx_port trial        detail route    n/a      n/a       n/a      0         8,387   n/a         :doc:`closure`
+29   sgu_top sign-off     power, IR       n/a      n/a       n/a      n/a       n/a     31,486      :doc:`closure`
+30   sgu_top trial        running         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`closure`
+31   rx_port              running         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`closure`
+===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
 partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
@@ -50,17 +50,16 @@ The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
 5, ``rx_port_final.png`` run 15. Runs 10 to 12 and 15 used commits 5b07987,
 f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
 leaves out fillers and decaps, and its timing is the flow's, printed without
-wire parasitics (see its record); sign-off's own figures for run 15 (setup +86.5 ps at SS, hold
-+3.5 ps at FF, in both modes) are in the README.
+wire parasitics (see its record). Sign-off's figures for run 15 (setup
++86.5 ps at SS, hold +3.5 ps at FF, in both modes) are in the README.
 
-Runs 17 to 25 are this pass's: runs 17 and 18 used commit eab7c81, run 21
-the fill stage of commit c425e1f, runs 23 and 24 commit c425e1f and run 25 the
-shift-mode reset budget that followed it, each
-keeping earlier stages by ``make -o``. The sign-off rows give sign-off's own
-figures, with the deck's DRC count in the DRC column (run 20 and 24); the
-flow rows give the router's markers. Run 18's final row is timed on its SPEF
-read back, since the final stage of that commit printed figures without
-wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
+Runs 17 and 18 used commit eab7c81, run 21 the fill stage of commit
+c425e1f, runs 23 and 24 commit c425e1f and run 25 the shift-mode reset budget
+that followed it, each keeping earlier stages by ``make -o``. The sign-off
+rows give sign-off's own figures, with the deck's DRC count in the DRC column
+(run 20 and 24). The flow rows give the router's markers. Run 18's final
+row is timed on its SPEF read back, since the final stage of that commit
+printed figures without wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
 reroute the whole partition, run 22 once its timing had shown the misses.
 
 Runs 26 to 31 are recorded in :doc:`closure`. The flow figures of runs 26 and

@@ -18,9 +18,9 @@ inputs now count from the falling edge at both levels.
 
 Run 3 placed the RTL at ``QUEUE_DEPTH`` 8. Every path but the lanes has at
 least +97 ps (``wq_data`` against its 750 ps output budget). The 34 lane
-paths read -29.9 ps because the clock is still ideal: each delay line (four
-``HB1xp67`` cells, about 120 ps) is sized for the ``rx_clk`` insertion that
-the tree will add. The lane setup check therefore means something only after
+paths read -29.9 ps because the clock is still ideal, while each delay line
+(four ``HB1xp67`` cells, about 120 ps) is sized for the ``rx_clk`` insertion
+that the tree will add. The lane setup check therefore means something only after
 clock tree synthesis, which has not been run. Hold at FF reads -9.1 ps on
 ``scan_in[0]`` to the first flop of chain 0, for hold repair after the tree.
 
@@ -32,8 +32,8 @@ Run        WNS ps  TNS ps    Hold ps  Cells   Area um2
 3, place   -29.9   -913      -9.1     11,451  2,755
 =========  ======  ========  =======  ======  ========
 
-The first CI runs of the flow failed on two faults, both fixed: the reset
+The first CI runs of the flow failed on two faults, both now fixed. The reset
 inputs had no input delay, so ``check_setup`` found their synchronizers'
-first stages unconstrained, and 680 supply pins of buffers added by
+first stages unconstrained. In addition, 680 supply pins of buffers added by
 timing-driven placement were left unconnected until each stage that adds
 cells ran ``global_connect``.

@@ -87,8 +87,8 @@ rx_clk    FF      120.3      112-129    16.7
 
 The lane figure at global route lies between -22.5 and -11.2 ps at SS (spread
 11.4 ps) and between -27.2 and -20.0 ps at FF (spread 7.3 ps). These are the
-flow's own figures with global-route parasitics; the routed figures come from
-the lane report on the extracted netlist.
+flow's own figures with global-route parasitics. The routed figures come
+from the lane report on the extracted netlist.
 
 Run 12's detailed routing (64 iterations allowed) took 28 minutes for its
 first iteration and 37 for each of the next two, leaving 11,398, 2,383 and
@@ -197,7 +197,7 @@ Run 20: full sign-off of run 15
 Run 20 is a whole ``signoff run signoff/rx_port.toml --record`` on the
 layout of run 15, after three changes that touch no layout:
 
-- The bench holds the design's assertions off until every reset pin has been
+- The testbench holds the design's assertions off until every reset pin has been
   released once, and judges the decoder links from the first release of the
   core reset. Gate-level runs start from random state (three seeds and all
   ones), and the reset synchronizers need three edges to clear it. Before the

@@ -31,7 +31,7 @@ Run 13 (placement and tree, THREADS=6):
 Hold repair inserted 1,177 buffers for 645 endpoints, most of them at the
 SRAM inputs, which need about 50 ps of hold. The setup misses are the scan
 outputs of the three northern partitions in functional mode (-130.7, -74.7
-and -43.4 ps): their chains end on ``rx_clk`` flops, and the wire runs about
+and -43.4 ps). Their chains end on ``rx_clk`` flops, and the wire runs about
 250 um from the partition column to the scan pins on the south edge against
 a 500 ps budget. The functional paths have +1 ps or more.
 
@@ -100,7 +100,7 @@ After the tree the worst setup paths were still the functional-mode scan
 outputs of the partitions (-100.6 ps on ``scan_out[3]``) and one partition
 output into a completion clock gate (-25.8 ps). The final stage of run 18
 printed +29.3 ps of setup and core_clk at 273.3 ps, but those figures had no
-wire parasitics: ``extract_parasitics`` writes to the database alone, and
+wire parasitics, because ``extract_parasitics`` writes to the database alone, and
 timing reads nothing until the SPEF is read back. With the SPEF read back
 (the final row above), 273 endpoints miss setup at SS by up to 119.3 ps. The
 worst is a release-slot register whose path runs 1,063 ps through weak
@@ -157,7 +157,7 @@ parasitics, corners, sdc, constrained and exceptions passed. Structure and
 crossings failed for want of entries, which were then written (the unused
 upper register bits, the register port's request, acknowledge, command and
 read data, and the reset pins), and passed in a run of their own. The shift
-misses came from the reset pins: with the synchronizers bypassed in test
+misses came from the reset pins. With the synchronizers bypassed in test
 mode, each pin reaches the reset logic of thousands of registers, and the
 constraints bounded that path to one functional period. It now has the 4 ns
 of a scan input in shift mode.
@@ -185,8 +185,8 @@ The four endpoints left are a partition output into a completion clock gate
 (-32.7 ps), two functional-mode scan outputs (-22.3 and -6.5 ps) and a
 partition output into a bank SRAM (-3.0 ps). The last pass found no cell on
 them left to swap, since the rest of each path lies inside a partition or on
-held clock cells. The same swap on the partition
-(a trial on run 15) changed one driver and took the worst slew from 336 to
+held clock cells. The same swap on the partition (a trial on run 15)
+changed one driver and took the worst slew from 336 to
 328 ps, which is still over the limit, so the partition keeps run 15's
 layout.
 
@@ -194,8 +194,8 @@ Runs 24 and 25: sign-off of the routed top
 ------------------------------------------
 
 Run 24 is a whole ``signoff run signoff/sgu_top.toml --record`` on run 23's
-layout. Its one constraint fault was the shift-mode reset budget: a 4 ns
-``set_max_delay`` broke the specification's bound of 1 ns on maximum delays.
+layout. Its one constraint fault was the shift-mode reset budget, where a
+4 ns ``set_max_delay`` broke the specification's bound of 1 ns on maximum delays.
 In shift the reset pins are now timed as scan inputs, with 4 ns of input
 delay and a port budget to match, and run 25 repeated the timing checks
 (sdc, slack, constrained, exceptions, clocks, corners, electrical) on the
@@ -221,7 +221,7 @@ levels      the partition's run is not PASS
 ==========  ========================================================
 
 The power of the top with its four partitions is 90.4 mW on the workload.
-Bench coverage at the top is 100% of lines and branches, and 28 of 30 and
+Testbench coverage at the top is 100% of lines and branches, and 28 of 30 and
 20 of 20 mutants are caught. The two survivors are the clear count during a
 receive reset, which no port shows, and the write allocator's round-robin
 pointer, which the interface specification leaves free.

@@ -133,7 +133,7 @@ foreach name {VDD VSS} {
 }
 check "supply pins are on $pin_layer" {![llength $wrong]} [lsort -unique $wrong]
 
-# Partition keep-outs: the capture column on the west edge and the rx_clk domain region
+# Partition keep-outs of the capture column and the rx_clk region
 if {$level eq "rx_port"} {
   set column {}
   foreach inst [$block getInsts] {
@@ -218,8 +218,7 @@ if {$level eq "sgu_top"} {
     {$widest <= 12 * $dbu}
 }
 
-# Scan chains: each runs from scan_in to scan_out through flops of one clock domain. Repair may
-# have put buffers between a flop and the next one on its chain.
+# Follow each scan chain through the buffers that repair may have put between two of its flops
 proc next_on_chain {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 30 && [llength $frontier]} {incr depth} {

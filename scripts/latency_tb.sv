@@ -1,4 +1,4 @@
-// FIFO-output-to-link latency bench
+// FIFO-output-to-link latency testbench
 
 `timescale 1ns / 1ps
 
@@ -95,7 +95,7 @@ module latency_tb;
         .scan_out     (scan_out)
     );
 
-    // Lanes: each port sends the beats queued for it, a frame always starting on a rising edge
+    // Send each port's queued beats, starting every frame on a rising edge
     logic [16:0] beat_queue [4][$];
 
     for (genvar port = 0; port < 4; port++) begin : g_lane
@@ -344,7 +344,7 @@ module latency_tb;
         else histogram[latency] = 1;
         if (latency > latency_max) latency_max = latency;
 
-        // Writes of other ports between the record and the link, the case of review finding R1
+        // Count writes of other ports between the record and the link (R1 of the design review)
         others = '0;
         for (int step = last + 1; step < cycle && step < MAX_CYCLES; step++) others |= port_writes[step];
         others[last_port] = 1'b0;

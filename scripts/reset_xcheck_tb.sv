@@ -1,4 +1,4 @@
-// Reset X check bench
+// Reset X check testbench
 
 `timescale 1ns / 1ps
 

@@ -51,7 +51,7 @@ module name (CLK, D, Q); \
   always @(CLK or D) if (CLK == open) Q <= `CLOCK_TO_Q D; \
 endmodule
 
-// Clock gate: the enable is latched while CLK is low and gates the high phase
+// Clock gate with the enable latched while CLK is low
 `define CLOCK_GATE(name) \
 module name (CLK, ENA, SE, GCLK); \
   input CLK, ENA, SE; \

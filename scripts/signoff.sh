@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the own checks on the final layouts
+# Sign-off of both levels
 set -u
 cd "$(dirname "$0")/.."
 

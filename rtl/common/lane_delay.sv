@@ -6,7 +6,7 @@ module lane_delay (
 
   logic [3:0] tap;
 
-  // Keep the chain whole; the flow sizes each stage from the measured capture clock
+  // Keep the chain whole, because the flow sizes each stage from the measured capture clock
   (* keep *) HB1xp67_ASAP7_75t_R u_stage0 (.A(din),    .Y(tap[0]));
   (* keep *) HB1xp67_ASAP7_75t_R u_stage1 (.A(tap[0]), .Y(tap[1]));
   (* keep *) HB1xp67_ASAP7_75t_R u_stage2 (.A(tap[1]), .Y(tap[2]));

@@ -30,7 +30,7 @@ module rx_fifo_clear (
   logic [1:0] clear_count;
   logic [4:0] window;
 
-  // Receive side: request, clear, then wait for the acknowledge to fall. A core
+  // Request, clear, then wait for the acknowledge to fall on the receive side. A core
   // reset seen while waiting restarts the request, which is safe because
   // nothing is published outside the run state.
   sync_cell u_core_reset_sync (
@@ -92,7 +92,7 @@ module rx_fifo_clear (
     end
   end
 
-  // Core side: acknowledge follows the request, and is held high in reset
+  // Acknowledge on the core side, held high in reset
   sync_cell u_request_sync (
     .clk   (core_clk),
     .rst_n (1'b1),

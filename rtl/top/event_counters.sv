@@ -55,7 +55,7 @@ module event_counters (
   assign stale = record_valid & ~(record_match & record_pending);
   assign duplicate = record_valid & record_match & record_pending & record_present;
 
-  // Register the raw events; a clear also drops the events still on their way
+  // Register the raw events. A clear also drops the events still on their way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_event_held <= '0;

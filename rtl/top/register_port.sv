@@ -263,7 +263,7 @@ module register_port (
     .q     (acknowledge_cfg)
   );
 
-  // Load the read data as the acknowledge rises; the core holds it until the next request
+  // Load the read data as the acknowledge rises. The core holds it until the next request.
   assign rdata_load = !cfg_rst_n || (request_cfg && acknowledge_cfg);
 
   clock_gate u_rdata_gate (

@@ -11,7 +11,7 @@ ALL_BANKS = range(12)
 ALL_PATCHES = range(32)
 ALL_PORTS = range(4)
 
-# Tile of each bank: a valid table other than the reset one, and two refused ones
+# Shard tables, one valid besides the reset one and two refused
 TABLE_SWAPPED = 0
 for bank, tile in enumerate([3, 2, 1, 0, 0, 1, 2, 3, 3, 2, 1, 0]):
     TABLE_SWAPPED |= tile << (2 * bank)
@@ -229,7 +229,7 @@ def frame_errors():
     put(3, model.frame_beats(take(5)))
     put(3, raw_frame(bad_beats(take(4)), 12, crc=0x0))
 
-    # Contention: every port sends whole frames to one bank at a time
+    # Send whole frames from every port to one bank at a time
     case.write(500, model.ADDR_TIMEOUT, 1500)
     contention = 1330
     case.strobe(contention - 40)
@@ -264,7 +264,7 @@ def frame_errors_reads(case):
         case.read(None, 0x13 + 4 * port, CHECK_SUM, sent, sent, auto=False)
 
 
-# Review findings R2, R4 and R14
+# Design review cases R2, R4 and R14
 
 def review():
     case = Case("review", 404)
@@ -329,7 +329,7 @@ def review():
     return case
 
 
-# Stalled links: R5 and a slot reused during its own release
+# Stalled links and a slot reused during its release (R5 of the design review)
 
 def stall():
     case = Case("stall", 505)
@@ -770,7 +770,7 @@ def counting():
     case.read(None, model.ADDR_DUPLICATE)
     case.read(None, model.ADDR_STALE)
 
-    # Timeouts: early blocks must count, a late block must be erased
+    # Check that early blocks count and a late block is erased after a timeout
     time = case.reg_free + 20
     for value in TIMEOUTS:
         case.write(time, model.ADDR_TIMEOUT, value)

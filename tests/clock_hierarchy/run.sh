@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock hierarchy check on broken inputs, each of which it must refuse
+# Clock hierarchy check on broken inputs
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

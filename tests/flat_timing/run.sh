@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing check on broken inputs, each of which it must refuse
+# Flat timing check on broken inputs
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

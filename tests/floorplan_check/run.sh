@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan check on a database with a pin on the wrong edge: the check must fail on pin sides
+# Floorplan check on a moved pin
 set -euo pipefail
 
 source_db=${1:?usage: run.sh PLACED_RX_PORT_ODB}

@@ -1,12 +1,4 @@
 // Column gate proof
-//
-// Each step of this wrapper is one clock edge. The proof clock gate passes the clock through,
-// so every flop of both modules takes its D input, and the wrapper applies each gate itself.
-// A column reloads its own value on an edge where its gate is shut, so the two modules
-// reach the same masks from the same masks if, wherever the new and old gates differ, the
-// side whose gate is open computes a next state equal to the present state, and wherever
-// both are open, the two next states agree. By induction on the edges, equal masks at any
-// start then give equal masks and outputs in every later cycle.
 module gate_enable_step (
   input  logic                clk,
   input  logic                scan_en,
@@ -66,7 +58,7 @@ module gate_enable_step (
     stepped <= 1'b1;
   end
 
-  // Take the top's guarantee: a slot match only with a selected, valid record of that slot
+  // Assume that the top matches a slot only with a selected, valid record of that slot
   always @(*) begin
     for (int b = 0; b < 12; b++) begin
       assume ((record_slot_match[b] & ~({8{bank_select[b] != 4'd0 && record_valid[b]}} & (8'b1 << record_slot[b]))) == 8'd0);
@@ -104,22 +96,30 @@ module gate_enable_step (
         new_opened <= new_open;
       end
 
+      // Each step of this wrapper is one clock edge. The proof clock gate passes the clock
+      // through, so every flop of both modules takes its D input, and the wrapper applies each
+      // gate itself. A column reloads its own value on an edge where its gate is shut, so the
+      // two modules reach the same masks from the same masks if, wherever the new and old
+      // gates differ, the side whose gate is open computes a next state equal to the present
+      // state, and wherever both are open, the two next states agree. By induction on the
+      // edges, equal masks at any start then give equal masks and outputs in every later cycle.
+
       // Check one edge from any present state that both modules share
       always_comb begin
         if (stepped) begin
           assume (old_previous == new_previous);
 
-          // Opened only by the new gate: reload
+          // Reload where only the new gate opens
           if (new_opened && !old_opened) begin
             assert (new_column == new_previous);
           end
 
-          // Opened only by the old gate: reload
+          // Reload where only the old gate opens
           if (old_opened && !new_opened) begin
             assert (old_column == old_previous);
           end
 
-          // Opened by both: the same next state
+          // Match the next states where both gates open
           if (old_opened && new_opened) begin
             assert (new_column == old_column);
           end

@@ -84,7 +84,7 @@ module completion_state_reference (
 
   // Select each patch's oldest pending round and add the blocks arriving in this write slot.
   // The tag compare is left out to keep this path short, so a stale record can make a patch
-  // look complete; the scheduler confirms every pick against the masks in the read slot.
+  // look complete. The scheduler confirms every pick against the masks in the read slot.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       release_hot[p] = 8'b1 << release_slot[p];

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Lane report on a partition whose lane 5 has a rising-edge delay line of HB4xp67 cells: the
-# report must fail on that lane
+# Lane report on a slow delay line
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Model check fed an SS model that claims to be the FF one: the check must fail at FF, and pass
-# on the genuine models
+# Model check on a mislabelled corner
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -22,7 +21,7 @@ result() {
   fi
 }
 
-# Give the SS tables the FF header, so that only the figures betray the corner
+# Give the SS tables the FF header, so that only the figures show the corner
 echo "== writing the case: $model_ss under the name and conditions of $model_ff"
 for file in "$model_ss" "$model_ff"; do
   [ -s "$file" ] || { echo "FAIL: $file not found"; echo "0 passed, 1 failed"; exit 1; }

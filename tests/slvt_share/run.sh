@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# SLVT share check on a partition with 40% of its cells in SLVT: the check must fail on rx_port
+# SLVT share check on an SLVT-heavy partition
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

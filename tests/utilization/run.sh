@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Utilization check with 2,000 more buffers in the partition's synthesis report than it was
-# floorplanned for: the check must fail on the partition's floorplan utilization
+# Utilization check on an enlarged synthesis report
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 

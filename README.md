@@ -11,9 +11,9 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 ![sgu_top after routing](runs/sgu_top_final.png)
 
 The picture shows the top `sgu_top` after routing, fill and the threshold
-swap (run 23 of [runs](runs/index.rst)): the four partitions stacked on the
-west edge, the column of 16 SRAMs beside them, and the top's logic to the
-east. The partition alone after routing is `runs/rx_port_final.png`.
+swap (run 23 of [runs](runs/index.rst)). The four partitions are stacked on
+the west edge, the column of 16 SRAMs lies beside them, and the top's logic
+is to the east. The partition alone after routing is `runs/rx_port_final.png`.
 
 **The design is not signed off.** Both levels have GDS and a whole
 `signoff run` in both modes (run 20 for `rx_port`, run 24 for `sgu_top`),
@@ -32,7 +32,7 @@ skew through the hierarchy.
 | Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, sign-off runs 20 and 24 |
 | FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
 | Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
-| Bench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all pass at both levels; rx_port 100% lines, 98.9% branches, mutants 93.3% and 90%; sgu_top 100% and 100%, mutants 93.3% and 100% | sign-off runs 20, 24 |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all pass at both levels; rx_port 100% lines, 98.9% branches, mutants 93.3% and 90%; sgu_top 100% and 100%, mutants 93.3% and 100% | sign-off runs 20, 24 |
 | Setup at SS, rx_port | met | +86.5 ps (func), +145.2 ps (shift) | sign-off run 20 |
 | Hold at FF, rx_port | met | +3.5 ps in both modes | sign-off run 20 |
 | Setup at SS, sgu_top | met | -32.7 ps at 2 endpoints (func), +839 ps (shift) | sign-off run 24 |
@@ -56,7 +56,7 @@ models, so they are estimates. Both levels' flows ran with earlier stages
 kept by `make -o` (see the run records), so a clean `make` repeats them from
 synthesis.
 
-RTL freeze: the RTL is frozen at commit e3e5906. Coverage is checked in CI
+The RTL is frozen at commit e3e5906. Coverage is checked in CI
 (`signoff run --only ...,coverage,...`). After the freeze an RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
@@ -65,17 +65,17 @@ a reason from a report, a review or a failing test, named in its commit.
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [review](doc/design_review.rst)), the protocol models
 ([models](doc/models.rst)), the full RTL at both levels, the reference model
-and the self-checking bench, the constraints of both modes, scan stitching by
+and the self-checking testbench, the constraints of both modes, scan stitching by
 clock domain at both levels, both levels' flows to GDS with their views, and
-the own checks (scan shift simulation, lane report, flat timing, clock
+the project's checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
 Open: everything in `signoff/pending`. The next pass should route both
 levels to convergence, repair slew with a margin before detailed routing
 (the repair after global routing works on estimates, and long nets such as a
-59-load enable come out over the limit once routed), add hold buffers on the partitions' rx scan inputs, strengthen the grid
-near the difference SRAMs, and bring the partitions' functional-mode scan
+59-load enable come out over the limit once routed), add hold buffers on the
+partitions' rx scan inputs, strengthen the grid near the difference SRAMs, and bring the partitions' functional-mode scan
 outputs closer to their pins.
 
 ## Tools
@@ -104,8 +104,8 @@ Other targets:
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
 | `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
-| `make signoff` | both levels to GDS and views, then `signoff run` on both and the own checks (`scripts/signoff.sh`) |
-| `make scan-shift`, `lane-report`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the own checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
+| `make signoff` | both levels to GDS and views, then `signoff run` on both and the project's checks (`scripts/signoff.sh`) |
+| `make scan-shift`, `lane-report`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project's checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
 
@@ -118,12 +118,12 @@ when the content of its inputs changes.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL: `common/` wrappers, `rx_port/`, `top/` |
 | `sim/` | simulation models of the two SRAMs |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
 | `tests/cases/` | generated bench cases with their generator |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the Tcl flow: `lib/` stages, per-level setup and floorplan |
-| `scripts/` | CI, sign-off and the own checks |
+| `scripts/` | CI, sign-off and the project's checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, review, protocol models |
 | `runs/` | run table, run records and layout pictures |
