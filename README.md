@@ -15,15 +15,26 @@ swap (run 23 of [runs](runs/index.rst)). The four partitions are stacked on
 the west edge, the column of 16 SRAMs lies beside them, and the top's logic
 is to the east. The partition alone after routing is `runs/rx_port_final.png`.
 
-**The design is not signed off.** Both levels have GDS and a whole
-`signoff run` in both modes (run 20 for `rx_port`, run 24 for `sgu_top`),
-and every miss is listed in `signoff/pending` with its figure. Function,
-equivalence, crossings, power, placement and the grid pass at both levels.
-The misses are the router's markers, with the DRC and LVS shorts that follow
-from them, because detailed routing stopped after two iterations. They also
-include slew at both levels and, at the top, 32.7 ps of setup, 23.4 ps of
-hold from two scan inputs, an IR drop of 2.04% at one SRAM, and the core_clk
-skew through the hierarchy.
+**The design is not signed off.** The layouts of record are run 15 for
+`rx_port` and run 18 for `sgu_top`, each with a whole `signoff run` in both
+modes (sign-off runs 20 and 24), and every miss is listed in
+`signoff/pending` with its figure. Function, equivalence, crossings, power,
+placement and the grid pass at both levels. The misses of those layouts are
+the router's markers, with the DRC and LVS shorts that follow from them,
+slew at both levels and, at the top, 32.7 ps of setup, 23.4 ps of hold from
+two scan inputs, the IR drop at the SRAMs and the core_clk skew through the
+hierarchy.
+
+The scripts now carry a fix at the cause of each of these misses, recorded
+in [the closure runs](runs/closure.rst) (runs 26 to 31). Placed at a density
+just above its cells' share and with M2 and M3 capacity kept back from the
+global router, the partition's detailed routing converged to one marker
+(run 26). The completion clock gates take their enables from the top's own
+registered grant, every lane has a buffer, the partitions delay their own
+scan inputs, the top's clock tree has balanced levels (hierarchy skew 58.9 ps
+at SS after the tree, run 27) and every SRAM has M5 straps. No layout built
+with all of these has yet reached sign-off, and the clean `make signoff`
+that closure ends with has not been run.
 
 ## Targets and results
 
@@ -71,18 +82,17 @@ the project's checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
-Open: everything in `signoff/pending`. The next pass should route both
-levels to convergence, repair slew with a margin before detailed routing
-(the repair after global routing works on estimates, and long nets such as a
-59-load enable come out over the limit once routed), add hold buffers on the
-partitions' rx scan inputs, strengthen the grid near the difference SRAMs, and bring the partitions' functional-mode scan
-outputs closer to their pins.
+Open: everything in `signoff/pending`, and one `make signoff` from a clean
+checkout on the current scripts. Detailed routing takes most of a run (the
+partition's router needed 162 minutes at 8 threads to reach one marker in
+run 26, and the top's first iteration 57 minutes at 5 threads in run 27), so
+that run needs a session of its own, started early.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
 which judges every level), Yosys with its built-in `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
+Verilator, Icarus Verilog, SymbiYosys (`sby`) with its solvers, KLayout's Python module, the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and, for `make model` only, Rumur (Debian package
 `rumur`).
 
@@ -94,18 +104,19 @@ The test command is:
 
 It runs the reference model's own tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition through global
-placement with its floorplan check, and `signoff run --early` at both
-levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
+placement with its floorplan check, `signoff run --early` at both
+levels, the four-state reset simulation, the latency check and the proof of
+the completion clock gates, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 
 Other targets:
 
 | Target | Result |
 | --- | --- |
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
-| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
+| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
 | `make signoff` | both levels to GDS and views, then `signoff run` on both and the project's checks (`scripts/signoff.sh`) |
-| `make scan-shift`, `lane-report`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project's checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
+| `make scan-shift`, `lane-report`, `model-check`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project's checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
 
