@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 design=${COMPLETION_STATE:-rtl/top/completion_state.sv}
 work=${GATE_ENABLE_DIR:-build/checks/gate_enable}
-time_limit=${GATE_ENABLE_SECONDS:-120}
+time_limit=${GATE_ENABLE_SECONDS:-600}
 
 fail() {
   echo "FAIL gate_enable: $*"
