@@ -130,10 +130,20 @@ and 23 to 29 mV at the time-difference SRAMs, whose M4 supply bars meet one
 M5 strap each. Every SRAM now has M5 straps every 1.08 um in a grid of its
 own. No layout with them has been analysed yet.
 
-Run 30 takes the top through the flow with the new completion gates and all
-fixes above, on the partition views of run 15, and run 31 routes the
-partition with the bound on the router. Neither had finished when these
-figures were taken.
+Run 30 takes the top through the flow with the new completion clock gates
+(one for each slot and bank, 96 in all) and every fix above, on the partition
+views of run 15. After the tree the hierarchy's ``core_clk`` insertion lies
+between 491.1 and 555.8 ps at SS (skew 64.8 ps) and between 307.7 and
+362.7 ps at FF (skew 55.0 ps), setup is +5.2 ps and hold +2.2 ps. After
+global routing and its repair, setup is -4.3 ps (TNS -8.4 ps) and hold
++1.4 ps, within the route floor of -20 ps, and the top's flops spread over
+62.4 ps at SS. Its detailed routing was still in its first iteration at the
+last reading.
+
+Run 31 repeats run 26's routing of the partition with the router stopped after
+its seventh iteration. Its first iteration left 8,672 markers, as in run 26,
+so the routing repeats exactly at 8 threads. It had not reached the ECO stage
+at the last reading.
 
 Not run
 -------
