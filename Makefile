@@ -42,7 +42,7 @@ LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -ex
   2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|SWAP|MACRO|VIEW|CLOCK|LANES|\[ERROR)' || true; }
 endef
 
-# Stages of one level: synthesis, floorplan, power grid, global placement and placement
+# Stages from synthesis to placement
 define level_stages
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -83,8 +83,8 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
 endef
 
-# Stages after placement: clock tree with its repair, global and detailed routing, the routing
-# ECO on the router's last markers, filler with extraction, and the threshold swap on the routed block with its GDS and picture
+# Stages from the clock tree to GDS. The routing ECO reroutes the nets at the router's last
+# markers, and the final stage swaps thresholds on the routed block.
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -138,8 +138,8 @@ RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(
 $(eval $(call level_stages,rx_port,$(RTL_RX_PORT),,))
 $(eval $(call level_stages,sgu_top,$(RTL_SGU_TOP),$(RX_PORT_VIEWS),$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef))
 
-# Views of a routed level: abstract LEF, one timing model per corner and the constraints of each
-# mode, each in an OpenROAD session of its own. The top reads the partition's LEF and models.
+# Views of a routed level, each in an OpenROAD session of its own. The top reads the partition's
+# LEF and models.
 define level_views
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
   $(foreach mode,func shift,$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
@@ -162,8 +162,7 @@ endef
 $(eval $(call level_views,rx_port))
 $(eval $(call level_views,sgu_top))
 
-# Hand-off: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
-# mode, for both levels
+# Hand-off views of both levels
 .PHONY: views
 views: rx_port-views sgu_top-views
 	for level in rx_port sgu_top; do \
@@ -173,15 +172,15 @@ views: rx_port-views sgu_top-views
 	done
 	@ls -l $(BUILD)/handoff/*
 
-# Both levels from the RTL to GDS and their views, then sign-off and the own checks on them. The
+# Both levels from the RTL to GDS and their views, then sign-off and the project's checks on them. The
 # sign-off command's verdicts stay open while signoff/pending lists misses, and the summary counts
 # them as failed.
 .PHONY: signoff
 signoff: views
 	scripts/signoff.sh
 
-# Continuous integration: rx_port through global placement, with its constraints, macros and supplies
-# checked, then the floorplan check on that database and on the settings of both levels
+# Partition through global placement, with its constraints, macros and supplies checked, then the
+# floorplan check on that database and on the settings of both levels
 .PHONY: ci-flow check-floorplan test-floorplan-check
 ci-flow: $(BUILD)/rx_port/4_global.odb
 	LEVEL=rx_port OUT=$(BUILD)/rx_port THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/ci_checks.tcl \
@@ -202,8 +201,7 @@ test-floorplan-check: $(BUILD)/rx_port/4_global.odb
 
 FORCE:
 
-# Checks of every landing: the function at both levels with mutants, the partition's flow through
-# global placement, and the early sign-off of both levels
+# Checks of every landing
 .PHONY: ci
 ci:
 	scripts/ci.sh
@@ -213,7 +211,7 @@ ci:
 model:
 	model/murphi/run.sh
 
-# Own checks: four-state reset simulation and FIFO-output-to-link latency, each with its bad-input test
+# Reset simulation and latency checks, with their bad-input tests
 .PHONY: reset-xcheck latency test-reset-xcheck test-latency
 reset-xcheck:
 	scripts/reset_xcheck
