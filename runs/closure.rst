@@ -137,8 +137,12 @@ between 491.1 and 555.8 ps at SS (skew 64.8 ps) and between 307.7 and
 362.7 ps at FF (skew 55.0 ps), setup is +5.2 ps and hold +2.2 ps. After
 global routing and its repair, setup is -4.3 ps (TNS -8.4 ps) and hold
 +1.4 ps, within the route floor of -20 ps, and the top's flops spread over
-62.4 ps at SS. Its detailed routing was still in its first iteration at the
-last reading.
+62.4 ps at SS. Its first router iteration left 16,659 markers in 49.9
+minutes at 7 threads, 6,282 of them end-of-line keep-out on M2, although the
+logic now stands at about 35% density. Those markers come from the access to
+cell pins on M2 rather than from crowding, and run 26 shows the router
+clearing such markers over its later iterations. Run 30 was still routing at
+the last reading.
 
 Run 31 repeats run 26's routing of the partition with the router stopped after
 its seventh iteration. Its first iteration left 8,672 markers, as in run 26,
