@@ -53,8 +53,9 @@ set_output_delay {*}$core -max 750 [get_ports {wq_valid wq_bank[*] wq_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {wq_req[*] ev_*}]
 set_output_delay {*}$core -max 500 [get_ports {wq_req[*] ev_*}]
 
-# Scan chains: chain 0 on core_clk, chain 1 on rx_clk. In shift each side of a chain port has
-# 4 ns of the 10 ns period. Chain 1 starts on the falling-edge flops, so its input counts from
+# Scan chains
+# Chain 0 runs on core_clk and chain 1 on rx_clk. In shift each side of a chain port has 4 ns of
+# the 10 ns period. Chain 1 starts on the falling-edge flops, so its input counts from
 # the falling edge.
 if {$mode eq "shift"} {
   set scan_budget 4000

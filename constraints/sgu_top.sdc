@@ -68,8 +68,9 @@ set_input_delay {*}$cfg -max 4000 [get_ports {reg_req reg_write reg_addr[*] reg_
 set_output_delay {*}$cfg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg -max 3600 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan chains: 0 on core_clk, 1 on cfg_clk, 2 + 2N on core_clk and 3 + 2N on rx_clkN of port N.
-# In shift each side of a chain port has 4 ns of the 10 ns period. The rx_clk chains start on
+# Scan chains
+# Chain 0 runs on core_clk, chain 1 on cfg_clk, and chains 2 + 2N and 3 + 2N on core_clk and
+# rx_clkN of port N. In shift each side of a chain port has 4 ns of the 10 ns period. The rx_clk chains start on
 # falling-edge flops, so their inputs count from the falling edge.
 if {$mode eq "shift"} {
   set scan_budget 4000

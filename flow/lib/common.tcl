@@ -3,9 +3,8 @@
 source flow/lib/platform.tcl
 set level $::env(LEVEL)
 set out $::env(OUT)
-# Settings of the level: those shared by every stage, then those of placement and the clock tree,
-# then those of routing. Each stage's stamp hashes the files up to its own, so that a routing
-# setting reruns routing alone.
+# Read the level's settings in stage order. Each stage's stamp hashes the files up to its own, so
+# a routing setting reruns routing alone.
 source flow/$level/setup.tcl
 source flow/$level/setup_place.tcl
 source flow/$level/setup_route.tcl

@@ -66,8 +66,8 @@ proc band_key {x y} {
   return [format "%06d %012d" $band [expr {$band % 2 ? 1000000000 - $x : $x}]]
 }
 
-# Stitch one chain per clock domain, in name order, in placement order, or once the tree is
-# built, by leaf: each leaf net's flops in a row, the leaves in placement order.
+# Stitch one chain per clock domain in name order or placement order. Once the tree is built, the
+# chain takes each leaf net's flops in a row and the leaves in placement order.
 # Falling-edge flops lead each chain, and no chain ends on a synchronizer's first stage.
 proc stitch_scan_chains {order} {
   set block [ord::get_db_block]

@@ -108,8 +108,8 @@ foreach net $spine_nets {
   $net setDoNotTouch 1
 }
 
-# Tree nets: each clock port's net and every clock gate's output below it. The spine's own nets
-# are left out, so that the tree tool does not buffer them again.
+# Collect each clock port's net and every clock gate's output below it. The spine's own nets are
+# left out because the tree tool would buffer them again.
 set clock_nets {}
 foreach port {rx_clk core_clk} {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]

@@ -46,8 +46,8 @@ set_io_pin_constraint -region right:* -pin_names [get_ports {wq_* ev_* core_rst_
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.288
 
-# Capture column: each lane's delay line and capture flops are placed in the rows next to its pin
-# and fixed, so that every lane sees the same wiring
+# Place and fix each lane's delay line and capture flops in the rows next to its pin, so that
+# every lane sees the same wiring
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set rows [dict create]

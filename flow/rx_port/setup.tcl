@@ -24,8 +24,9 @@ set min_layer M2
 set max_layer M5
 set min_clock_layer M4
 
-# Power grid: M1 and M2 rails, M5 straps as supply pins, joined by an M4 and M5 ring in the core
-# margin. M4 straps across the rows cut every rail within about 0.6 um of them off from M5
+# Power grid
+# The M5 straps are the supply pins, and an M4 and M5 ring in the core margin joins them. M4
+# straps across the rows would cut every rail within about 0.6 um of them off from M5
 # (PDN-0179), so M4 carries only the ring.
 set grid_pin_layer M5
 set grid_ring {layers {M4 M5} widths {0.12 0.12} spacings {0.072 0.072} core_offset 0.084}
