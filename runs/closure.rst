@@ -146,8 +146,10 @@ the last reading.
 
 Run 31 repeats run 26's routing of the partition with the router stopped after
 its seventh iteration. Its first iteration left 8,672 markers, as in run 26,
-so the routing repeats exactly at 8 threads. It had not reached the ECO stage
-at the last reading.
+so the routing repeats exactly at 8 threads. Its second iteration left 1,746
+markers, again as in run 26. The run ended with the session during the third
+iteration, 71 minutes into detailed routing, so it wrote no routed database
+and the ECO stage did not run.
 
 Not run
 -------

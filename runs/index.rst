@@ -40,7 +40,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 28   rx_port trial        detail route    n/a      n/a       n/a      0         8,387   n/a         :doc:`closure`
 29   sgu_top sign-off     power, IR       n/a      n/a       n/a      n/a       n/a     31,486      :doc:`closure`
 30   sgu_top trial        detail route    -4.3     -8        +1.4     0         16,659  31,654      :doc:`closure`
-31   rx_port              running         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`closure`
+31   rx_port              ended, iter. 2  +85.3    0         +5.1     0         1,746   3,087       :doc:`closure`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -65,6 +65,6 @@ reroute the whole partition, run 22 once its timing had shown the misses.
 Runs 26 to 31 are recorded in :doc:`closure`. The flow figures of runs 26 and
 27 are at global route after repair. Run 26's DRC column gives the router's
 last marker, from a run stopped in the router's stubborn-tile iterations with
-no database written, run 27's and run 30's the markers after the first router iteration,
+no database written, run 31's the markers after its second iteration, run 27's and run 30's the markers after the first router iteration,
 and run 28's the same for the padding trial. Runs 27, 28 and 30 are trials in
 scratch folders (run 27 and 30 on the partition views of run 15).

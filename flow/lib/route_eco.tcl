@@ -12,8 +12,10 @@ proc marker_nets {report} {
   set text [read $channel]
   close $channel
   set nets [dict create]
+  # Read the names as words, not as a Tcl list, since they keep the escaped brackets of the
+  # database's names
   foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
         dict set nets $name 1
       }
