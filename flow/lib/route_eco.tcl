@@ -27,9 +27,11 @@ set nets [marker_nets $out/7_route.drc.rpt]
 file copy -force $out/7_route.drc.rpt $out/7_2_eco.drc.rpt
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
 
-# Reroute those nets alone, up to eco_rounds times while markers remain
+# Reroute those nets alone, up to eco_rounds times while markers remain. The nets keep the guides
+# of the routing stage. After an incremental global route the detailed router retraced the whole
+# partition and raised 687 new markers in its first iteration (first ECO trial), so the global
+# router is left out.
 for {set round 1} {[llength $nets] && $round <= $eco_rounds} {incr round} {
-  global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -39,7 +41,6 @@ for {set round 1} {[llength $nets] && $round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
   detailed_route -output_drc $out/7_2_eco.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set nets [marker_nets $out/7_2_eco.drc.rpt]
   puts "STAGE $level eco round $round leaves [llength $nets] nets at markers"
