@@ -100,3 +100,94 @@ Note that the mutant runs of ``test=workload`` and ``test=back_to_back``
 take 8.4 s and 5.4 s against the command's 10 s limit for each run. On a
 loaded machine a survivor can time out and be counted as caught, which
 happened once to mutant 6 while another sign-off run shared the cores.
+
+Processor time of the runs
+--------------------------
+
+The mutant check at commit 18ca5a6 ended in ERROR, because the workload run
+of the unmutated design passed once and then ran out of processor time when
+it was repeated:
+
+.. code-block:: text
+
+   passed once and then did not
+
+Each bench run gets 10 s of processor time in the mutation build, which costs
+two to three times the plain build. The plain runs took 1.6 to 5.0 s each, so
+a loaded host could push the unmutated runs, or a surviving mutant, past the
+limit. A mutant caught by the limit alone is not caught.
+
+A profile of the workload run put about 30% of the time in evaluating the
+design's 720 event triggers, most of them the gated clocks of the bank queues
+and completion masks, and most of the rest in the design's own logic. The
+testbench's own code took under 2%. Verilator evaluates every trigger at
+every distinct time step, so the cost follows the number of time steps per
+nanosecond and hardly the traffic. The lane drivers changed the lanes a
+quarter period after each edge, and each port had its own random phase, which
+gave 18 time steps per nanosecond: two for ``core_clk``, eight for the
+``rx_clk`` edges and eight for the lane changes.
+
+Two changes to the testbench took that to four:
+
+- The lane driver drives each beat by nonblocking assignment at the edge
+  before it, so the capture flops take the previous beat in the same time
+  step. A burst still starts on the same edge, since its start time is
+  compared with the time of the next edge.
+- When the four ports have one period, the testbench draws one random edge
+  time for all of them and puts each port on a random one of its two edges.
+  A zero-delay run depends only on the order of the edges, so each port
+  still sees its edges at a random place in the ``core_clk`` cycle, and ports
+  on opposite edges are half a cycle apart. The ports are no longer
+  independent of one another in phase. ``test=back_to_back`` keeps
+  its four drifting periods, with a phase of its own for each port, and is
+  now the most expensive run at about 4.7 s in the mutation build.
+
+The times below are the least user time of three plain runs and of two runs
+of the mutation build without a mutant (for the old testbench, the build
+left by an earlier mutant run), old and new measured in one session on a host with a load of about 13 on 15 cores. On that host the
+same run varied by up to a factor of two, so only the ratios hold.
+
+===============  ============  ============  ===============  ===============
+Run              Plain before  Plain after   Mutation before  Mutation after
+===============  ============  ============  ===============  ===============
+workload         1.94 s        0.57 s        5.09 s           2.31 s
+back_to_back     1.91 s        1.39 s        5.33 s           4.72 s
+frame_errors     1.16 s        0.36 s        6.67 s           1.42 s
+review           1.81 s        0.52 s        4.05 s           1.79 s
+stall            1.87 s        0.51 s        4.54 s           1.36 s
+erasure          1.07 s        0.35 s        3.18 s           1.35 s
+reset_core       0.95 s        0.31 s        2.78 s           1.22 s
+reset_rx         1.01 s        0.32 s        2.70 s           1.03 s
+reset_cfg        1.37 s        0.27 s        5.14 s           0.85 s
+reset_min        3.00 s        0.64 s        5.17 s           1.68 s
+registers        3.07 s        0.79 s        8.28 s           2.40 s
+counting         1.35 s        0.51 s        3.78 s           1.22 s
+===============  ============  ============  ===============  ===============
+
+Every run still ends in ``BENCH PASS``, and the checks and case files are
+unchanged. The workload figure moved from 1.894 to 1.896 cycles over 134
+intervals, because the random values of ``dec_ready`` and of the idle lanes
+are now drawn in another order. Coverage stays at 699 of 699 lines and 202 of
+202 branches. The mutant check passed in 927 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 927 s
+   90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Each of the 46 caught mutants failed a run, and none hung. An earlier run on
+a loaded host had counted four mutants as caught by the time limit alone, 27
+and 109 among them. The four survivors are 5 (the clear count's reset), 9 (the
+allocator's round-robin pointer), 27 (bit 4 of one shard crossbar field)
+and 109 (the FIFO write side's reset value of ``used_next``).
+
+The partition's bench runs the same files. Its bench and coverage checks
+passed (213 of 213 lines, 88 of 88 branches), and its mutant check caught
+29 of 30 and 18 of 20 in 399 s, with the same three survivors in the FIFO
+clear as before.
+
+The gate-level runs were not repeated with the new lane driver. On a netlist
+the lanes now change in the same time step as the ``rx_clk`` edge, which is
+safe as long as every capture flop's clock is settled before the
+nonblocking assignments take effect.

@@ -39,30 +39,29 @@ module lane_driver #(
         burst_count = int'(sizes[2 * PORT]);
         burst_index = 0;
         remaining = 0;
+    end
 
-        // Set up each beat a quarter period ahead of its edge
-        forever begin
-            @(rx_clk);
-            next_rising = (rx_clk == 1'b0);
-            #(quarter_ps / 1000.0);
-            if (remaining == 0 && next_rising && burst_index < burst_count) begin
-                start_ps = bursts[burst_index][95:48];
-                if (start_ps == CHAINED || $realtime * 1000.0 + quarter_ps >= real'(start_ps)) begin
-                    beat_index = int'(bursts[burst_index][47:24]);
-                    remaining = int'(bursts[burst_index][23:0]);
-                    burst_index++;
-                end
+    // Drive each beat at the edge before it. The nonblocking assignments let the capture flops
+    // take the previous beat, and no event falls between edges.
+    always @(rx_clk) begin
+        next_rising = (rx_clk == 1'b0);
+        if (remaining == 0 && next_rising && burst_index < burst_count) begin
+            start_ps = bursts[burst_index][95:48];
+            if (start_ps == CHAINED || $realtime * 1000.0 + 2 * quarter_ps >= real'(start_ps)) begin
+                beat_index = int'(bursts[burst_index][47:24]);
+                remaining = int'(bursts[burst_index][23:0]);
+                burst_index++;
             end
-            if (remaining > 0) begin
-                {rx_frame, rx_data} = beats[beat_index];
-                beat_index++;
-                remaining--;
-            end else begin
-                rx_frame = 1'b0;
-                rx_data = 16'($urandom);
-            end
-            idle = (remaining == 0 && burst_index >= burst_count);
         end
+        if (remaining > 0) begin
+            {rx_frame, rx_data} <= beats[beat_index];
+            beat_index++;
+            remaining--;
+        end else begin
+            rx_frame <= 1'b0;
+            rx_data <= 16'($urandom);
+        end
+        idle <= (remaining == 0 && burst_index >= burst_count);
     end
 
 endmodule

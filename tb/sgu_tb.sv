@@ -34,6 +34,8 @@ module sgu_tb;
     real         core_period;
     int          rx_period_ps [4];
     int          rx_quarter_ps [4];
+    int          rx_phase_ps [4];
+    int          shared_phase_ps;
     logic        core_clk = 1'b0;
     logic        cfg_clk = 1'b0;
     logic [3:0]  rx_clk = '0;
@@ -231,6 +233,17 @@ module sgu_tb;
             rx_period_ps[port] = int'(clock_file[port]);
             rx_quarter_ps[port] = rx_period_ps[port] / 4;
         end
+
+        // Draw the rx_clk phases. Ports of one period share one random edge time, each port on a
+        // random one of its two edges. A zero-delay run sees only the order of the edges, and
+        // every distinct edge time costs an evaluation of the whole design.
+        shared_phase_ps = $urandom % (rx_period_ps[0] / 2);
+        for (int port = 0; port < 4; port++) begin
+            if (rx_period_ps[port] == rx_period_ps[0])
+                rx_phase_ps[port] = shared_phase_ps + int'($urandom % 2) * (rx_period_ps[port] / 2);
+            else
+                rx_phase_ps[port] = int'($urandom % 1000) * rx_period_ps[port] / 1000;
+        end
         $display("sgu_tb: case %s, seed %0d, %0d syndromes expected", test, seed, expect_count);
     end
 
@@ -249,7 +262,7 @@ module sgu_tb;
         initial begin
             real phase_ns;
             #0.001;
-            phase_ns = real'($urandom % 1000) / 1000.0 * real'(rx_period_ps[port]) / 1000.0;
+            phase_ns = real'(rx_phase_ps[port]) / 1000.0;
             $display("rx_clk%0d: period %0d ps, phase %0.3f ns", port, rx_period_ps[port], phase_ns);
             #(phase_ns);
             forever #(real'(rx_period_ps[port]) / 2000.0) rx_clk[port] = ~rx_clk[port];
