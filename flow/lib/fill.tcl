@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 open_stage $out/7_2_eco.odb
 set block [ord::get_db_block]
 
+# Drop the cell padding, since the fillers close the gaps that it kept for the router
+set_placement_padding -global -right 0
+
 # Fill the rows and connect the supplies of the fillers and of every cell held as dont-touch,
 # since global_connect passes over held cells
 filler_placement $fill_cells
