@@ -1,18 +1,19 @@
 name,figure,value
-rx_port,bench_syndrome_interval_cycles,1.894
-rx_port,cell_area_um2,3074.41
+rx_port,bench_syndrome_interval_cycles,1.896
+rx_port,cell_area_um2,3086.12
 rx_port,core_area_um2,4791.57
 rx_port,die_area_um2,5101.83
+rx_port,die_aspect_ratio,1.5
 rx_port,excepted_endpoints,850
 rx_port,exceptions,6
-rx_port,hold_slack_ns,0.003525
+rx_port,hold_slack_ns,0.002822
 rx_port,max_delays_ns,1
 rx_port,period_ns,1
-rx_port,power_mw,2.92151
-rx_port,setup_slack_ns,0.086501
+rx_port,power_mw,2.94934
+rx_port,setup_slack_ns,0.088582
 rx_port,synth_cells,11870
 rx_port,timed_endpoints,22903
-rx_port,wire_length_um,102264
+rx_port,wire_length_um,108976
 sgu_top,bench_syndrome_interval_cycles,1.894
 sgu_top,cell_area_um2,6592.59
 sgu_top,core_area_um2,58993
