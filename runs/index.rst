@@ -41,13 +41,17 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 29   sgu_top sign-off     power, IR       n/a      n/a       n/a      n/a       n/a     31,486      :doc:`closure`
 30   sgu_top trial        detail route    -4.3     -8        +1.4     0         16,659  31,654      :doc:`closure`
 31   rx_port              ended, iter. 2  +85.3    0         +5.1     0         1,746   3,087       :doc:`closure`
+32   rx_port, clean       final           +88.6    0         +1.1     0         0       3,086       :doc:`clean_run`
+32   sgu_top, clean       global route    +3.3     0         +2.0     0         n/a     31,617      :doc:`clean_run`
+33   rx_port sign-off     sign-off        +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
+34   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
 partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
 views and on timing models of the placed partition, so they are estimates.
 The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
-5, ``rx_port_final.png`` run 15. Runs 10 to 12 and 15 used commits 5b07987,
+5, ``rx_port_final.png`` run 32. Runs 10 to 12 and 15 used commits 5b07987,
 f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
 leaves out fillers and decaps, and its timing is the flow's, printed without
 wire parasitics (see its record). Sign-off's figures for run 15 (setup
@@ -62,7 +66,9 @@ row is timed on its SPEF read back, since the final stage of that commit
 printed figures without wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
 reroute the whole partition, run 22 once its timing had shown the misses.
 
-Runs 26 to 31 are recorded in :doc:`closure`. The flow figures of runs 26 and
+Runs 26 to 31 are recorded in :doc:`closure`, and runs 32 to 34 in
+:doc:`clean_run`. Run 32 is the clean run from an empty build folder (THREADS=14,
+commits bea2833 to 1a21a0e), whose top was stopped in detailed routing. The flow figures of runs 26 and
 27 are at global route after repair. Run 26's DRC column gives the router's
 last marker, from a run stopped in the router's stubborn-tile iterations with
 no database written, run 31's the markers after its second iteration, run 27's and run 30's the markers after the first router iteration,
