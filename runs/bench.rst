@@ -168,7 +168,7 @@ Every run still ends in ``BENCH PASS``, and the checks and case files are
 unchanged. The workload figure moved from 1.894 to 1.896 cycles over 134
 intervals, because the random values of ``dec_ready`` and of the idle lanes
 are now drawn in another order. Coverage stays at 699 of 699 lines and 202 of
-202 branches. The mutant check passed in 927 s:
+202 branches. The mutant check passed in 927 s (run 35, commit e6d99c7):
 
 .. code-block:: text
 
@@ -187,7 +187,8 @@ passed (213 of 213 lines, 88 of 88 branches), and its mutant check caught
 29 of 30 and 18 of 20 in 399 s, with the same three survivors in the FIFO
 clear as before.
 
-The gate-level runs were not repeated with the new lane driver. On a netlist
-the lanes now change in the same time step as the ``rx_clk`` edge, which is
-safe as long as every capture flop's clock is settled before the
-nonblocking assignments take effect.
+On a netlist the lanes now change in the same time step as the ``rx_clk``
+edge, which is safe as long as every capture flop's clock is settled before
+the nonblocking assignments take effect. The partition's gate-level runs
+passed with the new lane driver in sign-off run 34 (24 of 24, on the routed
+netlist of run 32). The top's gate-level runs have not been repeated with it.

@@ -45,6 +45,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 32   sgu_top, clean       global route    +3.3     0         +2.0     0         n/a     31,617      :doc:`clean_run`
 33   rx_port sign-off     sign-off        +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
 34   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
+35   sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
