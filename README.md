@@ -15,59 +15,58 @@ swap (run 23 of [runs](runs/index.rst)). The four partitions are stacked on
 the west edge, the column of 16 SRAMs lies beside them, and the top's logic
 is to the east. The partition alone after routing is `runs/rx_port_final.png`.
 
-**The design is not signed off.** The layouts of record are run 15 for
-`rx_port` and run 18 for `sgu_top`, each with a whole `signoff run` in both
-modes (sign-off runs 20 and 24), and every miss is listed in
-`signoff/pending` with its figure. Function, equivalence, crossings, power,
-placement and the grid pass at both levels. The misses of those layouts are
-the router's markers, with the DRC and LVS shorts that follow from them,
-slew at both levels and, at the top, 32.7 ps of setup, 23.4 ps of hold from
-two scan inputs, the IR drop at the SRAMs and the core_clk skew through the
-hierarchy.
+**The design is not signed off.** The partition `rx_port` signs off: clean
+run 32 built it from an empty build folder, and its whole `signoff run` in
+both modes gave SIGNOFF PASS (sign-off run 34, commit c23ff1f, layout
+scripts of commit 1a21a0e). The top `sgu_top` has not. Its layout of record
+is still run 18, whose misses (sign-off run 24) are listed in
+`signoff/pending` with their figures. In run 32 the top, built on the signed-off partition,
+reached global route with setup +3.3 ps and hold +2.0 ps and no overflow,
+and was stopped in its second detailed-routing iteration at the end of the
+session (17,055 markers after the first, in 21.9 minutes at 14 threads).
 
-The scripts now carry a fix at the cause of each of these misses, recorded
-in [the closure runs](runs/closure.rst) (runs 26 to 31). Placed at a density
-just above its cells' share and with M2 and M3 capacity kept back from the
-global router, the partition's detailed routing converged to one marker
-(run 26). The completion clock gates take their enables from the top's own
-registered grant, every lane has a buffer, the partitions delay their own
-scan inputs, the top's clock tree has balanced levels (hierarchy skew 58.9 ps
-at SS after the tree, run 27) and every SRAM has M5 straps. No layout built
-with all of these has yet reached sign-off, and the clean `make signoff`
-that closure ends with has not been run.
+The scripts carry a fix at the cause of each miss of run 18, recorded in
+[the closure runs](runs/closure.rst) and [the clean run](runs/clean_run.rst).
+The routing ECO stage holds every other net as fixed wiring and reroutes the
+nets at the router's last markers alone, which cleared the partition's last
+five markers in 1.7 minutes. The top's detailed routing still takes most of
+a session, so the clean run of both levels has not been completed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.894 | bench `test=workload`, sign-off runs 20 and 24 |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 | bench `test=workload`, sign-off run 34 |
 | FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
 | Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
-| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all pass at both levels; rx_port 100% lines, 98.9% branches, mutants 93.3% and 90%; sgu_top 100% and 100%, mutants 93.3% and 100% | sign-off runs 20, 24 |
-| Setup at SS, rx_port | met | +86.5 ps (func), +145.2 ps (shift) | sign-off run 20 |
-| Hold at FF, rx_port | met | +3.5 ps in both modes | sign-off run 20 |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port all pass, 100% lines and branches, mutants 96.7% and 90%; sgu_top RTL runs pass, 100% lines and branches, mutants 90% and 95% (gate-level runs of the current testbench not yet run at the top) | sign-off run 34, run 35 |
+| Setup at SS, rx_port | met | +88.6 ps (func), +237.2 ps (shift) | sign-off run 34 |
+| Hold at FF, rx_port | met | +2.8 ps in both modes | sign-off run 34 |
 | Setup at SS, sgu_top | met | -32.7 ps at 2 endpoints (func), +839 ps (shift) | sign-off run 24 |
 | Hold, sgu_top | met | -23.4 ps at SS, -15.3 ps at FF, from `scan_in[3]` and `scan_in[5]` | sign-off run 24 |
 | SLVT share | at most 35% of cells | 0.8% (rx_port), 5.3% (sgu_top's own), 2.9% overall | `make slvt-share`, runs 15, 23 |
-| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0% at the floorplan, 64.2% routed; die 87.48 x 58.32 um, core 85.32 x 56.16 um | `make utilization`, run 15 |
+| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed; die 87.48 x 58.32 um (5,101.8 um2), core 85.32 x 56.16 um | sign-off run 34 |
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.4% routed; die 200.07 x 300.24 um, core 197.91 x 298.08 um | `make utilization`, run 23 |
-| rx_port cells | 12,000 planned (limit 24,000) | 11,870 at synthesis, 13,095 routed, QUEUE_DEPTH 8 | run 15 |
+| rx_port cells | 12,000 planned (limit 24,000) | 11,870 at synthesis, 13,585 routed, QUEUE_DEPTH 8 | run 32, sign-off run 34 |
 | sgu_top cells of its own | 38,000 planned (limit 76,000) | 38,147 at synthesis, 44,549 routed | run 23 |
 | Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -24.5 to -10.5 ps, spread 0.8 ps from the top's pins | `make lane-report`, run 23 |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.4 ps mean, 26.5 ps skew at SS | `make clock-hierarchy`, run 23 |
 | core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 422.2 to 530.9 ps, 108.7 ps skew at SS (76.9 ps at FF) | `make clock-hierarchy`, run 23 |
-| Static IR drop | 1% partition, 2% top | 0.19% (rx_port), 2.04% (sgu_top) | sign-off runs 20, 24 |
-| Power | | 2.92 mW (rx_port), 90.4 mW (sgu_top with four partitions) on the workload | sign-off runs 20, 24 |
-| Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `make scan-shift`, runs 15, 23 |
-| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port 2,383 router markers, 138 deck markers in 7 rules, 107 shorts; sgu_top 12,019 router markers, 756 deck markers in 11 rules, 743 shorts | runs 15, 18; sign-off runs 20, 24 |
+| Static IR drop | 1% partition, 2% top | 0.16% (rx_port); sgu_top 2.04% with every strap ideal (run 24), 4.13% at the specified feed points (run 29) | sign-off runs 34, 24, 29 |
+| Power | | 2.95 mW (rx_port), 90.4 mW (sgu_top with four partitions) on the workload | sign-off runs 34, 24 |
+| Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `scripts/scan_shift`, runs 32, 23 |
+| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port no router or deck marker, LVS clean; sgu_top 12,019 router markers, 756 deck markers in 11 rules, 743 shorts | runs 32, 18; sign-off runs 34, 24 |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
-models, so they are estimates. Both levels' flows ran with earlier stages
-kept by `make -o` (see the run records), so a clean `make` repeats them from
-synthesis.
+models, so they are estimates. The partition's figures of run 32 and
+sign-off run 34 come from a build that started from an empty folder. The
+top's figures of runs 18 to 29 come from flows that kept earlier stages by
+`make -o` (see the run records).
 
-The RTL is frozen at commit e3e5906. Coverage is checked in CI
+The RTL is frozen. Its last change is commit 4a26ba7, which takes the
+completion clock gates' enables from the top's own registered grant after
+sign-off run 24's setup miss. Coverage is checked in CI
 (`signoff run --only ...,coverage,...`). After the freeze an RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
@@ -83,10 +82,11 @@ insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
 Open: everything in `signoff/pending`, and one `make signoff` from a clean
-checkout on the current scripts. Detailed routing takes most of a run (the
-partition's router needed 162 minutes at 8 threads to reach one marker in
-run 26, and the top's first iteration 57 minutes at 5 threads in run 27), so
-that run needs a session of its own, started early.
+checkout that finishes both levels. Detailed routing takes most of that run.
+The partition's router needed 98.6 minutes at 14 threads for seven
+iterations in run 32, and the top's first iteration 21.9 minutes, with
+17,055 markers left, so the run needs a session of its own, started at its
+beginning with the partition's stages kept from run 32.
 
 ## Tools
 
