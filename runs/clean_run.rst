@@ -115,9 +115,12 @@ was +5.1 ps and hold +4.9 ps. The top's own flops spread from 467.2 to
 partitions' flops at 529.6 to 539.2 ps, so the hierarchy's skew is 90.2 ps at
 SS and 68.4 ps at FF, inside the 100 ps limit but above the 80 ps aim. After
 global routing and its repair, setup was +3.3 ps and hold +2.0 ps with no
-overflow (M3 38.0%, M5 26.9%, M2 25.2% used). Detailed routing was stopped
-in its first iteration at the end of the session, so the top has no routed
-layout from run 32.
+overflow (M3 38.0%, M5 26.9%, M2 25.2% used). The router's first iteration
+left 17,055 markers in 21.9 minutes at 14 threads (against 16,659 in 49.9
+minutes at 7 threads in trial run 30), 6,174 of them end-of-line keep-out on
+M2 at the access to cell pins. The second left 2,782 in 30.9 minutes, and the
+run was then stopped at the end of the session, so the top has no routed
+layout from run 32. Its peak memory was 29.9 GB.
 
 Not run
 -------

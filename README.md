@@ -21,9 +21,10 @@ both modes gave SIGNOFF PASS (sign-off run 34, commit c23ff1f, layout
 scripts of commit 1a21a0e). The top `sgu_top` has not. Its layout of record
 is still run 18, whose misses (sign-off run 24) are listed in
 `signoff/pending` with their figures. In run 32 the top, built on the signed-off partition,
-reached global route with setup +3.3 ps and hold +2.0 ps and no overflow,
-and was stopped in its second detailed-routing iteration at the end of the
-session (17,055 markers after the first, in 21.9 minutes at 14 threads).
+reached global route with setup +3.3 ps and hold +2.0 ps and no overflow.
+Its router left 17,055 markers after the first iteration and 2,782 after the
+second (52.8 minutes at 14 threads), and the run was then stopped at the end
+of the session.
 
 The scripts carry a fix at the cause of each miss of run 18, recorded in
 [the closure runs](runs/closure.rst) and [the clean run](runs/clean_run.rst).
