@@ -42,7 +42,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 30   sgu_top trial        detail route    -4.3     -8        +1.4     0         16,659  31,654      :doc:`closure`
 31   rx_port              ended, iter. 2  +85.3    0         +5.1     0         1,746   3,087       :doc:`closure`
 32   rx_port, clean       final           +88.6    0         +1.1     0         0       3,086       :doc:`clean_run`
-32   sgu_top, clean       global route    +3.3     0         +2.0     0         n/a     31,617      :doc:`clean_run`
+32   sgu_top, clean       ended, iter. 2  +3.3     0         +2.0     0         2,782   31,617      :doc:`clean_run`
 33   rx_port sign-off     sign-off        +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
 34   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run`
 35   sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
