@@ -174,10 +174,12 @@ views: rx_port-views sgu_top-views
 
 # Both levels from the RTL to GDS and their views, then sign-off and the project's checks on them. The
 # sign-off command's verdicts stay open while signoff/pending lists misses, and the summary counts
-# them as failed.
-.PHONY: signoff
-signoff: views
-	scripts/signoff.sh
+# them as failed. Under make -j2 the partition's sign-off runs beside the top's flow.
+.PHONY: signoff signoff-rx_port
+signoff-rx_port: rx_port-views
+	SIGNOFF_JOBS=$${SIGNOFF_JOBS:-6} scripts/signoff.sh rx_port
+signoff: views signoff-rx_port
+	scripts/signoff.sh sgu_top
 
 # Partition through global placement, with its constraints, macros and supplies checked, then the
 # floorplan check on that database and on the settings of both levels

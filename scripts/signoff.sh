@@ -1,50 +1,95 @@
 #!/usr/bin/env bash
-# Sign-off of both levels
+# Sign-off of both levels and the project's checks on them.
+#   scripts/signoff.sh rx_port   the partition's sign-off and its own checks
+#   scripts/signoff.sh sgu_top   the top's sign-off, with the checks of the top and of both levels
+#                                beside it, then the summary of both parts
+#   scripts/signoff.sh           both parts, one after the other
+# The partition's part runs under make as soon as its views exist, beside the top's flow. Each
+# part writes its verdicts to build/signoff_<part>.verdicts, and the summary counts a part that
+# left no verdicts as failed.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-passed=0
-failed=0
-missed=()
+part=${1:-all}
 
-# Run one check and count its verdict
+# Run one check with its output in its own log, and write its verdict
 check() {
-  local name=$1
-  shift
+  local verdicts=$1 name=$2
+  shift 2
+  local log="build/checks/${name// /_}.log"
+  mkdir -p build/checks
   echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
+  if "$@" > "$log" 2>&1; then
+    echo "pass $name" >> "$verdicts"
+    tail -3 "$log"
     echo "== $name: pass"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "== $name: FAIL"
+    echo "FAIL $name" >> "$verdicts"
+    tail -20 "$log"
+    echo "== $name: FAIL (log $log)"
   fi
 }
 
-# Print the verdict line of a whole sign-off run, and pass on SIGNOFF PASS alone
+# A whole sign-off run of one level, which passes on SIGNOFF PASS alone
 signoff_level() {
   local level=$1
   signoff run "signoff/$level.toml" -j "$jobs" 2>&1 | tee "build/signoff_$level.log" | tail -40
   grep -q '^SIGNOFF PASS' "build/signoff_$level.log"
 }
 
-check "rx_port sign-off" signoff_level rx_port
-check "sgu_top sign-off" signoff_level sgu_top
-check "rx_port scan shift" env LEVEL=rx_port scripts/scan_shift
-check "sgu_top scan shift" env LEVEL=sgu_top scripts/scan_shift
-check "four-state reset simulation" scripts/reset_xcheck
-check "FIFO output to link latency" scripts/latency
-check "lane report" scripts/lane_report
-check "partition timing models against the routed partition" scripts/model_check
-check "flat timing" scripts/flat_timing
-check "clock insertion and skew through the hierarchy" scripts/clock_hierarchy
-check "SLVT share" scripts/slvt_share
-check "utilization and outline" scripts/utilization
+rx_port_part() {
+  local verdicts=build/signoff_rx_port.verdicts
+  rm -f "$verdicts"
+  check "$verdicts" "rx_port sign-off" signoff_level rx_port
+  check "$verdicts" "rx_port scan shift" env LEVEL=rx_port scripts/scan_shift
+  check "$verdicts" "partition timing models against the routed partition" scripts/model_check
+}
 
-for name in "${missed[@]}"; do
-  echo "missed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+sgu_top_part() {
+  local verdicts=build/signoff_sgu_top.verdicts
+  rm -f "$verdicts" "$verdicts.signoff"
+  # The top's sign-off needs the partition's run on the same GDS, which the partition's part made
+  check "$verdicts.signoff" "sgu_top sign-off" signoff_level sgu_top > build/checks_sgu_top_signoff.out &
+  local signoff_pid=$!
+  check "$verdicts" "sgu_top scan shift" env LEVEL=sgu_top scripts/scan_shift
+  check "$verdicts" "four-state reset simulation" scripts/reset_xcheck
+  check "$verdicts" "FIFO output to link latency" scripts/latency
+  check "$verdicts" "lane report" scripts/lane_report
+  check "$verdicts" "flat timing" scripts/flat_timing
+  check "$verdicts" "clock insertion and skew through the hierarchy" scripts/clock_hierarchy
+  check "$verdicts" "SLVT share" scripts/slvt_share
+  check "$verdicts" "utilization and outline" scripts/utilization
+  wait "$signoff_pid"
+  cat build/checks_sgu_top_signoff.out
+  cat "$verdicts.signoff" >> "$verdicts" 2>/dev/null || echo "FAIL sgu_top sign-off left no verdict" >> "$verdicts"
+}
+
+summary() {
+  local passed=0 failed=0 part verdict name
+  for part in rx_port sgu_top; do
+    if [ ! -s "build/signoff_$part.verdicts" ]; then
+      echo "missed: the $part part left no verdicts"
+      failed=$((failed + 1))
+      continue
+    fi
+    while read -r verdict name; do
+      if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+      else
+        failed=$((failed + 1))
+        echo "missed: $name"
+      fi
+    done < "build/signoff_$part.verdicts"
+  done
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+case $part in
+  # The partition's part leaves its verdicts to the summary, so that make goes on with the top
+  rx_port) rx_port_part ;;
+  sgu_top) sgu_top_part; summary ;;
+  all) rx_port_part; sgu_top_part; summary ;;
+  *) echo "unknown part $part" >&2; exit 2 ;;
+esac

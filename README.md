@@ -116,7 +116,7 @@ Other targets:
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
 | `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
-| `make signoff` | both levels to GDS and views, then `signoff run` on both and the project's checks (`scripts/signoff.sh`) |
+| `make -j2 signoff` | both levels to GDS and views, then `signoff run` on both and the project's checks (`scripts/signoff.sh`); with `-j2` the partition's sign-off and checks run beside the top's flow |
 | `make scan-shift`, `lane-report`, `model-check`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project's checks on the final layouts; each has a `test-` target that shows it failing on a bad input |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
