@@ -4,6 +4,7 @@
 #   scripts/signoff.sh sgu_top   the top's sign-off, with the checks of the top and of both levels
 #                                beside it, then the summary of both parts
 #   scripts/signoff.sh           both parts, one after the other
+# SIGNOFF_JOBS sets the sign-off command's jobs (8), and SIGNOFF_RECORD the levels to record.
 # The partition's part runs under make as soon as its views exist, beside the top's flow. Each
 # part writes its verdicts to build/signoff_<part>.verdicts, and the summary counts a part that
 # left no verdicts as failed.
@@ -31,10 +32,13 @@ check() {
   fi
 }
 
-# A whole sign-off run of one level, which passes on SIGNOFF PASS alone
+# A whole sign-off run of one level, which passes on SIGNOFF PASS alone. A level named in
+# SIGNOFF_RECORD is run with --record, which renews its figures in runs/signoff.csv after a change
+# that moved them; the file is then committed.
 signoff_level() {
-  local level=$1
-  signoff run "signoff/$level.toml" -j "$jobs" 2>&1 | tee "build/signoff_$level.log" | tail -40
+  local level=$1 record=()
+  [[ " ${SIGNOFF_RECORD:-} " == *" $level "* ]] && record=(--record)
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" 2>&1 | tee "build/signoff_$level.log" | tail -40
   grep -q '^SIGNOFF PASS' "build/signoff_$level.log"
 }
 
