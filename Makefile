@@ -35,10 +35,11 @@ endef
 # setup_place.tcl from global placement on, setup_route.tcl from routing on
 settings = flow/$(1)/setup.tcl flow/$(1)/setup_place.tcl $(if $(filter route,$(2)),flow/$(1)/setup_route.tcl)
 
-# Run one flow script of a level, with its log beside its results
+# Run one flow script of a level, with its log beside its results; $(4) adds settings to its
+# environment
 define openroad
 @echo "== $(1) $(2)"
-LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/$(2).tcl \
+$(4) LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/$(2).tcl \
   2>&1 | tee $(BUILD)/$(1)/$(3).log | { grep -E '^(SYNTH|SCAN|AREA|OUTLINE|CAPTURE|REGION|STAGE|SWAP|MACRO|VIEW|CLOCK|LANES|\[ERROR)' || true; }
 endef
 
@@ -103,17 +104,23 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call openroad,$(1),route,7_route)
 
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/route_eco.tcl \
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/route_eco.tcl flow/lib/eco_routing.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call openroad,$(1),route_eco,7_2_eco)
 
-$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_2_eco.odb flow/lib/fill.tcl \
+$(BUILD)/$(1)/timing.stamp: $(BUILD)/$(1)/7_2_eco.odb flow/lib/timing_eco.tcl flow/lib/eco_routing.tcl \
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_2_timing.odb: $(BUILD)/$(1)/timing.stamp
+	$$(call openroad,$(1),timing_eco,7_2_timing)
+
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/$(5) flow/lib/fill.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_3_fill.odb: $(BUILD)/$(1)/fill.stamp
-	$$(call openroad,$(1),fill,7_3_fill)
+	$$(call openroad,$(1),fill,7_3_fill,FILL_INPUT=$(BUILD)/$(1)/$(5))
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_3_fill.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
@@ -129,9 +136,12 @@ $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.png $(KIT_LEFS) $(2)
 endef
 
-# The SRAMs come with an abstract only, so their cells stay empty in the top's GDS
-$(eval $(call routed_stages,rx_port,,,))
-$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*))
+# The SRAMs come with an abstract only, so their cells stay empty in the top's GDS. The last
+# argument is the database that fill starts from: the top's passes through the timing ECO, which
+# repairs hold on the extracted wires, since its hold margin after global routing is 2 ps (run 32);
+# the partition's routed timing meets setup and hold at sign-off (sign-off run 34).
+$(eval $(call routed_stages,rx_port,,,,7_2_eco.odb))
+$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_timing.odb))
 
 RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)
 

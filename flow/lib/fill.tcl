@@ -2,7 +2,8 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage $out/7_2_eco.odb
+# The routed block comes from the routing ECO, or from the timing ECO where the level has one
+open_stage $::env(FILL_INPUT)
 set block [ord::get_db_block]
 
 # Drop the cell padding, since the fillers close the gaps that it kept for the router

@@ -20,3 +20,9 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Timing ECO
+# Hold after global routing and its repair was +2.0 ps (run 32), and the extracted wires of the
+# partition took 3.9 ps of its hold (run 32), so the top repairs hold on its extracted wires to
+# this margin before fill.
+set eco_hold_margin 2.0
