@@ -84,8 +84,9 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$(1)/5_place.def $(BUILD)/$(1)/5_place.png $(KIT_LEFS) $(4)
 endef
 
-# Stages from the clock tree to GDS. The routing ECO reroutes the nets at the router's last
-# markers, and the final stage swaps thresholds on the routed block.
+# Stages from the clock tree to GDS. The timing ECO, where a level has one, repairs timing on the
+# extracted routed block and routes it again in detail. The routing ECO reroutes the nets at the
+# router's last markers, and the final stage swaps thresholds on the routed block.
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -104,23 +105,23 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/6_cts.odb flow/lib/route.tcl $(wildcard
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call openroad,$(1),route,7_route)
 
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/route_eco.tcl flow/lib/eco_routing.tcl \
-    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
-	$$(stamp)
-$(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/eco.stamp
-	$$(call openroad,$(1),route_eco,7_2_eco)
-
-$(BUILD)/$(1)/timing.stamp: $(BUILD)/$(1)/7_2_eco.odb flow/lib/timing_eco.tcl flow/lib/eco_routing.tcl \
+$(BUILD)/$(1)/timing.stamp: $(BUILD)/$(1)/7_route.odb flow/lib/timing_eco.tcl flow/lib/eco_routing.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_2_timing.odb: $(BUILD)/$(1)/timing.stamp
 	$$(call openroad,$(1),timing_eco,7_2_timing)
 
-$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/$(5) flow/lib/fill.tcl \
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/$(5) flow/lib/route_eco.tcl flow/lib/eco_routing.tcl \
+    constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call openroad,$(1),route_eco,7_2_eco,ECO_INPUT=$(BUILD)/$(1)/$(5))
+
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/7_2_eco.odb flow/lib/fill.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_3_fill.odb: $(BUILD)/$(1)/fill.stamp
-	$$(call openroad,$(1),fill,7_3_fill,FILL_INPUT=$(BUILD)/$(1)/$(5))
+	$$(call openroad,$(1),fill,7_3_fill)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/7_3_fill.odb flow/lib/final.tcl flow/lib/picture.py $(wildcard flow/$(1)/lanes.tcl) \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
@@ -137,10 +138,11 @@ $(BUILD)/$(1)/8_final.gds: $(BUILD)/$(1)/final.stamp $(3)
 endef
 
 # The SRAMs come with an abstract only, so their cells stay empty in the top's GDS. The last
-# argument is the database that fill starts from: the top's passes through the timing ECO, which
-# repairs hold on the extracted wires, since its hold margin after global routing is 2 ps (run 32);
-# the partition's routed timing meets setup and hold at sign-off (sign-off run 34).
-$(eval $(call routed_stages,rx_port,,,,7_2_eco.odb))
+# argument is the database that the routing ECO starts from. The top's passes through the timing
+# ECO, since its extracted wires left setup at -74.4 ps and hold at -40.3 ps where the global
+# router's estimate had +3.3 ps and +2.0 ps (run 36). The partition's routed timing meets setup
+# and hold at sign-off (sign-off run 34).
+$(eval $(call routed_stages,rx_port,,,,7_route.odb))
 $(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_timing.odb))
 
 RX_PORT_VIEWS := $(BUILD)/rx_port/views/rx_port.lef $(foreach corner,ss tt ff,$(BUILD)/rx_port/views/rx_port_$(corner).lib)

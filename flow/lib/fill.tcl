@@ -2,8 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-# The routed block comes from the routing ECO, or from the timing ECO where the level has one
-open_stage $::env(FILL_INPUT)
+open_stage $out/7_2_eco.odb
 set block [ord::get_db_block]
 
 # Drop the cell padding, since the fillers close the gaps that it kept for the router

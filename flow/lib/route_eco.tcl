@@ -3,7 +3,10 @@
 source flow/lib/common.tcl
 source flow/lib/eco_routing.tcl
 set ::clock_tree_built 1
-open_stage $out/7_route.odb
+# The routed block comes from detailed routing, or from the timing ECO where the level has one,
+# with the router's report beside it
+set input $::env(ECO_INPUT)
+open_stage $input
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -11,8 +14,9 @@ dict for {layer adjustment} $route_adjustment {
 
 # Reroute the nets at the router's remaining markers, up to eco_rounds times while markers remain.
 # The pin access of the routed block still holds, since no cell moved.
-set nets [marker_nets $out/7_route.drc.rpt]
-file copy -force $out/7_route.drc.rpt $out/7_2_eco.drc.rpt
+set report [file rootname $input].drc.rpt
+set nets [marker_nets $report]
+file copy -force $report $out/7_2_eco.drc.rpt
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
 for {set round 1} {[llength $nets] && $round <= $eco_rounds} {incr round} {
   set nets [reroute_nets $nets $out/7_2_eco.drc.rpt "eco round $round" -no_pin_access]

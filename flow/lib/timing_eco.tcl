@@ -1,10 +1,10 @@
-# Timing ECO on the routed block: hold buffers where the extracted block misses hold, with the nets
-# that they touch routed again while every other net keeps its wires
+# Timing ECO on the routed block: slew, setup and hold repaired on the extracted wires, then the
+# block routed again, globally and in detail, from its repaired placement
 
 source flow/lib/common.tcl
 source flow/lib/eco_routing.tcl
 set ::clock_tree_built 1
-set input $out/7_2_eco.odb
+set input $out/7_route.odb
 set spef $out/7_2_timing.in.spef
 
 # A child session extracts the routed block, since extraction changes the database it runs on and
@@ -26,60 +26,33 @@ dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+report_clocks timing_start
 report_stage timing_start
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_wns >= $eco_hold_margin} {
-  puts [format "STAGE %s timing eco: hold %.1f ps meets the %.1f ps margin, nothing to repair" $level $hold_wns \
-    $eco_hold_margin]
+if {$setup_wns >= 0 && $hold_wns >= $eco_hold_margin} {
+  puts [format "STAGE %s timing eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $level $setup_wns \
+    $hold_wns]
+  file copy -force $out/7_route.drc.rpt $out/7_2_timing.drc.rpt
   write_db $out/7_2_timing.odb
   exit
 }
 
-# Repair hold on the extracted wires, with the setup margin of the flow kept, then legalize the new
-# buffers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Repair on the extracted wires of the nets that the repair leaves alone. The placement's padding
+# still holds, so the legalizer finds room for new and larger cells as it did after global routing.
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 join_regions
 legalize
+report_stage timing_repair
 
-# Route again every net on a new cell, a moved cell or a resized cell
-set nets [dict create]
-set new 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr moved
-  } else {
-    incr new
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] 1
-    }
-  }
-}
-set nets [dict keys $nets]
-puts "STAGE $level timing eco: $new new cells, $moved moved or resized, [llength $nets] nets to route"
-
-if {![llength $nets]} {
-  error [format "hold misses by %.1f ps and the repair changed no cell" $hold_wns]
-}
-
-# The new and moved cells need their pin access, so the detailed router computes it again
-file delete -force $out/7_2_timing.drc.rpt
-set round 1
-set left [reroute_nets $nets $out/7_2_timing.drc.rpt "timing eco round $round" {}]
-for {incr round} {[llength $left] && $round <= $eco_rounds} {incr round} {
-  set left [reroute_nets $left $out/7_2_timing.drc.rpt "timing eco round $round" -no_pin_access]
-}
+# Route the whole block again. Holding the untouched nets and routing the rest alone, as the
+# routing ECO does, crashed the router while it wrote back the new cells' pin access (signal 11 in
+# dbITerm::setAccessPoint, in run 36 and in a trial on the partition).
+global_route -congestion_iterations 100 -congestion_report_file $out/7_2_timing.congestion.rpt -verbose
+detailed_route -output_drc $out/7_2_timing.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 puts "STAGE $level timing eco drc [marker_count $out/7_2_timing.drc.rpt]"
-report_stage timing_eco
 write_db $out/7_2_timing.odb
