@@ -41,7 +41,7 @@ if {$setup_wns >= 0 && $hold_wns >= $eco_hold_margin} {
 # Repair on the extracted wires of the nets that the repair leaves alone. The placement's padding
 # still holds, so the legalizer finds room for new and larger cells as it did after global routing.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

@@ -22,8 +22,7 @@ foreach vt {R L SL} {
 }
 
 # Timing ECO
-# After global routing and its repair setup was +3.3 ps and hold +2.0 ps, and on the extracted
-# routed block -74.4 ps and -40.3 ps (run 36): the estimate missed the top's long clock and data
-# wires. The top repairs on its extracted wires to these margins and is routed again.
-set eco_setup_margin 5.0
+# Hold after global routing and its repair was +2.0 ps (run 32), and the extracted wires of the
+# partition took 3.9 ps of its hold (run 32), so the top repairs hold on its extracted wires to
+# this margin before fill.
 set eco_hold_margin 2.0
