@@ -38,6 +38,12 @@ if {$setup_wns >= 0 && $hold_wns >= $eco_hold_margin} {
   exit
 }
 
+# Each cell's place and master before the repair, to find the nets that it touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # Repair on the extracted wires of the nets that the repair leaves alone. The placement's padding
 # still holds, so the legalizer finds room for new and larger cells as it did after global routing.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
@@ -48,6 +54,33 @@ set_dont_use $hold_cells
 join_regions
 legalize
 report_stage timing_repair
+
+# Drop the wires of every net on a new, moved or resized cell, since they no longer reach its pins
+# (DRT-0206 in run 36 when they were kept)
+set touched [dict create]
+set new 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr moved
+  } else {
+    incr new
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "STAGE $level timing eco: $new new cells, $moved moved or resized, [dict size $touched] nets lose their wires"
 
 # Route the whole block again. Holding the untouched nets and routing the rest alone, as the
 # routing ECO does, crashed the router while it wrote back the new cells' pin access (signal 11 in
