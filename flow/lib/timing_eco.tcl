@@ -55,36 +55,33 @@ join_regions
 legalize
 report_stage timing_repair
 
-# Drop the wires of every net on a new, moved or resized cell, since they no longer reach its pins
-# (DRT-0206 in run 36 when they were kept)
-set touched [dict create]
+# Count the new, moved and resized cells
 set new 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    incr moved
-  } else {
+  if {![dict exists $before $name]} {
     incr new
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr moved
   }
 }
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "STAGE $level timing eco: $new new cells, $moved moved or resized, [dict size $touched] nets lose their wires"
 
-# Route the whole block again. Holding the untouched nets and routing the rest alone, as the
-# routing ECO does, crashed the router while it wrote back the new cells' pin access (signal 11 in
-# dbITerm::setAccessPoint, in run 36 and in a trial on the partition).
+# Drop every routed wire and route the block again from its repaired placement. Kept wires broke
+# the router twice in run 36: those on moved cells no longer reached their pins (DRT-0206), and
+# with only those dropped, pins whose nets kept their wires had no access point (DRT-1231).
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "STAGE $level timing eco: $new new cells, $moved moved or resized, $dropped nets to route again"
+
+# Holding the untouched nets and routing the rest alone, as the routing ECO does, crashed the
+# router while it wrote back the new cells' pin access (signal 11 in dbITerm::setAccessPoint, in
+# run 36 and in a trial on the partition).
 global_route -congestion_iterations 100 -congestion_report_file $out/7_2_timing.congestion.rpt -verbose
 detailed_route -output_drc $out/7_2_timing.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 puts "STAGE $level timing eco drc [marker_count $out/7_2_timing.drc.rpt]"
