@@ -7,10 +7,23 @@ set ::clock_tree_built 1
 set input $out/7_route.odb
 set spef $out/7_2_timing.in.spef
 
+# Rename the cells that share a name with a net, as fill does, since SPEF keeps both in one
+# namespace. Without it the parasitics read back missed nets, and the top's extracted core_clk
+# insertion came out at 384 to 459 ps against 471 to 587 ps after fill (run 36).
+proc rename_cells {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename "[$inst getName]_cell"
+    }
+  }
+}
+
 # A child session extracts the routed block, since extraction changes the database it runs on and
 # drops the router's patches
 if {[info exists ::env(ECO_EXTRACT)]} {
   open_stage $input
+  rename_cells
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   exit
@@ -20,6 +33,7 @@ exec openroad -no_init -no_splash -exit flow/lib/timing_eco.tcl >@ stdout 2>@ st
 unset ::env(ECO_EXTRACT)
 
 open_stage $input
+rename_cells
 read_spef $spef
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 dict for {layer adjustment} $route_adjustment {
