@@ -75,7 +75,8 @@ if {$view eq "sgu_top"} {
   set through 0
   foreach entry $lanes {
     lassign $entry port lane edge pin flop
-    set buffer [expr {$lane < 16 ? "rx_data${port}_buffer\\\[$lane\\\]" : "rx_frame${port}_buffer"}]
+    # Fill renames the data lanes' buffers from rx_dataN_buffer[i] to rx_dataN_buffer_i
+    set buffer [expr {$lane < 16 ? "rx_data${port}_buffer_$lane" : "rx_frame${port}_buffer"}]
     set buffers [get_cells -quiet $buffer]
     set path_pins {}
     foreach path_pin [[[lane_path $pin $flop max] path] pins] {

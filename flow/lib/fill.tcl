@@ -21,10 +21,15 @@ foreach inst $held_cells {
 }
 check_placement -verbose
 
-# Rename the cells that share a name with a net, since Verilog and SPEF keep both in one namespace
+# Rename the cells that share a name with a net, since Verilog and SPEF keep both in one namespace,
+# and the cells whose names end in a bracketed index, such as the top's lane buffers, since a SPEF
+# reader takes such a name for a bit of a cell array and leaves its pins without parasitics (128
+# lane nets in the first sign-off run on run 36's top)
 foreach inst [$block getInsts] {
   if {[$block findNet [$inst getName]] ne "NULL"} {
     $inst rename "[$inst getName]_cell"
+  } elseif {[regexp {^(.*)\[(\d+)\]$} [$inst getName] -> base index]} {
+    $inst rename "${base}_$index"
   }
 }
 
