@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``sgu_top`` is placed in the controller as one hard block, 200.07 um wide and
-300.24 um tall at the floorplan of run 23. It holds four placed copies of the
+``sgu_top`` is placed in the controller as one hard block, 200.12 um wide and
+300.24 um tall (run 36). It holds four placed copies of the
 receive-port partition ``rx_port`` along its west edge, 16 SRAMs and its own
 logic, and it routes on M1 to M7. Records enter on the west edge and patch
 syndromes leave on the east edge. The ports, formats, registers and reset
@@ -15,12 +15,12 @@ on the partition's timing models, so it is an estimate, and the tables say so.
 Status
 ------
 
-The block is not signed off. Every open item is listed in
-``signoff/pending`` with its figure and the run that measured it. The views
-come from the last routed layouts, run 15 for the partition and run 23 for
-the top. The scripts have since gained the lane buffers, balanced clock
-levels at the top and extra straps over the time-difference SRAMs. Figures
-for a layout built with them are not yet measured.
+The block is not signed off. Clean run 36 built both levels from an empty
+build folder at commit 4a161b7, and the hand-off views of this section come
+from it. The partition signs off. The top misses hold at FF by 6.5 ps at 13
+endpoints, static IR drop (2.84% against its 2% share) and ``core_clk`` skew
+through the hierarchy (121.0 ps against 100 ps). Every open item is listed
+in ``signoff/pending`` with its figure and the run that measured it.
 
 Pins
 ----
@@ -83,7 +83,7 @@ it together with its lanes and do not balance it against the insertion
 inside. The Liberty models count the insertion in their arcs from the clock
 pins, so a chip timed on them sees it directly.
 
-Measured by ``make clock-hierarchy`` on run 23 with its SPEF, all figures
+Measured by ``make clock-hierarchy`` on run 36 with its SPEF, all figures
 estimates:
 
 .. list-table::
@@ -94,27 +94,28 @@ estimates:
      - Insertion at FF, mean (range), ps
      - Skew SS / FF, ps
    * - ``core_clk``, the top's 6,798 flops (reference of the port budgets)
-     - 488.1 (451.1 to 530.9)
-     - 315.8 (289.7 to 355.2)
-     - 79.8 / 65.5
+     - 530.9 (462.3 to 583.3)
+     - 340.9 (297.3 to 381.2)
+     - 121.0 / 83.9
    * - ``core_clk``, all 22,778 sinks through the hierarchy, the 16 SRAM
        clock pins included
-     - 459.8 (422.2 to 530.9)
-     - 300.6 (278.3 to 355.2)
-     - 108.7 / 76.9
+     - 532.6 (462.3 to 583.3)
+     - 345.4 (297.3 to 381.2)
+     - 121.0 / 83.9
    * - ``cfg_clk``, 71 flops
-     - 137.0 (135.8 to 138.7)
-     - 79.9 (78.0 to 81.9)
-     - 2.9 / 3.9
-   * - ``rx_clkN``, 1,643 flops of each port
-     - 199.4 (186.5 to 213.0)
-     - 115.0 (106.4 to 122.4)
-     - 26.5 / 16.0
+     - 134.7 (133.2 to 137.1)
+     - 78.5 (77.1 to 79.9)
+     - 3.9 / 2.8
+   * - ``rx_clk0``, 1,643 flops of its port (the other ports within 0.1 ps)
+     - 203.6 (190.1 to 220.2)
+     - 117.8 (108.5 to 131.3)
+     - 30.1 / 22.8
 
 The specification limits ``core_clk`` to 600 ps of insertion and 100 ps of
 skew through the hierarchy, and ``rx_clk`` to 350 ps and 80 ps. The
-``core_clk`` skew at SS misses by 8.7 ps. The balanced clock levels in the
-current scripts address this, and their result is not yet measured.
+``core_clk`` skew at SS misses by 21.0 ps, within the top's own flops; the
+partitions' flops lie between 498.7 and 567.3 ps. It is listed in
+``signoff/pending``.
 
 Port budgets
 ------------
@@ -280,8 +281,8 @@ all six clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs with
 functional mode except that each reset pin acts on its domain at once. In
 functional mode both are held at 0.
 
-Lengths from ``make scan-shift`` on run 15 (partition) and run 23 (top),
-which shifted every chain through the final netlists:
+Lengths from ``scripts/scan_shift`` on run 36, which shifted every chain
+through the final netlists of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +321,13 @@ hand-off netlist.
 In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
 23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
 arrive no earlier than the mean clock arrival. The partition now adds the
-hold delay itself for an input 50 ps early, which is not yet measured in a
-layout.
+hold delay itself for an input 50 ps early. In sign-off run 39 every scan
+input meets hold, and the worst scan input in the flow's final timing of
+run 36 is ``scan_in[2]`` at -3.8 ps at FF, which sign-off does not find.
+Flat timing of run 36 finds setup in ``func`` at SS missed by 61.6 ps from
+``scan_in[9]`` into ``u_port3``'s capture chain, since the flat view counts
+each port's delay from the mean clock arrival over every level (see
+``signoff/pending``).
 
 Resets
 ------

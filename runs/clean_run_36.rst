@@ -20,10 +20,29 @@ Commit    Change, and where make went on
           timing ECO, after its first form crashed the router).
 18b3649   The top's routing settings back to their content at 1205f5c, so
           that the top's detailed routing was kept (see below).
-4a161b7   Timing ECO drops the wires of touched nets, then routes from
-          scratch; the cells are renamed before extraction; fill renames
-          the lane buffers (from the top's timing ECO).
+9dfebea   Timing ECO drops the wires of the nets on changed cells.
+42f1ba8   Timing ECO drops every routed wire and routes the top from
+          scratch.
+67d36a8   Timing ECO renames the cells that share a name with a net before
+          extraction (from the top's timing ECO, which then finished).
+4a161b7   Fill renames the lane buffers; pulled while the timing ECO ran, so
+          the top's fill used it. The partition's fill had run on the
+          previous fill script. The partition has no cell that the new
+          rule renames, so a make at 4a161b7 would redo its fill to the same
+          database; that was not run.
+7d1d160   Pending rows for the top, pulled before its sign-off started.
 ========  ==================================================================
+
+Commit 1205f5c had added the timing ECO's margin to the top's routing
+settings, which the top's detailed routing read, before the top reached
+routing. 69c0861 then changed those settings, and make began to route the
+top again although 7_route.odb had been built from them. Make was stopped
+during global routing, the settings went back to their content at 1205f5c
+(18b3649), the stamp was rewritten with the hashes of that content, and
+7_route.odb was touched so that make kept it. Its inputs' content is the
+content that built it, so a clean build at 4a161b7 routes the top the same
+way at 14 threads. The stages of run 36 cover about 4 hours 42 minutes, from
+00:31 to 05:13, with five attempts at the top's timing ECO.
 
 Partition
 ---------
@@ -96,8 +115,7 @@ never run:
    points that the first had not kept, and a third, with the access points
    computed by ``pin_access`` before the hold, left 21 markers that did not
    fall.
-2. Repair, a new global route and detailed routing with the untouched wires
-   kept: the router stopped on DRT-0206 (connectivity), since wires on moved
+2. Repair, a new global route and detailed routing with every wire kept: the router stopped on DRT-0206 (connectivity), since wires on moved
    cells no longer reached their pins.
 3. The same with those wires dropped: the router stopped on DRT-1231 (no
    access point) at pins of untouched scan flops.
@@ -110,6 +128,48 @@ The stage now renames those cells before extraction, repairs slew, setup to
 the flow's 5 ps margin and hold to 2 ps on the extracted wires, drops every
 routed wire and routes the top again from its repaired placement. The
 routing ECO then follows on the router's last markers.
+
+Timing ECO and the final top
+----------------------------
+
+The timing ECO of 4a161b7 timed the extracted top at setup -74.4 ps (TNS
+-6,604 ps) and hold -16.2 ps, in agreement with fill's figures on the same
+routing. Its repair added 57 cells and moved or resized 408, for setup
++5.0 ps and hold +2.0 ps on the extracted wires of the repaired nets' old
+routes. The router then routed all 45,764 nets again:
+
+.. code-block:: text
+
+   iteration   0       1      2      3    4    5    6
+   markers     16,791  2,626  1,848  48   5    5    0
+   minutes     12.5    15.7   10.1   5.6  1.0  0.4  2.4
+
+The router's iterations ran beside the trial sign-off below, which took
+some of its threads. With no marker left, the routing ECO had nothing to
+reroute. After fill and extraction the new wires gave setup -39.2 ps (TNS
+-1,533 ps) and hold -6.1 ps, and the top's own flops spread from 462.3 to
+583.3 ps of core_clk insertion at SS (121.0 ps) and from 292.8 to 373.6 ps
+at FF (80.8 ps). The final stage swapped 745 cells on 138 failing setup
+endpoints to SLVT, for setup +0.5 ps, and left hold at -7.4 ps:
+
+.. code-block:: text
+
+   release_slot[71]_reg            -> u_completion.g_slot[3].g_bank[6].column[6]_reg   -7.40
+   u_scheduler.candidate[25]_reg   -> beat[99]_reg                                      -6.08
+   scan_in[2]                      -> u_port0 (its scan input)                          -3.83
+   g_link[0].u_link.skid[215]_reg  -> u_completion.g_slot[0].g_bank[8].column[30]_reg  -3.02
+
+These are flop-to-flop paths inside the top between branches of its tree
+whose insertion differs by up to 121 ps, and one scan input. The repair of
+the timing ECO held on the old wires, and the second routing moved every
+net's wires, so the margins that it left did not survive. The cause is the
+top's clock tree: its flops' spread grew from 90.2 ps in the global router's
+estimate to 121.0 ps on extracted wires, and both the setup and the hold
+misses follow it.
+
+The final layout (``runs/sgu_top_final.png``, 600 pixels wide) shows the
+four partitions on the west edge, the SRAM column beside them and the top's
+logic to the east.
 
 Trial sign-off of the run-36 top without the timing ECO
 -------------------------------------------------------
@@ -134,3 +194,76 @@ misses early. It is a trial, not a run of record. Its findings:
   against the held wiring.
 - ``slack``: hold at FF -16.2 ps from ``scan_in[3]`` into
   ``u_port0/scan_in[1]`` (21 endpoints), which the timing ECO repairs.
+
+Sign-off of run 36
+------------------
+
+``scripts/signoff.sh`` ran the partition's part beside the top's flow and
+the top's part after the top's views, with ``SIGNOFF_RECORD=sgu_top``. The
+top's sign-off (run 39) ran for about 27 minutes beside the project's checks
+of the top:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sgu_top (not signed off): 26 passed; open: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   missed: flat timing
+   missed: clock insertion and skew through the hierarchy
+   missed: sgu_top sign-off
+   9 passed, 3 failed
+
+=================================  =========================================
+Check                              Run 39 on run 36's top
+=================================  =========================================
+routing, DRC, LVS                  pass; the deck on 131 of 651 windows,
+                                   54,960 markers in 14 rules that stock
+                                   blocks break too, not judged
+parasitics, electrical, clocks     pass (after fill's renaming of the lane
+                                   buffers)
+bench, gate-level runs, coverage   pass; gate-level runs 24 of 24
+mutants                            27 of 30 and 19 of 20 caught; survivors
+                                   5, 9 and 27 in the first set
+levels                             pass (the partition's run 38 on this GDS)
+setup                              +0.5 ps (func, SS)
+hold                               -6.5 ps at FF at 13 of 14,666 endpoints,
+                                   both modes (open)
+IR drop                            2.80% VDD, 2.84% VSS at
+                                   ``u_difference.g_reference[1]`` (open)
+power                              92.4 mW on the workload
+wire length                        638,190 um
+=================================  =========================================
+
+Eight of the 13 hold misses end at scan inputs of the top's own chain 0,
+which is stitched after the clock tree and so joins flops of branches whose
+insertion differs by up to 84 ps at FF.
+
+The project's checks on run 36:
+
+- ``scripts/scan_shift``: both levels pass (partition 2 chains, 5,628
+  flops; top 10 chains, 29,376 flops).
+- ``scripts/lane_report``: pass. From the top's pins every lane's pin-to-D
+  minus pin-to-CK lies between -15.8 and +7.8 ps, the spread over a port's
+  lanes is at most 1.2 ps, and the capture flops keep at least 66.9 ps of
+  setup and 57.9 ps of hold slack with OCV. The table is
+  ``runs/lane_report.txt``.
+- ``scripts/model_check``, ``scripts/reset_xcheck``, ``scripts/latency``,
+  ``scripts/slvt_share`` (4.3% of the top's own cells, 2.4% overall) and
+  ``scripts/utilization`` (53.6% routed at the top): pass.
+- ``scripts/clock_hierarchy``: core_clk skew 121.0 ps at SS against 100 ps
+  (insertion 462.3 to 583.3 ps), 83.9 ps at FF; every other clock target
+  met.
+- ``scripts/flat_timing``: setup in ``func`` at SS misses by 61.6 ps at 17
+  endpoints from ``scan_in[9]`` into ``u_port3``'s capture chain, and hold
+  at FF by 6.5 ps as in sign-off; ``shift`` meets both.
+
+Not done
+--------
+
+- The hold misses were not repaired after the second routing: a repair that
+  moves cells needs another routing of the top (about 45 minutes here) and
+  another sign-off run, which did not fit the session. The cause, the top's
+  tree, was not changed.
+- The IR drop at the time-difference SRAM was measured but not analysed.
+- ``signoff run --release`` was not run, since rows stay open.
+- ``doc/plan.rst`` was not brought to run 36's figures.
+- The trial of run 37 and the partition trials of the timing ECO ran in
+  scratch folders and are not runs of record.

@@ -11,59 +11,65 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 ![sgu_top after routing](runs/sgu_top_final.png)
 
 The picture shows the top `sgu_top` after routing, fill and the threshold
-swap (run 23 of [runs](runs/index.rst)). The four partitions are stacked on
-the west edge, the column of 16 SRAMs lies beside them, and the top's logic
-is to the east. The partition alone after routing is `runs/rx_port_final.png`.
+swap (clean run 36 of [runs](runs/index.rst)). The four partitions are
+stacked on the west edge, the column of 16 SRAMs lies beside them, and the
+top's logic is to the east. The partition alone after routing is
+`runs/rx_port_final.png`.
 
-**The design is not signed off.** The partition `rx_port` signs off: clean
-run 32 built it from an empty build folder, and its whole `signoff run` in
-both modes gave SIGNOFF PASS (sign-off run 34, commit c23ff1f, layout
-scripts of commit 1a21a0e). The top `sgu_top` has not. Its layout of record
-is still run 18, whose misses (sign-off run 24) are listed in
-`signoff/pending` with their figures. In run 32 the top, built on the signed-off partition,
-reached global route with setup +3.3 ps and hold +2.0 ps and no overflow.
-Its router left 17,055 markers after the first iteration and 2,782 after the
-second (52.8 minutes at 14 threads), and the run was then stopped at the end
-of the session.
+**The design is not signed off.** Clean run 36 (`make -j2 signoff
+THREADS=14` from an empty build folder, commits 4e196c5 to 4a161b7, see
+[its record](runs/clean_run_36.rst)) built both levels to GDS and views and
+ran every sign-off and project check on them:
 
-The scripts carry a fix at the cause of each miss of run 18, recorded in
-[the closure runs](runs/closure.rst) and [the clean run](runs/clean_run.rst).
-The routing ECO stage holds every other net as fixed wiring and reroutes the
-nets at the router's last markers alone, which cleared the partition's last
-five markers in 1.7 minutes. The top's detailed routing still takes most of
-a session, so the clean run of both levels has not been completed.
+- The partition `rx_port` signs off: SIGNOFF PASS in sign-off run 38, with
+  the figures of run 34.
+- The top `sgu_top` is routed with no marker, LVS clean and within every
+  electrical rule, and its lane report passes. Its sign-off (run 39) gives
+  SIGNOFF OPEN, with 26 checks passed and two open. It misses
+  three targets, listed in `signoff/pending`: hold at FF by 6.5 ps at 13
+  endpoints inside the top, static IR drop of 2.84% against the top's 2%
+  share at a time-difference SRAM, and core_clk skew of 121.0 ps at SS
+  against 100 ps through the hierarchy. Flat timing adds a setup miss of
+  61.6 ps in `func` from `scan_in[9]` into a partition's capture chain.
+
+The top's hold misses and its thin setup margin (+0.5 ps after the threshold
+swap) follow its clock tree: its own flops
+spread over 90.2 ps of insertion in the global router's estimate and over
+121.0 ps on extracted wires. The new timing ECO stage repairs the extracted
+top and routes it again; its repair left hold at +2.0 ps on the first
+routing's wires and the second routing took it to -7.4 ps.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 | bench `test=workload`, sign-off run 34 |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 | bench `test=workload`, sign-off runs 38, 39 |
 | FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
 | Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
-| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port all pass, 100% lines and branches, mutants 96.7% and 90%; sgu_top RTL runs pass, 100% lines and branches, mutants 90% and 95% (gate-level runs of the current testbench not yet run at the top) | sign-off run 34, run 35 |
-| Setup at SS, rx_port | met | +88.6 ps (func), +237.2 ps (shift) | sign-off run 34 |
-| Hold at FF, rx_port | met | +2.8 ps in both modes | sign-off run 34 |
-| Setup at SS, sgu_top | met | -32.7 ps at 2 endpoints (func), +839 ps (shift) | sign-off run 24 |
-| Hold, sgu_top | met | -23.4 ps at SS, -15.3 ps at FF, from `scan_in[3]` and `scan_in[5]` | sign-off run 24 |
-| SLVT share | at most 35% of cells | 0.8% (rx_port), 5.3% (sgu_top's own), 2.9% overall | `make slvt-share`, runs 15, 23 |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all runs pass at both levels, on the RTL and on the synthesised and final netlists; 100% lines and branches; mutants rx_port 96.7% and 90%, sgu_top 90% and 95% | sign-off runs 34, 39 |
+| Setup at SS, rx_port | met | +88.6 ps (func), +237.2 ps (shift) | sign-off runs 34, 38 |
+| Hold at FF, rx_port | met | +2.8 ps in both modes | sign-off runs 34, 38 |
+| Setup at SS, sgu_top | met | +0.5 ps (func) after the threshold swap; flat timing -61.6 ps at 17 endpoints from `scan_in[9]` into `u_port3`'s capture chain | sign-off run 39, `make flat-timing` in run 36 |
+| Hold, sgu_top | met | -6.5 ps at FF at 13 endpoints (`release_slot[71]_reg` into a completion column register), both modes; met at SS | sign-off run 39 |
+| SLVT share | at most 35% of cells | 0.8% (rx_port), 4.3% (sgu_top's own), 2.4% overall | `make slvt-share` in run 36 |
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed; die 87.48 x 58.32 um (5,101.8 um2), core 85.32 x 56.16 um | sign-off run 34 |
-| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.4% routed; die 200.07 x 300.24 um, core 197.91 x 298.08 um | `make utilization`, run 23 |
-| rx_port cells | 12,000 planned (limit 24,000) | 11,870 at synthesis, 13,585 routed, QUEUE_DEPTH 8 | run 32, sign-off run 34 |
-| sgu_top cells of its own | 38,000 planned (limit 76,000) | 38,147 at synthesis, 44,549 routed | run 23 |
-| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -24.5 to -10.5 ps, spread 0.8 ps from the top's pins | `make lane-report`, run 23 |
-| rx_clk insertion and skew | 350 ps, 80 ps | 199.4 ps mean, 26.5 ps skew at SS | `make clock-hierarchy`, run 23 |
-| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 422.2 to 530.9 ps, 108.7 ps skew at SS (76.9 ps at FF) | `make clock-hierarchy`, run 23 |
-| Static IR drop | 1% partition, 2% top | 0.16% (rx_port); sgu_top 2.04% with every strap ideal (run 24), 4.13% at the specified feed points (run 29) | sign-off runs 34, 24, 29 |
-| Power | | 2.95 mW (rx_port), 90.4 mW (sgu_top with four partitions) on the workload | sign-off runs 34, 24 |
-| Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `scripts/scan_shift`, runs 32, 23 |
-| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port no router or deck marker, LVS clean; sgu_top 12,019 router markers, 756 deck markers in 11 rules, 743 shorts | runs 32, 18; sign-off runs 34, 24 |
+| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.6% routed; die 200.12 x 300.24 um, core 197.96 x 298.08 um | `make utilization` in run 36 |
+| rx_port cells | 12,000 planned (limit 24,000) | 11,870 at synthesis, 13,585 routed, QUEUE_DEPTH 8 | runs 32, 36 |
+| sgu_top cells of its own | 38,000 planned (limit 76,000) | 38,105 at synthesis, 45,603 routed | run 36 |
+| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -15.8 to +7.8 ps from the top's pins, spread at most 1.2 ps, setup slack at least 66.9 ps and hold slack at least 57.9 ps with OCV (`runs/lane_report.txt`) | `make lane-report` in run 36 |
+| rx_clk insertion and skew | 350 ps, 80 ps | at most 131.4 ps at FF, skew at most 22.8 ps at FF (see `make clock-hierarchy`) | `make clock-hierarchy` in run 36 |
+| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 462.3 to 583.3 ps, 121.0 ps skew at SS (missed); 297.3 to 381.2 ps, 83.9 ps at FF | `make clock-hierarchy` in run 36 |
+| Static IR drop | 1% partition, 2% top | 0.16% (rx_port); sgu_top 2.84% (VSS) and 2.80% (VDD) at `u_difference.g_reference[1]` (missed) | sign-off runs 38, 39 |
+| Power | | 2.95 mW (rx_port), 92.4 mW (sgu_top with four partitions) on the workload | sign-off runs 38, 39 |
+| Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `scripts/scan_shift` in run 36 |
+| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port and sgu_top: no router marker, routing check passed, LVS clean; no deck marker outside the rules that stock blocks break too (sgu_top's deck on 131 of 651 windows) | sign-off runs 38, 39 |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
-models, so they are estimates. The partition's figures of run 32 and
-sign-off run 34 come from a build that started from an empty folder. The
-top's figures of runs 18 to 29 come from flows that kept earlier stages by
-`make -o` (see the run records).
+models, so they are estimates. Every figure of run 36 and its sign-off runs
+38 and 39 comes from a build that started from an empty folder on the
+scripts of commit 4a161b7, with stages kept at restarts only where the
+content of their inputs was unchanged (see the run record).
 
 The RTL is frozen. Its last change is commit 4a26ba7, which takes the
 completion clock gates' enables from the top's own registered grant after
@@ -82,12 +88,12 @@ the project's checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
-Open: everything in `signoff/pending`, and one `make signoff` from a clean
-checkout that finishes both levels. Detailed routing takes most of that run.
-The partition's router needed 98.6 minutes at 14 threads for seven
-iterations in run 32, and the top's first iteration 21.9 minutes, with
-17,055 markers left, so the run needs a session of its own, started at its
-beginning with the partition's stages kept from run 32.
+Open: everything in `signoff/pending`: the top's hold at FF, its IR drop at
+the time-difference SRAMs, core_clk skew through the hierarchy, and flat
+timing. A clean `make -j2 signoff THREADS=14` of both levels now finishes
+within a session: run 36 took 4 hours 42 minutes on its host, including
+five attempts at the top's timing ECO, four of which failed or were stopped. Release 1.0 waits for the
+top to sign off.
 
 ## Tools
 
