@@ -82,6 +82,83 @@ foreach line [split $slew_report \n] {
 }
 puts "SWAP slew drivers swapped $drivers"
 puts "SWAP cells swapped [expr {$swapped + $drivers}]"
+
+# Slow the cells of failing hold paths by one threshold step, SLVT to LVT or LVT to RVT, where the
+# setup slack at the cell's output keeps hold_swap_setup_guard. The flavours share footprints and
+# pins, so the routing stays as it is. The launching register counts too, since on a scan path
+# from one register's output to the next one's scan input it is the only cell (8 of the top's 13
+# hold misses in sign-off run 39). Each pass asks less setup slack of a cell, since fewer cells
+# remain to swap, and a pass that leaves setup failing is undone and ends the swap. One pass at a
+# 15 ps guard swapped enough cells at once to take setup to -17.3 ps on run 36's top.
+set hold_swap_setup_guards {25.0 20.0 15.0 10.0}
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower] || [regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R slower]} {
+    if {[$::db findMaster $slower] ne "NULL"} {
+      return $slower
+    }
+  }
+  return {}
+}
+# The database cell of a timing pin. The database keeps the escaped brackets of a name that is not
+# a bus bit, such as u_scheduler.candidate\[25\]_reg, which the timing name drops.
+proc db_cell {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+set slowed 0
+for {set pass 1} {$pass <= [llength $hold_swap_setup_guards]} {incr pass} {
+  set guard [lindex $hold_swap_setup_guards [expr {$pass - 1}]]
+  set paths [find_timing_paths -path_delay min -sort_by_slack -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  # Take the paths' output pins before any other timing query, which leaves the path objects
+  # stale, then choose the cells. The setup guard is read before the pass; a pass that takes setup
+  # below zero is undone.
+  set pins {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+  }
+  set changes {}
+  foreach pin $pins {
+    set inst [db_cell $pin]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $changes $inst]} continue
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set slower [slower_master $inst]
+    if {$slower eq "" || [get_property $pin slack_max] < $guard} continue
+    dict set changes $inst [list [[$inst getMaster] getName] $slower]
+  }
+  dict for {inst masters} $changes {
+    replace_cell [$inst getName] [lindex $masters 1]
+  }
+  if {![dict size $changes]} {
+    continue
+  }
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup_wns < 0} {
+    dict for {inst masters} $changes {
+      replace_cell [$inst getName] [lindex $masters 0]
+    }
+    puts [format "SWAP hold pass %d undone: setup would fall to %.1f ps" $pass $setup_wns]
+    break
+  }
+  incr slowed [dict size $changes]
+  puts [format "SWAP hold pass %d, guard %.0f ps: %d failing endpoints, %d cells slowed, hold %.1f ps, setup %.1f ps" \
+    $pass $guard [llength $paths] [dict size $changes] [sta::time_sta_ui [sta::worst_slack_cmd min]] $setup_wns]
+}
+puts "SWAP hold cells slowed $slowed"
 report_clocks final
 report_stage final
 if {[file exists flow/$level/lanes.tcl]} {
