@@ -208,3 +208,22 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - minor
      - M5 straps every 1.08 um over those SRAMs.
      - sign-off IR check
+   * - P5
+     - The top's 64 data-lane buffers are named ``rx_dataN_buffer[i]``. A
+       name that ends in a bracketed index reads as a bit of a cell array
+       when parasitics are read back, and 128 lane nets were left partly
+       without parasitics in a trial sign-off of run 36.
+     - minor
+     - Fill renames such cells ``rx_dataN_buffer_i`` before the netlist,
+       DEF and SPEF are written.
+     - sign-off parasitics, power and IR checks
+   * - P6
+     - The top's own flops spread over 121.0 ps of ``core_clk`` insertion
+       at SS on extracted wires (90.2 ps in the global router's estimate),
+       and its chain 0, stitched after the tree, joins flops of distant
+       branches. Setup closes only with 745 SLVT swaps, and hold missed by
+       6.5 ps at 13 endpoints, 8 of them scan inputs.
+     - serious
+     - Open. The final stage slows the cells of failing hold paths by one
+       threshold step where setup allows. The tree itself is unchanged.
+     - sign-off slack, clock-hierarchy check

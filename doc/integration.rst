@@ -17,8 +17,9 @@ Status
 
 The block is not signed off. Clean run 36 built both levels from an empty
 build folder at commit 4a161b7, and the hand-off views of this section come
-from it. The partition signs off. The top misses hold at FF by 6.5 ps at 13
-endpoints, static IR drop (2.84% against its 2% share) and ``core_clk`` skew
+from it, with the final stage's hold pass of commit 938d1a8. The partition
+signs off. The top meets setup and hold with +0.5 ps at sign-off (run 41)
+and misses static IR drop (2.84% against its 2% share) and ``core_clk`` skew
 through the hierarchy (121.0 ps against 100 ps). Every open item is listed
 in ``signoff/pending`` with its figure and the run that measured it.
 
@@ -321,9 +322,8 @@ hand-off netlist.
 In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
 23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
 arrive no earlier than the mean clock arrival. The partition now adds the
-hold delay itself for an input 50 ps early. In sign-off run 39 every scan
-input meets hold, and the worst scan input in the flow's final timing of
-run 36 is ``scan_in[2]`` at -3.8 ps at FF, which sign-off does not find.
+hold delay itself for an input 50 ps early. In sign-off runs 39 and 41 every
+scan input meets hold.
 Flat timing of run 36 finds setup in ``func`` at SS missed by 61.6 ps from
 ``scan_in[9]`` into ``u_port3``'s capture chain, since the flat view counts
 each port's delay from the mean clock arrival over every level (see

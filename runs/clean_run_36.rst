@@ -255,13 +255,49 @@ The project's checks on run 36:
   endpoints from ``scan_in[9]`` into ``u_port3``'s capture chain, and hold
   at FF by 6.5 ps as in sign-off; ``shift`` meets both.
 
+Hold swap in the final stage (sign-off runs 40 and 41)
+-----------------------------------------------------
+
+Eight of run 39's 13 hold misses are paths from one register's output to
+the next one's scan input, on which the launching register is the only
+cell, and the rest pass hold buffers that are already RVT. Commit 938d1a8
+adds a pass to the final stage that slows the cells of failing hold paths by
+one threshold step (SLVT to LVT, LVT to RVT), the launching register
+included, where the cell's output keeps at least 25 ps of setup slack, and
+undoes a pass that leaves setup failing. The flavours share footprints and
+pins, so no wire changes. A probe on run 36's final database showed that the
+first form found no cell whose name has escaped brackets, such as
+``u_scheduler.candidate[25]_reg``; the pass now looks such names up with
+their escapes. A later pass at a 20 ps guard took setup to -17.3 ps and was
+undone.
+
+Run 36 went on at 938d1a8. The partition's fill (on the fill script of
+4a161b7) and final stage ran again and gave the same figures and the same
+views, so the top was not rebuilt; the partition has no failing hold path
+and no cell was slowed. At the top the pass slowed 34 cells:
+
+.. code-block:: text
+
+   SWAP hold pass 1, guard 25 ps: 20 failing endpoints, 34 cells slowed, hold -0.9 ps, setup 0.5 ps
+   SWAP hold pass 2 undone: setup would fall to -17.3 ps
+   STAGE sgu_top final wns_ps 0.5 tns_ps 0.0 hold_wns_ps -0.9 cells 186335 area_um2 56091.3 slvt_pct 2.3
+
+Sign-off run 41 on that top meets every timing item in both modes: setup
++0.5 ps at SS, hold +0.5 ps at FF (the flow's -0.9 ps endpoint meets hold in
+sign-off's timing). Its ``slack`` check failed only because the pending row
+for the top's slack, written before the run, had nothing under it; the row
+is removed after the run.
+
+When this record was written, run 41's DRC and mutant checks were still
+running; every other check had given its verdict: IR open (2.80% VDD, 2.84%
+VSS), and setup, hold, routing, LVS, parasitics, electrical rules, clocks,
+bench, gate-level runs, coverage, equivalence and power passed.
+
 Not done
 --------
 
-- The hold misses were not repaired after the second routing: a repair that
-  moves cells needs another routing of the top (about 45 minutes here) and
-  another sign-off run, which did not fit the session. The cause, the top's
-  tree, was not changed.
+- The top's tree, the cause of its thin setup and hold margins, was not
+  changed; both margins are +0.5 ps in sign-off run 41.
 - The IR drop at the time-difference SRAM was measured but not analysed.
 - ``signoff run --release`` was not run, since rows stay open.
 - ``doc/plan.rst`` was not brought to run 36's figures.

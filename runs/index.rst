@@ -51,6 +51,9 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 37   sgu_top trial        sign-off        +0.1     0         -16.2    0         9       31,617      :doc:`clean_run_36`
 38   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run_36`
 39   sgu_top sign-off     SIGNOFF OPEN    +0.5     0         -6.5     0         0       31,626      :doc:`clean_run_36`
+36   sgu_top, hold pass   final           +0.5     0         -0.9     0         0       31,626      :doc:`clean_run_36`
+40   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run_36`
+41   sgu_top sign-off     sign-off        +0.5     0         +0.5     0         0       31,626      :doc:`clean_run_36`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -81,10 +84,12 @@ no database written, run 31's the markers after its second iteration, run 27's a
 and run 28's the same for the padding trial. Runs 27, 28 and 30 are trials in
 scratch folders (run 27 and 30 on the partition views of run 15).
 
-Runs 36 to 39 are recorded in :doc:`clean_run_36`. Run 36 is the clean run
+Runs 36 to 41 are recorded in :doc:`clean_run_36`. Run 36 is the clean run
 of both levels on a new host (THREADS=14, commits 4e196c5 to 4a161b7), run
 37 a trial sign-off in a scratch folder of run 36's top before its timing
 ECO, whose DRC column counts the routing check's corner-spacing markers,
-and runs 38 and 39 the sign-off runs of
-``scripts/signoff.sh`` in run 36. The top's area in run 36 is that after the
+and runs 38 to 41 the sign-off runs of
+``scripts/signoff.sh`` in run 36, runs 40 and 41 after run 36 went on at
+commit 938d1a8 with the final stage's hold pass (row "sgu_top, hold
+pass"). The top's area in run 36 is that after the
 timing ECO's repair, before fill.

@@ -21,36 +21,39 @@ THREADS=14` from an empty build folder, commits 4e196c5 to 4a161b7, see
 [its record](runs/clean_run_36.rst)) built both levels to GDS and views and
 ran every sign-off and project check on them:
 
-- The partition `rx_port` signs off: SIGNOFF PASS in sign-off run 38, with
+- The partition `rx_port` signs off: SIGNOFF PASS in sign-off runs 38 and 40, with
   the figures of run 34.
-- The top `sgu_top` is routed with no marker, LVS clean and within every
-  electrical rule, and its lane report passes. Its sign-off (run 39) gives
-  SIGNOFF OPEN, with 26 checks passed and two open. It misses
-  three targets, listed in `signoff/pending`: hold at FF by 6.5 ps at 13
-  endpoints inside the top, static IR drop of 2.84% against the top's 2%
-  share at a time-difference SRAM, and core_clk skew of 121.0 ps at SS
-  against 100 ps through the hierarchy. Flat timing adds a setup miss of
-  61.6 ps in `func` from `scan_in[9]` into a partition's capture chain.
+- The top `sgu_top` is routed with no marker, LVS clean, within every
+  electrical rule, and meets setup (+0.5 ps at SS) and hold (+0.5 ps at FF)
+  in both modes; its lane report passes. Its last sign-off (run 41) failed
+  only on the IR check, which stays open, and on the pending row for the
+  top's slack, written before the run, which had nothing left under it and
+  is now removed. It misses two targets, listed in `signoff/pending`:
+  static IR drop of 2.84% against the top's 2% share at a time-difference
+  SRAM, and core_clk skew of 121.0 ps at SS against 100 ps through the
+  hierarchy. Flat timing adds a setup miss of 61.6 ps in `func` from
+  `scan_in[9]` into a partition's capture chain.
 
-The top's hold misses and its thin setup margin (+0.5 ps after the threshold
-swap) follow its clock tree: its own flops
-spread over 90.2 ps of insertion in the global router's estimate and over
-121.0 ps on extracted wires. The new timing ECO stage repairs the extracted
-top and routes it again; its repair left hold at +2.0 ps on the first
-routing's wires and the second routing took it to -7.4 ps.
+The top's thin timing margins follow its clock tree: its own flops spread
+over 90.2 ps of insertion in the global router's estimate and over 121.0 ps
+on extracted wires. The new timing ECO stage repairs the extracted top and
+routes it again, the final stage swaps 745 cells to SLVT for setup, and a
+hold pass in the final stage slows 34 cells on failing hold paths by one
+threshold step, which took sign-off's hold from -6.5 ps (run 39) to +0.5 ps
+(run 41).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 | bench `test=workload`, sign-off runs 38, 39 |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 | bench `test=workload`, sign-off runs 40, 41 |
 | FIFO output to link latency | at most 8 core cycles | 8 (1,536 syndromes, 7 or 8 each) | `make latency`, CI of e3e5906 |
 | Unknown control outputs after reset (four-state) | none | 0 | `make reset-xcheck`, CI of e3e5906 |
 | Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | all runs pass at both levels, on the RTL and on the synthesised and final netlists; 100% lines and branches; mutants rx_port 96.7% and 90%, sgu_top 90% and 95% | sign-off runs 34, 39 |
 | Setup at SS, rx_port | met | +88.6 ps (func), +237.2 ps (shift) | sign-off runs 34, 38 |
 | Hold at FF, rx_port | met | +2.8 ps in both modes | sign-off runs 34, 38 |
-| Setup at SS, sgu_top | met | +0.5 ps (func) after the threshold swap; flat timing -61.6 ps at 17 endpoints from `scan_in[9]` into `u_port3`'s capture chain | sign-off run 39, `make flat-timing` in run 36 |
-| Hold, sgu_top | met | -6.5 ps at FF at 13 endpoints (`release_slot[71]_reg` into a completion column register), both modes; met at SS | sign-off run 39 |
+| Setup at SS, sgu_top | met | +0.5 ps (func) after the threshold swap; flat timing -61.6 ps at 17 endpoints from `scan_in[9]` into `u_port3`'s capture chain | sign-off run 41, `make flat-timing` in run 36 |
+| Hold, sgu_top | met | +0.5 ps at FF in both modes (-6.5 ps at 13 endpoints before the final stage's hold pass, sign-off run 39) | sign-off run 41 |
 | SLVT share | at most 35% of cells | 0.8% (rx_port), 4.3% (sgu_top's own), 2.4% overall | `make slvt-share` in run 36 |
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed; die 87.48 x 58.32 um (5,101.8 um2), core 85.32 x 56.16 um | sign-off run 34 |
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.6% routed; die 200.12 x 300.24 um, core 197.96 x 298.08 um | `make utilization` in run 36 |
@@ -60,7 +63,7 @@ routing's wires and the second routing took it to -7.4 ps.
 | rx_clk insertion and skew | 350 ps, 80 ps | at most 131.4 ps at FF, skew at most 22.8 ps at FF (see `make clock-hierarchy`) | `make clock-hierarchy` in run 36 |
 | core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 462.3 to 583.3 ps, 121.0 ps skew at SS (missed); 297.3 to 381.2 ps, 83.9 ps at FF | `make clock-hierarchy` in run 36 |
 | Static IR drop | 1% partition, 2% top | 0.16% (rx_port); sgu_top 2.84% (VSS) and 2.80% (VDD) at `u_difference.g_reference[1]` (missed) | sign-off runs 38, 39 |
-| Power | | 2.95 mW (rx_port), 92.4 mW (sgu_top with four partitions) on the workload | sign-off runs 38, 39 |
+| Power | | 2.95 mW (rx_port), 92.4 mW (sgu_top with four partitions) on the workload | sign-off runs 40, 41 |
 | Scan shift through every chain | passes | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops | `scripts/scan_shift` in run 36 |
 | Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port and sgu_top: no router marker, routing check passed, LVS clean; no deck marker outside the rules that stock blocks break too (sgu_top's deck on 131 of 651 windows) | sign-off runs 38, 39 |
 
@@ -88,10 +91,10 @@ the project's checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
-Open: everything in `signoff/pending`: the top's hold at FF, its IR drop at
-the time-difference SRAMs, core_clk skew through the hierarchy, and flat
+Open: everything in `signoff/pending`: the top's IR drop at the
+time-difference SRAMs, core_clk skew through the hierarchy, and flat
 timing. A clean `make -j2 signoff THREADS=14` of both levels now finishes
-within a session: run 36 took 4 hours 42 minutes on its host, including
+within a session: run 36 took 4 hours 42 minutes on its host up to sign-off run 39, including
 five attempts at the top's timing ECO, four of which failed or were stopped. Release 1.0 waits for the
 top to sign off.
 
