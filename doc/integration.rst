@@ -263,15 +263,15 @@ grid and 1% in a partition, because the drops of the levels add. Your grid
 must leave the block that whole 3%, so count its own drop to the feed points
 outside it.
 
-Sign-off measured 0.19% in the partition (run 20) and 2.04% (14.3 mV) at the
-top (run 24, estimate), at the time-difference SRAM
-``u_difference.g_reference[2]``, over the top's 2%. Both runs took every
-strap of the level's top supply layer as an ideal source, so the assumed
-feed points are not yet analysed. The straps at 1.08 um over the
-time-difference SRAMs address the top's miss and are not yet measured. The
-top with its four partitions draws 90.4 mW on the workload (run 24,
-estimate), with 2.0 mW assumed for each bank SRAM and 1.0 mW for each
-time-difference SRAM.
+Sign-off measured 0.16% in the partition (runs 34 and 40) and, at the top,
+2.80% on VDD and 2.84% on VSS (19.9 mV) at the time-difference SRAM
+``u_difference.g_reference[1]`` (sign-off runs 39 and 41, estimates), over
+the top's 2%. Both take the supplies at the 133 specified feed points of each
+net. The SRAMs' M5 straps at 1.08 um took the drop there from 4.13% (run 29)
+to 2.84%, and the rest is not yet analysed; it is listed in
+``signoff/pending``. The top with its four partitions draws 92.4 mW on the
+workload (sign-off runs 39 and 41, estimate), with 2.0 mW assumed for each bank SRAM
+and 1.0 mW for each time-difference SRAM.
 
 Scan chains
 -----------

@@ -288,10 +288,22 @@ sign-off's timing). Its ``slack`` check failed only because the pending row
 for the top's slack, written before the run, had nothing under it; the row
 is removed after the run.
 
-When this record was written, run 41's DRC and mutant checks were still
-running; every other check had given its verdict: IR open (2.80% VDD, 2.84%
-VSS), and setup, hold, routing, LVS, parasitics, electrical rules, clocks,
-bench, gate-level runs, coverage, equivalence and power passed.
+Run 41 ran with ``--record`` as run 39 did, so ``runs/signoff.csv`` holds
+its figures (hold +0.5 ps, power 92.4 mW):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sgu_top (not signed off): 26 passed; failed: slack; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   missed: flat timing
+   missed: clock insertion and skew through the hierarchy
+   missed: sgu_top sign-off
+   9 passed, 3 failed
+
+Every other check passed as in run 39: DRC, LVS, routing, parasitics,
+electrical rules, clocks, bench, gate-level runs, coverage, mutants (27 of
+30 and 19 of 20), equivalence, power and levels. IR stays open at 2.80%
+(VDD) and 2.84% (VSS). With the slack row removed, the same layout would
+give SIGNOFF OPEN on IR alone; that run was not made.
 
 Not done
 --------

@@ -53,7 +53,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 39   sgu_top sign-off     SIGNOFF OPEN    +0.5     0         -6.5     0         0       31,626      :doc:`clean_run_36`
 36   sgu_top, hold pass   final           +0.5     0         -0.9     0         0       31,626      :doc:`clean_run_36`
 40   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run_36`
-41   sgu_top sign-off     sign-off        +0.5     0         +0.5     0         0       31,626      :doc:`clean_run_36`
+41   sgu_top sign-off     SIGNOFF FAIL    +0.5     0         +0.5     0         0       31,626      :doc:`clean_run_36`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four

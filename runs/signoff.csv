@@ -21,10 +21,10 @@ sgu_top,die_area_um2,60085.2
 sgu_top,die_aspect_ratio,1.50027
 sgu_top,excepted_endpoints,280
 sgu_top,exceptions,6
-sgu_top,hold_slack_ns,-0.006526
+sgu_top,hold_slack_ns,0.000511
 sgu_top,max_delays_ns,1
 sgu_top,period_ns,1
-sgu_top,power_mw,92.4266
+sgu_top,power_mw,92.4259
 sgu_top,setup_slack_ns,0.000455
 sgu_top,synth_cells,38085
 sgu_top,timed_endpoints,30326

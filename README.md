@@ -25,10 +25,10 @@ ran every sign-off and project check on them:
   the figures of run 34.
 - The top `sgu_top` is routed with no marker, LVS clean, within every
   electrical rule, and meets setup (+0.5 ps at SS) and hold (+0.5 ps at FF)
-  in both modes; its lane report passes. Its last sign-off (run 41) failed
-  only on the IR check, which stays open, and on the pending row for the
-  top's slack, written before the run, which had nothing left under it and
-  is now removed. It misses two targets, listed in `signoff/pending`:
+  in both modes; its lane report passes. Its last sign-off (run 41) gave
+  SIGNOFF FAIL with 26 checks passed: the IR check stays open, and the
+  pending row for the top's slack, written before the run, had nothing left
+  under it and is now removed. It misses two targets, listed in `signoff/pending`:
   static IR drop of 2.84% against the top's 2% share at a time-difference
   SRAM, and core_clk skew of 121.0 ps at SS against 100 ps through the
   hierarchy. Flat timing adds a setup miss of 61.6 ps in `func` from
