@@ -70,8 +70,7 @@ set_output_delay {*}$cfg -max 3600 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains
 # Chain 0 runs on core_clk, chain 1 on cfg_clk, and chains 2 + 2N and 3 + 2N on core_clk and
-# rx_clkN of port N. In shift each side of a chain port has 4 ns of the 10 ns period. The rx_clk chains start on
-# falling-edge flops, so their inputs count from the falling edge.
+# rx_clkN of port N. In shift each side of a chain port has 4 ns of the 10 ns period.
 if {$mode eq "shift"} {
   set scan_budget 4000
   set scan_out_budget 4000
@@ -80,18 +79,31 @@ if {$mode eq "shift"} {
   set scan_out_budget 300
 }
 
-# In func the chains hold still and the tester samples no scan output, so an output only has to
-# settle within the cycle. Its budget outside is 300 ps, which leaves 700 ps for the 250 um run
-# from the northern partitions to the south edge.
-# A scan input may arrive 50 ps before the mean clock arrival, since the chip's tree may clock
-# the tester's launching flop that much ahead of the block's flops.
+# Allow 300 ps outside for a scan output in func
+# The chains hold still in func and no scan output is sampled, so an output only has to settle
+# within the cycle. This leaves 700 ps for the 250 um run from the northern partitions to the
+# south edge.
+
+# Let a scan input arrive 50 ps before the mean clock arrival
+# The chip clock tree may clock the launching flop of the tester that much ahead of the flops of
+# the block.
+
+# Count the rx_clk chain inputs from the falling edge at the rx_clkN pin
+# The chains start on falling-edge flops. The pin is the reference of the lanes too, because the
+# chip tree does not balance a forwarded clock against the partition insertion. Only partition
+# registers take rx_clkN, and a mean arrival would therefore move from the pin in the top view to
+# those registers when both levels are timed flat.
 set scan_hold_budget -50
 set scan_clocks {0 core_clk 1 cfg_clk 2 core_clk 3 rx_clk0 4 core_clk 5 rx_clk1 6 core_clk 7 rx_clk2 8 core_clk 9 rx_clk3}
 foreach {chain clock} $scan_clocks {
   set outside [at_mean_arrival $clock]
-  set edge [expr {[string match rx_clk* $clock] ? "-clock_fall" : ""}]
-  set_input_delay {*}$outside {*}$edge -min $scan_hold_budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside {*}$edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  if {[string match rx_clk* $clock]} {
+    set input_clock [list -clock $clock -clock_fall]
+  } else {
+    set input_clock $outside
+  }
+  set_input_delay {*}$input_clock -min $scan_hold_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$input_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -max $scan_out_budget [get_ports "scan_out\[$chain\]"]
 }
@@ -118,8 +130,8 @@ if {$mode eq "shift"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 }
 
-# core_clk and cfg_clk are asynchronous. The register port's request and acknowledge cross through
-# synchronizers, and its address and data are held by the handshake while they are sampled. Bound
+# core_clk and cfg_clk are asynchronous. The request and acknowledge of the register port cross
+# through synchronizers, and its address and data are held by the handshake while they are sampled. Bound
 # each crossing to one core period and drop its hold check. The rx_clk crossings lie inside the
 # partitions.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -1,5 +1,4 @@
-# Timing ECO on the routed block: slew, setup and hold repaired on the extracted wires, then the
-# block routed again, globally and in detail, from its repaired placement
+# Timing ECO on the routed block
 
 source flow/lib/common.tcl
 source flow/lib/eco_routing.tcl
@@ -35,6 +34,11 @@ unset ::env(ECO_EXTRACT)
 open_stage $input
 rename_cells
 read_spef $spef
+if {[info exists eco_input_hold]} {
+  dict for {port options} $eco_input_hold {
+    set_input_delay {*}$options [get_ports $port]
+  }
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

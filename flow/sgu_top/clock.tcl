@@ -2,9 +2,9 @@
 
 source flow/$level/clock_report.tcl
 
-# Take the SRAMs' clock pins and the partitions' core_clk pins off core_clk. The tree tool would
-# put them all on one macro tree apart from the flops, so the SRAMs go on the register tree and
-# the partitions on a trunk of their own once that tree is built.
+# Take the SRAM clock pins and the partition core_clk pins off core_clk
+# Because the tree tool would put them on one macro tree apart from the flops, the SRAMs go on the
+# register tree and the partitions on a separate trunk once that tree is built.
 set core_net [[$block findBTerm core_clk] getNet]
 set sram_pins {}
 set partition_pins {}
@@ -34,7 +34,7 @@ for {set port 0} {$port < 4} {incr port} {
   $net setDoNotTouch 1
 }
 
-# Tree nets: core_clk and cfg_clk, and every clock gate's output below them
+# Collect the tree nets of core_clk, cfg_clk and the clock gates below them
 set clock_nets {}
 foreach port {core_clk cfg_clk} {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]
@@ -69,8 +69,8 @@ proc clock_net {name} {
   return $net
 }
 
-# Return the centre of a pin's shapes in database units
-proc pin_centre {iterm} {
+# Return the center of the pin shapes in database units
+proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -138,13 +138,22 @@ proc clock_branch {iterm} {
   return tree
 }
 
-# Return the mean core_clk latency at one corner in ps of the top's flops in each branch
-proc branch_latencies {corner} {
+# Return the mean core_clk latency in ps of the top flops in each group
+# A gated branch is named by its clock gate, and ungated flops by their clock net (net:NAME). The
+# clock pins of each ungated group are kept in group_pins.
+proc group_latencies {corner} {
   set times [dict create]
+  set ::group_pins [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    dict lappend times [clock_branch [sta::sta_to_db_pin $pin]] [expr {[dict get $corners $corner] * 1e12}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set group [clock_branch $iterm]
+    if {$group eq "tree"} {
+      set group net:[[$iterm getNet] getName]
+      dict lappend ::group_pins $group $iterm
+    }
+    dict lappend times $group [expr {[dict get $corners $corner] * 1e12}]
   }
-  return [dict map {branch values} $times {mean $values}]
+  return [dict map {group values} $times {mean $values}]
 }
 
 # Return the core_clk arrivals at one corner in ps, at the top's flops or at the partition pins
@@ -167,29 +176,78 @@ proc after_clock_tree {} {
   set block $::block
   set dbu $::dbu
 
-  # Drive the whole clock from a root buffer at the pin. The tree tool places its own roots at the
-  # middle of their sinks, which left the port driving a long net at 140 ps of slew.
+  # Drive the whole clock from a root buffer at the pin
+  # The tree tool places its roots at the middle of their sinks, which left the port driving a long
+  # net at 140 ps of slew.
   set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set top_y [expr {[[$block getCoreArea] yMax] - round($::row_height * $dbu)}]
   set tree_roots [net_loads $::core_net]
   set root [insert_stage core_clk_root $::clock_root_buffer $tree_roots [list $pin_x $top_y]]
   set root_net [[$root findITerm Y] getNet]
-  set register_root ""
-  foreach iterm $tree_roots {
-    if {[llength [register_leaves [[[$iterm getInst] findITerm Y] getNet]]]} {
-      set register_root $iterm
+
+  # Delay the early groups to the latest mean
+  # Gated branches are delayed at their clock gate, and ungated flops leaf by leaf in front of their
+  # clock pins, because the ungated flops share the tree above their leaves with the clock gates.
+  # Delaying that shared tree in run 36 left the groups 38 ps apart and one flop 23 ps ahead of the
+  # rest. The first round adds one stage to each early group to measure the stage delay, and each
+  # later round measures it again. A group takes only the whole stages that fit below the latest,
+  # because rounding to the nearest stage raised the latest group in each round.
+  set_propagated_clock [all_clocks]
+  set stage_delay 25.0
+  set probed {}
+  for {set round 0} {$round < 8} {incr round} {
+    legalize
+    estimate_parasitics -placement
+    set groups [group_latencies slow]
+    set latest [tcl::mathfunc::max {*}[dict values $groups]]
+    puts [format "CLOCK groups %d: %d group means from %.1f to %.1f ps, stage %.1f ps" $round [dict size $groups] \
+      [tcl::mathfunc::min {*}[dict values $groups]] $latest $stage_delay]
+    set measured {}
+    dict for {group before} $probed {
+      lassign $before latency count
+      if {[dict exists $groups $group]} {
+        lappend measured [expr {([dict get $groups $group] - $latency) / $count}]
+      }
     }
+    if {[llength $measured]} {
+      set stage_delay [expr {max(5.0, [mean $measured])}]
+    }
+    set probed {}
+    set added 0
+    dict for {group latency} $groups {
+      set count [expr {int(($latest - $latency) / $stage_delay)}]
+      if {$round == 0 && $count} {
+        set count 1
+      }
+      if {!$count} continue
+      if {[string match net:* $group]} {
+        set pins [dict get $::group_pins $group]
+      } else {
+        set pins [list [[$block findInst $group] findITerm CLK]]
+      }
+      for {set i 0} {$i < $count} {incr i} {
+        set stage [insert_stage core_clk_branch_delay[incr ::clock_stages] $::clock_delay_buffer $pins]
+        incr added
+      }
+      # A leaf group is known by its clock net in the next round
+      if {[string match net:* $group]} {
+        set group net:[[[$stage findITerm Y] getNet] getName]
+      }
+      dict set probed $group [list $latency $count]
+    }
+    if {!$added} break
   }
 
-  # Give each SRAM a leaf buffer of its own, fed from the net that feeds the register tree's leaf
-  # nearest to it, so that it is clocked level with that leaf's flops. The buffer stands midway
-  # between that leaf and the SRAM pin, because the south SRAMs have no leaf within 70 um, and it is
-  # the largest clock buffer, as the SRAM pin alone is 25 fF.
+  # Give each SRAM a separate leaf buffer fed ahead of the nearest register leaf
+  # This clocks the SRAM level with the flops of that leaf. The buffer stands midway between the
+  # leaf and the SRAM pin, because the south SRAMs have no leaf within 70 um. It is the largest
+  # clock buffer, because the SRAM pin alone is 25 fF.
   set leaves [register_leaves $root_net]
+  set sram_buffers {}
   set index 0
   foreach iterm $::sram_pins {
-    lassign [pin_centre $iterm] x y
+    lassign [pin_center $iterm] x y
     set best ""
     foreach net $leaves {
       lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
@@ -202,49 +260,37 @@ proc after_clock_tree {} {
     set leaf [[$best getFirstOutput] getInst]
     lassign [$leaf getLocation] leaf_x leaf_y
     set net [clock_net core_clk_sram$index]
-    place_clock_buffer core_clk_sram$index $::clock_root_buffer [[$leaf findITerm A] getNet] $net \
-      [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    lappend sram_buffers [place_clock_buffer core_clk_sram$index $::clock_root_buffer \
+      [[$leaf findITerm A] getNet] $net [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]]
     $iterm connect $net
     incr index
   }
-  puts "CLOCK [llength $::sram_pins] SRAM clock pins on leaf buffers of their own"
+  puts "CLOCK [llength $::sram_pins] SRAM clock pins on separate leaf buffers"
 
-  # Delay the early branches, gated or not, to the latest branch's mean. The tree tool balances
-  # gated branches coarsely and left 120 ps between them. The first round adds one stage to each
-  # early branch to measure a stage's delay.
-  set_propagated_clock [all_clocks]
-  set stage_delay 25.0
-  set probed {}
+  # Feed late SRAMs from one tree level higher
+  # An SRAM clocked more than half a stage after the mean of the flops moves up one level. In run
+  # 36 the far SRAMs were clocked up to 33 ps after that mean.
   for {set round 0} {$round < 3} {incr round} {
     legalize
     estimate_parasitics -placement
-    set branches [branch_latencies slow]
-    set latest [tcl::mathfunc::max {*}[dict values $branches]]
-    puts [format "CLOCK branches %d: %d branch means from %.1f to %.1f ps" $round [dict size $branches] \
-      [tcl::mathfunc::min {*}[dict values $branches]] $latest]
-    if {[dict size $probed]} {
-      set stage_delay [expr {max(5.0, [mean [dict values [dict map {branch before} $probed {
-        expr {[dict get $branches $branch] - $before}
-      }]]])}]
-      set probed {}
-    }
-    set added 0
-    dict for {branch latency} $branches {
-      set count [expr {round(($latest - $latency) / $stage_delay)}]
-      if {$round == 0 && $count} {
-        set count 1
-        dict set probed $branch $latency
+    set target [expr {[mean [register_arrivals slow]] + $stage_delay / 2}]
+    set arrivals [sram_arrivals slow]
+    set moved 0
+    foreach buffer $sram_buffers arrival $arrivals {
+      set input [$buffer findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$arrival <= $target || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
       }
-      for {set i 0} {$i < $count} {incr i} {
-        set pin [expr {$branch eq "tree" ? $register_root : [[$block findInst $branch] findITerm CLK]}]
-        set stage [insert_stage core_clk_branch_delay[incr ::clock_stages] $::clock_delay_buffer [list $pin]]
-        if {$branch eq "tree"} {
-          set register_root [$stage findITerm A]
-        }
-        incr added
-      }
+      set higher [[[$driver getInst] findITerm A] getNet]
+      if {$higher eq $::core_net} continue
+      $input disconnect
+      $input connect $higher
+      incr moved
     }
-    if {!$added} break
+    puts [format "CLOCK SRAMs %d: %.1f to %.1f ps against %.1f ps, %d fed higher" $round \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $moved]
+    if {!$moved} break
   }
 
   # Trunk from the root south along the write channel to a hub at the middle of the partition
@@ -253,7 +299,7 @@ proc after_clock_tree {} {
   set partition_y {}
   foreach iterm $::partition_pins {
     set trunk_x [expr {max($trunk_x, [[$iterm getBBox] xMax])}]
-    lappend partition_y [lindex [pin_centre $iterm] 1]
+    lappend partition_y [lindex [pin_center $iterm] 1]
   }
   set trunk_x [expr {$trunk_x + round($::clock_trunk_offset * $dbu)}]
   set middle_y [expr {round([mean $partition_y])}]
@@ -278,16 +324,16 @@ proc after_clock_tree {} {
     set net $output
   }
 
-  # Give each partition pin a driver of its own beside it, fed from the hub
+  # Give each partition pin a separate driver beside it, fed from the hub
   foreach iterm $::partition_pins {
     set name core_clk_[[$iterm getInst] getName]
     set pin_net [clock_net $name]
-    place_clock_buffer $name $::clock_root_buffer $net $pin_net $trunk_x [lindex [pin_centre $iterm] 1]
+    place_clock_buffer $name $::clock_root_buffer $net $pin_net $trunk_x [lindex [pin_center $iterm] 1]
     $iterm connect $pin_net
   }
 
-  # Bring the partition pins ahead of the top's flops by the partition's own insertion, with delay
-  # stages at the head of the trunk or of the tree, whichever is early. The first round adds one
+  # Bring the partition pins ahead of the top flops by the partition insertion
+  # Delay stages go at the head of the trunk or of the tree, whichever is early. The first round adds one
   # stage to measure its delay. The tree is delayed no further than its latest flop or SRAM can go
   # within the insertion limit.
   set insertion [partition_insertion slow]

@@ -1,6 +1,6 @@
 # sgu_top clock figures through the hierarchy
 
-# Return the partition's core_clk insertion at one corner in ps, as its timing view gives it
+# Return the core_clk insertion of the partition at one corner in ps, from its timing view
 proc partition_insertion {corner} {
   set file [lsearch -inline [dict get $::macro_views $corner] */rx_port_*.lib]
   set channel [open $file]
@@ -13,14 +13,14 @@ proc partition_insertion {corner} {
   return [expr {$unit eq "ns" ? 1000.0 * $insertion : $insertion}]
 }
 
-# Return a pin's core_clk arrival at one corner in ps, midway between early and late
+# Return the core_clk arrival of a pin at one corner in ps, midway between early and late
 proc clock_pin_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
 }
 
-# Print core_clk insertion and skew over the top's flops, the SRAM clock pins and the partitions'
-# flops, each partition taken as its pin arrival plus the insertion of its view
+# Print core_clk insertion and skew over the top flops, SRAM clock pins and partition flops
+# Each partition counts as its pin arrival plus the insertion of its view.
 proc report_hierarchy_clocks {stage} {
   set flops [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   set srams {}

@@ -51,9 +51,9 @@ proc on_rows {um} {
   set row [expr {round($::row_height * $::dbu)}]
   return [expr {round($um * $::dbu / $row) * $row}]
 }
-# Place a macro with its origin rounded up onto the M4 and M5 tracks. Partitions and SRAMs take
-# their tracks from the platform with the same offset, so a macro whose origin lies on the pitch
-# has its pins on the top's tracks. Off them, the detailed router found no access to the
+# Place a macro with its origin rounded up onto the M4 and M5 tracks
+# Because partitions and SRAMs take their tracks from the platform with the same offset, a macro
+# whose origin lies on the pitch has its pins on the top tracks. Off them, the detailed router found no access to the
 # partitions' core_clk pins (DRT-0073, run 14) and no path to some SRAM pins (DRT-0255, run 16).
 set track_pitch [[[$db getTech] findLayer M4] getPitch]
 proc on_tracks {value} {
@@ -139,7 +139,7 @@ puts [format "MACRO read region %.1f um wide" $read_width]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.0 -halo_width_y 1.0
 
 # Buffer each lane between its port and the partition pin, in a column along the west edge of
-# the core. Every lane gets the same cell at the same distance, so the lanes stay matched, and
+# the core. Each lane gets the same cell at the same distance, which keeps the lanes matched, and
 # rx_clk stays a bare wire. Each buffer takes the row of its pin, behind the row's end cap.
 set lane_buffer_master [$db findMaster $lane_buffer]
 set tap_width [[$db findMaster $tap_cell] getWidth]
@@ -174,7 +174,7 @@ foreach inst $partitions {
 }
 puts "MACRO $lane_buffers lane buffers in the west column"
 
-# Lane, clock and reset pins of each port on the west edge, level with the partition's own
+# Lane, clock and reset pins of each port on the west edge, level with the partition pins
 set port 0
 foreach inst $partitions {
   foreach iterm [$inst getITerms] {
@@ -187,7 +187,7 @@ foreach inst $partitions {
   incr port
 }
 
-# Decoder links on the east edge, link 0 to the north, each in its own quarter
+# Decoder links on the east edge, link 0 to the north, each in a separate quarter
 set quarter [expr {$die_height / 4.0}]
 for {set link 0} {$link < 4} {incr link} {
   set top [expr {$die_height - $link * $quarter}]

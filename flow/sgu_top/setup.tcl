@@ -13,7 +13,8 @@ set macro_views [dict create \
 # Synthesis
 set clock_period 1000
 
-# Scan chains of the top's own flops, by clock port. The partitions carry chains 2 to 9.
+# Scan chains of the top flops, by clock port
+# The partitions carry chains 2 to 9.
 set scan_chains {core_clk 0 cfg_clk 1}
 
 # Floorplan, west to east: lane buffer column, partition column, write channel, bank block,
@@ -37,18 +38,24 @@ set max_layer M7
 # from the partitions' positions off the tracks, and run 16 kept it.
 set min_clock_layer M2
 
-# Power grid: M1 and M2 rails, M5 straps over the cells, M6 and M7 straps, the M7 straps as
-# supply pins. The partitions join at their M5 pins, the SRAMs at their M4 pins through M5 stubs.
+# Power grid with M1 and M2 rails, and straps on M5, M6 and M7
+# The M7 straps are the supply pins. The partitions join at their M5 pins, and the SRAMs at their
+# M4 pins through M5 straps.
 set grid_pin_layer M7
+# Run 36 dropped 2.84% at the time-difference SRAMs against the 2% share of the top (sign-off run
+# 41). M6 straps every 1.8 um and M7 straps every 5.4 um took the drop on run 36's layout to 1.41%
+# (VDD) and 1.32% (VSS) in a probe that built its grid again and solved it at the same feed points.
+# M6 and M7 carry under a tenth of the signal wire.
 set grid_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  M7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+  M6 {width 0.288 spacing 0.096 pitch 1.8 offset 0.513}
+  M7 {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 }
 set grid_connections {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078}}
-# The SRAMs are 6 and 8 um wide, so the core's M5 straps cross each of their M4 supply bars once
-# or twice. Fed at the chip grid's points, the drop reached 4.1% at the time-difference SRAMs and
-# 2.0% at the banks (sign-off run 29). Their own grids add M5 straps every 1.08 um over them.
+# Add M5 straps every 1.08 um over the SRAMs
+# Because the SRAMs are 6 and 8 um wide, the core M5 straps cross each of their M4 supply bars
+# only once or twice. Fed at the points of the chip grid, the drop reached 4.1% at the
+# time-difference SRAMs and 2.0% at the banks (sign-off run 29).
 set grid_macros {
   partitions {cells rx_port halo {1.0 1.0 1.0 1.0} options {} connections {{M5 M6}}}
   srams {cells {fakeram7_256x32 fakeram_32x46} halo {0.5 0.5 0.5 0.5} options {}

@@ -1,10 +1,10 @@
 # sgu_top placement and clock tree settings
 
 # Global placement
-# The top's own cells fill about a fifth of the core left free by the macros. A target density of
-# 0.62 packed the read logic into a blob in the middle of the read region and left its east third
-# nearly empty, and every detailed-routing marker lay in that blob (run 18). At 0.40 the placer
-# spreads it over the region.
+# Set the density well above the cell share, to spread the read logic over its region
+# The top cells fill about a fifth of the core left free by the macros. A density of 0.62 packed
+# the read logic into a blob in the middle of the read region, where all detailed-routing markers
+# lay (run 18).
 set place_density 0.40
 set unbuffered_ports {rx_data* rx_frame*}
 set cell_padding 1
@@ -20,8 +20,9 @@ set max_fanout 24
 set constant_ports {scan_en test_mode}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# The top's flops spread over 88 ps of insertion at SS after the tree, within branches whose means
-# lay within 27 ps (run 18). Balanced levels give every sink the same number of buffers.
+# Give each sink the same number of buffers
+# The top flops spread over 88 ps of insertion at SS after the tree, within branches whose means
+# lay within 27 ps (run 18).
 set clock_tree_options {-balance_levels}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_trunk_offset 3.0

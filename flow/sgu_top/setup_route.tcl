@@ -1,8 +1,8 @@
 # sgu_top routing, fill and final settings
 
 # Global routing
-# Capacity kept back from the global router on each layer. M2 and M3 carry the access to every
-# cell pin, which the global router does not count.
+# Keep capacity back from the global router on each layer
+# The global router does not count the access to the cell pins on M2 and M3.
 set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slack_floor -20
 
@@ -26,3 +26,10 @@ foreach vt {R L SL} {
 # partition took 3.9 ps of its hold (run 32), so the top repairs hold on its extracted wires to
 # this margin before fill.
 set eco_hold_margin 2.0
+# Repair hold at the rx chain scan inputs as if they came 15 ps earlier
+# On run 36 flat timing read their hold 9.9 ps worse than the top did with the partition model
+# (scan_in[7] at FF, -5.2 ps against +4.7 ps).
+set eco_input_hold {}
+foreach {port clock} {scan_in[3] rx_clk0 scan_in[5] rx_clk1 scan_in[7] rx_clk2 scan_in[9] rx_clk3} {
+  dict set eco_input_hold $port [list -clock $clock -clock_fall -min -65]
+}
