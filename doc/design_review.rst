@@ -4,7 +4,7 @@ Design review
 Each finding below was shown with a concrete failing case, worked through the
 plan step by step. R1 to R16 come from the review of the plan, S1 to S6
 from a second review of the design, and P1 to P4 from the closure of the
-layout, where sign-off showed them. Every fix is part of :doc:`plan` and
+layout, where sign-off showed them. All fixes are part of :doc:`plan` and
 :doc:`interface`.
 
 .. list-table::
@@ -17,8 +17,8 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - Fix, or reason for none
      - Covered by
    * - R1
-     - Port 0's record completes patch 9 in cycle 3, but port 1's write to
-       bank 7, granted in cycle 2, holds the SRAM pins in cycle 4. The read
+     - A record of port 0 completes patch 9 in cycle 3, but the write of
+       port 1 to bank 7, granted in cycle 2, holds the SRAM pins in cycle 4. The read
        moves to cycle 5 and ``dec_valid`` rises in cycle 9.
      - serious
      - Read and write slots alternate at a fixed phase, and the allocator
@@ -31,14 +31,14 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - Allocation every two cycles, after the request flop is updated. The
        presence mask ignores a block already present.
-     - bench run test=review, assertion on stale grants
+     - testbench run test=review, assertion on stale grants
    * - R3
      - An 8-record frame moves the published Gray pointer from 0 to 8 in one
        edge, and the core side can sample a value in between and read
        unwritten entries.
      - serious
      - The published pointer steps one entry per ``rx_clk`` cycle.
-     - assertion on one-bit pointer steps, signoff crossings, bench run
+     - assertion on one-bit pointer steps, signoff crossings, testbench run
        test=back_to_back at every ``rx_clk`` phase
    * - R4
      - Counting accepts a duplicate, a late record after the slot reopened,
@@ -46,16 +46,16 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
        returns 256 rounds later.
      - serious
      - Presence mask per slot and patch in flops, cleared when the slot
-       opens (a closed slot accepts nothing, so reset need not clear it),
-       and a time-difference valid flop per patch.
-     - bench run test=review
+       opens (reset need not clear it, because a closed slot accepts
+       nothing), and a time-difference valid flop per patch.
+     - testbench run test=review
    * - R5
-     - ``dec_ready2`` low for 9 us stops every release, and the ninth strobe
+     - ``dec_ready2`` low for 9 us stops all releases, and the ninth strobe
        reopens a slot over an unreleased round.
      - serious
      - A strobe into an occupied slot counts its patches as lost and clears
        their valid flops. The timeout is 12 bits of core cycles.
-     - bench run test=stall
+     - testbench run test=stall
    * - R6
      - All four ports send 8-record frames to one bank at a time during a
        release burst. The port FIFO overflows, and the lanes cannot be
@@ -63,9 +63,9 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - A frame that finds fewer than 8 free entries is dropped whole and
        counted. ``QUEUE_DEPTH`` is chosen among depths at which the sustained
-       workload drops nothing. The contention run's drop count is not yet
-       recorded.
-     - bench runs test=frame_errors and test=workload, drop counters read
+       workload drops nothing. The drop count of the contention run is not
+       yet recorded.
+     - testbench runs test=frame_errors and test=workload, drop counters read
        through the register port
    * - R7
      - Registering ``wq_grant`` in the partition adds a ninth cycle to the
@@ -80,7 +80,7 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - A table must give each tile exactly three banks. Any other is
        refused and flagged.
-     - bench run test=workload
+     - testbench run test=workload
    * - R9
      - With a 350 ps spine and a lane at +50 ps the setup slack is
        150 - 50 - 37.5 - 33 - 30 = -0.5 ps.
@@ -114,19 +114,19 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
        registers, so the insertion cancels out.
      - signoff sdc and slack at ``sgu_top``
    * - R14
-     - Patch 7's round 40 times out and is released at read slot N, and round
-       41, already complete, at N+2. That read precedes round 40's
-       write-back at N+3, so round 41 is differenced against round 39.
+     - Round 40 of patch 7 times out and is released at read slot N, and
+       round 41, already complete, at N+2. That read precedes the write-back
+       of round 40 at N+3, and round 41 is differenced against round 39.
      - serious
      - A per-patch interlock keeps a patch from being picked in the read slot
        after its release.
-     - bench run test=review
+     - testbench run test=review
    * - R15
      - With release gated on link room, a two-entry link buffer gives one
        syndrome in five to seven cycles.
      - minor
      - Link buffer of 4 beats, derived from the credit loop.
-     - bench run test=workload with ``dec_ready`` toggling
+     - testbench run test=workload with ``dec_ready`` toggling
    * - R16
      - The cycle-4 pick measured about 1.14 ns at SS, and a shard crossbar
        that compacts the table each cycle 1.05 ns.
@@ -141,28 +141,28 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - A block whose stored erased flag is set is sent erased again in the
        next round, and its new outcomes are still written back.
-     - bench run test=erasure
+     - testbench run test=erasure
    * - S2
      - Three back-to-back 8-record frames start in rx cycles 0, 17 and 34.
        With 16 records the write side sees only 6 free entries at cycle 34,
        so the third frame is dropped in ordinary traffic.
      - serious
      - Port FIFO of 32 records.
-     - bench run test=back_to_back
+     - testbench run test=back_to_back
    * - S3
      - After a core reset alone the round counter restarts at 0 while the
-       boards' tags run on, so every record is rejected from then on.
+       tags of the boards run on, and all records are rejected from then on.
      - serious
      - ``ROUND_NEXT`` register, and the 7-bit tag check for the previous
        round.
-     - bench run test=erasure
+     - testbench run test=erasure
    * - S4
      - A strobe that reuses a slot clears the mask of a syndrome that is
        being read, and the syndrome leaves with false erasures.
      - serious
      - Mask and round number registered at the pick, ready bits cleared with
        the masks, each patch counted once as released or lost.
-     - bench run test=stall, pipeline model
+     - testbench run test=stall, pipeline model
    * - S5
      - A reset asserted asynchronously but used as synchronous data reaches
        the two sides of a link handshake on different edges and corrupts a
@@ -170,46 +170,46 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
      - serious
      - Reset synchronizers sample both edges with plain flops, and their
        delay is part of the minimum reset length.
-     - bench run test=reset_core, test=reset_min, four-state reset simulation
+     - testbench run test=reset_core, test=reset_min, four-state reset simulation
    * - S6
      - A receive reset clears the FIFO storage while the core side is still
        reading an entry, and a corrupted record is delivered.
      - serious
      - FIFO storage without reset, and the FIFO clear handshake.
-     - bench run test=reset_rx
+     - testbench run test=reset_rx
    * - P1
-     - The completion masks' clock gates take their enables from the
-       southern partition's ``wq_valid`` pin through the write crossbar and
-       the record's slot field, and the gate's enable misses setup at SS by
-       32.7 ps after routing.
+     - The clock gates of the completion masks take their enables from the
+       ``wq_valid`` pin of the southern partition through the write crossbar
+       and the slot field of the record, and the gate enable misses setup at
+       SS by 32.7 ps after routing.
      - serious
-     - One gate for each slot and bank, enabled by the slot's opening or by
-       the bank's registered grant (``bank_select``). A gate then opens about
-       2.4 times as often, and its flops reload their own value.
-     - one-step proof in ``tests/gate_enable``, bench, latency script
+     - One gate for each slot and bank, enabled by the opening of the slot or
+       by the registered grant of the bank (``bank_select``). A gate then
+       opens about 2.4 times as often, and its flops reload their value.
+     - one-step proof in ``tests/gate_enable``, testbench, latency script
    * - P2
-     - The top's 68 lane ports drive the partitions' pins with no cell
-       between, which the rule that every digital port has a buffer forbids.
+     - The 68 lane ports of the top drive the partition pins with no cell
+       between, which the rule that each digital port has a buffer forbids.
      - minor
      - A column of equal lane buffers between the west edge and the
        partitions, with ``rx_clk`` left a bare wire.
      - sign-off electrical check, lane report
    * - P3
-     - The partition's model asks 76.8 ps of hold at ``scan_in``, and the
-       top's rx chains, which start straight at the ports, miss it by 23.4 ps
-       at SS.
+     - The partition model asks 76.8 ps of hold at ``scan_in``, and the rx
+       chains of the top, which start straight at the ports, miss it by
+       23.4 ps at SS.
      - serious
-     - A scan input may arrive 50 ps before the mean clock arrival, so the
-       partition's own hold repair delays its scan inputs.
+     - A scan input may arrive 50 ps before the mean clock arrival, and the
+       hold repair of the partition delays its scan inputs.
      - sign-off slack at both levels, flat timing
    * - P4
      - The 6 um wide time-difference SRAMs meet one M5 strap each, and the
-       static drop at them reaches 2.04% against the top's 2%.
+       static drop at them reaches 2.04% against the 2% of the top.
      - minor
      - M5 straps every 1.08 um over those SRAMs.
      - sign-off IR check
    * - P5
-     - The top's 64 data-lane buffers are named ``rx_dataN_buffer[i]``. A
+     - The 64 data-lane buffers of the top are named ``rx_dataN_buffer[i]``. A
        name that ends in a bracketed index reads as a bit of a cell array
        when parasitics are read back, and 128 lane nets were left partly
        without parasitics in a trial sign-off of run 36.
@@ -218,8 +218,9 @@ layout, where sign-off showed them. Every fix is part of :doc:`plan` and
        DEF and SPEF are written.
      - sign-off parasitics, power and IR checks
    * - P6
-     - The top's own flops spread over 121.0 ps of ``core_clk`` insertion
-       at SS on extracted wires (90.2 ps in the global router's estimate),
+     - The flops of the top spread over 121.0 ps of ``core_clk`` insertion
+       at SS on extracted wires (90.2 ps in the estimate of the global
+       router),
        and its chain 0, stitched after the tree, joins flops of distant
        branches. Setup closes only with 745 SLVT swaps, and hold missed by
        6.5 ps at 13 endpoints, 8 of them scan inputs.

@@ -3,30 +3,31 @@ Integration notes
 
 ``sgu_top`` is placed in the controller as one hard block, 200.12 um wide and
 300.24 um tall (run 36). It holds four placed copies of the
-receive-port partition ``rx_port`` along its west edge, 16 SRAMs and its own
-logic, and it routes on M1 to M7. Records enter on the west edge and patch
+receive-port partition ``rx_port`` along its west edge, 16 SRAMs and the
+logic of the top, and it routes on M1 to M7. Records enter on the west edge and patch
 syndromes leave on the east edge. The ports, formats, registers and reset
 rules are defined in *Interface of hailstone-sgu*.
 
-Every figure below names the run that made it, by its number in the run
-table (*Runs*). Every figure of the top rests on typical-only SRAM views and
-on the partition's timing models, so it is an estimate, and the tables say so.
+Each figure below names the run that made it, by its number in the run
+table (*Runs*). The figures of the top rest on typical-only SRAM views and on
+the partition timing models. They are therefore estimates, and the tables say
+so.
 
 Status
 ------
 
 The block is not signed off. Clean run 36 built both levels from an empty
 build folder at commit 4a161b7, and the hand-off views of this section come
-from it, with the final stage's hold pass of commit 938d1a8. The partition
+from it, with the hold pass of the final stage from commit 938d1a8. The partition
 signs off. The top meets setup and hold with +0.5 ps at sign-off (run 41)
 and misses static IR drop (2.84% against its 2% share) and ``core_clk`` skew
-through the hierarchy (121.0 ps against 100 ps). Every open item is listed
+through the hierarchy (121.0 ps against 100 ps). Each open item is listed
 in ``signoff/pending`` with its figure and the run that measured it.
 
 Pins
 ----
 
-Every signal pin lies on the die boundary. West and east pins are on M4,
+All signal pins lie on the die boundary. West and east pins are on M4,
 north and south pins on M5, at least 0.288 um apart.
 
 .. list-table::
@@ -51,7 +52,7 @@ north and south pins on M5, at least 0.288 um apart.
    * - east
      - M4
      - ``dec_validN``, ``dec_readyN`` and ``dec_dataN``, each link in a
-       quarter of the edge of its own, link 0 in the northern quarter
+       separate quarter of the edge, link 0 in the northern quarter
      - decoder links
    * - south
      - M5
@@ -66,26 +67,26 @@ The 19 pins of each port lie level with the matching pins of ``u_portN``, at
 its lane pitch of 0.576 um, with ``rx_clkN`` in the middle of the group.
 ``core_clk`` is placed at the centre of the north edge. The pin placer
 orders the other north pins, the pins within each east quarter and the
-south pins, so take their positions from the abstract LEF.
+south pins. Take their positions from the abstract LEF.
 
 Clocks
 ------
 
-Every clock is asynchronous to every other. ``core_clk`` and every
+All clocks are asynchronous to each other. ``core_clk`` and the four
 ``rx_clkN`` run at 1.0 GHz and ``cfg_clk`` at 125 MHz. In the scan shift
 mode all six run at 100 MHz.
 
 ``core_clk`` and ``cfg_clk`` each drive a tree inside the block. Their port
-budgets count from the mean clock arrival at the top's own registers, so your
-tree must deliver each of them to its pin early by that mean. Your flops then
-line up with the block's. ``rx_clkN`` is a bare wire from its pin to
-``u_portN``, and every budget on its ports counts from the pin. You deliver
-it together with its lanes and do not balance it against the insertion
-inside. The Liberty models count the insertion in their arcs from the clock
-pins, so a chip timed on them sees it directly.
+budgets count from the mean clock arrival at the registers of the top, and
+your tree must therefore deliver each of them to its pin early by that mean.
+Your flops then line up with those of the block. ``rx_clkN`` is a bare wire
+from its pin to ``u_portN``, and all budgets on its ports count from the pin.
+You deliver it together with its lanes and do not balance it against the
+insertion inside. The Liberty models count the insertion in their arcs from
+the clock pins, and a chip timed on them sees it directly.
 
-Measured by ``make clock-hierarchy`` on run 36 with its SPEF, all figures
-estimates:
+The table gives the figures of ``make clock-hierarchy`` on run 36 with its
+SPEF. All of them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ estimates:
      - Insertion at SS, mean (range), ps
      - Insertion at FF, mean (range), ps
      - Skew SS / FF, ps
-   * - ``core_clk``, the top's 6,798 flops (reference of the port budgets)
+   * - ``core_clk``, the 6,798 flops of the top (reference of the port budgets)
      - 530.9 (462.3 to 583.3)
      - 340.9 (297.3 to 381.2)
      - 121.0 / 83.9
@@ -114,8 +115,8 @@ estimates:
 
 The specification limits ``core_clk`` to 600 ps of insertion and 100 ps of
 skew through the hierarchy, and ``rx_clk`` to 350 ps and 80 ps. The
-``core_clk`` skew at SS misses by 21.0 ps, within the top's own flops; the
-partitions' flops lie between 498.7 and 567.3 ps. It is listed in
+``core_clk`` skew at SS misses by 21.0 ps within the flops of the top. The
+partition flops lie between 498.7 and 567.3 ps. The miss is listed in
 ``signoff/pending``.
 
 Port budgets
@@ -165,7 +166,7 @@ edge. Times are in ps.
      - 0 / 3,600
      - 0 / 3,600
    * - ``core_rst_n``, ``cfg_rst_n``
-     - own clock, mean arrival
+     - its clock, mean arrival
      - in
      - asynchronous
      - 0 / 4,000
@@ -198,22 +199,22 @@ edge. Times are in ps.
 The lane budget means that each beat is valid from 150 ps before to 150 ps
 after its ``rx_clkN`` edge at the pins.
 
-In ``func`` the chains hold still and no scan output is sampled, so a scan
-output only has to settle within the cycle. Its budget outside is 300 ps,
+In ``func`` the chains hold still and no scan output is sampled. A scan
+output therefore only has to settle within the cycle. Its budget outside is 300 ps,
 which leaves 700 ps inside for the 250 um run from the northern partitions to
 the south edge. A scan input may arrive 50 ps before the mean clock arrival,
-because your tree may clock the tester's launching flop that much ahead of
-the block's flops. The ``rx_clk`` chains start on falling-edge flops, so
+because your tree may clock the launching flop of the tester that much ahead
+of the flops of the block. The ``rx_clk`` chains start on falling-edge flops, so
 their inputs count from the falling edge.
 
 In ``func`` each reset pin is asserted asynchronously. It is timed from the
 pin with a 1.0 ns maximum delay to its synchronizer, which absorbs the
-arrival time, so your reset needs no timing relation to the clocks. In
+arrival time. Your reset therefore needs no timing relation to the clocks. In
 ``shift`` the synchronizers are bypassed and the reset pins act on the
-registers directly, so they are timed as scan inputs.
+registers directly, and they are timed as scan inputs.
 
-The constraints take a ``BUFx4_ASAP7_75t_R`` as the driver of every input
-and 4 fF on every output. They add 30 ps of setup uncertainty (240 ps on
+The constraints take a ``BUFx4_ASAP7_75t_R`` as the driver of each input
+and 4 fF on each output. They add 30 ps of setup uncertainty (240 ps on
 ``cfg_clk``), 10 ps of hold uncertainty and 5% OCV, doubled to 10% on the
 SRAMs. The crossings between ``cfg_clk`` and ``core_clk`` are bounded to
 1.0 ns without a hold check, each with its reason in the constraints.
@@ -222,7 +223,8 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` leave the block as vertical M7 straps over its whole
-width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The grid:
+width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The table
+lists the layers of the grid.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,7 @@ width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The grid:
      - 0.018
      - 0.54
    * - M5
-     - straps over the cells, and stubs to the SRAMs' M4 supply pins
+     - straps over the cells, and stubs to the M4 supply pins of the SRAMs
      - 0.12
      - 5.4
    * - M5
@@ -244,7 +246,7 @@ width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The grid:
      - 0.12
      - 1.08
    * - M6
-     - straps, joined to the partitions' M5 supply pins
+     - straps, joined to the M5 supply pins of the partitions
      - 0.288
      - 5.4
    * - M7
@@ -254,22 +256,22 @@ width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The grid:
 
 Inside each partition the M1 and M2 rails reach M5 straps of 0.12 um at a
 5.4 um pitch, joined by an M4 and M5 ring in the core margin. Those M5
-straps are the partition's supply pins.
+straps are the supply pins of the partition.
 
 The specification assumes that your grid feeds the M7 straps where it
 crosses them, every 40 um in y, starting 20 um from the south core edge. Its
-static IR drop limit of 3% per rail is used inside the block, 2% in the top's
-grid and 1% in a partition, because the drops of the levels add. Your grid
-must leave the block that whole 3%, so count its own drop to the feed points
-outside it.
+static IR drop limit of 3% per rail is used inside the block, 2% in the grid
+of the top and 1% in a partition, because the drops of the levels add. Your
+grid must leave the whole 3% to the block. Count the drop of your grid up to
+the feed points outside that 3%.
 
 Sign-off measured 0.16% in the partition (runs 34 and 40) and, at the top,
 2.80% on VDD and 2.84% on VSS (19.9 mV) at the time-difference SRAM
 ``u_difference.g_reference[1]`` (sign-off runs 39 and 41, estimates), over
-the top's 2%. Both take the supplies at the 133 specified feed points of each
-net. The SRAMs' M5 straps at 1.08 um took the drop there from 4.13% (run 29)
-to 2.84%, and the rest is not yet analysed; it is listed in
-``signoff/pending``. The top with its four partitions draws 92.4 mW on the
+the 2% of the top. Both take the supplies at the 133 specified feed points of
+each net. The M5 straps at 1.08 um over the SRAMs took the drop there from
+4.13% (run 29) to 2.84%. The remaining miss is not yet analyzed and is listed
+in ``signoff/pending``. The top with its four partitions draws 92.4 mW on the
 workload (sign-off runs 39 and 41, estimate), with 2.0 mW assumed for each bank SRAM
 and 1.0 mW for each time-difference SRAM.
 
@@ -282,8 +284,8 @@ all six clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs with
 functional mode except that each reset pin acts on its domain at once. In
 functional mode both are held at 0.
 
-Lengths from ``scripts/scan_shift`` on run 36, which shifted every chain
-through the final netlists of both levels:
+The lengths come from ``scripts/scan_shift`` on run 36, which shifted all
+chains through the final netlists of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +297,12 @@ through the final netlists of both levels:
      - Inverting
    * - 0
      - ``core_clk``
-     - the top's own
+     - top
      - 6,795
      - yes
    * - 1
      - ``cfg_clk``
-     - the top's own
+     - top
      - 69
      - yes
    * - 2 + 2N
@@ -315,26 +317,25 @@ through the final netlists of both levels:
      - no
 
 The chains hold 29,376 flops. The 29 reset synchronizer flops are on no
-chain. Chains 0 and 1 are stitched on each placed database after the clock
-tree, so their order and length follow the layout. Take them from the
+chain. Because chains 0 and 1 are stitched on each placed database after
+the clock tree, their order and length follow the layout. Take them from the
 hand-off netlist.
 
 In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
 23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
 arrive no earlier than the mean clock arrival. The partition now adds the
-hold delay itself for an input 50 ps early. In sign-off runs 39 and 41 every
-scan input meets hold.
+hold delay itself for an input 50 ps early. In sign-off runs 39 and 41 all
+scan inputs meet hold.
 Flat timing of run 36 finds setup in ``func`` at SS missed by 61.6 ps from
-``scan_in[9]`` into ``u_port3``'s capture chain, since the flat view counts
-each port's delay from the mean clock arrival over every level (see
-``signoff/pending``).
+``scan_in[9]`` into the capture chain of ``u_port3``, because the flat view
+counts the delay of each port from the mean clock arrival over all levels
+(see ``signoff/pending``).
 
 Resets
 ------
 
-Each reset is active low and may fall at any time. It is taken into its own
-domain by a synchronizer that delays both of its edges by the cycles given
-below. No port accepts a transfer while the logic
+Each reset is active low and may fall at any time. A synchronizer takes it
+into its domain and delays both of its edges by the cycles given below. No port accepts a transfer while the logic
 behind it is in reset. Hold each reset for its minimum with the named clocks
 running. Where two resets overlap, the longer minimum applies to the overlap.
 
@@ -347,21 +348,21 @@ running. Where two resets overlap, the longer minimum applies to the overlap.
      - Clears
    * - ``core_rst_n``
      - 3 ``core_clk`` cycles
-     - 16 ``core_clk`` cycles, with every ``rx_clkN`` and ``cfg_clk``
+     - 16 ``core_clk`` cycles, with all ``rx_clkN`` and ``cfg_clk``
        running
-     - rounds, scheduler, links, every register and counter, each port's
-       bank queues and FIFO
+     - rounds, scheduler, links, all registers and counters, and the bank
+       queues and FIFO of each port
    * - ``rx_rst_nN``
      - 3 ``rx_clkN`` cycles
      - 16 ``rx_clkN`` cycles, with ``core_clk`` running
-     - port N's lane capture, deframer and FIFO
+     - lane capture, deframer and FIFO of port N
    * - ``cfg_rst_n``
      - 2 ``cfg_clk`` cycles
      - 8 ``cfg_clk`` cycles, with ``core_clk`` running
      - ``reg_ack``, ``reg_rdata`` and the ``cfg_clk`` side of the handshake
 
 After ``core_rst_n`` rises, the block ignores ``round_strobe`` and holds
-every ``dec_validN`` at 0 for 4 cycles. After ``core_rst_n`` or
+all ``dec_validN`` at 0 for 4 cycles. After ``core_rst_n`` or
 ``rx_rst_nN`` rises, port N ignores the lanes for about 24 ``rx_clkN``
 cycles. A frame that starts 22 or fewer cycles after the release is ignored
 whole, and the first frame that starts 24 or more cycles after it is
@@ -374,8 +375,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both routed levels and gathers them under
-``build/handoff/sgu_top/`` and ``build/handoff/rx_port/``. You need the top's
-set. The partition's set is the one that the top was built and timed with.
+``build/handoff/sgu_top/`` and ``build/handoff/rx_port/``. You need the set
+of the top. The partition set is the one that the top was built and timed
+with.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +385,8 @@ set. The partition's set is the one that the top was built and timed with.
    * - File
      - Contents and how it is made
    * - ``8_final.gds``
-     - Layout streamed by KLayout from the final DEF, with the kit's cell
-       layouts and the partition's GDS merged in. The SRAM cells stay empty,
+     - Layout streamed by KLayout from the final DEF, with the cell layouts
+       of the kit and the partition GDS merged in. The SRAM cells stay empty,
        since the kit gives only their abstracts.
    * - ``sgu_top.lef``
      - Abstract written by ``write_abstract_lef -bloat_occupied_layers`` from
@@ -392,29 +394,29 @@ set. The partition's set is the one that the top was built and timed with.
    * - ``sgu_top_ss.lib``, ``sgu_top_tt.lib``, ``sgu_top_ff.lib``
      - Timing models written by ``write_timing_model`` from the final
        database with its SPEF and propagated clocks, each in an OpenROAD
-       session with one corner loaded. With several corners loaded, every
-       model gets the slow clock-to-output. The constraints are read without
-       ``set_driving_cell``, which the model would otherwise count into every
+       session with one corner loaded. With several corners loaded, all
+       models get the slow clock-to-output. The constraints are read without
+       ``set_driving_cell``, which the model would otherwise count into each
        arc.
    * - ``8_final.v``
      - Netlist of the final database, after the threshold swap.
    * - ``8_final.spef``
-     - Parasitics extracted after fill. The threshold swap changes no wire,
-       so they hold for the final netlist.
+     - Parasitics extracted after fill. They hold for the final netlist,
+       because the threshold swap changes no wire.
    * - ``sgu_top_func.sdc``, ``sgu_top_shift.sdc``
      - The constraints of each mode, read on the final database at SS with
        propagated clocks and written flat.
 
 Each mean-arrival budget in the written SDC names the register whose clock
-arrival lies nearest the mean as its reference pin, so use the SDC with the
-netlist and SPEF, not with the Liberty models. The models carry no OCV.
-Apply your own derate to their arcs.
+arrival lies nearest the mean as its reference pin. Use the SDC with the
+netlist and SPEF, therefore, and not with the Liberty models. The models
+carry no OCV, and you apply your derate to their arcs.
 
-Two checks of the project's own cover the views:
+Two project checks cover the views:
 
 * The timing-model check (``make model-check``, ``scripts/model_check``)
-  times the partition's SS, TT and FF models against its routed netlist with
-  its SPEF, each corner in a session of its own, and fails on any arc more
+  times the SS, TT and FF models of the partition against its routed netlist
+  with its SPEF, each corner in a separate session, and fails on any arc more
   than 5 ps apart or missing on one side. On the partition layout of run 15,
   which predates the current scripts, the largest difference was 1.3 ps at
   SS. The derates add up to 29.1 ps at SS inside the partition (setup at
@@ -422,11 +424,11 @@ Two checks of the project's own cover the views:
   (``make flat-timing``) covers them, and its misses are listed in
   ``signoff/pending``.
 * The lane report (``make lane-report``, ``scripts/lane_report``) times each
-  of the 17 lanes of every port to both capture flops at SS and FF, for the
+  of the 17 lanes of each port to both capture flops at SS and FF, for the
   partition alone and flat through the top. It holds pin-to-D minus
-  pin-to-CK to within 50 ps either way, the spread over a port's lanes to
+  pin-to-CK to within 50 ps either way, the spread over the lanes of a port to
   40 ps, and the setup and hold slack with OCV to at least 0. On run 23,
-  which had no lane buffers, the figures from the top's pins were -24.5 to
+  which had no lane buffers, the figures from the pins of the top were -24.5 to
   -10.5 ps, a spread of 0.8 ps, and at least 86.6 ps of setup and 43.9 ps of
   hold slack (estimates).
 
@@ -435,10 +437,10 @@ Lanes
 
 Each of the 68 lanes passes one ``BUFx2_ASAP7_75t_L`` between its pin and
 the partition. The buffers stand in a column at the west core edge, each in
-the row of its pin just behind the row's end cap, so every lane has the same
-cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
+the row of its pin just behind the end cap of the row, which gives each lane
+the same cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
 ``u_portN``, marked do-not-touch in the flow, because a buffer on the
-clock alone would move the partition's lane window. The buffers add delay to
+clock alone would move the lane window of the partition. The buffers add delay to
 the lanes and not to the clock. Their effect on the lane window is not yet
 measured, since no routed layout has them.
 
@@ -448,4 +450,4 @@ Any delay that the chip adds to a lane and not to its ``rx_clkN``, or the
 other way round, takes margin out of the 150 ps on either side of each edge.
 Place the I/O driver next to the pins, and route the 17 lanes and
 ``rx_clkN`` of each port together, on the same layers and with matched
-lengths. Never buffer ``rx_clkN`` apart from its lanes.
+lengths. Do not buffer ``rx_clkN`` apart from its lanes.

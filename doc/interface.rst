@@ -1,13 +1,13 @@
 Interface of hailstone-sgu
 ==========================
 
-``sgu_top`` takes frames of records on four receive ports, each with its own
-forwarded clock, and sends patch syndromes on four decoder links. A register
-port on ``cfg_clk`` sets it up and reads its counters. Inside, four copies
-of the partition ``rx_port`` receive the lanes. What is given here about the
-pins of both levels, including the outcome wherever two requests meet on one
-address or resource, is enough to build a testbench or a reference model
-without reading the RTL.
+``sgu_top`` takes frames of records on four receive ports, each with a
+separate forwarded clock, and sends patch syndromes on four decoder links. A
+register port on ``cfg_clk`` sets it up and reads its counters. Inside, four
+copies of the partition ``rx_port`` receive the lanes. This document gives
+the behavior at the pins of both levels, including the outcome wherever two
+requests meet on one address or resource, fully enough for you to build a
+testbench or a reference model without reading the RTL.
 
 A bit range ``[h:l]`` counts from bit 0 as the least significant bit. A cycle
 without a clock name is a ``core_clk`` cycle.
@@ -138,8 +138,8 @@ of their ``rx_clk``.
      -
      - scan chain outputs
 
-Every output is driven by a flip-flop. In functional mode ``scan_en`` and
-``test_mode`` must be held at 0, and ``scan_in`` is ignored.
+Each output is driven by a flip-flop. In functional mode you must hold
+``scan_en`` and ``test_mode`` at 0, and ``scan_in`` is ignored.
 
 Scan chains
 ~~~~~~~~~~~
@@ -161,7 +161,7 @@ outputs are tied low.
    * - 3 + 2N
      - ``rx_clk`` registers of port N (falling-edge registers first)
 
-In ``shift`` mode every clock runs at 100 MHz with ``scan_en`` and
+In ``shift`` mode all clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The reset synchronizers are the only registers outside the
 chains.
 
@@ -217,12 +217,12 @@ A frame holds 1 to 8 records and then one CRC beat. The frame lane is 1 on
 every record beat and 0 on the CRC beat and on idle beats. A frame starts on
 a rising-edge beat whose frame lane is 1 after a beat whose frame lane is 0.
 Its CRC beat therefore falls on a rising edge, and the falling-edge beat that
-follows it must be idle, so back-to-back frames are one idle beat apart and a
-frame of n records occupies 2n + 1 cycles. The peak rate is 8 records in 17
+follows it must be idle. Back-to-back frames are then one idle beat apart, and
+a frame of n records occupies 2n + 1 cycles. The peak rate is 8 records in 17
 ``rx_clk`` cycles.
 
 The CRC is CRC-16 with polynomial 0x1021 and initial value 0xFFFF, without
-reflection or final XOR, over the frame's record beats in order, each beat
+reflection or final XOR, over the record beats of the frame in order, each beat
 most significant bit first. The CRC beat carries the resulting 16 bits.
 
 The port checks each frame in this order, and a frame that fails is dropped
@@ -248,7 +248,7 @@ whole and counted once:
      - a record's block is 6 or 7
      - ``FORMAT_ERRORS``
 
-A frame that passes every check counts in ``FRAMES_OK`` and its records enter
+A frame that passes all checks counts in ``FRAMES_OK`` and its records enter
 the port FIFO in order. After a length failure the port waits for a beat with
 the frame lane at 0 and then looks for the next start. A frame whose first
 beat was not seen (its start fell in reset or in the FIFO clear after a
@@ -267,9 +267,9 @@ Each link N is a valid/ready interface on ``core_clk``. A beat moves when
 moves. ``dec_readyN`` may change at any cycle and may be 1 while
 ``dec_validN`` is 0.
 
-Every released syndrome is one beat on each of the four links. The beats of
-one syndrome enter the four links together, but each link moves on its own
-handshake. Links deliver syndromes in release order.
+Each released syndrome is one beat on each of the four links. The beats of
+one syndrome enter the four links together, but the links move
+independently, each on its handshake. Links deliver syndromes in release order.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +289,8 @@ handshake. Links deliver syndromes in release order.
    * - [28:0]
      - slot 0
 
-Each slot carries one bank of the three that the shard table gives this
-link's tile, in ascending bank order (slot 0 holds the lowest bank).
+Each slot carries one bank of the three that the shard table gives the tile
+of this link, in ascending bank order (slot 0 holds the lowest bank).
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,7 @@ Registers
      - ``FRAMES_OK``\ N
      - rc [15:0]
      - 0
-     - frames of port N that passed every check
+     - frames of port N that passed all checks
    * - 0x011 + 4N
      - ``CRC_ERRORS``\ N
      - rc [15:0]
@@ -419,27 +419,27 @@ the write that clears its counter may or may not be counted.
 Writing ``TIMEOUT`` changes the timeout of rounds opened after the write. An
 open round keeps the value that it opened with.
 
-Writing ``ROUND_NEXT`` sets the number that the next strobe opens, and
-closes every open round, and each patch not yet released from them counts in
-``LOST_PATCHES``. Every patch loses its previous round, so its next syndrome
-carries the no-previous-round flag. A pick in the same cycle as the write
-takes effect is released before the rounds close.
-Use it after a core reset, or after a missed strobe, to align the round
+Writing ``ROUND_NEXT`` sets the number that the next strobe opens and
+closes all open rounds. Each patch not yet released from them counts in
+``LOST_PATCHES``. Every patch loses its previous round, and its next syndrome
+therefore carries the no-previous-round flag. A pick in the same cycle as the
+write takes effect is released before the rounds close.
+You use it after a core reset, or after a missed strobe, to align the round
 number with the tags that the readout boards send. The write closes one slot
-every two cycles, so it takes 16 core cycles, and it is acknowledged after
-the last slot is closed. No patch is picked and every strobe is ignored
-meanwhile. A strobe in the cycle in which the write reaches the core side
+every two cycles and takes 16 core cycles, and it is acknowledged after the
+last slot is closed. Meanwhile no patch is picked and all strobes are
+ignored. A strobe in the cycle in which the write reaches the core side
 either opens the old number, which the write then closes (its 32 patches
 count as lost), or is ignored.
 
 Writing ``SHARD_TABLE`` with a table that gives each tile exactly three banks
 replaces the table and clears ``STATUS[0]``. Any other table is refused, in
 which case ``STATUS[0]`` is set and the previous table stays. Each syndrome is sent
-wholly under the old or wholly under the new table. Every syndrome picked
-after the write takes effect uses the new table, and the write takes effect
-before ``reg_ack`` rises. While every ``dec_readyN`` is 1, every syndrome that
-appears on the links 8 or more core cycles after ``reg_ack`` rises therefore
-uses the new table.
+wholly under the old or wholly under the new table. Syndromes picked after
+the write takes effect use the new table, and the write takes effect before
+``reg_ack`` rises. While all ``dec_readyN`` are 1, any syndrome that appears
+on the links 8 or more core cycles after ``reg_ack`` rises therefore uses the
+new table.
 
 Rounds and release
 ------------------
@@ -450,18 +450,18 @@ Opening a round
 Each cycle in which ``round_strobe`` is sampled 1 opens round ``ROUND_NEXT``
 in slot ``ROUND_NEXT[2:0]`` and then increments ``ROUND_NEXT`` modulo 2048.
 The round opens within two cycles of the strobe, at the end of the next write
-slot, so strobes must be at least two cycles apart.
+slot. Strobes must therefore be at least two cycles apart.
 The new round has no blocks present for any of the 32 patches, and its timer
 starts from ``TIMEOUT``. If the slot still holds a round with patches not yet
-released, those patches are lost. Each counts in ``LOST_PATCHES``, and the
-patch's previous round is forgotten, so its next syndrome carries the
-no-previous-round flag.
+released, those patches are lost. Each counts in ``LOST_PATCHES`` and loses
+its previous round, and its next syndrome carries the no-previous-round
+flag.
 
 Accepting records
 ~~~~~~~~~~~~~~~~~
 
-A record is accepted when its slot (``tag[2:0]``) is open, the slot's round
-number ends in ``tag``, its patch has not been released from that round, and
+A record is accepted when its slot (``tag[2:0]``) is open, the round number
+of the slot ends in ``tag``, its patch has not been released from that round, and
 its block is not yet present. It is then written to its bank and its block
 becomes present. Otherwise it is not written and counts in
 ``STALE_RECORDS`` or ``DUPLICATE_RECORDS`` as the register map gives.
@@ -470,19 +470,19 @@ Release
 ~~~~~~~
 
 A patch of a round can be released when all 12 blocks are present
-(complete), or when the round's timer has run out (partial, with the missing
-blocks erased). Each patch's rounds are released in the order in which they
-were opened. Among patches that can be released, the scheduler picks one
-every two cycles, round robin over the patch numbers, and only while every
-link has room for it. A patch released in one pick is not picked in the next
+(complete), or when the timer of the round has run out (partial, with the
+missing blocks erased). The rounds of a patch are released in the order in
+which they were opened. Among patches that can be released, the scheduler
+picks one every two cycles, round robin over the patch numbers, and only
+while all links have room for it. A patch released in one pick is not picked in the next
 one, so that its time-difference reference is written back first.
 
 Time difference
 ~~~~~~~~~~~~~~~
 
 For each block the syndrome carries the detection events, which are the
-outcomes XORed with those of the patch's previous released round, and the
-round's confidence flags. The no-previous-round flag is set, and the
+outcomes XORed with those of the previous released round of the patch, and
+the confidence flags of the round. The no-previous-round flag is set, and the
 outcomes are sent unchanged, when the patch has no previous round: after a
 core reset, after the patch lost a round, after a ``ROUND_NEXT`` write, or
 when the previous released round is not this round minus one.
@@ -513,20 +513,20 @@ Collisions
        After the pick, the record counts as stale.
    * - A strobe into a slot and a pick from that slot in the same cycle
      - The picked patch is released with the blocks present before the
-       strobe; the slot's other unreleased patches count as lost.
+       strobe. The other unreleased patches of the slot count as lost.
    * - A register write and a release
      - A ``TIMEOUT`` write affects later rounds. ``SHARD_TABLE`` writes and
        counter clears behave as described above.
    * - Two resets
-     - Each takes effect as described alone; the longer minimum length
+     - Each takes effect as described alone. The longer minimum length
        applies to the overlap.
 
 Resets
 ------
 
-Each reset input is active low and may fall at any time. It is taken into
-its own clock domain by a synchronizer that delays both edges, three
-``core_clk`` or ``rx_clk`` cycles, or two ``cfg_clk`` cycles. No port accepts
+Each reset input is active low and may fall at any time. A synchronizer
+takes it into its clock domain and delays both edges by three ``core_clk``
+or ``rx_clk`` cycles, or by two ``cfg_clk`` cycles. No port accepts
 a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -537,15 +537,15 @@ a transfer while the logic behind it is in reset.
      - Clears
      - Does not clear
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles, with every ``rx_clk`` and ``cfg_clk`` running
+     - 16 ``core_clk`` cycles, with all ``rx_clk`` and ``cfg_clk`` running
      - rounds, masks, scheduler, time-difference valid flags, links, all
-       registers and counters, each port's bank queues and, through the FIFO
-       clear, each port FIFO
+       registers and counters, the bank queues of each port and, through the
+       FIFO clear, each port FIFO
      - ``cfg_clk`` side of the register port, frames being received (dropped
        without count)
    * - ``rx_rst_nN``
      - 16 ``rx_clkN`` cycles, with ``core_clk`` running
-     - port N's lane capture, deframer and, through the FIFO clear, its FIFO
+     - lane capture, deframer and, through the FIFO clear, FIFO of port N
      - bank queues, counters and everything else
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles, with ``core_clk`` running
@@ -560,7 +560,7 @@ then.
 
 A reset of either side of a port FIFO empties it (the FIFO clear). Records that
 were published before the reset may be delivered or discarded, each whole,
-but never corrupted or delivered twice. A frame being received is dropped
+but are not corrupted or delivered twice. A frame being received is dropped
 without being counted. After ``rx_rst_nN`` or ``core_rst_n`` rises, port N
 ignores the lanes for about 24 ``rx_clkN`` cycles. A frame that starts 22 or
 fewer cycles after the reset rises is ignored whole and not counted, and the
@@ -624,10 +624,11 @@ ports of port N to ``u_portN``.
 
 All outputs come from flip-flops, and all inputs go to flip-flops except
 ``wq_grant``. The top raises a bit of ``wq_grant`` for one cycle, only for a
-bank whose ``wq_req`` bit it sampled at 1 in the cycle before, and never in
+bank whose ``wq_req`` bit it sampled at 1 in the cycle before, and not in
 two consecutive cycles. In the cycle of the grant, the partition pops the
-queue head into the ``wq_`` output registers, so ``wq_valid`` is 1 for the
-one cycle after the grant, and updates ``wq_req`` from the new queue state.
+queue head into the ``wq_`` output registers and updates ``wq_req`` from the
+new queue state. ``wq_valid`` is therefore 1 for the one cycle after the
+grant.
 The partition takes at most one record from its FIFO every two cycles, and
 writes it into its bank queue, setting ``wq_req``, in the cycle after the
 record reaches the FIFO output register. A full bank queue holds the FIFO.

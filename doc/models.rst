@@ -59,10 +59,10 @@ Variable                Contents
 ======================  ====================================================
 
 The main run has 2 patches, 3 banks and 2 slots that stand for the 8, with
-round numbers modulo 4, so a late record whose slot has been reopened still
+round numbers modulo 4. A late record whose slot has been reopened then still
 carries a different tag. Two more runs with one patch keep the wrap-around
-with 3 and 4 slots. Patches and banks are scalarsets, so Rumur also folds
-their permutations.
+with 3 and 4 slots. Because patches and banks are scalarsets, Rumur also
+folds their permutations.
 
 Steps
 ~~~~~
@@ -71,8 +71,8 @@ Steps
 Step                    Action
 ======================  ===================================================
 strobe                  opens ``ROUND_NEXT`` in its slot, counting the
-                        slot's unreleased patches as lost
-``ROUND_NEXT`` write    closes every open round and sets any round number
+                        unreleased patches of the slot as lost
+``ROUND_NEXT`` write    closes all open rounds and sets any round number
 timeout                 any open round times out, in any order
 record                  any record (round, patch, bank) arrives at any time
 release                 any patch ready under the release rules leaves
@@ -81,7 +81,7 @@ link                    the decoder takes one beat
 quiet                   strobes and register writes stop for good
 ======================  ===================================================
 
-Because every record can arrive at any time, the record step covers records
+Because any record can arrive at any time, the record step covers records
 out of order, duplicates, late records after the slot reopened, records of
 closed rounds and lost records, without lanes in the state. A record is
 classified as stale, duplicate or accepted. A record that fits none of these
@@ -94,16 +94,16 @@ Checks
 Property       Check
 =============  =============================================================
 ownership      a bank word is written only while its slot is open for the
-               record's round, and at most once per round
-data           every block of a released syndrome is either present with a
+               round of the record, and at most once per round
+data           each block of a released syndrome is either present with a
                word of the released round, or erased, and the erased flags
-               follow the specification's rules
+               follow the rules of the specification
 order          no round of a patch is released while an older round of the
                same patch is pending
 exactly once   each opened patch round is released or counted lost once,
                and is pending only while its slot is open
 reference      the no-previous-round flag and the erasures from the
-               reference agree with the specification's rules
+               reference agree with the rules of the specification
 deadlock       from every state, once strobes stop, a state is reachable in
                which every round is released or lost and the link is empty
 =============  =============================================================
@@ -115,7 +115,7 @@ Cycle structure
 ~~~~~~~~~~~~~~~
 
 The model steps one ``core_clk`` cycle at a time. Inputs are chosen freely in
-each cycle: a new record in a port's FIFO output register, a strobe, a
+each cycle: a new record in the FIFO output register of a port, a strobe, a
 timeout of one slot or a ``ROUND_NEXT`` write, and ``dec_ready``. The
 ``ROUND_NEXT`` write leaves the number unchanged, which is the case that
 matters for the time difference. The core cycles alternate between write and
@@ -145,8 +145,8 @@ not yet in it, against a depth of 2.
 Runs
 ~~~~
 
-The pipeline with two ports, two patches and two banks did not finish within
-five minutes, so it is checked in four smaller runs.
+Because the pipeline with two ports, two patches and two banks did not
+finish within five minutes, it is checked in four smaller runs.
 
 ====================  =====================================================
 Run                   Instance
@@ -169,15 +169,15 @@ The pipeline model checks ownership (an accepted record was sent for the
 round that now owns its slot), order, exactly-once accounting and deadlock
 as the message model does. It leaves the no-previous-round flag and the
 erasure rules to the message model and checks instead that the pipeline
-never separates a read from the state it depends on:
+does not separate a read from the state it depends on:
 
-* A grant never pops an empty bank queue, and two ports never drive one bank.
+* A grant does not pop an empty bank queue, and no two ports drive one bank.
 * Bank and time-difference SRAMs are written only in write slots.
 * A pick releases a round that is complete or timed out, from an open slot.
 * No pick reads a time-difference word whose write-back is still on its way.
 * No write-back sets the valid flop of a patch whose reference was cleared
   after its pick.
-* The link never holds more beats than its depth.
+* The link holds no more beats than its depth.
 * In ``pipeline_latency``, a record that completes its patch reaches the link
   output register so that ``dec_valid`` is high in cycle 8 at the latest,
   counting from the FIFO output register as cycle 0. Both 7 and 8 cycles
@@ -271,10 +271,10 @@ Ready bits at a reopened or closed slot
   The ready vector is registered at the end of a write slot. A strobe at
   that same edge reopens a slot whose patches are still shown as ready, and
   the pick in the next read slot releases the new round, empty and ahead of
-  the patch's older rounds, after its old round was already counted as lost.
+  the older rounds of the patch, after its old round was already counted as lost.
   A ``ROUND_NEXT`` write at that edge leads to a pick from a closed slot. The
   ready vector must therefore be computed from the slot state after that
-  edge's strobe or ``ROUND_NEXT`` write. The release rule of :doc:`plan`
+  strobe or ``ROUND_NEXT`` write of that edge. The release rule of :doc:`plan`
   (Rounds and release) that clears the ready bits with the masks covers the
   strobe, and the model shows that the ``ROUND_NEXT`` write needs the same
   rule.
@@ -283,15 +283,15 @@ Write-back in flight
   A patch picked in read slot N is written back in the write slot N + 3,
   and the write-back sets its valid flop. A lost round or a ``ROUND_NEXT``
   write in cycles N to N + 3 clears the flop, and the write-back then sets
-  it again. After a lost round the stored 7-bit tag is no longer r - 1, so
-  the flag is still right, but after a ``ROUND_NEXT`` write that keeps the
-  numbering the next round is differenced across the write. A clear of the
-  valid flop must cancel the patch's write-back in flight.
+  it again. After a lost round the flag is still right, because the stored
+  7-bit tag is no longer r - 1. After a ``ROUND_NEXT`` write that keeps the
+  numbering, however, the next round is differenced across the write. A
+  clear of the valid flop must cancel the write-back in flight of the patch.
 
 Previous round after a ``ROUND_NEXT`` write
   The register map of :doc:`interface` (Registers) says that the patches not
   yet released lose their previous round. Its time-difference rules (Rounds
-  and release) say that every patch has no previous round after the write.
+  and release) say that no patch has a previous round after the write.
   With the narrower rule, a patch released before the write keeps its
   reference. The models use the wider rule, which the register map now
   states as well ("Every patch loses its previous round").
@@ -301,7 +301,7 @@ Hazards of the review
   empty queue (R2), or puts a bank write into a read slot (R1). Without the
   interlock, the second of two picks of one patch in consecutive read slots
   reads the time-difference word before the first write-back (R14). The
-  plan's allocation phase and interlock remove both hazards.
+  allocation phase and interlock of the plan remove both hazards.
 
 Latency
   A record that completes its patch gives ``dec_valid`` in cycle 7 when
@@ -318,18 +318,18 @@ These rules are not stated in the interface specification, or are stated
 only in part, and the models depend on them.
 
 1. The ready vector registered at the end of a write slot is computed after
-   that edge's strobe and ``ROUND_NEXT`` write, so a reopened or closed slot
-   contributes no ready patch.
+   the strobe and ``ROUND_NEXT`` write of that edge. A reopened or closed
+   slot then contributes no ready patch.
 2. When a pick and a ``ROUND_NEXT`` write take effect in the same cycle, the
    pick comes first. The picked patch is released, and the write then clears
-   its reference like every other.
-3. A clear of a patch's time-difference valid flop cancels that patch's
-   write-back in flight.
-4. A ``ROUND_NEXT`` write clears the valid flop of every patch.
+   its reference like all others.
+3. A clear of the time-difference valid flop of a patch cancels the
+   write-back in flight of that patch.
+4. A ``ROUND_NEXT`` write clears the valid flops of all patches.
 5. A record for a patch already released from its round counts as stale,
    even when its block is present.
-6. A patch's oldest unreleased round is found by slot age, which is
-   ``ROUND_NEXT`` minus the slot's round number.
+6. The oldest unreleased round of a patch is found by slot age, which is
+   ``ROUND_NEXT`` minus the round number of the slot.
 7. The interlock blocks a patch in the read slot that follows its pick,
    whether or not that read slot picks another patch.
 8. A record accepted in the write slot at whose end a strobe reopens its slot
@@ -342,26 +342,27 @@ only in part, and the models depend on them.
 Assumptions and limits
 ----------------------
 
-The models assume that a record never arrives so late that its tag matches a
+The models assume that no record arrives so late that its tag matches a
 newer round of its slot. In the design this means 256 rounds late, or a
 ``ROUND_NEXT`` write that moves the numbering back over rounds whose records
 can still arrive. The pipeline model discards states in which a record
-became late and its tag matches its slot again. The message model names
-records by their round, so it cannot express such a record at all.
+became late and its tag matches its slot again. Because the message model
+names records by their round, it cannot express such a record at all.
 
 Neither model holds resets, the register port crossing, the lanes, frames,
-CRC and the port FIFO, the shard table, the counters' values, or more than one
+CRC and the port FIFO, the shard table, the counter values, or more than one
 link. Timer values are replaced by a timeout that may come at any time after
-a round opens, and a strobe, a timeout and a ``ROUND_NEXT`` write never fall
+a round opens, and a strobe, a timeout and a ``ROUND_NEXT`` write do not fall
 in the same cycle. The pipeline model uses a bank queue depth of 1 and a link
 depth of 2, and does not model the registered free count of the link
 buffer, which only delays the credit. The allocator and the pick are checked
-for every choice, not for round-robin fairness, and the deadlock check asks
-only that draining is reachable from every state.
+for each choice, not for round-robin fairness, and the deadlock check asks
+only that draining is reachable from each state.
 
-In the pipeline runs, ``pipeline_release`` has a single bank, so a syndrome
-is complete or wholly erased. ``pipeline_erasure`` has a single patch, so the
-round-robin choice and the interlock across patches are not exercised there.
+In the pipeline runs, a syndrome of ``pipeline_release`` is complete or
+wholly erased, because the run has a single bank. ``pipeline_erasure`` has a
+single patch and does not exercise the round-robin choice and the interlock
+across patches.
 ``pipeline_ports`` has one slot and no timeouts, strobes after the first or
 ``ROUND_NEXT`` writes. ``pipeline_latency`` measures latency only without
 contention.

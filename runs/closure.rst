@@ -17,9 +17,9 @@ Cause of the markers
 Both levels had been placed well above their cells' density. The partition's
 cells fill 57.5% of its core before the tree, and a target density of 0.72
 packed them into the middle of the core and left empty bands along its north
-and south edges. The top's own cells fill about a fifth of the area left free
-by the macros, and a target of 0.62 packed the read logic into a blob in the
-middle of the read region. Every marker of run 18 lay in that blob:
+and south edges. The cells of the top fill about a fifth of the area left
+free by the macros, and a target of 0.62 packed the read logic into a blob in
+the middle of the read region. All markers of run 18 lay in that blob:
 
 .. code-block:: text
 
@@ -29,25 +29,25 @@ middle of the read region. Every marker of run 18 lay in that blob:
 
 Most markers were end-of-line keep-out on M2 at the access to cell pins
 (``Lef58EolKeepOut`` on M2: 618 of 1,875 in the partition, 3,138 of 9,642 at
-the top). The global router counts no pin access, so a flat 15% adjustment
-promised the detailed router more M2 and M3 than it found, while the
-partition's M5 stayed 9% used.
+the top). Because the global router counts no pin access, a flat 15%
+adjustment promised the detailed router more M2 and M3 than it found, while
+M5 of the partition stayed 9% used.
 
 Fixes
 -----
 
-- Placement density just above the cells' share: 0.65 in the partition, 0.40
-  at the top, with routability-driven global placement.
-- One free site to the right of every movable cell. Fixed cells (the lanes'
+- Placement density just above the share of the cells, 0.65 in the
+  partition and 0.40 at the top, with routability-driven global placement.
+- One free site to the right of each movable cell. Fixed cells (the lanes'
   delay lines, the clock spines) are legalized unpadded, since they abut by
   design.
 - Global-route adjustments of 0.5 on M2, 0.35 on M3 and 0.15 above.
 - Repair with 15% of slew and capacitance margin, and a fanout limit of 24,
   at placement, after the tree and after global routing.
 
-In run 26 the partition's global routing moved demand up (M2 54.4%, M3 51.2%,
+In run 26 the global routing of the partition moved demand up (M2 54.4%, M3 51.2%,
 M4 38.5%, M5 13.6% of the adjusted capacity, no overflow). At the top, run 27
-spread the read logic to about 35% in every 10 um bin of the read region.
+spread the read logic to about 35% in each 10 um bin of the read region.
 
 Detailed routing
 ----------------
@@ -75,11 +75,11 @@ remaining markers and routes them again, up to three rounds. Run 31 repeats
 run 26's routing with that bound and is the first to reach the ECO stage. Its
 result is not yet recorded.
 
-Run 28 padded every cell by one site on both sides. Its first iteration left
-8,387 markers (27.4 min at 6 threads) against run 26's 8,672, so padding on
-the left too gains little, and the run was stopped.
+Run 28 padded each cell by one site on both sides. Its first iteration left
+8,387 markers (27.4 min at 6 threads) against 8,672 in run 26. Padding on the
+left too gains little, and the run was stopped.
 
-At the top, run 27's first iteration left 17,085 markers in 56.6 minutes at 5
+At the top, the first iteration of run 27 left 17,085 markers in 56.6 minutes at 5
 threads, against 34,619 in run 18. Run 27 was stopped in its second
 iteration, to give its threads to the partition.
 
@@ -94,9 +94,9 @@ cts        +90.4      0       +4.7     13,561  3,084.4
 grepair    +85.3      0       +5.1     13,594  3,086.8
 =========  =========  ======  =======  ======  ========
 
-The hold figure at placement includes the scan inputs' new budget, which lets
-a scan bit arrive 50 ps before the mean clock arrival, so the partition's own
-hold repair now delays its scan inputs. After the tree, ``core_clk`` has
+The hold figure at placement includes the new budget of the scan inputs,
+which lets a scan bit arrive 50 ps before the mean clock arrival. The hold
+repair of the partition now delays its scan inputs. After the tree, ``core_clk`` has
 insertion 199.5 to 224.7 ps at SS (skew 25.3 ps) and ``rx_clk`` 191.2 to
 212.1 ps (skew 20.9 ps), and the lanes lie from -20.9 to -14.5 ps at SS
 (spread 6.4 ps).
@@ -104,18 +104,18 @@ insertion 199.5 to 224.7 ps at SS (skew 25.3 ps) and ``rx_clk`` 191.2 to
 Top clock tree
 --------------
 
-Balanced clock levels (``-balance_levels``) gave every sink of the top's tree
-the same number of buffers. After the tree in run 27, the top's flops spread
+Balanced clock levels (``-balance_levels``) gave all sinks of the top tree
+the same number of buffers. After the tree in run 27, the top flops spread
 over 30.7 ps at SS (88.2 ps in run 18), and the hierarchy's ``core_clk``
 insertion lay between 493.6 and 552.5 ps (skew 58.9 ps, 88.2 ps in run 18),
 within the 600 ps limit, with the SRAMs latest. After global routing and its
-repair the top's flops spread over 61.4 ps at SS. Setup at global route after
+repair the top flops spread over 61.4 ps at SS. Setup at global route after
 repair was +0.2 ps and hold +0.7 ps (run 27, old RTL and views).
 
 IR drop at the specified feed points
 ------------------------------------
 
-Sign-off had fed the top's grid at every M7 strap. Run 29 took the supplies
+Sign-off had fed the grid of the top at each M7 strap. Run 29 took the supplies
 at the 133 points of each net where the assumed chip grid crosses the M7
 straps, as the specification places them (every 40 um in y from 20 um above
 the south core edge):
@@ -125,18 +125,18 @@ the south core edge):
    fail drop/VDD: 4.1309 % (at most 2), 28.9 mV at u_difference.g_reference[1].u_reference.u_sram
    fail drop/VSS: 3.9769 % (at most 2), 27.8 mV at u_difference.g_reference[1].u_reference.u_sram
 
-The drop is local: about 7 mV over the logic, 10 to 14 mV at the bank SRAMs
-and 23 to 29 mV at the time-difference SRAMs, whose M4 supply bars meet one
-M5 strap each. Every SRAM now has M5 straps every 1.08 um in a grid of its
-own. No layout with them has been analysed yet.
+The drop is local. It is about 7 mV over the logic, 10 to 14 mV at the bank
+SRAMs and 23 to 29 mV at the time-difference SRAMs, whose M4 supply bars meet
+one M5 strap each. Each SRAM now has a separate grid of M5 straps every
+1.08 um. No layout with them has been analysed yet.
 
 Run 30 takes the top through the flow with the new completion clock gates
-(one for each slot and bank, 96 in all) and every fix above, on the partition
-views of run 15. After the tree the hierarchy's ``core_clk`` insertion lies
+(one for each slot and bank, 96 in all) and all fixes above, on the partition
+views of run 15. After the tree the ``core_clk`` insertion through the hierarchy lies
 between 491.1 and 555.8 ps at SS (skew 64.8 ps) and between 307.7 and
 362.7 ps at FF (skew 55.0 ps), setup is +5.2 ps and hold +2.2 ps. After
 global routing and its repair, setup is -4.3 ps (TNS -8.4 ps) and hold
-+1.4 ps, within the route floor of -20 ps, and the top's flops spread over
++1.4 ps, within the route floor of -20 ps, and the top flops spread over
 62.4 ps at SS. Its first router iteration left 16,659 markers in 49.9
 minutes at 7 threads, 6,282 of them end-of-line keep-out on M2, although the
 logic now stands at about 35% density. Those markers come from the access to
@@ -144,17 +144,18 @@ cell pins on M2 rather than from crowding, and run 26 shows the router
 clearing such markers over its later iterations. Run 30 was still routing at
 the last reading.
 
-Run 31 repeats run 26's routing of the partition with the router stopped after
-its seventh iteration. Its first iteration left 8,672 markers, as in run 26,
-so the routing repeats exactly at 8 threads. Its second iteration left 1,746
-markers, again as in run 26. The run ended with the session during the third
-iteration, 71 minutes into detailed routing, so it wrote no routed database
-and the ECO stage did not run.
+Run 31 repeats the routing of the partition from run 26 with the router
+stopped after its seventh iteration. Its first iteration left 8,672 markers,
+as in run 26, which shows that the routing repeats at 8 threads. Its second
+iteration left 1,746 markers, again as in run 26. The run ended with the
+session during the third iteration, 71 minutes into detailed routing. It
+wrote no routed database, and the ECO stage did not run.
 
 Not run
 -------
 
-No layout of these runs has reached the fill stage, so no sign-off of timing,
-electrical rules, DRC or LVS was run on them, and the lane report, the timing
-model check, flat timing and the clock-hierarchy check were not run on them.
+Because no layout of these runs has reached the fill stage, no sign-off of
+timing, electrical rules, DRC or LVS was run on them, and neither were the
+lane report, the timing model check, flat timing and the clock-hierarchy
+check.
 The per-iteration marker maps were not written.

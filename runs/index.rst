@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something, with the commit that holds its scripts. Setup is at SS with 5% OCV
 and 30 ps uncertainty, hold at FF, with ideal clocks until the clock trees are
-built (run 8 and later). Flow figures use the flow's own parasitics
+built (run 8 and later). Flow figures use the parasitics of the flow
 (placement or global-route estimates) until the final stage extracts them.
 
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
@@ -15,7 +15,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 3    rx_port, depth 8     detail place    -29.9    -913      -9.1     n/a       n/a     2,755       :doc:`rx_port_place`
 4    sgu_top              detail place    -73.5    -7,107    -16.2    n/a       n/a     27,572      :doc:`sgu_top_place`
 5    sgu_top              detail place    -19.4    -1,323    -16.1    n/a       n/a     30,698      :doc:`sgu_top_place`
-6    sgu_top bench        bench           n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
+6    sgu_top testbench    testbench       n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
 7    sgu_top mutants      mutants         n/a      n/a       n/a      n/a       n/a     n/a         :doc:`bench`
 8    rx_port, depth 8     clock tree      +92.8    0         +2.5     n/a       n/a     3,266       :doc:`rx_port_cts`
 9    rx_port, depth 8     global route    n/a      n/a       n/a      stopped   n/a     3,266       :doc:`rx_port_cts`
@@ -69,27 +69,30 @@ wire parasitics (see its record). Sign-off's figures for run 15 (setup
 Runs 17 and 18 used commit eab7c81, run 21 the fill stage of commit
 c425e1f, runs 23 and 24 commit c425e1f and run 25 the shift-mode reset budget
 that followed it, each keeping earlier stages by ``make -o``. The sign-off
-rows give sign-off's own figures, with the deck's DRC count in the DRC column
-(run 20 and 24). The flow rows give the router's markers. Run 18's final
-row is timed on its SPEF read back, since the final stage of that commit
-printed figures without wire parasitics. Runs 19 and 22 were stopped: run 19 once it proved to
-reroute the whole partition, run 22 once its timing had shown the misses.
+rows give the figures of the sign-off command, with the DRC count of the deck
+in the DRC column (run 20 and 24). The flow rows give the router markers. The
+final row of run 18 is timed on its SPEF read back, because the final stage of
+that commit printed figures without wire parasitics. Run 19 was stopped once
+it proved to reroute the whole partition, and run 22 once its timing had shown
+the misses.
 
 Runs 26 to 31 are recorded in :doc:`closure`, and runs 32 to 34 in
 :doc:`clean_run`. Run 32 is the clean run from an empty build folder (THREADS=14,
-commits bea2833 to 1a21a0e), whose top was stopped in detailed routing. The flow figures of runs 26 and
-27 are at global route after repair. Run 26's DRC column gives the router's
-last marker, from a run stopped in the router's stubborn-tile iterations with
-no database written, run 31's the markers after its second iteration, run 27's and run 30's the markers after the first router iteration,
-and run 28's the same for the padding trial. Runs 27, 28 and 30 are trials in
+commits bea2833 to 1a21a0e), whose top was stopped in detailed routing. The
+flow figures of runs 26 and 27 are at global route after repair. The DRC
+column of run 26 gives the last router marker, from a run stopped in the
+stubborn-tile iterations of the router with no database written. For run 31
+it gives the markers after the second iteration, for runs 27 and 30 the
+markers after the first router iteration, and for run 28 the same for the
+padding trial. Runs 27, 28 and 30 are trials in
 scratch folders (run 27 and 30 on the partition views of run 15).
 
 Runs 36 to 41 are recorded in :doc:`clean_run_36`. Run 36 is the clean run
-of both levels on a new host (THREADS=14, commits 4e196c5 to 4a161b7), run
-37 a trial sign-off in a scratch folder of run 36's top before its timing
-ECO, whose DRC column counts the routing check's corner-spacing markers,
-and runs 38 to 41 the sign-off runs of
-``scripts/signoff.sh`` in run 36, runs 40 and 41 after run 36 went on at
-commit 938d1a8 with the final stage's hold pass (row "sgu_top, hold
-pass"). The top's area in run 36 is that after the
-timing ECO's repair, before fill.
+of both levels on a new host (THREADS=14, commits 4e196c5 to 4a161b7). Run
+37 is a trial sign-off of the run 36 top in a scratch folder, before its
+timing ECO, and its DRC column counts the corner-spacing markers of the
+routing check. Runs 38 to 41 are the sign-off runs of ``scripts/signoff.sh``
+in run 36, and runs 40 and 41 came after run 36 went on at commit 938d1a8
+with the hold pass of the final stage (row "sgu_top, hold pass"). The area
+of the top in run 36 is that after the repair of the timing ECO, before
+fill.

@@ -10,9 +10,10 @@ gate outputs, with the clock wires estimated on M5. The tree tool takes the
 spine's first stage as a sink, so the spine starts at the end of the tree's
 first branch rather than at the pin.
 
-The four ``HB1xp67`` cells of each delay line gave about 113 ps at SS, too
-little for this insertion, so each line was widened to the footprint of four
-``HB2xp67`` cells and sized by swapping masters in place, aiming at -20 ps.
+The four ``HB1xp67`` cells of each delay line gave about 113 ps at SS, which
+is too little for this insertion. Each line was widened to the footprint of
+four ``HB2xp67`` cells and sized by swapping masters in place, aiming at
+-20 ps.
 
 ========  ======  =========  =========  =====  ================
 Clock     Corner  Mean ps    Range ps   Skew   Budget
@@ -44,8 +45,8 @@ first global route then stalled on ``scan_en``:
 
    [WARNING GRT-0281] Net scan_en has a large fanout of 5757 terminals.
 
-Repair skips nets under case analysis, so ``scan_en`` had one driver for
-every scan flop. The clock stage now lifts the case analysis for one
+Because repair skips nets under case analysis, ``scan_en`` had a single
+driver for all scan flops. The clock stage now lifts the case analysis for one
 ``repair_design`` call, which inserted 252 buffers.
 
 ================  ==========  ======  =======  ======  ========
@@ -58,7 +59,7 @@ tree, repaired    +92.8       0       +2.5     15,754  3,266
 
 Run 9, global routing at a layer adjustment of 0.15, ran over 100 extra
 iterations (GRT-0101, GRT-0102) without clearing overflow, dropped the clock
-non-default rules (GRT-0273) and was stopped after 29 minutes, so no overflow
+non-default rules (GRT-0273) and was stopped after 29 minutes. No overflow
 figure exists. After the tree the block holds 3,266 um2 of cells on a
 4,790 um2 core, about 68%, most of it scan flops with five signal pins each
 and the hold buffers. The next run should first remove the hold buffers by

@@ -52,7 +52,7 @@ treats as a fence, away from their flops:
 
    56.00  194.51 ^ clkbuf_2_0__f_u_fifo_storage.g_entry[20].entry_clk/Y (BUFx12_ASAP7_75t_L)
 
-Every legalization now first lets the cells that lie inside a region join its
+Each legalization now first lets the cells that lie inside a region join its
 group, and global routing is followed by setup and hold repair with
 incremental routing.
 
@@ -86,11 +86,11 @@ rx_clk    FF      120.3      112-129    16.7
 ========  ======  =========  =========  =====
 
 The lane figure at global route lies between -22.5 and -11.2 ps at SS (spread
-11.4 ps) and between -27.2 and -20.0 ps at FF (spread 7.3 ps). These are the
-flow's own figures with global-route parasitics. The routed figures come
+11.4 ps) and between -27.2 and -20.0 ps at FF (spread 7.3 ps). These are
+flow figures with global-route parasitics. The routed figures come
 from the lane report on the extracted netlist.
 
-Run 12's detailed routing (64 iterations allowed) took 28 minutes for its
+The detailed routing of run 12 (64 iterations allowed) took 28 minutes for its
 first iteration and 37 for each of the next two, leaving 11,398, 2,383 and
 2,132 markers, and was stopped in its fourth. For the first full pass the
 partition's routing stops after its second iteration (the router counts from
@@ -137,13 +137,14 @@ rx_clk    FF      92.4       90-102     12.1
 The lane figure (flow timing on the extracted parasitics) lies between +4.0
 and +7.5 ps at SS (spread 3.4 ps) and between -12.9 and -7.7 ps at FF (spread
 5.1 ps). The delay lines were sized at the tree against the estimated spine,
-which the extraction made faster than the rest of ``rx_clk``, so the lanes
-moved about 25 ps from the aimed -20 ps while staying inside the +/-50 ps.
+which the extraction made faster than the rest of ``rx_clk``. The lanes
+therefore moved about 25 ps from the aimed -20 ps while staying inside the
++/-50 ps.
 
 The worst hold paths at FF are from ports (``scan_in[1]`` to the first rx
 chain flop, -16.5 ps; ``rx_rst_n`` to its synchronizer, -8.7 ps) and two
-queue paths (-2.2 and -0.9 ps). They and the router's markers are left for
-an ECO on the routed database; none was run.
+queue paths (-2.2 and -0.9 ps). They and the router markers are left for
+an ECO on the routed database. No ECO was run.
 
 .. image:: rx_port_final.png
    :width: 600
@@ -152,7 +153,7 @@ The final stage's timing in run 15 had no wire parasitics, because
 ``extract_parasitics`` writes to the database alone and timing reads nothing
 until the SPEF is read back (found at the top, run 21). Read back from run
 15's SPEF, the partition has +86.5 ps of setup at SS and +2.1 ps of hold,
-and its clocks are close to sign-off's own figures:
+and its clocks are close to the sign-off figures:
 
 ========  ======  =========  =============  =====
 Clock     Corner  Mean ps    Range ps       Skew
@@ -166,15 +167,15 @@ rx_clk    FF      110.8      103.4-117.5    14.1
 The +69.6 ps, -22.6 ps, the clock table above and the lane figures of the
 final stage are therefore figures without wires. The hold paths named above
 were read from the same report and are not misses on the extracted layout.
-The timing views were written with the SPEF, so they are not affected.
+The timing views are not affected, because they were written with the SPEF.
 
 Run 19: ECO trial on the routed database
 ----------------------------------------
 
-Sign-off's slew check of run 15 found 21 to 29 pins above 320 ps, the worst
-on a ``BUFx10`` (``place486``) that drives 59 ``NOR2x1`` inputs. The flow's
-own check on its extraction found none above the library limit, so the trial
-repaired the routed database with a 25% slew margin on placement estimates,
+The sign-off slew check of run 15 found 21 to 29 pins above 320 ps, the worst
+on a ``BUFx10`` (``place486``) that drives 59 ``NOR2x1`` inputs. Because the
+check of the flow on its extraction found none above the library limit, the
+trial repaired the routed database with a 25% slew margin on placement estimates,
 legalized the new cells and started detailed routing again (3 threads).
 
 .. code-block:: text
@@ -183,8 +184,9 @@ legalized the new cells and started detailed routing again (3 threads).
    [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
    [INFO DRT-0184] Done with 72839 vertical wires in 4 frboxes and 59882 horizontal wires in 3 frboxes.
 
-The router assigned tracks to every wire again, so it was routing the whole
-partition from its guides rather than the changed nets alone. That costs the
+The router assigned tracks to all wires again, which means that it was
+routing the whole partition from its guides rather than the changed nets
+alone. That costs the
 full routing time (28 minutes and more per iteration at six threads, run 12),
 and the trial was stopped before its first iteration ended. The slew misses
 and the router's markers therefore stay open. The fix that follows from it
@@ -197,13 +199,13 @@ Run 20: full sign-off of run 15
 Run 20 is a whole ``signoff run signoff/rx_port.toml --record`` on the
 layout of run 15, after three changes that touch no layout:
 
-- The testbench holds the design's assertions off until every reset pin has been
-  released once, and judges the decoder links from the first release of the
+- The testbench holds the design assertions off until all reset pins have
+  been released once, and judges the decoder links from the first release of the
   core reset. Gate-level runs start from random state (three seeds and all
   ones), and the reset synchronizers need three edges to clear it. Before the
   change every gate-level run stopped at 1 ns on an assertion in
   ``link_output``, and the RTL failed the same way when started from random
-  state, so the netlist was never at fault.
+  state. The netlist was therefore not at fault.
 - The scan multiplexers and chain outputs are declared as inserted at layout,
   held with ``scan_en`` at 0.
 - The crossings have entries: the Gray-coded FIFO pointers, the clear

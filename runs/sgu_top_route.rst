@@ -2,22 +2,22 @@ sgu_top clock tree and routing
 ==============================
 
 Runs 13, 14 and 16 took ``sgu_top`` from a new floorplan to a routed
-database with the partition views written from the partition's global-routed
-database (run 12, propagated clocks, global-route parasitics), so every top
-figure that passes through a partition is an estimate until the views come
-from the routed partition.
+database with the partition views written from the global-routed database of
+the partition (run 12, propagated clocks, global-route parasitics). Each top
+figure that passes through a partition is therefore an estimate until the
+views come from the routed partition.
 
 Clock structure
 ---------------
 
 ``flow/sgu_top/clock.tcl`` takes the 16 SRAM clock pins and the four
 partition ``core_clk`` pins off ``core_clk`` before the tree tool runs. The
-tree tool builds ``core_clk`` over the top's flops and clock gates and
-``cfg_clk`` over its own. The SRAM clock pins are then hung on leaf buffers of
-their own on the register tree, and the partitions on a trunk in the write
-channel whose delay is set so that the partitions' flops, taken as the pin
-arrival plus the insertion of the partition's timing view, line up with the
-top's. ``rx_clk0`` to ``rx_clk3`` stay bare wires from the pins to the
+tree tool builds ``core_clk`` over the flops and clock gates of the top and
+``cfg_clk`` over the ``cfg_clk`` flops. The SRAM clock pins are then hung on
+separate leaf buffers on the register tree, and the partitions on a trunk in
+the write channel. The trunk delay is set so that the partition flops, taken
+as the pin arrival plus the insertion of the partition timing view, line up
+with the flops of the top. ``rx_clk0`` to ``rx_clk3`` stay bare wires from the pins to the
 partitions, as their lanes are.
 
 Run 13 (placement and tree, THREADS=6):
@@ -43,10 +43,10 @@ repair), and detailed routing stopped at pin access:
    [ERROR DRT-0073] No access point for u_port0/core_clk (rx_port).
 
 The partitions stood at x = 1.080 um and y = 220.590 um and so on, off the
-top's M4 and M5 tracks (pitch 0.048 um), and the 0.024 um tall ``core_clk``
+M4 and M5 tracks of the top (pitch 0.048 um), and the 0.024 um tall ``core_clk``
 pin lay between two tracks. A probe that moved ``u_port0`` alone onto the
 pitch cleared its error and left the other three. Letting clocks use M2 and
-M3 did not help. The floorplan now rounds each partition's origin up onto
+M3 did not help. The floorplan now rounds the origin of each partition up onto
 the track pitch, and run 16 started again from the floorplan.
 
 Run 16 (partitions on the tracks, views from the partition's final database
@@ -59,7 +59,7 @@ the tracks:
 
    [ERROR DRT-0255] Maze Route cannot find path of net u_difference.g_reference\[1\].u_reference.rdata[30] in worker of routeBox ( 131670 151620 ) ( 135660 155610 ).
 
-The floorplan now rounds every macro's origin onto the track pitch, SRAMs
+The floorplan now rounds the origin of each macro onto the track pitch, SRAMs
 included. Run 17 started from the floorplan with one detailed-routing
 iteration and ended with the session before detailed routing, leaving no
 results.
@@ -67,10 +67,10 @@ results.
 Run 18: the top routed to GDS
 -----------------------------
 
-Run 18 (THREADS=12, commit eab7c81, with the partition's run 15 views kept by
-``make -o``) started again from synthesis, with two detailed-routing
-iterations. Every macro now lies on the tracks and detailed routing found
-access to every pin.
+Run 18 (THREADS=12, commit eab7c81, with the run 15 views of the partition
+kept by ``make -o``) started again from synthesis, with two detailed-routing
+iterations. All macros now lie on the tracks, and detailed routing found
+access to all pins.
 
 ==================  =========  ========  =======  ======  ========
 Stage               WNS SS ps  TNS ps    Hold ps  Cells   Area um2
@@ -82,7 +82,7 @@ global route, fix   -42.7      -177      -1.9     44,569  31,486
 final, SPEF         -119.3     -10,584   -23.4    44,549  31,486
 ==================  =========  ========  =======  ======  ========
 
-The area counts the top's cells, its SRAMs and the four partition outlines,
+The area counts the cells of the top, its SRAMs and the four partition outlines,
 without fillers. Global routing had no overflow (15.7% of the resources
 used, M3 the fullest at 28.5%). The two router iterations took 25.5 and 38.0
 minutes at 12 threads (peak memory 30.3 GB):
@@ -105,7 +105,7 @@ timing reads nothing until the SPEF is read back. With the SPEF read back
 (the final row above), 273 endpoints miss setup at SS by up to 119.3 ps. The
 worst is a release-slot register whose path runs 1,063 ps through weak
 cells on long wires (an ``INVx1`` with fanout 8 at 160 ps slew, an ``OR3x1``
-at 209 ps). Hold misses by 23.4 ps from the partitions' rx scan inputs.
+at 209 ps). Hold misses by 23.4 ps from the rx scan inputs of the partitions.
 
 ========  ======  =========  =============  =====
 Clock     Corner  Mean ps    Range ps       Skew
@@ -125,19 +125,19 @@ The first sign-off run on run 18 could not read the final netlist:
 
    ERROR: Cannot add cell `\core_clk_branch_delay1' because a signal with the same name was already created
 
-The top's clock script names each buffer after the net it drives, and
+The clock script of the top names each buffer after the net it drives, and
 Verilog and SPEF keep cells and nets in one namespace (166 such cells). The
 same 166 cells had no supply connections (332 pins), because they are held
 as dont-touch after the tree and ``global_connect`` passes over held cells.
-The final stage now connects the supplies of held cells and renames every
-cell that shares a net's name, and run 21 repeated the final stage alone on
-run 18's routed database. Its timing is the same as run 18's, with no name
-clash and no unconnected supply pin left.
+The final stage now connects the supplies of held cells and renames each
+cell that shares its name with a net, and run 21 repeated the final stage
+alone on the routed database of run 18. Its timing is the same as that of
+run 18, with no name clash and no unconnected supply pin left.
 
 Run 22: first sign-off of the routed top
 ----------------------------------------
 
-Run 22 was a whole ``signoff run`` on run 21's layout, stopped after 28
+Run 22 was a whole ``signoff run`` on the layout of run 21, stopped after 28
 minutes once its timing had shown the misses that the final stage had hidden.
 The checks that had finished by then:
 
@@ -155,8 +155,8 @@ The checks that had finished by then:
 Bench, coverage, gatesim, equiv, rtl, power, macros, grid, placement,
 parasitics, corners, sdc, constrained and exceptions passed. Structure and
 crossings failed for want of entries, which were then written (the unused
-upper register bits, the register port's request, acknowledge, command and
-read data, and the reset pins), and passed in a run of their own. The shift
+upper register bits, the request, acknowledge, command and read data of the
+register port, and the reset pins), and passed in a separate run. The shift
 misses came from the reset pins. With the synchronizers bypassed in test
 mode, each pin reaches the reset logic of thousands of registers, and the
 constraints bounded that path to one functional period. It now has the 4 ns
@@ -165,13 +165,13 @@ of a scan input in shift mode.
 Run 23: fill and threshold swap
 -------------------------------
 
-Run 23 repeated the last stages on run 18's routed database (``make -o
+Run 23 repeated the last stages on the routed database of run 18 (``make -o
 build/sgu_top/7_route.odb``, since the edit of the shift-mode reset budget
 would otherwise have restarted the top from global placement, although the
 flow times functional mode only). The fill stage now reads its SPEF back,
 and a new final stage swaps cells to SLVT on every failing setup path and on
-the drivers of nets over the slew limit. The three threshold flavours share
-footprints and pins, so the placement and the routing stay as they are.
+the drivers of nets over the slew limit. Because the three threshold flavours
+share footprints and pins, the placement and the routing stay as they are.
 
 .. code-block:: text
 
@@ -184,17 +184,16 @@ footprints and pins, so the placement and the routing stay as they are.
 The four endpoints left are a partition output into a completion clock gate
 (-32.7 ps), two functional-mode scan outputs (-22.3 and -6.5 ps) and a
 partition output into a bank SRAM (-3.0 ps). The last pass found no cell on
-them left to swap, since the rest of each path lies inside a partition or on
-held clock cells. The same swap on the partition (a trial on run 15)
-changed one driver and took the worst slew from 336 to
-328 ps, which is still over the limit, so the partition keeps run 15's
-layout.
+them left to swap, because the rest of each path lies inside a partition or
+on held clock cells. The same swap on the partition (a trial on run 15)
+changed one driver and took the worst slew from 336 to 328 ps, which is still
+over the limit. The partition therefore keeps the layout of run 15.
 
 Runs 24 and 25: sign-off of the routed top
 ------------------------------------------
 
-Run 24 is a whole ``signoff run signoff/sgu_top.toml --record`` on run 23's
-layout. Its one constraint fault was the shift-mode reset budget, where a
+Run 24 is a whole ``signoff run signoff/sgu_top.toml --record`` on the layout
+of run 23. Its one constraint fault was the shift-mode reset budget, where a
 4 ns ``set_max_delay`` broke the specification's bound of 1 ns on maximum delays.
 In shift the reset pins are now timed as scan inputs, with 4 ns of input
 delay and a port budget to match, and run 25 repeated the timing checks
@@ -208,7 +207,7 @@ pass        bench, gatesim, coverage, mutants, size, design, equiv,
             rtl, structure, crossings, placement, macros, grid, power,
             parasitics, corners, sdc, constrained, exceptions, goals
 slack       setup -32.7 ps at SS (2 endpoints), scan_out[3] -22.3 ps,
-            hold -23.4 ps at SS and -15.3 ps at FF (scan_in[3], [5]);
+            hold -23.4 ps at SS and -15.3 ps at FF (scan_in[3], [5]),
             shift setup +839.1 ps
 electrical  54 slew misses at SS (worst 358 ps), 68 unbuffered lane
             ports
@@ -217,11 +216,11 @@ ir          2.04% at a difference SRAM (limit 2%)
 routing     11,527 markers
 drc         756 deck markers in 11 rules, 68,301 in stock classes
 lvs         743 shorts, no open net
-levels      the partition's run is not PASS
+levels      the partition run is not PASS
 ==========  ========================================================
 
 The power of the top with its four partitions is 90.4 mW on the workload.
 Testbench coverage at the top is 100% of lines and branches, and 28 of 30 and
 20 of 20 mutants are caught. The two survivors are the clear count during a
-receive reset, which no port shows, and the write allocator's round-robin
-pointer, which the interface specification leaves free.
+receive reset, which no port shows, and the round-robin pointer of the write
+allocator, which the interface specification leaves free.

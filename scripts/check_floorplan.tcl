@@ -13,7 +13,7 @@ proc check {name condition {detail ""}} {
   }
 }
 
-# Read the flow's settings of a level in an interpreter of its own
+# Read the flow settings of a level in a separate interpreter
 proc settings {level} {
   set reader [interp create]
   $reader eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
@@ -69,7 +69,7 @@ if {$level eq "rx_port"} {
   check [format "outline 1:%.2f is taller than wide at 1:1.5" $ratio] {abs($ratio - 1.5) < 0.03}
 }
 
-# Each pin on the edge that its name belongs to
+# Check each signal pin against the edge for its name
 proc edge_of {bterm} {
   set box [$bterm getBBox]
   if {[$box xMin] <= [$::die xMin]} { return west }
@@ -193,7 +193,7 @@ if {$level eq "sgu_top"} {
   }
   check "[llength $macros] macros face the data flow" {![llength $turned]} [join $turned ", "]
 
-  # Widest gap between a macro and its nearest neighbour on either axis
+  # Find the widest gap between a macro and its nearest neighbor on either axis
   set widest 0
   foreach inst $macros {
     set box [$inst getBBox]

@@ -6,7 +6,7 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
   stop "$sdc did not load the clock arrival procedures of the sign-off command"
 }
 
-# Take each register's and SRAM's clock arrival on its active edge, midway between the early and
+# Take the clock arrival of each register and SRAM on its active edge, midway between early and
 # late arrival, so that the 5% derate does not count as skew
 set arrivals [::clock_arrival::latencies]
 
@@ -72,8 +72,7 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk} {
     lassign [summary $clock all $all] low high
   }
 
-  # Hold core_clk to the specification's insertion and skew over every flop and SRAM, and each
-  # rx_clk to its limits within its own partition
+  # Check core_clk over all flops and SRAMs, each rx_clk within its partition
   if {$clock eq "core_clk"} {
     judge "core_clk insertion" $high 600
     judge "core_clk skew" [expr {$high - $low}] 100

@@ -3,7 +3,7 @@
 source flow/lib/platform.tcl
 suppress_msg 1212
 
-# Stop the session on any error, so that a broken load never reads as a result
+# Stop the session on any error, to avoid a broken load reading as a result
 proc stop {message} {
   puts "FAIL $::check: $message"
   exit 1
@@ -52,7 +52,7 @@ set start_time [clock seconds]
 puts "== flat sgu_top, $mode mode, $corner corner"
 puts "netlists: $top_netlist with $partition_netlist under [join $partitions {, }]"
 
-# Return the level that holds a pin or instance: a partition instance or the top
+# Return the partition instance or top that holds a pin or instance
 proc level_of {name} {
   foreach partition $::partitions {
     if {[string match "$partition/*" $name]} {
@@ -86,7 +86,7 @@ foreach file $libraries {
 }
 puts "views: [llength [cell_libs $corner]] cell libraries at $corner, SRAMs typical only ([join $sram_cells {, }])"
 
-# Link the top over the partition's own netlist
+# Link the top over the partition netlist
 read_verilog $partition_netlist
 read_verilog $top_netlist
 sta::redirect_string_begin
@@ -97,7 +97,7 @@ if {$link_failed} {
 }
 
 # Accept only the black boxes of physical cells from the link. Any other message, such as a pin
-# that the partition's netlist lacks, stops the session.
+# that the partition netlist lacks, stops the session.
 set physical_boxes {}
 set link_faults {}
 foreach line $link_messages {
@@ -146,9 +146,9 @@ if {[dict size $missing]} {
 }
 puts "leaf cells: [join [lmap {level count} $leaf_count {list $level $count}] {, }]"
 
-# Annotate the parasitics, the partition's once under each instance. The top's SPEF must come
-# first, and nothing may be timed before the last one is read, because only then does the timer
-# join each net's parts across a partition pin. Names in a SPEF are split by its own divider.
+# Read the top SPEF first, then the partition SPEF under each instance. Nothing may be timed
+# before the last one is read, because only then does the timer join the parts of a net across a
+# partition pin. Each SPEF is read with the path divider that it declares.
 proc read_parasitics {file args} {
   if {[catch {exec grep -m1 {^\*DIVIDER} $file} line]} {
     stop "$file has no *DIVIDER line"
@@ -206,7 +206,7 @@ if {$parasitics eq "spef"} {
 
 puts "(netlist loaded in [expr {[clock seconds] - $start_time}] s)"
 
-# Read the top's constraints with clocks propagated
+# Read the top constraints with clocks propagated
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
@@ -214,8 +214,8 @@ set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Bound the crossings inside each partition as its own constraints do. The top's constraints
-# see the partition only through its timing model, where these paths do not exist.
+# Bound the crossings inside each partition as the partition constraints do. The top
+# constraints see the partition only through its timing model, which lacks these paths.
 for {set port 0} {$port < [llength $partitions]} {incr port} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks core_clk]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$port]

@@ -32,7 +32,7 @@ foreach clock [all_clocks] {
 set unclocked [expr {[llength [all_registers -clock_pins]] - [dict size $clocked]}]
 puts "register clock pins without a clock: $unclocked"
 
-# Print the worst slack, total negative slack and worst path of one set of paths. Every
+# Print the worst slack, total negative slack and worst path of one set of paths. Each
 # endpoint counts once, with its worst path in the set.
 proc measure {check label args} {
   set delay [dict get {setup max hold min} $check]
@@ -83,8 +83,7 @@ proc measure {check label args} {
   return $worst
 }
 
-# Time every level, then the paths of the top alone, those across a partition's boundary and
-# those inside each partition
+# Time all paths, then the top alone, the partition boundaries and each partition
 set boundary [concat {*}[lmap partition $partitions {get_pins $partition/*}]]
 set verdict {}
 foreach check {setup hold} {

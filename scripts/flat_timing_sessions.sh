@@ -1,4 +1,4 @@
-# Flat sta sessions, sourced by scripts/flat_timing and scripts/clock_hierarchy
+# Flat STA sessions for flat_timing and clock_hierarchy
 
 work=${FLAT_DIR:-build/flat}
 time_limit=${FLAT_SECONDS:-3600}
@@ -23,8 +23,8 @@ else
   echo "parasitics:        ${FLAT_TOP_SPEF:-build/sgu_top/8_final.spef}, ${FLAT_PARTITION_SPEF:-build/rx_port/8_final.spef}"
 fi
 
-# Choose the sessions, each a mode and a corner. FLAT_ONLY (such as "func:SS") runs some of them
-# while working, and such a run is never a pass.
+# Choose the sessions, each a mode and a corner. A run limited by FLAT_ONLY (such as "func:SS")
+# is for development and does not pass.
 select_sessions() {
   sessions=("$@")
   partial=0
@@ -53,9 +53,9 @@ start_session() {
   ) &
 }
 
-# Print a finished session and judge it: 0 met, 1 broken, 2 missed. Its log must end in DONE, and
-# a warning on reading a SPEF breaks it, since a net that misses its parasitics is timed as if it
-# had no wire.
+# Print and judge a finished session (0 met, 1 broken, 2 missed)
+# Treat a log without DONE or with a SPEF warning as broken, because a net that misses its
+# parasitics is timed as if it had no wire.
 finish_session() {
   local mode=${1%%:*} corner=${1##*:}
   local log="$work/${check}_${mode}_${corner}.log"
@@ -81,17 +81,17 @@ finish_session() {
   return 0
 }
 
-# Give the verdict once every session has been judged
+# Give the verdict after all sessions
 conclude() {
   local missed=("$@")
   [ "$broken" -eq 0 ] || fail "a session did not complete"
   [ "${#missed[@]}" -eq 0 ] || fail "$missed_message in: ${missed[*]}"
   if [ "$partial" -eq 1 ]; then
-    echo "MET $check in ${sessions[*]} only: a partial run, which is no pass"
+    echo "MET $check in ${sessions[*]} only: a partial run does not pass"
     exit 1
   fi
   if [ "${FLAT_PARASITICS:-spef}" = none ]; then
-    echo "MET $check without parasitics: a development run, which is no pass"
+    echo "MET $check without parasitics: a development run does not pass"
     exit 1
   fi
   echo "PASS $check: $pass_message"

@@ -15,7 +15,7 @@ if {$view eq "sgu_top"} {
   }
 }
 
-# Link the level. The top links the partition's own netlist under each port instance.
+# Link the level, with the partition netlist under each port instance of the top
 read_verilog $::env(RX_PORT_NETLIST)
 if {$view eq "sgu_top"} {
   read_verilog $::env(SGU_TOP_NETLIST)
@@ -46,7 +46,7 @@ proc lane_path {pin flop delay} {
   return [lindex $ends 0]
 }
 
-# List every lane pin with its capture flops
+# List each lane pin with its capture flops
 set lanes {}
 foreach {port path} $ports {
   for {set lane 0} {$lane < 17} {incr lane} {
@@ -68,14 +68,14 @@ foreach entry $lanes {
   set hold($flop) [sta::time_sta_ui [[lane_path $pin $flop min] slack]]
 }
 
-# Follow each lane of the top through its own lane buffer, between the top's pin and the
-# partition's, or through none where the top has no lane buffers
+# Check that each top lane passes its lane buffer, between the top pin and the partition pin, or
+# no buffer where the top has none
 if {$view eq "sgu_top"} {
   set buffered $::env(LANE_TOP_BUFFERS)
   set through 0
   foreach entry $lanes {
     lassign $entry port lane edge pin flop
-    # Fill renames the data lanes' buffers from rx_dataN_buffer[i] to rx_dataN_buffer_i
+    # Use the names that fill gives the data lane buffers (rx_dataN_buffer_i, not rx_dataN_buffer[i])
     set buffer [expr {$lane < 16 ? "rx_data${port}_buffer_$lane" : "rx_frame${port}_buffer"}]
     set buffers [get_cells -quiet $buffer]
     set path_pins {}

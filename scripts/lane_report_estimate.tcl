@@ -18,17 +18,16 @@ foreach file [concat [cell_libs SS] [dict get $macro_views slow]] {
 read_db $database
 puts "ESTIMATE $level read $database"
 
-# Load the constraints, so that clock nets get the clock wire model. Clock wires are taken on
-# M5, as the flow's clock tree step does, to keep these figures comparable with its own.
+# Load the constraints so that clock nets get the clock wire model. Clock wires are taken on M5,
+# as in the clock tree stage, to keep these figures comparable with the flow figures.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 
-# Rename each net that shares its name with an instance. The estimate's SPEF names internal nodes
-# net:index, which a reader takes for a pin of that instance, so those nets would lose their
-# parasitics.
+# Rename each net that shares its name with an instance. The estimated SPEF names internal nodes
+# net:index, and a reader takes such a node for a pin of that instance and drops the parasitics.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]

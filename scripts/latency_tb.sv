@@ -20,7 +20,7 @@ module latency_tb;
     always #(CORE_PERIOD / 2) core_clk = ~core_clk;
     always #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
 
-    // Give each port its own phase against core_clk, shifted by the run's offset
+    // Give each port a separate phase against core_clk, shifted by the run offset
     int rx_phase_ps = 0;
 
     initial void'($value$plusargs("rx_phase_ps=%d", rx_phase_ps));
@@ -95,7 +95,7 @@ module latency_tb;
         .scan_out     (scan_out)
     );
 
-    // Send each port's queued beats, starting every frame on a rising edge
+    // Send the queued beats of each port, starting each frame on a rising edge
     logic [16:0] beat_queue [4][$];
 
     for (genvar port = 0; port < 4; port++) begin : g_lane
@@ -187,8 +187,8 @@ module latency_tb;
         end
     endtask
 
-    // Port q owns banks 3q to 3q+2, so no two ports meet on a bank. Round r is completed by port
-    // r mod 4 in one of its banks.
+    // Give port q banks 3q to 3q+2 alone, to keep two ports from meeting on a bank. Port r mod 4
+    // completes round r in one of its banks.
     function automatic int completing_port(input int round_number);
         return round_number % 4;
     endfunction
@@ -197,7 +197,7 @@ module latency_tb;
         return 3 * completing_port(round_number) + (round_number / 4) % 3;
     endfunction
 
-    // Records of one round that a port sends ahead of the completing bank
+    // Send the records of one round ahead of the completing bank
     task automatic send_bulk(input int port, input int round_number);
         logic [63:0] records [$];
         for (int bank = 3 * port; bank < 3 * port + 3; bank++) begin
@@ -366,7 +366,7 @@ module latency_tb;
             void'($urandom(seed));
         end
 
-        // Hold every reset well past its minimum length
+        // Hold all resets well past their minimum length
         #40;
         core_rst_n = 1'b1;
         rx_rst_n = '1;

@@ -23,9 +23,9 @@ foreach file [list $netlist $spef $model constraints/rx_port.sdc] {
 }
 puts "== rx_port at $corner: $model against $netlist with $spef"
 
-# Read a Liberty model into its header, pins, timing groups and table templates. Every line must
-# be a group, an attribute or a closing brace, so that a model the reader does not follow stops
-# the check instead of losing arcs.
+# Read a Liberty model into its header, pins, timing groups and table templates. Stop on any line
+# that is not a group, an attribute or a closing brace, to avoid losing the arcs of a model that
+# the reader does not follow.
 proc read_model {file} {
   set channel [open $file]
   set text [string map [list "\\\n" " "] [read $channel]]
@@ -223,7 +223,7 @@ foreach {name wanted} [list name rx_port_[string tolower $corner] cell rx_port t
 puts "model: library [dict get $header name], nominal [dict get $header nom_voltage] V and\
   [dict get $header nom_temperature] C, [llength [dict get $contents arcs]] timing groups"
 
-# Collect the model's figures by pin, check and clock edge, each for a rising and a falling pin
+# Collect the model figures by pin, check and clock edge, each for a rising and a falling pin
 set kinds {
   setup_rising {setup rise rise_constraint fall_constraint}
   setup_falling {setup fall rise_constraint fall_constraint}
@@ -247,8 +247,8 @@ foreach arc [dict get $contents arcs] {
   lassign [dict get $kinds $type] kind edge rise_table fall_table
   set clock [dict get $attributes related_pin]
 
-  # Read an output's table at the load plus the pin's own capacitance, since a timer adds that
-  # capacitance, which stands for the partition's own output wire, to the net at the top
+  # Read an output table at the load plus the pin capacitance. A timer adds that capacitance,
+  # which stands for the partition output wire, to the net at the top.
   set pin_load $load
   if {$kind eq "output"} {
     set pin_load [expr {$load + [dict get $contents pins $pin]}]
@@ -321,9 +321,10 @@ proc capture_edge {end} {
   return [list [get_name [$edge clock]] [dict get {^ rise v fall} [$edge transition]]]
 }
 
-# Find each input's setup and hold requirement at its clock pin, from the worst path to every
-# flop it reaches: the data delay from the pin less the capture clock delay, plus the flop's setup
-# time, or the reverse for hold. The delay counts from the pin, whatever its input delay.
+# Find the setup and hold requirement of each input at its pin, from the worst path to each flop
+# that it reaches. Setup is the data delay from the pin minus the capture clock delay plus the
+# setup time of the flop, and hold is the reverse. The delay counts from the pin, whatever its
+# input delay.
 proc input_requirements {pass} {
   global inputs
   upvar #0 requirement_$pass requirement
@@ -377,7 +378,7 @@ proc input_requirements {pass} {
   }
 }
 
-# Time the inputs first with the constraints' derates, which the model leaves out, then without
+# Time the inputs first with the derates of the constraints, which the model leaves out, then without
 set unclocked_ends {}
 input_requirements derated
 set_timing_derate -early 1.0
@@ -407,7 +408,7 @@ foreach port $outputs {
   }
 }
 
-# Print each figure of the model beside the netlist's
+# Print each model figure beside the netlist figure
 set model_pins [dict keys [dict get $contents pins]]
 foreach port [concat $inputs $outputs] {
   set found 0
@@ -446,7 +447,7 @@ foreach port [concat $inputs $outputs] {
   }
 }
 
-# Every pin of the model must be a port of the netlist, and every port a pin of the model
+# Match model pins with netlist ports
 foreach pin $model_pins {
   if {$pin ni $inputs && $pin ni $outputs && $pin ni $clock_ports && $pin ni {VDD VSS}} {
     puts "UNKNOWN $corner $pin is a model pin but no port of the netlist"

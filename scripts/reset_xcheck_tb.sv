@@ -47,12 +47,12 @@ module reset_xcheck_tb;
         end
     end
 
-    // Resets start released, so that every domain first runs from its unknown state
+    // Start with the resets released, so that each domain first runs from its unknown state
     logic       core_rst_n = 1'b1;
     logic       cfg_rst_n = 1'b1;
     logic [3:0] rx_rst_n = '1;
 
-    // Idle inputs
+    // Outputs
     logic [103:0] dec_data [4];
     logic [3:0]   dec_valid;
     logic         reg_ack;
@@ -105,7 +105,7 @@ module reset_xcheck_tb;
         .scan_out     (scan_out)
     );
 
-    // Assert every reset together, and release each after its own minimum length
+    // Assert all resets together, and release each after its minimum length
     localparam real CORE_RELEASE = FALL_NS + CORE_RESET_CYCLES * CORE_PERIOD;
     localparam real RX_RELEASE = FALL_NS + RX_RESET_CYCLES * RX_PERIOD;
     localparam real CFG_RELEASE = FALL_NS + CFG_RESET_CYCLES * CFG_PERIOD;

@@ -1,11 +1,11 @@
 // Sequential cell models for the scan shift run
+
 `timescale 1ns / 1ps
 
-// Give every flop output 50 ps after its clock edge in an event-driven simulator, so that no bit is
-// lost where the launching flop's clock passes fewer buffers than the capturing flop's, whatever
-// order the simulator takes the events of one time step in. Verilator runs without the delay. It
-// settles the whole clock tree before any flop and commits every flop together, and a timed event
-// per flop and edge would cost it most of its speed.
+// Delay each flop output by 50 ps in an event-driven simulator. Without it, a bit is lost where the
+// launching clock passes fewer buffers than the capturing clock, depending on event order.
+// Leave Verilator without the delay, because it settles the clock tree before any flop and commits
+// all flops together, and a timed event per flop and edge would cost most of its speed.
 `ifdef VERILATOR
 `define CLOCK_TO_Q
 `else

@@ -514,10 +514,10 @@ def plan_problems(level, chains, spare):
     return problems
 
 
-# Cells that can change a scan output in shift mode: the fan-in of every scan output, of the clock,
-# scan enable and scan input of every scan flop, and of every input of the other flops and of the
-# partitions' needed pins. The data input of a scan flop is left out, and the copy drives it unknown,
-# so a flop that does not shift gives wrong or unknown bits, never a pass.
+# Collect the cells that can change a scan output in shift mode. These are the fan-in of each scan
+# output, of the clock, scan enable and scan input of each scan flop, and of all inputs of the other
+# flops and of the needed partition pins. The copy drives the data input of a scan flop unknown, and
+# a flop that does not shift then gives wrong or unknown bits instead of a pass.
 def shift_cone(graph, pins_of, partition_inputs, output_roots):
     module = graph.module
     keep = set()
@@ -592,7 +592,7 @@ def simulation_copy(parser, module, path, keep):
     return path, [display(name) for name in clashes]
 
 
-# Bench that shifts every chain at once and records both ends each cycle
+# Testbench that shifts all chains at once and records both ends each cycle
 def write_bench(path, module, cycles, seed):
     width = len(span_bits(module.ports["scan_in"][1]))
     connections = []
@@ -611,7 +611,7 @@ def write_bench(path, module, cycles, seed):
             value = f"{bits}'d0"
         connections.append(f"    .{name}({value})")
     connection_text = ",\n".join(connections)
-    text = f"""// Scan shift bench
+    text = f"""// Scan shift testbench
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -714,8 +714,8 @@ def command_trace(arguments):
         print(f"{level} chain {chain['index']}: {chain['flops']} flops on {'+'.join(sorted(chain['clocks']))}, "
               f"{sum(chain['edges'])} falling-edge, {'inverting' if chain['parity'] else 'non-inverting'}")
 
-    # Cut both netlists to the shift cone, widening the partition's cone until it drives every pin that
-    # the level's cone reads
+    # Cut both netlists to the shift cone, widening the partition cone until it drives all pins that
+    # the level cone reads
     keep = partition_keep = None
     if traced and not arguments.full:
         partition_inputs = {}
@@ -761,7 +761,7 @@ def command_trace(arguments):
     return 0
 
 
-# Comparison of each scan output with the pattern that went in, delayed by the chain's length
+# Comparison of each scan output with the pattern that went in, delayed by the chain length
 def compare(result, dump_path):
     width = result["width"]
     inputs = []

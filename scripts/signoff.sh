@@ -1,20 +1,12 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's checks on them.
-#   scripts/signoff.sh rx_port   the partition's sign-off and its own checks
-#   scripts/signoff.sh sgu_top   the top's sign-off, with the checks of the top and of both levels
-#                                beside it, then the summary of both parts
-#   scripts/signoff.sh           both parts, one after the other
-# SIGNOFF_JOBS sets the sign-off command's jobs (8), and SIGNOFF_RECORD the levels to record.
-# The partition's part runs under make as soon as its views exist, beside the top's flow. Each
-# part writes its verdicts to build/signoff_<part>.verdicts, and the summary counts a part that
-# left no verdicts as failed.
+# Sign-off of both levels with the project checks
 set -u
 cd "$(dirname "$0")/.."
 
+# Set the jobs of the sign-off command (8 by default)
 jobs=${SIGNOFF_JOBS:-8}
-part=${1:-all}
 
-# Run one check with its output in its own log, and write its verdict
+# Run one check with its output in a separate log, and write its verdict
 check() {
   local verdicts=$1 name=$2
   shift 2
@@ -32,9 +24,9 @@ check() {
   fi
 }
 
-# A whole sign-off run of one level, which passes on SIGNOFF PASS alone. A level named in
-# SIGNOFF_RECORD is run with --record, which renews its figures in runs/signoff.csv after a change
-# that moved them; the file is then committed.
+# Run the whole sign-off of one level, which passes on SIGNOFF PASS alone
+# Run a level named in SIGNOFF_RECORD with --record, which renews its figures in runs/signoff.csv
+# after a change that moved them. Commit that file afterwards.
 signoff_level() {
   local level=$1 record=()
   [[ " ${SIGNOFF_RECORD:-} " == *" $level "* ]] && record=(--record)
@@ -42,6 +34,7 @@ signoff_level() {
   grep -q '^SIGNOFF PASS' "build/signoff_$level.log"
 }
 
+# Write the verdicts of each part to build/signoff_<part>.verdicts
 rx_port_part() {
   local verdicts=build/signoff_rx_port.verdicts
   rm -f "$verdicts"
@@ -53,7 +46,8 @@ rx_port_part() {
 sgu_top_part() {
   local verdicts=build/signoff_sgu_top.verdicts
   rm -f "$verdicts" "$verdicts.signoff"
-  # The top's sign-off needs the partition's run on the same GDS, which the partition's part made
+  # Start the top sign-off in the background. It needs the partition run on the same GDS, which
+  # the rx_port part made.
   check "$verdicts.signoff" "sgu_top sign-off" signoff_level sgu_top > build/checks_sgu_top_signoff.out &
   local signoff_pid=$!
   check "$verdicts" "sgu_top scan shift" env LEVEL=sgu_top scripts/scan_shift
@@ -69,6 +63,7 @@ sgu_top_part() {
   cat "$verdicts.signoff" >> "$verdicts" 2>/dev/null || echo "FAIL sgu_top sign-off left no verdict" >> "$verdicts"
 }
 
+# Count a part that left no verdicts as failed
 summary() {
   local passed=0 failed=0 part verdict name
   for part in rx_port sgu_top; do
@@ -90,8 +85,11 @@ summary() {
   [ "$failed" -eq 0 ]
 }
 
+# Run one part (rx_port or sgu_top) or both, one after the other
+# Under make, the rx_port part runs beside the top flow as soon as its views exist. It leaves its
+# verdicts to the summary of the sgu_top part, to let make go on with the top.
+part=${1:-all}
 case $part in
-  # The partition's part leaves its verdicts to the summary, so that make goes on with the top
   rx_port) rx_port_part ;;
   sgu_top) sgu_top_part; summary ;;
   all) rx_port_part; sgu_top_part; summary ;;

@@ -147,7 +147,7 @@ class Case:
         self.control.append((time, OP_READY, mask | (mode << 4) | (probability << 8)))
 
     def stall(self, low, high, links=(0, 1, 2, 3)):
-        """Hold links not ready from low to high; the model blocks releases."""
+        """Hold links not ready from low to high. The model blocks releases."""
         self.ready(low, links, READY_LOW)
         self.ready(high, links, READY_HIGH)
         self.stalls.append((low, high))
@@ -166,7 +166,7 @@ class Case:
     # Register port
 
     def _reg(self, time, op):
-        """Queue an access; time None starts it as soon as the one before ends."""
+        """Queue an access. A time of None starts it as soon as the one before ends."""
         if time is None:
             op.asap = True
             op.time = self.reg_model_next

@@ -526,7 +526,7 @@ def reset_rx():
             tested = take(2)
             case.frame(port, high + offset, tested)
             if offset < model.QUIET_IGNORED:
-                # Resend the blocks with new data, so a frame let through shows in the syndrome.
+                # Resend the blocks with new data, so that a frame let through shows in the syndrome
                 again = [random_record(rng, 0, record.patch, record.bank) for record in tested]
                 case.frame(port, high + 40, again + take(2))
         window += 200
@@ -538,7 +538,7 @@ def reset_rx():
     send_shares(case, 300 + 2500 + 240, deal(case, round_records(case, 1)))
 
     # Receive resets in test mode, where each reset pin acts without its synchronizer. A frame
-    # sent while the pin is low must be ignored, so its blocks are sent again with new data.
+    # sent while the pin is low must be ignored, and its blocks are sent again with new data.
     test = 300 + 2500 + 600
     case.test_mode(test, True)
     case.strobe(test + 20)

@@ -97,12 +97,12 @@ module gate_enable_step (
       end
 
       // Each step of this wrapper is one clock edge. The proof clock gate passes the clock
-      // through, so every flop of both modules takes its D input, and the wrapper applies each
-      // gate itself. A column reloads its own value on an edge where its gate is shut, so the
-      // two modules reach the same masks from the same masks if, wherever the new and old
-      // gates differ, the side whose gate is open computes a next state equal to the present
-      // state, and wherever both are open, the two next states agree. By induction on the
-      // edges, equal masks at any start then give equal masks and outputs in every later cycle.
+      // through, and all flops of both modules take their D input. The wrapper applies each
+      // gate itself. A column reloads its value on an edge where its gate is shut.
+      // The two modules then reach the same masks from the same masks if, where only one gate
+      // is open, that side computes a next state equal to the present state, and where both are
+      // open, the two next states agree. By induction on the edges, equal masks at any start
+      // give equal masks and outputs in all later cycles.
 
       // Check one edge from any present state that both modules share
       always_comb begin

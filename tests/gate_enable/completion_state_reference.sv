@@ -32,7 +32,7 @@ module completion_state_reference (
     end
   end
 
-  // Set bits only for records of the slot's round, and never in a slot that opens now
+  // Set bits only for records of the slot round, and not in a slot that opens now
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       slot_set[b] = record_slot_match[b] & ~slot_opening;
@@ -83,8 +83,8 @@ module completion_state_reference (
   end
 
   // Select each patch's oldest pending round and add the blocks arriving in this write slot.
-  // The tag compare is left out to keep this path short, so a stale record can make a patch
-  // look complete. The scheduler confirms every pick against the masks in the read slot.
+  // The tag compare is left out to keep this path short, and a stale record can then make a
+  // patch look complete. The scheduler confirms each pick against the masks in the read slot.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       release_hot[p] = 8'b1 << release_slot[p];

@@ -24,9 +24,9 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# Write the proof. Only the step marker has an initial value, so the first step starts from
-# any mask state, and the bounded check of two steps covers one edge from every state.
-# Induction adds nothing here and takes minutes, so it is not run.
+# Write the proof. Only the step marker has an initial value, which lets the first step start
+# from any mask state, and a bounded check of two steps then covers one edge from each state.
+# Induction is not run, because it adds nothing here and takes minutes.
 root=$(pwd)
 cat > "$work/gate_enable.sby" <<SBY
 [options]
@@ -48,7 +48,7 @@ completion_state.sv $(realpath "$design")
 column_step.sv $root/tests/gate_enable/column_step.sv
 SBY
 
-# Prove one edge for every column
+# Prove one edge for each column
 echo "== proving $design against the reference, one edge per column"
 start=$(date +%s)
 timeout "$time_limit" sby -f -d "$work/proof" "$work/gate_enable.sby" > "$work/sby.log" 2>&1

@@ -39,7 +39,7 @@ verdict() {
   fi
 }
 
-# The intact copy must pass, and its trace names the flops to break
+# Check the intact copy, which must pass and whose trace names the flops to break
 if check intact && grep -q '^SCAN_SHIFT rx_port chains 2 flops [0-9]* pass$' "$case_dir/intact.log"; then
   verdict pass "the intact netlist passes"
 else
@@ -49,7 +49,7 @@ else
   exit 1
 fi
 
-# Each broken copy must fail, and on the fault that was put in
+# Check that each broken copy fails on the fault that was put in
 for case_spec in "cut:^problem: chain 0 stops after " \
     "scan_enable:^ +0 +core_clk +[0-9]+ +[0-9]+ +FAIL \(" \
     "swap:^problem: chain 1: rising-edge flop .* feeds falling-edge flop" \
