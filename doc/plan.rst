@@ -603,44 +603,58 @@ The planned sizes are therefore corrected from the first synthesis with
 top's own. The sign-off limits on cell count are twice these, 24,000 and
 76,000, since synthesis settings alone move the count by half.
 
+As built, the partition has 11,870 cells at synthesis and 13,585 routed, on
+a die of 87.48 x 58.32 um (5,101.8 um2) at 64.9% routed utilization. The top
+has 38,105 cells at synthesis outside the partitions, on a die of 200.12 x
+300.24 um (60,085 um2, 1.50:1) with a core of 197.96 x 298.08 um at 52.0%
+utilization at the floorplan and 53.6% routed (run 36). Both dies lie within
+2% of the outlines above, as the sign-off goals require.
+
 Floorplan
 ---------
 
 Top level
 ~~~~~~~~~
 
-The data flows from west to east, so the floorplan is laid out in that
-order. Core coordinates are in um from the south-west corner.
+.. image:: ../runs/sgu_top_final.png
+   :width: 50%
 
-1. Partition column at the west core edge, ``u_port0`` at the north to
-   ``u_port3`` at the south, all R0, with 8 um channels. The column is 296 um
-   tall and centered, from y = 11 to y = 307.
-2. Write channel, x = 102 to 112: the allocator, the 4:1 crossbar muxes and
-   the input hold buffers of the west SRAM column.
-3. Bank block, x = 112 to 130.72: two columns of six ``fakeram7_256x32``,
-   2 um apart and 2 um between SRAMs, 262 um tall and centered on the
-   partition column (y = 28 to 290). The west column is R0, with its pins
-   facing the write channel. The east column is MY, with its pins facing the
-   read region. Write data for the east column and read data from the west
-   column cross the block on M5 and M6, above the SRAMs' obstruction up to
-   M4.
-4. The four ``fakeram_32x46``, MY, in a column 4 um east of the bank block
-   (x = 134.72 to 140.80), centered on the bank block (y = 133.6 to 184.4),
-   with 2 um between them and their pins facing east.
-5. Read region, x = 140.8 to 212 (about 71 um): completion state, scheduler,
-   XOR, shard crossbar, register port and link registers, with the input hold
-   buffers of the east bank column and of the 32x46 SRAMs next to their pin
-   edges.
+The data flows from west to east, and the floorplan follows that order. The
+die is 200.12 x 300.24 um with a 1.08 um core margin, and the coordinates
+below are die coordinates in um. The picture shows the routed top.
 
-No channel between macros or partitions is wider than 12 um. Soft
-blockages keep logic out of the 2 um gaps and of the channels between
-partitions.
+1. A column of 68 lane buffers (``BUFx2_ASAP7_75t_L``) at x = 1.19, one in
+   the row of each lane pin, just behind the end cap of the row.
+2. The partition column at x = 3.26 to 90.74, ``u_port0`` at the north to
+   ``u_port3`` at the south, all R0, at y = 21.36, 87.79, 154.18 and
+   220.61, with 8.1 um channels between them.
+3. The write channel, 12 um wide (x = 90.74 to 102.72), holds the
+   allocator, the 4:1 crossbar muxes, the input hold buffers of the west
+   SRAM column and the ``core_clk`` trunk to the partitions.
+4. The bank block at x = 102.72 to 121.45, two columns of six
+   ``fakeram7_256x32`` from y = 19.39 to 280.80, 2 um apart and 2 um between
+   SRAMs. The west column is R0, with its pins facing the write channel. The
+   east column is mirrored (MY), with its pins facing the read region. Write
+   data for the east column and read data from the west column cross the
+   block on M5 and M6, above the SRAM obstructions up to M4.
+5. The four ``fakeram_32x46``, mirrored, in a column 8 um east of the bank
+   block (x = 129.46 to 135.54, y = 124.80 to 175.36), with 2 um between
+   them and their pins facing east.
+6. The read region, 63.5 um wide (x = 135.54 to 199.04): completion state,
+   scheduler, XOR, shard crossbar, register port and link registers, with the
+   input hold buffers of the east bank column and of the time-difference
+   SRAMs next to their pin edges.
+
+No channel between macros or partitions is wider than 12 um. Soft blockages
+keep logic out of the 2 um gaps and of the channels between partitions. Each
+macro origin lies on the M4 and M5 track pitch, so that the pins of the
+partitions and SRAMs lie on the tracks of the top.
 
 =====  =========================================================================
 Edge   Pins
 =====  =========================================================================
 west   ``rx_clkN``, ``rx_dataN``, ``rx_frameN``, ``rx_rst_nN`` of each port, level
-       with the partition's own pins
+       with the pins of the partition
 north  ``core_clk`` at the center, ``round_strobe``, ``core_rst_n``, ``cfg_clk``,
        ``cfg_rst_n``, ``reg_*``
 east   ``dec_*0`` at the north to ``dec_*3`` at the south
@@ -650,14 +664,17 @@ south  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 Partition
 ~~~~~~~~~
 
+.. image:: ../runs/rx_port_final.png
+   :width: 50%
+
 ``rx_clk`` sits at the middle of the west edge, with the 17 lane pins spread
 evenly on both sides of it and ``rx_rst_n`` beyond them. The capture flops
 and their delay lines form a column along the west edge. The deframer, CRC,
-FIFO storage and the FIFO's read multiplexer fill a region on the west edge,
-sized to their share of the cell area (about 26 um of the 85 um), and the bank
-queues the rest. The read multiplexer sits with the storage so that only its
-41 outputs and 32 selects cross the region's edge, not the 1,312 storage
-outputs. The ``wq_`` and ``ev_`` pins, ``core_clk`` and
+FIFO storage and the read multiplexer of the FIFO fill a region on the west
+edge, sized to their share of the cell area (about 26 um of the 85 um), and
+the bank queues the rest. The read multiplexer sits with the storage, so
+that only its 41 outputs and 32 selects leave the region, not the 1,312
+storage outputs. The ``wq_`` and ``ev_`` pins, ``core_clk`` and
 ``core_rst_n`` are on the east edge, and the scan pins on the south edge. The
 partition routes on M1 to M5.
 
@@ -667,12 +684,37 @@ Clock trees
 core_clk
 ~~~~~~~~
 
-The partition's own ``core_clk`` insertion is budgeted at 250 ps at SS. The
-top's tree treats each partition clock pin as a sink with 250 ps of
-insertion behind it and reaches it early by that amount, so that every core
-flop and SRAM clock pin through the hierarchy has an insertion of at most
-600 ps and a skew of at most 100 ps. The SRAM clock pins hang on the
-register tree, not on a tree of their own.
+The top drives ``core_clk`` from a root buffer at its pin on the north edge.
+The tree tool builds the register tree with balanced levels on
+``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with wires estimated on M5, where
+the tree is routed. The SRAM clock pins and the partition clock pins are
+taken off the net before the tree is built, because the tree tool would put
+them on a separate macro tree, apart from the flops.
+
+After the tree is built, the flow balances it in three steps.
+
+1. Each early group of flops is delayed to the mean of the latest group by
+   stages of ``BUFx4_ASAP7_75t_L``. A gated branch is delayed at its clock
+   gate. Ungated flops are delayed leaf by leaf in front of their clock pins,
+   because they share the tree above their leaves with the clock gates. A
+   group takes only the whole stages that fit below the latest mean.
+2. Each SRAM gets a separate ``BUFx12`` leaf buffer, fed ahead of the
+   nearest register leaf. An SRAM clocked more than half a stage after the
+   mean of the flops is fed from one tree level higher.
+3. A trunk runs from the root along the write channel to the partition
+   column, with a repeater at least every 200 um and a ``BUFx12`` beside each
+   partition pin. Delay stages at the head of the trunk or of the tree bring
+   each partition pin ahead of the top flops by the ``core_clk`` insertion of
+   the partition timing view (201.2 ps at SS, 119.2 ps at FF).
+
+The target is an insertion of at most 600 ps and a skew of at most 100 ps
+over all flops and SRAM clock pins of the hierarchy, each partition counted
+as its pin arrival plus the insertion of its view. In run 36 the branches of
+the tree were balanced at the root, which delayed the clock gates with the
+ungated flops. Its flops spread over 90.2 ps after the tree and over 121.0 ps
+on extracted wires (insertion 462.3 to 583.3 ps at SS). With the leaf
+balancing of run 43, the tree estimate spreads the hierarchy over 42.0 ps at
+SS (468.8 to 510.8 ps) and 27.7 ps at FF.
 
 rx_clk
 ~~~~~~
@@ -696,19 +738,47 @@ limit, the same lane has -0.5 ps (R9 in :doc:`design_review`), which is why
 the budget is 250 ps. The lane report gives, for each capture flop, x and its
 setup and hold slack with OCV, and each port's spread.
 
+As built, ``rx_clk`` reaches its flops in 190.1 to 220.2 ps at SS (skew
+30.1 ps) and in 108.5 to 131.3 ps at FF (skew 22.8 ps), and the spine in
+191.2 to 211.4 ps at SS (``make clock-hierarchy`` and the clock tree stage of
+the partition in run 36). From the pins of the top, x lies between -15.8 and
++7.8 ps with a spread of at most 1.2 ps over the lanes of a port, and every
+capture flop keeps at least 66.9 ps of setup and 57.9 ps of hold slack
+(``runs/lane_report.txt``, run 36).
+
 Power grid
 ----------
 
 The partition has M1 and M2 rails, an M4 and M5 ring in the core margin, and
 M5 straps (0.12 um at a 5.4 um pitch) that are its supply pins. M4 straps
 across the rows were tried first and stop the grid generator (PDN-0179),
-because every M2 rail within about 0.6 um of an M4 strap loses its via stack
-to M5, so M4 carries only the ring. The top has M6 and M7 straps that join
-the partitions' M5 pins in a macro grid, and the SRAMs' M4 supply pins through M5 stubs.
+because each M2 rail within about 0.6 um of an M4 strap loses its via stack
+to M5. M4 therefore carries only the ring.
+
+The top grid has these layers.
+
+========  ===============================================  ==========  ==========
+Layer     Use                                              Width, um   Pitch, um
+========  ===============================================  ==========  ==========
+M1, M2    rails on each row                                0.018       0.54
+M5        straps over the cells                            0.12        5.4
+M5        straps over each SRAM, joined to its M4 supply   0.12        1.08
+          bars
+M6        straps, joined to the M5 pins of the partitions  0.288       1.8
+M7        straps, the supply pins                          0.544       5.4
+========  ===============================================  ==========  ==========
 
 The static IR drop of 3% of the supply is shared as 1% inside a partition
-and 2% at the top, because the drops of the levels add. The top is fed at its
-M7 straps where an assumed chip grid above crosses them, every 40 um in y,
-starting 20 um from the south core edge. The power of each level is that of
-the workload simulation, with 2.0 mW added for each ``fakeram7_256x32`` and
+and 2% at the top, because the drops of the levels add. The top is fed where
+an assumed chip grid above crosses its M7 straps, every 10.8 um in x (every
+second strap of a net) and every 40 um in y, starting 20 um from the south
+core edge, 133 points for each net. The power of each level is that of the
+workload simulation, with 2.0 mW added for each ``fakeram7_256x32`` and
 1.0 mW for each ``fakeram_32x46``.
+
+The drop of the top concentrates at the time-difference SRAMs, whose 1.0 mW
+each comes in on 6 x 11 um. With M6 and M7 straps at 5.4 and 10.8 um, run 36
+dropped 2.84% there (sign-off run 42). A probe that set the sheet resistance
+of one layer at a time to nearly zero showed M7, M6 and M5 carrying most of
+that drop, and wider M7 straps helped little. Doubling the M7 straps and
+tripling the M6 straps took the same layout to 1.41% (VDD) and 1.32% (VSS).

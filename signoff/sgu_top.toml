@@ -145,9 +145,9 @@ from = ["core_rst_n", "rx_rst_n*"]
 to = ["u_port*.core_rst_n", "u_port*.rx_rst_n"]
 reason = "reset pins of the partitions, each taken into the partition's own three-stage reset synchronizer, which the partition's sign-off checks"
 
-# Supply feed points where the assumed chip grid crosses the M7 straps: every 40 um in y from
-# 20 um above the south core edge (y = 21.08 um), on each of the 19 straps of a net, VDD at
-# x = 3.72 + 10.8 k um and VSS at x = 3.08 + 10.8 k um
+# Supply feed points where the assumed chip grid crosses the M7 straps, every 40 um in y from
+# 20 um above the south core edge (y = 21.08 um) and every 10.8 um in x, on every second strap of
+# a net (VDD at x = 3.72 + 10.8 k um, VSS at x = 3.08 + 10.8 k um)
 [power]
 sources.VDD = [
   ["M7", 3.72, 21.08], ["M7", 3.72, 61.08], ["M7", 3.72, 101.08], ["M7", 3.72, 141.08], ["M7", 3.72, 181.08],
