@@ -194,3 +194,58 @@ before the nonblocking assignments take effect. The gate-level runs of the
 partition passed with the new lane driver in sign-off run 34 (24 of 24, on the
 routed netlist of run 32). The gate-level runs of the top have not been
 repeated with it.
+
+Survivors of sign-off run 42
+----------------------------
+
+Sign-off run 42 of the top left the same four survivors. Two of them came
+from case data that never reached the behaviour in question, and both cases
+are now generated differently by ``tests/cases/gen_cases.py``.
+
+* Mutant 27 (bit 4 of one shard crossbar field). The shard tables of
+  ``test=back_to_back`` alternated between patches 0 to 15 and 16 to 31. A
+  patch left out of a round is released with all blocks erased, and its next
+  round then counts every block as changed and erased as well, so rounds 5 to
+  23 carried no checked data under the 20 tables. Each table round now sends
+  the same 16 patches with 90% of the blocks present, with a timeout of 220
+  cycles and rounds 280 ns apart. Each of the 120 tile, slot and bank
+  combinations of the crossbar is checked at least nine times. With the
+  mutant the run fails with ``patch 0 round 6: bank 3 events 06c flags b80,
+  expected 06c b90``.
+* Mutant 109 (the reset value of ``used_next``). The contention section of
+  ``test=frame_errors`` never overflowed a FIFO (``OVERFLOW_DROPS`` read 0 on
+  all ports). After round 2 each port now sends 16 back-to-back frames of 8
+  records to bank 0, with a tag whose slot is never opened, and the check of
+  the frame counters asks for at least two dropped frames on each port. Round
+  robin at the bank lets a port write at most one record every 8 cycles, so
+  at least six frames must be dropped. The run measured eight on each port.
+  With the mutant it fails at the read of ``FRAMES_OK``.
+
+The other two stay survivors, because neither changes an output that the
+specification defines:
+
+* Mutant 5 leaves the clear count running while the receive reset is held,
+  so the clear request falls two ``rx_clk`` cycles earlier after the release.
+  The FIFO pointers are held at zero during the reset, the clear handshake
+  ends 8 to 10 cycles after the release, and the lanes open 21 or more cycles
+  after it, so nothing reaches a port. The partition survivor 103 is the same
+  change.
+* Mutant 9 changes which of several offered banks port 1 takes after a grant
+  of bank 11. The specification leaves that choice open under contention, and
+  records for different banks have no fixed order at the ports.
+
+A bench copy that traced the decoder links and register reads showed the
+same traces cycle for cycle with mutant 5 in all 12 runs. With mutant 9 the
+release times moved in 4 runs, which all passed. That is evidence, not a
+proof. The bench and mutant checks with the new cases gave (``signoff run
+--only bench,mutants`` at commit ba80649 with the new case data):
+
+.. code-block:: text
+
+   sgu_top  bench 20 of 20 items, 46 s; mutants 28 of 30 and 20 of 20
+   rx_port  bench 16 of 16 items, 81 s; mutants 29 of 30 and 18 of 20
+            (survivors 6, 96 and 103)
+
+The twelve top runs take 4.5 s one after another, ``back_to_back`` 0.88 s
+and ``frame_errors`` 0.26 s of it, and the workload figure stays at 1.896
+cycles.

@@ -136,18 +136,20 @@ def covering_tables(rng):
 def shard_tables(case, time, number):
     """One round under each table, most blocks present, the rest erased at the timeout."""
     rng = case.rng
-    case.write(time, model.ADDR_TIMEOUT, 180)
+    case.write(time, model.ADDR_TIMEOUT, 220)
     time = case.reg_free
     tables = covering_tables(rng)
-    for index, table in enumerate(tables):
+    for table in tables:
         case.write(time, model.ADDR_SHARD_TABLE, table)
         case.strobe(time + 20)
-        patches = range(16 * (index % 2), 16 * (index % 2) + 16)
+
+        # Send the same patches in every round. A patch left out of one round is released with
+        # all blocks erased, and its next round would then be sent wholly erased as well.
         records = [random_record(rng, number, patch, bank)
-                   for patch in patches for bank in ALL_BANKS if rng.random() < 0.7]
+                   for patch in range(16) for bank in ALL_BANKS if rng.random() < 0.9]
         send_shares(case, time + 30, deal(case, records))
         number += 1
-        time += 250
+        time += 280
     case.write(time, model.ADDR_SHARD_TABLE, model.RESET_SHARD_TABLE)
     case.read(None, model.ADDR_STATUS)
     case.read(None, model.ADDR_PARTIAL)
@@ -155,6 +157,17 @@ def shard_tables(case, time, number):
 
 
 # Lane errors and FIFO overflow under bank contention
+
+# Every port sends FLOOD_FRAMES frames of 8 records back to back, one every 17 cycles, all to
+# bank 0 while the other ports do the same. Round robin at the bank lets a port write at most one
+# record every 8 cycles. When the last frame starts (cycle 255) a port has been sent 120 records.
+# It can hold at most 32 in its FIFO, 1 in the FIFO output register and 8 in its bank queue, and
+# it has written at most 33. At least 46 records, or 6 frames, are therefore dropped. The check
+# asks for 2, which still holds at one write every 4 cycles.
+FLOOD_TAG = 0x83
+FLOOD_FRAMES = 16
+FLOOD_DROPS = 2
+
 
 def bad_beats(records, crc_xor=0):
     return [beat for record in records for beat in record.beats()]
@@ -246,7 +259,14 @@ def frame_errors():
     case.strobe(next_round)
     send_shares(case, next_round + 40, deal(case, round_records(case, 2)))
 
-    reads = next_round + 900
+    # Flood bank 0 from every port with records of a slot that is never opened
+    flood = next_round + 400
+    for port in ALL_PORTS:
+        records = [random_record(rng, FLOOD_TAG, index % 32, 0) for index in range(8 * FLOOD_FRAMES)]
+        case.frames(port, flood, records)
+        case.overflow[port].append((flood - 5, flood + 17 * FLOOD_FRAMES))
+
+    reads = flood + 17 * FLOOD_FRAMES + 600
     case.write(reads, model.ADDR_PARTIAL, 0)
     case.write(None, model.ADDR_SYNDROMES, 0)
     for port in ALL_PORTS:
@@ -257,10 +277,10 @@ def frame_errors():
 
 
 def frame_errors_reads(case):
-    """Add the checks that sum the frame counters of the contention round."""
+    """Add the checks that sum the frame counters, with the drops that the flood must cause."""
     for port in ALL_PORTS:
         sent = sum(1 for frame in case.frames_by_port[port] if frame.status == "ok")
-        case.read(None, 0x10 + 4 * port, CHECK_ADD, 0, sent, auto=False)
+        case.read(None, 0x10 + 4 * port, CHECK_ADD, 0, sent - FLOOD_DROPS, auto=False)
         case.read(None, 0x13 + 4 * port, CHECK_SUM, sent, sent, auto=False)
 
 
