@@ -18,7 +18,18 @@ set report [file rootname $input].drc.rpt
 set nets [marker_nets $report]
 file copy -force $report $out/7_2_eco.drc.rpt
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
+set block [ord::get_db_block]
 for {set round 1} {[llength $nets] && $round <= $eco_rounds} {incr round} {
+  # Leave clock nets out after the first round where a signal net shares their markers
+  # Rerouting a clock net in the second round stopped the router with DRT-0053 (run 43).
+  if {$round > 1} {
+    set signals [lmap name $nets {
+      expr {[[$block findNet $name] getSigType] eq "CLOCK" ? [continue] : $name}
+    }]
+    if {[llength $signals]} {
+      set nets $signals
+    }
+  }
   set nets [reroute_nets $nets $out/7_2_eco.drc.rpt "eco round $round" -no_pin_access]
 }
 
