@@ -14,23 +14,26 @@ dict for {layer adjustment} $route_adjustment {
 
 # Reroute the nets at the router's remaining markers, up to eco_rounds times while markers remain.
 # The pin access of the routed block still holds, since no cell moved.
-set report [file rootname $input].drc.rpt
-set nets [marker_nets $report]
-file copy -force $report $out/7_2_eco.drc.rpt
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set report [file rootname $input].drc.rpt
+  file copy -force $report $out/7_2_eco.drc.rpt
+}
+set nets [marker_nets $out/7_2_eco.drc.rpt]
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
-set block [ord::get_db_block]
-for {set round 1} {[llength $nets] && $round <= $eco_rounds} {incr round} {
-  # Leave clock nets out after the first round where a signal net shares their markers
-  # Rerouting a clock net in the second round stopped the router with DRT-0053 (run 43).
-  if {$round > 1} {
-    set signals [lmap name $nets {
-      expr {[[$block findNet $name] getSigType] eq "CLOCK" ? [continue] : $name}
-    }]
-    if {[llength $signals]} {
-      set nets $signals
-    }
-  }
+if {[llength $nets]} {
   set nets [reroute_nets $nets $out/7_2_eco.drc.rpt "eco round $round" -no_pin_access]
+}
+
+# Run each further round in a new session
+# A second round in the same session stopped the router with DRT-0053 (updateGCWorker cannot find
+# frNet) on the top of run 43.
+if {[llength $nets] && $round < $eco_rounds} {
+  write_db $out/7_2_eco_round.odb
+  set ::env(ECO_INPUT) $out/7_2_eco_round.odb
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  exec openroad -no_init -no_splash -exit flow/lib/route_eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 puts "STAGE $level eco drc [marker_count $out/7_2_eco.drc.rpt]"
