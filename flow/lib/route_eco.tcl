@@ -20,6 +20,31 @@ if {$round == 1} {
   file copy -force $report $out/7_2_eco.drc.rpt
 }
 set nets [marker_nets $out/7_2_eco.drc.rpt]
+
+# Add the nets of the cells under the markers after the first round
+# On the top of run 43 two markers stayed at the pins of OA222x2 cells through three rounds of
+# their own nets, one of them beside a clock net with double spacing.
+if {$round > 1} {
+  set block [ord::get_db_block]
+  set channel [open $out/7_2_eco.drc.rpt]
+  set text [read $channel]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x1 * $dbu || [$box xMin] > $x2 * $dbu || [$box yMax] < $y1 * $dbu || [$box yMin] > $y2 * $dbu} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+}
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
 if {[llength $nets]} {
   set nets [reroute_nets $nets $out/7_2_eco.drc.rpt "eco round $round" -no_pin_access]
