@@ -47,7 +47,37 @@ if {$round > 1} {
 }
 puts "STAGE $level eco nets [llength $nets] at the router's markers"
 if {[llength $nets]} {
+  set rerouted $nets
   set nets [reroute_nets $nets $out/7_2_eco.drc.rpt "eco round $round" -no_pin_access]
+
+  # Check the rerouted nets again with all nets regular
+  # The router sees the held nets as special wiring and misses corner and end-of-line spacing
+  # to them: the top of run 43 left 22 such markers after two rounds that reported none.
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set checked {}
+  foreach name $rerouted {
+    set box [[$block findNet $name] getTermBBox]
+    if {$box eq "NULL"} continue
+    set region [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    file delete -force $out/7_2_eco.check.rpt
+    drt::check_drc -box $region -output_file $out/7_2_eco.check.rpt
+    if {[file exists $out/7_2_eco.check.rpt]} {
+      lappend checked [file rootname $out/7_2_eco.check.rpt].[llength $checked].rpt
+      file rename -force $out/7_2_eco.check.rpt [lindex $checked end]
+    }
+  }
+  set channel [open $out/7_2_eco.drc.rpt a]
+  foreach file $checked {
+    set source [open $file]
+    puts -nonewline $channel [read $source]
+    close $source
+    file delete $file
+  }
+  close $channel
+  set nets [marker_nets $out/7_2_eco.drc.rpt]
+  puts "STAGE $level eco round $round check leaves [marker_count $out/7_2_eco.drc.rpt] markers on [llength $nets] nets"
 }
 
 # Run each further round in a new session
