@@ -223,7 +223,7 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` leave the block as vertical M7 straps over its whole
-width. Each 10.8 um pitch holds one ``VDD`` and one ``VSS`` strap. The table
+width. Each 5.4 um pitch holds one ``VDD`` and one ``VSS`` strap. The table
 lists the layers of the grid.
 
 .. list-table::
@@ -238,28 +238,29 @@ lists the layers of the grid.
      - 0.018
      - 0.54
    * - M5
-     - straps over the cells, and stubs to the M4 supply pins of the SRAMs
+     - straps over the cells
      - 0.12
      - 5.4
    * - M5
-     - straps over the time-difference SRAMs
+     - straps over the SRAMs, joined to their M4 supply bars
      - 0.12
      - 1.08
    * - M6
      - straps, joined to the M5 supply pins of the partitions
      - 0.288
-     - 5.4
+     - 1.8
    * - M7
      - straps, the supply pins
      - 0.544
-     - 10.8
+     - 5.4
 
 Inside each partition the M1 and M2 rails reach M5 straps of 0.12 um at a
 5.4 um pitch, joined by an M4 and M5 ring in the core margin. Those M5
 straps are the supply pins of the partition.
 
-The specification assumes that your grid feeds the M7 straps where it
-crosses them, every 40 um in y, starting 20 um from the south core edge. Its
+The specification assumes that your grid feeds every second M7 strap of
+each net where it crosses them, every 10.8 um in x and every 40 um in y,
+starting 20 um from the south core edge. Its
 static IR drop limit of 3% per rail is used inside the block, 2% in the grid
 of the top and 1% in a partition, because the drops of the levels add. Your
 grid must leave the whole 3% to the block. Count the drop of your grid up to
@@ -441,8 +442,9 @@ the row of its pin just behind the end cap of the row, which gives each lane
 the same cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
 ``u_portN``, marked do-not-touch in the flow, because a buffer on the
 clock alone would move the lane window of the partition. The buffers add delay to
-the lanes and not to the clock. Their effect on the lane window is not yet
-measured, since no routed layout has them.
+the lanes and not to the clock. On the routed top of run 36 they put x at
+-15.8 to +7.8 ps from the pins of the top, with a spread of at most 1.2 ps
+over the lanes of a port (``runs/lane_report.txt``).
 
 Inside the partition each lane has a delay line sized so that its pin-to-D
 minus pin-to-CK sits near -20 ps, where its setup and hold slack are equal.

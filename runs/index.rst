@@ -54,6 +54,10 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 36   sgu_top, hold pass   final           +0.5     0         -0.9     0         0       31,626      :doc:`clean_run_36`
 40   rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`clean_run_36`
 41   sgu_top sign-off     SIGNOFF FAIL    +0.5     0         +0.5     0         0       31,626      :doc:`clean_run_36`
+42   sgu_top sign-off     SIGNOFF OPEN    +0.5     0         +0.5     0         0       31,626      :doc:`top_rebuild_43`
+43   sgu_top              final           +0.1     0         +0.2     0         0       31,685      :doc:`top_rebuild_43`
+44   sgu_top sign-off     SIGNOFF FAIL    +0.1     0         +1.2     0         8       31,685      :doc:`top_rebuild_43`
+44r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_rebuild_43`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -96,3 +100,8 @@ in run 36, and runs 40 and 41 came after run 36 went on at commit 938d1a8
 with the hold pass of the final stage (row "sgu_top, hold pass"). The area
 of the top in run 36 is that after the repair of the timing ECO, before
 fill.
+
+Runs 42 to 44 are recorded in :doc:`top_rebuild_43`. Run 42 is the sign-off
+of the run 36 top after its stale row was removed, run 43 the rebuild of the
+top with leaf-level clock balancing and the denser grid, run 44 its
+sign-off, and row 44r the release run of the partition at 5d7ccf0.
