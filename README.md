@@ -16,7 +16,16 @@ stacked on the west edge, the column of 16 SRAMs lies beside them, and the
 logic of the top is to the east. The partition alone after routing is
 `runs/rx_port_final.png`.
 
-**The design is not signed off.** Clean run 36 (`make -j2 signoff
+**The design is not signed off.** Latest status (run 43, commit 75de9e2,
+see [its record](runs/top_rebuild_43.rst)): the top was rebuilt with
+leaf-level clock balancing and a denser M6 and M7 grid. IR drop is now 1.47%
+(limit 2%) and core_clk skew through the hierarchy 71.1 ps at SS (limit
+100 ps), but its routing ECO left 22 checker markers (8 in the deck), so its
+sign-off run 44 failed on routing and DRC. These and flat timing are listed
+in `signoff/pending`. The partition passes `signoff run --release` (run 44r).
+The figures below are from run 36 unless the run table says otherwise.
+
+Earlier status: Clean run 36 (`make -j2 signoff
 THREADS=14` from an empty build folder, commits 4e196c5 to 4a161b7, see
 [its record](runs/clean_run_36.rst)) built both levels to GDS and views and
 ran all sign-off and project checks on them.
