@@ -85,8 +85,8 @@ foreach line [split $slew_report \n] {
 puts "SWAP slew drivers swapped $drivers"
 puts "SWAP cells swapped [expr {$swapped + $drivers}]"
 
-# Slow the cells of failing hold paths by one threshold step, SLVT to LVT or LVT to RVT, where the
-# setup slack at the cell's output keeps hold_swap_setup_guard. The flavours share footprints and
+# Slow the cells of hold paths under the level's target slack by one threshold step, SLVT to LVT or
+# LVT to RVT, where the setup slack at the cell's output keeps hold_swap_setup_guard. The flavours share footprints and
 # pins, so the routing stays as it is. The launching register counts too, since on a scan path
 # from one register's output to the next one's scan input it is the only cell (8 of the top's 13
 # hold misses in sign-off run 39). Each pass asks less setup slack of a cell, since fewer cells
@@ -112,10 +112,11 @@ proc db_cell {pin} {
   }
   return $inst
 }
+set hold_target [expr {[info exists swap_hold_target] ? $swap_hold_target : 0}]
 set slowed 0
 for {set pass 1} {$pass <= [llength $hold_swap_setup_guards]} {incr pass} {
   set guard [lindex $hold_swap_setup_guards [expr {$pass - 1}]]
-  set paths [find_timing_paths -path_delay min -sort_by_slack -slack_max 0 -group_path_count 1000 \
+  set paths [find_timing_paths -path_delay min -sort_by_slack -slack_max $hold_target -group_path_count 1000 \
     -endpoint_path_count 1]
   if {![llength $paths]} {
     break

@@ -39,6 +39,12 @@ if {[info exists eco_input_hold]} {
     eval set_input_delay $options [list [get_ports $port]]
   }
 }
+if {[info exists eco_reset_hold]} {
+  dict for {port options} $eco_reset_hold {
+    unset_path_exceptions -hold -from [get_ports $port]
+    eval set_input_delay $options [list [get_ports $port]]
+  }
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

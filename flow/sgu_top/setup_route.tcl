@@ -39,8 +39,24 @@ foreach port {scan_in[2] scan_in[4] scan_in[6] scan_in[8]} {
   dict set eco_input_hold $port {{*}[at_mean_arrival core_clk] -min -60}
 }
 
+# Repair hold at the resets as shift times them, each entry substituted after the constraints are
+# read together with the reset's hold check. Func drops that check at the synchronizers, but shift
+# bypasses them and keeps it, and the partition model asks 109.5 ps of hold at rx_rst_n at SS. Without
+# this repair shift missed hold at every reset pin in sign-off run 47, by up to 102.8 ps at rx_rst_n1.
+# core_rst_n and cfg_rst_n start 40 ps and 20 ps early, since flat timing of run 46 read hold at the
+# top's core_rst_n synchronizer 11.8 ps worse than sign-off did with the partition model.
+set eco_reset_hold [dict create \
+  core_rst_n {{*}[at_mean_arrival core_clk] -min -40} \
+  cfg_rst_n {{*}[at_mean_arrival cfg_clk] -min -20}]
+for {set port 0} {$port < 4} {incr port} {
+  dict set eco_reset_hold rx_rst_n$port [list -clock rx_clk$port -min -10]
+}
+
 # Final threshold swap
 # Swap setup paths up to 10 ps of slack, since flat timing of run 43 read the paths from the
 # partitions' write queues into the bank SRAMs 6.6 ps worse at SS than the top did with the
 # partition model, which the final swap had taken to +0.1 ps.
 set swap_setup_target 10
+# Slow hold paths up to 3 ps of slack, since sign-off run 47 read func hold at FF 0.7 ps lower than
+# the final swap, which had left it at +0.1 ps
+set swap_hold_target 3
