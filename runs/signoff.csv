@@ -15,17 +15,17 @@ rx_port,synth_cells,11870
 rx_port,timed_endpoints,22903
 rx_port,wire_length_um,108976
 sgu_top,bench_syndrome_interval_cycles,1.896
-sgu_top,cell_area_um2,6789.73
+sgu_top,cell_area_um2,6792.87
 sgu_top,core_area_um2,59009.1
 sgu_top,die_area_um2,60085.2
 sgu_top,die_aspect_ratio,1.50027
 sgu_top,excepted_endpoints,292
 sgu_top,exceptions,7
-sgu_top,hold_slack_ns,-0.102749
+sgu_top,hold_slack_ns,0.002741
 sgu_top,max_delays_ns,1
 sgu_top,period_ns,1
-sgu_top,power_mw,93.6277
-sgu_top,setup_slack_ns,0.0116
+sgu_top,power_mw,93.6297
+sgu_top,setup_slack_ns,0.011482
 sgu_top,synth_cells,38085
 sgu_top,timed_endpoints,30326
-sgu_top,wire_length_um,644219
+sgu_top,wire_length_um,644354
