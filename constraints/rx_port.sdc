@@ -55,17 +55,18 @@ set_output_delay {*}$core -max 500 [get_ports {wq_req[*] ev_*}]
 
 # Scan chains
 # Chain 0 runs on core_clk and chain 1 on rx_clk. In shift each side of a chain port has 4 ns of
-# the 10 ns period. Chain 1 starts on the falling-edge flops, so its input counts from
-# the falling edge.
+# the 10 ns period. Count the chain 1 input from the falling edge, because the chain starts on
+# the falling-edge flops.
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
   set scan_budget 500
 }
 
-# A scan input may arrive 50 ps before the mean clock arrival. The hierarchy's core_clk skew of up
-# to 100 ps can clock the top's launching flop that much before the partition's, less about 50 ps
-# of clock-to-output and wire, and at the top an rx chain starts straight from its port.
+# Let a scan input arrive 50 ps before the mean clock arrival
+# The core_clk skew of up to 100 ps through the hierarchy can clock the launching flop of the top
+# that much before the flops of the partition, less about 50 ps of clock-to-output and wire. At
+# the top an rx chain starts straight from its port.
 set scan_hold_budget -50
 set_input_delay {*}$core -min $scan_hold_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[0]}]

@@ -108,17 +108,18 @@ foreach {chain clock} $scan_clocks {
   set_output_delay {*}$outside -max $scan_out_budget [get_ports "scan_out\[$chain\]"]
 }
 
-# Resets assert asynchronously and may fall at any time. In func each is timed from its port on
-# the clock of its synchronizer, counted from the clock's pin, and bounded to one period, which
-# leaves the synchronizer to absorb the arrival time. Its hold check is dropped: the first stage of
-# a synchronizer takes an input of no timing relation to its clock, and its second stage is the
+# Resets
+# Resets assert asynchronously and may fall at any time. In func each reset is timed from its port
+# on the clock of its synchronizer, counted from the clock pin, and bounded to one period. The
+# synchronizer absorbs the arrival time. The hold check is dropped, because the first stage of a
+# synchronizer takes an input with no timing relation to its clock, and the second stage is the
 # only load of that stage (reset_sync, checked by the crossings check of sign-off). Counted from
 # the mean clock arrival, the bound lost the insertion of the whole tree in flat timing of both
-# levels, where the partition model credits the partition's own insertion: run 43 missed by
+# levels, where the partition model credits the insertion inside the partition. Run 43 missed by
 # 11.2 ps there at the u_port3 synchronizer, on a path of about 450 ps.
-# In shift the synchronizers are bypassed and each reset pin reaches the registers' reset logic
-# directly, so it is timed as a scan input from the mean clock arrival, with 4 ns of the period
-# outside, and keeps its hold check.
+# In shift the synchronizers are bypassed and each reset pin reaches the reset logic of the
+# registers directly. It is therefore timed as a scan input from the mean clock arrival, with 4 ns
+# of the period outside, and keeps its hold check.
 set resets {core_rst_n core_clk cfg_rst_n cfg_clk rx_rst_n0 rx_clk0 rx_rst_n1 rx_clk1 rx_rst_n2 rx_clk2 rx_rst_n3 rx_clk3}
 foreach {reset clock} $resets {
   if {$mode eq "shift"} {
@@ -135,9 +136,9 @@ if {$mode ne "shift"} {
 }
 
 # core_clk and cfg_clk are asynchronous. The request and acknowledge of the register port cross
-# through synchronizers, and its address and data are held by the handshake while they are sampled. Bound
-# each crossing to one core period and drop its hold check. The rx_clk crossings lie inside the
-# partitions.
+# through synchronizers, and its address and data are held by the handshake while they are
+# sampled. Bound each crossing to one core period and drop its hold check. The rx_clk crossings
+# lie inside the partitions.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set failures {}
 
-# Every endpoint is constrained
+# Check that each endpoint is constrained
 check_setup -verbose > $out/ci_check_setup.rpt
 set report [open $out/ci_check_setup.rpt]
 set findings [string trim [read $report]]
@@ -16,7 +16,7 @@ if {$findings ne ""} {
   lappend failures "check_setup reports unconstrained or unclocked objects"
 }
 
-# Every macro is placed, inside the core and clear of the others
+# Check that each macro is placed, inside the core and clear of the others
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 puts "CI [llength $macros] macros checked"
 
-# Every supply pin is on a supply net, and each supply net is one connected grid. The cells are
-# not legal yet, so the grid is checked without them.
+# Check that each supply pin is on a supply net and each supply net is one connected grid. The
+# grid is checked without the cells, because they are not legal yet.
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

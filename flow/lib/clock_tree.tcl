@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on M5, where the tree is routed. The platform's figure is over twice its
-# resistance and would overbuild the tree.
+# Estimate clock wires on M5, where the tree is routed. The figure of the platform is over twice
+# its resistance and would overbuild the tree.
 set_wire_rc -clock -layer M5
 
 # Hand-built clock structure of the level, and the nets left to the tree tool

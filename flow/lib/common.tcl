@@ -3,16 +3,17 @@
 source flow/lib/platform.tcl
 set level $::env(LEVEL)
 set out $::env(OUT)
-# Read the level's settings in stage order. Each stage's stamp hashes the files up to its own, so
-# a routing setting reruns routing alone.
+# Read the settings of the level in stage order. The stamp of each stage hashes the files up to
+# that stage, and a routing setting therefore reruns routing alone.
 source flow/$level/setup.tcl
 source flow/$level/setup_place.tcl
 source flow/$level/setup_route.tcl
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
-# The kit's RVT SIMPLE library at FF gives XOR, XNOR and HA cells other arcs than at SS (STA-1111).
-# Mapping never uses those cells in RVT, so the warning is silenced to keep SDC warnings visible.
+# The kit's RVT SIMPLE library at FF gives XOR, XNOR and HA cells other arcs than at SS
+# (STA-1111). Silence the warning to keep SDC warnings visible, because mapping does not use
+# those cells in RVT.
 suppress_message STA 1111
 
 # The SRAMs have a typical view only, read once for both corners. The second read of the same

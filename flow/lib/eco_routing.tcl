@@ -26,9 +26,9 @@ proc marker_count {report} {
   return [llength [regexp -all -inline -line {^\s*violation type:} $text]]
 }
 
-# Hold a routed net as fixed special wiring, with its own wire detached. The detailed router
-# routes every regular net again from its guides and deletes the wires of special nets, so the
-# wire is kept off the net until the router is done.
+# Hold a routed net as fixed special wiring, with its wire detached
+# The wire is kept off the net until the router is done, because the detailed router routes all
+# regular nets again from their guides and deletes the wires of special nets.
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -65,11 +65,10 @@ proc release_net {net wire} {
   $wire attach $net
 }
 
-# Route the named nets again while every other routed net is held, so that the global router
-# gives guides to these nets alone and the detailed router works only where they run. Without the
-# hold the detailed router retraced the whole partition and raised 773 new markers in its first
-# iteration (first ECO trial). router_options go to the detailed router. Returns the nets at the
-# markers left in the report.
+# Reroute the named nets with all other routed nets held, and return the nets at markers left
+# The hold lets the global router give guides to these nets alone, and the detailed router (with
+# router_options) then works only where they run. Without it the detailed router retraced the
+# whole partition and raised 773 new markers in its first iteration (first ECO trial).
 proc reroute_nets {nets report tag router_options} {
   set block [ord::get_db_block]
   set held {}

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # Drop the cell padding, since the fillers close the gaps that it kept for the router
 set_placement_padding -global -right 0
 
-# Fill the rows and connect the supplies of the fillers and of every cell held as dont-touch,
-# since global_connect passes over held cells
+# Fill the rows and connect the supplies of the fillers and of all cells held as dont-touch,
+# because global_connect passes over held cells
 filler_placement $fill_cells
 set held_cells [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : ""}}] {}]
 foreach inst $held_cells {
@@ -21,10 +21,10 @@ foreach inst $held_cells {
 }
 check_placement -verbose
 
-# Rename the cells that share a name with a net, since Verilog and SPEF keep both in one namespace,
-# and the cells whose names end in a bracketed index, such as the top's lane buffers, since a SPEF
-# reader takes such a name for a bit of a cell array and leaves its pins without parasitics (128
-# lane nets in the first sign-off run on run 36's top)
+# Rename cells that share a name with a net or end in a bracketed index
+# Verilog and SPEF keep cells and nets in one namespace. A SPEF reader takes a bracketed name
+# (the lane buffers of the top) for a bit of a cell array and leaves its pins without
+# parasitics, which lost 128 lane nets in the first sign-off run on the top of run 36.
 foreach inst [$block getInsts] {
   if {[$block findNet [$inst getName]] ne "NULL"} {
     $inst rename "[$inst getName]_cell"

@@ -8,8 +8,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 report_stage swap_start
 
-# Return the SLVT master of a cell, or nothing. The three flavours share footprints and pins, so a
-# swap leaves the placement and the routing as they are.
+# Return the SLVT master of a cell, or nothing
+# Because the three flavors share footprints and pins, a swap leaves the placement and the routing
+# as they are.
 proc slvt_master {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL slvt]} {
@@ -40,8 +41,8 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
-# Swap the cells of every setup path under the level's target slack, worst first, until none is
-# left under it or nothing is left to swap
+# Swap the cells of each setup path under the target slack of the level, worst first, until none
+# is left under it or nothing is left to swap
 set target [expr {[info exists swap_setup_target] ? $swap_setup_target : 0}]
 set swapped 0
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -85,13 +86,13 @@ foreach line [split $slew_report \n] {
 puts "SWAP slew drivers swapped $drivers"
 puts "SWAP cells swapped [expr {$swapped + $drivers}]"
 
-# Slow the cells of hold paths under the level's target slack by one threshold step, SLVT to LVT or
-# LVT to RVT, where the setup slack at the cell's output keeps hold_swap_setup_guard. The flavours share footprints and
-# pins, so the routing stays as it is. The launching register counts too, since on a scan path
-# from one register's output to the next one's scan input it is the only cell (8 of the top's 13
-# hold misses in sign-off run 39). Each pass asks less setup slack of a cell, since fewer cells
-# remain to swap, and a pass that leaves setup failing is undone and ends the swap. One pass at a
-# 15 ps guard swapped enough cells at once to take setup to -17.3 ps on run 36's top.
+# Slow hold paths by one threshold step
+# Each cell of a hold path under the target slack goes from SLVT to LVT or from LVT to RVT where
+# the setup slack at its output keeps hold_swap_setup_guard. The launching register counts too,
+# because it is the only cell on a path from one scan flop to the next (8 of 13 hold misses of
+# the top in sign-off run 39). The guard falls from pass to pass (25, 20, 15 and 10 ps), and a pass
+# that leaves setup failing is undone and ends the swap. A single pass at a 15 ps guard took setup
+# of the top of run 36 to -17.3 ps.
 set hold_swap_setup_guards {25.0 20.0 15.0 10.0}
 proc slower_master {inst} {
   set name [[$inst getMaster] getName]
@@ -121,9 +122,9 @@ for {set pass 1} {$pass <= [llength $hold_swap_setup_guards]} {incr pass} {
   if {![llength $paths]} {
     break
   }
-  # Take the paths' output pins before any other timing query, which leaves the path objects
-  # stale, then choose the cells. The setup guard is read before the pass; a pass that takes setup
-  # below zero is undone.
+  # Collect the output pins of the paths before any other timing query, which leaves the path
+  # objects stale. The setup guard is read before the pass, and a pass that takes setup below
+  # zero is undone.
   set pins {}
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -170,8 +171,8 @@ if {[file exists flow/$level/lanes.tcl]} {
   report_lanes final
 }
 
-# Save the database with its DEF and netlist. The wires are unchanged, so the SPEF of the fill
-# stage still holds.
+# Save the database with its DEF and netlist
+# The SPEF of the fill stage still holds, because the wires are unchanged.
 write_db $out/8_final.odb
 write_def $out/8_final.def
 write_verilog $out/8_final.v

@@ -92,7 +92,7 @@ proc stitch_scan_chains {order} {
     dict lappend chains $domain [list [expr {$edge eq "L" ? 0 : 1}] $key $inst]
   }
 
-  # Order the leaves by the centre of their flops
+  # Order the leaves by the center of their flops
   if {$order eq "leaf"} {
     set leaf_keys [dict create]
     dict for {leaf points} $leaves {

@@ -21,7 +21,7 @@ proc cell_libs {corner {thresholds {L R SL}}} {
   return $files
 }
 
-# Mapping uses LVT. RVT comes in only through the wrappers' own cells, and SLVT only through
+# Mapping uses LVT. RVT comes in only through the cells of the wrappers, and SLVT only through
 # repair, which must keep it under 35% of the cells.
 set map_libs [cell_libs SS L]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

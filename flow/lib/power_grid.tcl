@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 read_db $out/2_floorplan.odb
 
-# Connect every supply pin
+# Connect all supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -44,7 +44,7 @@ if {[info exists grid_macros]} {
 
 pdngen
 
-# Check that every supply pin reaches the grid
+# Check that each supply pin reaches the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
 

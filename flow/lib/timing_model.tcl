@@ -7,7 +7,7 @@ source flow/$level/setup.tcl
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
-# Load one corner alone, since with several loaded every model gets the slow clock-to-output
+# Load one corner alone, because with several loaded all models get the slow clock-to-output
 set library [string toupper $::env(VIEW_CORNER)]
 set corner [dict get {SS slow TT typical FF fast} $library]
 foreach file [concat [cell_libs $library] [dict get $macro_views $corner]] {
@@ -16,7 +16,7 @@ foreach file [concat [cell_libs $library] [dict get $macro_views $corner]] {
 read_db $out/8_final.odb
 
 # Read the constraints without the port drivers, which the model would otherwise count into
-# every arc
+# each arc
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1

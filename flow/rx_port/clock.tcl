@@ -59,10 +59,11 @@ proc place_spine_cell {name master_name input_net output_net x y} {
   return $inst
 }
 
-# Root buffer and delay stages at the pin. The tree tool takes the first stage's input as one of
-# its sinks, so the spine starts at the end of the tree's first branch. Three BUFx2 stages then
-# bring the capture flops level with the rest of the domain (210 to 229 ps against 207 to 241 ps
-# at SS), and the delay lines are sized to that insertion.
+# Place the root buffer and delay stages at the pin
+# The spine starts at the end of the first branch of the tree, because the tree tool takes the
+# input of the first stage as one of its sinks. Three BUFx2 stages then bring the capture flops
+# level with the rest of the domain (210 to 229 ps against 207 to 241 ps at SS), and the delay
+# lines are sized to that insertion.
 set spine_delay_stages 3
 set root_net [$clock_pin getNet]
 set trunk [odb::dbNet_create $block rx_spine_trunk]
@@ -108,7 +109,7 @@ foreach net $spine_nets {
   $net setDoNotTouch 1
 }
 
-# Collect each clock port's net and every clock gate's output below it. The spine's own nets are
+# Collect the net of each clock port and the clock gate outputs below it. The spine nets are
 # left out because the tree tool would buffer them again.
 set clock_nets {}
 foreach port {rx_clk core_clk} {

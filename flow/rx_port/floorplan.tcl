@@ -46,8 +46,8 @@ set_io_pin_constraint -region right:* -pin_names [get_ports {wq_* ev_* core_rst_
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.288
 
-# Place and fix each lane's delay line and capture flops in the rows next to its pin, so that
-# every lane sees the same wiring
+# Place and fix the delay line and capture flops of each lane in the rows next to its pin, so
+# that each lane sees the same wiring
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set rows [dict create]
@@ -130,9 +130,9 @@ dict for {name domains} $members {
   }
 }
 
-# Add the FIFO's read multiplexer, the logic between the storage flops and the next flops. Left
-# to the core_clk side, it drew all 1,312 storage outputs across the region's edge, and one
-# global-routing edge there took 2,606 wires (GRT-0229).
+# Add the read multiplexer of the FIFO, the logic between the storage flops and the next flops.
+# Left to the core_clk side, it drew all 1,312 storage outputs across the edge of the region, and
+# one global-routing edge there took 2,606 wires (GRT-0229).
 set frontier {}
 foreach inst [$block getInsts] {
   if {[string match u_fifo_storage.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
@@ -170,7 +170,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the region to the domain's share of the cell area, so that both domains are placed at the
+# Size the region to the rx_clk share of the cell area, so that both domains are placed at the
 # same density. A region of a fixed third left its corners empty and packed the core_clk domain
 # to about 75% after the tree, which global routing could not clear.
 set region_width [expr {[$core_box dx] * $rx_area / $cell_area}]

@@ -9,8 +9,8 @@ set line_masters {
   HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
 }
 
-# Return the worst check at a capture flop's D as the timer's report. The report goes through a
-# file, because this build of the timer writes it past a string redirect.
+# Return the timer report of the worst check at the D pin of a capture flop. The report goes
+# through a file, because this build of the timer writes it past a string redirect.
 proc worst_check {flop delay corner} {
   set file $::out/lane_check.rpt
   report_checks -to [get_pins [$flop getName]/D] -path_delay $delay -corner $corner -format full > $file
@@ -20,8 +20,8 @@ proc worst_check {flop delay corner} {
   return $text
 }
 
-# Turn OCV off or on again. Every change retimes the whole design, so callers switch it once
-# around a loop.
+# Turn OCV off or on again. Callers switch it once around a loop, because each change retimes
+# the whole design.
 proc lane_derates {on} {
   set_timing_derate -early [expr {$on ? 0.95 : 1.0}]
   set_timing_derate -late [expr {$on ? 1.05 : 1.0}]
@@ -37,13 +37,13 @@ proc lane_figure {flop corner} {
   return [expr {$data_arrival - $port_arrival - $clock_delay}]
 }
 
-# Return the slack of the worst check at a capture flop's D in ps
+# Return the slack of the worst check at the D pin of a capture flop in ps
 proc lane_slack {flop delay corner} {
   regexp -line {^\s*(\S+)\s+slack} [worst_check $flop $delay $corner] -> slack
   return $slack
 }
 
-# Return a capture flop's delay line cells from the lane pin onward
+# Return the delay line cells of a capture flop from the lane pin onward
 proc delay_line {flop} {
   set line {}
   set net [[$flop findITerm D] getNet]
@@ -73,7 +73,8 @@ proc lane_capture_flops {} {
   return $flops
 }
 
-# Print each capture flop's figure and slacks at both corners, the spine's insertion and the spread
+# Print the figure and slacks of each capture flop at both corners, the spine insertion and the
+# spread
 proc report_lanes {stage} {
   set flops [lmap entry [lsort -dictionary -index 0 [lmap flop $::capture_flops {list [$flop getName] $flop}]] {lindex $entry 1}]
   set figures {slow {} fast {}}

@@ -25,9 +25,9 @@ set max_layer M5
 set min_clock_layer M4
 
 # Power grid
-# The M5 straps are the supply pins, and an M4 and M5 ring in the core margin joins them. M4
-# straps across the rows would cut every rail within about 0.6 um of them off from M5
-# (PDN-0179), so M4 carries only the ring.
+# The M5 straps are the supply pins, and an M4 and M5 ring in the core margin joins them. Keep
+# M4 to the ring, because M4 straps across the rows would cut each rail within about 0.6 um of
+# them off from M5 (PDN-0179).
 set grid_pin_layer M5
 set grid_ring {layers {M4 M5} widths {0.12 0.12} spacings {0.072 0.072} core_offset 0.084}
 set grid_straps {M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}}

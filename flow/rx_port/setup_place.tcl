@@ -1,10 +1,10 @@
 # rx_port placement and clock tree settings
 
 # Global placement
-# The cells fill 57.5% of the core before the tree. A target density of 0.72 packed them into the
-# middle of the core and left empty bands along the north and south edges, and the detailed router
-# then needed 38 minutes for its first iteration (run 15). Just above the cells' share, the
-# placer spreads them over the whole core.
+# Set the density just above the cell share, to spread the cells over the whole core
+# The cells fill 57.5% of the core before the tree. A density of 0.72 packed them into the middle
+# of the core and left empty bands along the north and south edges, and the detailed router then
+# needed 38 minutes for its first iteration (run 15).
 set place_density 0.65
 set unbuffered_ports {rx_data[*] rx_frame}
 
@@ -28,7 +28,7 @@ set setup_margin 5
 set hold_margin 5
 
 # Hold repair may use the kit's delay cells, which the platform keeps from mapping. The scan
-# paths between neighbouring flops need about 2,800 buffers at both corners, over the tool's
+# paths between neighboring flops need about 2,800 buffers at both corners, over the tool's
 # default share of 20%.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40

@@ -1,9 +1,10 @@
 # rx_port routing, fill and final settings
 
 # Global routing
-# Capacity kept back from the global router on each layer. M2 and M3 carry the access to every
-# cell pin, which the global router does not count, so a flat 15% promised the detailed router
-# more than it found there (2,383 markers after two iterations, run 15), while M5 stayed 9% used.
+# Keep capacity back from the global router on each layer
+# Because the global router does not count the access to cell pins on M2 and M3, a flat 15%
+# promised the detailed router more than it found there (2,383 markers after two iterations,
+# run 15), while M5 stayed 9% used.
 set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15}
 set route_slack_floor -20
 
@@ -14,8 +15,8 @@ set route_slack_floor -20
 set route_end_iteration 6
 set eco_rounds 3
 
-# Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
-# with its own (DPL-0050)
+# Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each
+# flavor with the same flavor (DPL-0050)
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

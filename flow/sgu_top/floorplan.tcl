@@ -53,8 +53,9 @@ proc on_rows {um} {
 }
 # Place a macro with its origin rounded up onto the M4 and M5 tracks
 # Because partitions and SRAMs take their tracks from the platform with the same offset, a macro
-# whose origin lies on the pitch has its pins on the top tracks. Off them, the detailed router found no access to the
-# partitions' core_clk pins (DRT-0073, run 14) and no path to some SRAM pins (DRT-0255, run 16).
+# whose origin lies on the pitch has its pins on the top tracks. Off them, the detailed router
+# found no access to the core_clk pins of the partitions (DRT-0073, run 14) and no path to some
+# SRAM pins (DRT-0255, run 16).
 set track_pitch [[[$db getTech] findLayer M4] getPitch]
 proc on_tracks {value} {
   return [expr {(($value + $::track_pitch - 1) / $::track_pitch) * $::track_pitch}]
@@ -88,7 +89,7 @@ for {set i 1} {$i < 4} {incr i} {
     [expr {($x + $partition_width) / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 
-# Bank block beyond the write channel, centred on the partition column. The west column faces
+# Bank block beyond the write channel, centered on the partition column. The west column faces
 # its pins west to the write channel (R0), the east column east to the read region (MY).
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [$bank_master getWidth]

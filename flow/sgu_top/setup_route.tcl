@@ -12,8 +12,9 @@ set route_slack_floor -20
 # and the ECO stage reroutes the nets at the markers that remain.
 set route_end_iteration 6
 set eco_rounds 3
-# Fillers and decaps of every threshold flavour, since the legalizer fills each flavour's implant
-# with its own (DPL-0050)
+
+# Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each
+# flavor with the same flavor (DPL-0050)
 set fill_cells {}
 foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

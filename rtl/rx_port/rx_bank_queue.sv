@@ -20,7 +20,7 @@ module rx_bank_queue #(
   logic [3:0]       count_up;
   logic [3:0]       count_down;
 
-  // Entries, each behind its own clock gate
+  // Entries, each behind a separate clock gate
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clk;
     logic [36:0] data;

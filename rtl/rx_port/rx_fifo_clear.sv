@@ -13,8 +13,8 @@ module rx_fifo_clear (
 );
 
   // The lanes open about 24 cycles after a reset pin rises. The count starts
-  // at the synchronized release, and a core reset is seen here about five
-  // cycles later than a receive reset, so it starts further on.
+  // at the synchronized release, and further on after a core reset, because a
+  // core reset is seen here about five cycles later than a receive reset.
   localparam logic [4:0] WINDOW_OPEN = 5'd21;
   localparam logic [4:0] WINDOW_CORE_START = 5'd2;
   localparam logic [1:0] CLEAR_CYCLES = 2'd2;

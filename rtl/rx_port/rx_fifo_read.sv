@@ -31,7 +31,7 @@ module rx_fifo_read (
     );
   end
 
-  // Pop into an empty output register, so at most every second cycle
+  // Pop only into an empty output register, at most every second cycle
   assign empty = publish_sync == read_gray;
   assign pop = core_run & ~empty & ~out_valid;
   assign read_next = read_pointer + 6'd1;

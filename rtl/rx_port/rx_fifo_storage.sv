@@ -10,7 +10,7 @@ module rx_fifo_storage (
 
   logic [40:0] entry [32];
 
-  // Entries, each behind its own clock gate
+  // Entries, each behind a separate clock gate
   for (genvar i = 0; i < 32; i++) begin : g_entry
     logic        entry_clk;
     logic [40:0] data;

@@ -107,7 +107,7 @@ module rx_fifo_write (
   assert property (@(posedge rx_clk) disable iff (!rx_reset_n)
     $past(fifo_clear) || $onehot0(publish_gray ^ $past(publish_gray)));
 
-  // A push never overwrites an unread entry
+  // Check that no push overwrites an unread entry
   assert property (@(posedge rx_clk) disable iff (!publish_enable)
     !record_valid || (used < 6'd32));
 

@@ -35,7 +35,7 @@ module rx_queues #(
     );
   end
 
-  // The grant comes unregistered from the top, so it meets only this AND-OR
+  // Keep the grant to this AND-OR alone, because it comes unregistered from the top
   always_comb begin
     granted_data = '0;
     granted_bank = '0;

@@ -24,7 +24,7 @@ module completion_state (
   logic [31:0][7:0]        release_hot;
   logic [31:0][11:0]       arriving;
 
-  // Decode each bank's write address
+  // Decode the write address of each bank
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       slot_hot[b] = 8'b1 << record_slot[b];
@@ -32,15 +32,15 @@ module completion_state (
     end
   end
 
-  // Set bits only for records of the slot's round, and never in a slot that opens now
+  // Set bits only for records of the slot round, and not in a slot that opens now
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       slot_set[b] = record_slot_match[b] & ~slot_opening;
     end
   end
 
-  // Take the clock enables from the allocator's select flops, since the partition's record
-  // arrives too late to set up the clock gates
+  // Take the clock enables from the select flops of the allocator, because the record of the
+  // partition arrives too late to set up the clock gates
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       bank_written[b] = bank_select[b] != 4'd0;
@@ -81,7 +81,7 @@ module completion_state (
     end
   end
 
-  // Look up each record's bank bit, by slot row and then across slots
+  // Look up the bank bit of each record, by slot row and then across slots
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       for (int s = 0; s < 8; s++) begin
@@ -91,9 +91,9 @@ module completion_state (
     end
   end
 
-  // Select each patch's oldest pending round and add the blocks arriving in this write slot.
-  // The tag compare is left out to keep this path short, so a stale record can make a patch
-  // look complete. The scheduler confirms every pick against the masks in the read slot.
+  // Select the oldest pending round of each patch and add the blocks arriving in this write slot
+  // The tag compare is left out to keep this path short, and a stale record can then make a
+  // patch look complete. The scheduler confirms each pick against the masks in the read slot.
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       release_hot[p] = 8'b1 << release_slot[p];

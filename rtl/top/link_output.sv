@@ -98,7 +98,7 @@ module link_output (
 
   assign room = credit > 3'(reserve);
 
-  // Check that the skid buffer never overflows and that no pick comes without a credit
+  // Check that the skid buffer does not overflow and that no pick comes without a credit
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !refill && skid_count == 2'd3));
   assert property (@(posedge clk) disable iff (!rst_n) !(reserve && credit == 3'd0));
 

@@ -109,7 +109,7 @@ module round_scheduler (
     end
   end
 
-  // Open rounds only at the end of a write slot, so that an open never meets a pick.
+  // Open rounds only at the end of a write slot, to keep opens apart from picks
   // A strobe sampled in a read slot waits one cycle.
   assign open_now = write_slot && (strobe_sampled || strobe_held) && !closing;
   assign open_slot = round_next[2:0];
@@ -142,7 +142,7 @@ module round_scheduler (
     end
   end
 
-  // Close every slot, one per write slot, after a ROUND_NEXT write
+  // Close all slots, one per write slot, after a ROUND_NEXT write
   assign close_step = write_slot && closing;
   assign close_last = close_step && close_slot == 3'd7;
 
@@ -186,7 +186,7 @@ module round_scheduler (
       slot_previous[s] <= round_next[6:0] - 7'd1;
     end
 
-    // Count down, and flag the timeout in a register of its own to keep it off the pick path
+    // Count down, and flag the timeout in a separate register to keep it off the pick path
     always_ff @(posedge clk) begin
       if (slot_opening[s]) begin
         slot_timer[s] <= timeout;
@@ -215,7 +215,7 @@ module round_scheduler (
     lost_row <= pending[clear_slot];
   end
 
-  // Set every patch pending at open, and clear it at release or close
+  // Set all patches pending at open, and clear each at release or close
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       for (int p = 0; p < 32; p++) begin
@@ -228,7 +228,7 @@ module round_scheduler (
     end
   end
 
-  // Look up each patch's oldest pending round
+  // Look up the oldest pending round of each patch
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       release_hot[p] = 8'b1 << release_slot[p];
@@ -359,11 +359,11 @@ module round_scheduler (
     pick_first <= (grant & previous_valid) == 32'd0;
   end
 
-  // The slot's round stays until the end of the following write slot, so it is read one cycle late
+  // Read the slot round one cycle late, because it stays until the end of the following write slot
   assign pick_round = slot_round[pick_slot_held];
   assign pick_previous = slot_previous[pick_slot_held];
 
-  // Check that a patch released in one read slot is never ready for the next
+  // Check that a patch released in one read slot is not ready for the next
   assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && pick_valid && ready[pick_patch]));
 
 endmodule

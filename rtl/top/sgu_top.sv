@@ -133,7 +133,7 @@ module sgu_top (
   assign rx_data = {rx_data3, rx_data2, rx_data1, rx_data0};
   assign rx_frame = {rx_frame3, rx_frame2, rx_frame1, rx_frame0};
 
-  // Place the receive ports. Each synchronizes its own resets.
+  // Place the receive ports. Each synchronizes its resets.
   rx_port u_port0 (
     .rx_clk          (rx_clk[0]),
     .rx_rst_n        (rx_rst_n[0]),
@@ -222,7 +222,7 @@ module sgu_top (
     .scan_out        (port_scan_out[3])
   );
 
-  // Tie the top's own chains until scan insertion
+  // Tie the chains of the top until scan insertion
   assign scan_out = {port_scan_out, 2'b00};
 
   // Allocate the banks of the next write slot
@@ -411,7 +411,7 @@ module sgu_top (
     .count            (counter)
   );
 
-  // Check that every crossbar select meets the record it expects
+  // Check that each crossbar select meets the record it expects
   for (genvar b = 0; b < 12; b++) begin : g_select_check
     for (genvar q = 0; q < 4; q++) begin : g_port
       assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !bank_select[b][q] || (wq_valid[q] && wq_bank[q] == 4'(b)));

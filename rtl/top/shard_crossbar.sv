@@ -36,8 +36,8 @@ module shard_crossbar (
     return bits & ~above;
   endfunction
 
-  // Order each tile's three banks. The table register only ever holds a table with
-  // exactly three banks a tile, so the middle bank is whatever is left.
+  // Order the three banks of each tile. The middle bank is whatever is left, because
+  // the table register only holds tables with three banks a tile.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int b = 0; b < 12; b++) begin
@@ -51,7 +51,7 @@ module shard_crossbar (
     end
   end
 
-  // Register the selects, so that every syndrome passes under one whole table.
+  // Register the selects, so that each syndrome passes under one whole table.
   // Slot k can only hold banks k to k + 9.
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin

@@ -94,7 +94,7 @@ module write_allocator (
     end
   end
 
-  // Check that a request is never granted in the cycle its previous grant is being taken
+  // Check that a request is not granted in the cycle its previous grant is being taken
   for (genvar q = 0; q < 4; q++) begin : g_port_check
     assert property (@(posedge clk) disable iff (!rst_n) (accept[q] & grant[q] & {12{write_slot}}) == 12'd0);
     assert property (@(posedge clk) disable iff (!rst_n) (grant[q] & (grant[q] - 12'd1)) == 12'd0);

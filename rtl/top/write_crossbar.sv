@@ -22,7 +22,7 @@ module write_crossbar (
   logic [3:0]       port_match;
   logic [3:0]       port_pending;
 
-  // Compare each port's tag with the round held in its slot
+  // Compare the tag of each port with the round held in its slot
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       port_slot_hot[q] = 8'b1 << record[q][31:29];
@@ -45,7 +45,7 @@ module write_crossbar (
     end
   end
 
-  // Select each bank's record from its granted port
+  // Select the record of each bank from its granted port
   always_comb begin
     for (int b = 0; b < 12; b++) begin
       record_valid[b] = |(bank_select[b] & record_ready);
