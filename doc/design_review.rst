@@ -3,7 +3,7 @@ Design review
 
 Each finding below was shown with a concrete failing case, worked through the
 plan step by step. R1 to R16 come from the review of the plan, S1 to S6
-from a second review of the design, and P1 to P7 from the closure of the
+from a second review of the design, and P1 to P8 from the closure of the
 layout, where sign-off or the project checks showed them. All fixes are part of :doc:`plan` and
 :doc:`interface`.
 
@@ -242,3 +242,14 @@ layout, where sign-off or the project checks showed them. All fixes are part of 
        at the first synchronizer stage is dropped, since the reset may fall
        at any time.
      - flat timing, sign-off crossings check
+   * - P8
+     - With the hold check of the resets dropped in ``func``, no delay went
+       in front of the reset pins, because the flow repairs ``func`` alone.
+       ``shift`` bypasses the synchronizers and still times that hold, and
+       the partition model asks 109.5 ps at ``rx_rst_n``. Sign-off run 47
+       missed by 102.8 ps at SS.
+     - serious
+     - The timing ECO of the top restores the hold check of each reset and
+       times it as ``shift`` does, with the arrival 10 to 40 ps early.
+       Sign-off run 50 meets it with 15.0 ps at FF.
+     - sign-off slack in ``shift``, flat timing

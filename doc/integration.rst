@@ -16,14 +16,15 @@ so.
 Status
 ------
 
-The block is not signed off. The partition signs off (sign-off run 46p and
-release run 47r). The top of run 46 (commits 2ec2619 and 44f7974) is routed
-with no marker, LVS clean and within the electrical rules, meets setup with
-+11.6 ps and misses hold in ``shift`` at the reset pins of the partitions by
-102.8 ps at SS, and hold in ``func`` at FF by 0.6 ps (sign-off run 47). Each
-open item is listed in ``signoff/pending`` with its figure and the run that
-measured it. The hand-off views of this section come from run 46, with the
-partition of run 36, whose stages that run kept.
+The block is not signed off. The partition signs off (sign-off run 49p and
+release run 51r). The top of run 49 (commit 1be394d) is LVS clean and within
+the electrical rules, and meets setup with +11.5 ps and hold with +2.7 ps in
+both modes (sign-off run 50). It misses the routing check by two
+corner-spacing markers and the DRC deck by one marker at the same place, on
+a net that the routing ECO rerouted. Each open item is listed in
+``signoff/pending`` with its figure and the run that measured it. The
+hand-off views of this section come from run 49, with the partition of run
+36, whose stages that run kept.
 
 Pins
 ----
@@ -86,7 +87,7 @@ You deliver it together with its lanes and do not balance it against the
 insertion inside. The Liberty models count the insertion in their arcs from
 the clock pins, and a chip timed on them sees it directly.
 
-The table gives the figures of ``make clock-hierarchy`` on run 46 with its
+The table gives the figures of ``make clock-hierarchy`` on run 49 with its
 SPEF. All of them are estimates.
 
 .. list-table::
@@ -97,18 +98,18 @@ SPEF. All of them are estimates.
      - Insertion at FF, mean (range), ps
      - Skew SS / FF, ps
    * - ``core_clk``, the 6,798 flops of the top (reference of the port budgets)
-     - 509.7 (486.2 to 536.9)
-     - 331.2 (314.6 to 353.1)
-     - 50.7 / 38.5
+     - 509.8 (486.8 to 536.2)
+     - 331.3 (314.0 to 352.7)
+     - 49.5 / 38.7
    * - ``core_clk``, all 22,778 sinks through the hierarchy, the 16 SRAM
        clock pins included
-     - 505.6 (468.8 to 536.9)
-     - 332.3 (308.5 to 353.1)
-     - 68.1 / 44.6
+     - 505.6 (468.6 to 536.2)
+     - 332.3 (308.3 to 352.7)
+     - 67.6 / 44.4
    * - ``cfg_clk``, 71 flops
-     - 136.0 (134.0 to 138.8)
-     - 79.1 (78.0 to 79.9)
-     - 4.8 / 1.9
+     - 135.9 (133.8 to 138.8)
+     - 78.9 (78.0 to 79.7)
+     - 5.0 / 1.7
    * - ``rx_clk0``, 1,643 flops of its port (the other ports within 0.1 ps)
      - 203.6 (190.1 to 220.2)
      - 117.8 (108.5 to 131.3)
@@ -116,8 +117,8 @@ SPEF. All of them are estimates.
 
 The specification limits ``core_clk`` to 600 ps of insertion and 100 ps of
 skew through the hierarchy, and ``rx_clk`` to 350 ps and 80 ps. All are met.
-The partition flops lie between 468.8 and 527.8 ps at SS, the SRAM clock
-pins between 483.6 and 519.2 ps.
+The partition flops lie between 468.6 and 527.9 ps at SS, the SRAM clock
+pins between 483.7 and 519.9 ps.
 
 Port budgets
 ------------
@@ -267,12 +268,12 @@ of the top and 1% in a partition, because the drops of the levels add. Your
 grid must leave the whole 3% to the block. Count the drop of your grid up to
 the feed points outside that 3%.
 
-Sign-off measured 0.16% in the partition (runs 46p and 47r) and, at the
+Sign-off measured 0.16% in the partition (runs 49p and 51r) and, at the
 top, 1.47% on VDD and 1.44% on VSS (10.3 mV) at the time-difference SRAM
-``u_difference.g_reference[1]`` (sign-off run 47, estimates), within the 2%
+``u_difference.g_reference[1]`` (sign-off run 50, estimates), within the 2%
 of the top. Both take the supplies at the 133 specified feed points of each
 net. The top with its four partitions draws 93.6 mW on the workload
-(sign-off run 47, estimate), with 2.0 mW assumed for each bank SRAM and 1.0
+(sign-off run 50, estimate), with 2.0 mW assumed for each bank SRAM and 1.0
 mW for each time-difference SRAM.
 
 Scan chains
@@ -284,7 +285,7 @@ all six clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs with
 functional mode except that each reset pin acts on its domain at once. In
 functional mode both are held at 0.
 
-The lengths come from ``scripts/scan_shift`` on run 46, which shifted all
+The lengths come from ``scripts/scan_shift`` on run 49, which shifted all
 chains through the final netlists of both levels.
 
 .. list-table::
@@ -324,14 +325,12 @@ hand-off netlist.
 In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
 23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
 arrive no earlier than the mean clock arrival. The partition now adds the
-hold delay itself for an input 50 ps early. In sign-off run 47 all scan
-inputs meet hold; the top's own hold misses in ``shift`` are at the reset
-pins, which act as scan inputs there.
+hold delay itself for an input 50 ps early. In sign-off run 50 all scan
+inputs and the reset pins, which act as scan inputs in ``shift``, meet hold.
+The reset pins keep at least 15.0 ps at FF.
 
-Flat timing of run 46 meets setup in both modes and hold at every scan
-input, and misses hold in ``shift`` by 47.1 ps at SS from ``core_rst_n`` into
-the reset synchronizer of the top, and in ``func`` at FF by 0.6 ps at two top
-paths (see ``signoff/pending``).
+Flat timing of run 49 meets setup and hold in both modes at SS and FF, with
+at least +5.5 ps of setup and +2.7 ps of hold.
 
 Resets
 ------
@@ -419,12 +418,11 @@ Two project checks cover the views:
 * The timing-model check (``make model-check``, ``scripts/model_check``)
   times the SS, TT and FF models of the partition against its routed netlist
   with its SPEF, each corner in a separate session, and fails on any arc more
-  than 5 ps apart or missing on one side. On the partition of run 46 (run
-  46p) the largest difference was 1.2 ps at SS and TT and 1.1 ps at FF, over
+  than 5 ps apart or missing on one side. On the partition of run 49 (run
+  49p) the largest difference was 1.2 ps at SS and TT and 1.1 ps at FF, over
   160 arcs. The derates add up to 29.7 ps at SS inside the partition (setup
   at ``wq_grant``), which the model does not carry. Only flat timing
-  (``make flat-timing``) covers them, and its misses are listed in
-  ``signoff/pending``.
+  (``make flat-timing``) covers them, and it meets setup and hold on run 49.
 * The lane report (``make lane-report``, ``scripts/lane_report``) times each
   of the 17 lanes of each port to both capture flops at SS and FF, for the
   partition alone and flat through the top. It holds pin-to-D minus
@@ -443,7 +441,7 @@ the row of its pin just behind the end cap of the row, which gives each lane
 the same cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
 ``u_portN``, marked do-not-touch in the flow, because a buffer on the
 clock alone would move the lane window of the partition. The buffers add delay to
-the lanes and not to the clock. On the routed top of run 46 they put x at
+the lanes and not to the clock. On the routed top of run 49 they put x at
 -15.8 to +7.8 ps from the pins of the top, with a spread of at most 1.2 ps
 over the lanes of a port (``runs/lane_report.txt``).
 

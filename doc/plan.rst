@@ -716,7 +716,8 @@ on extracted wires (insertion 462.3 to 583.3 ps at SS). With the leaf
 balancing of run 43, the tree estimate spreads the hierarchy over 42.0 ps at
 SS (468.8 to 510.8 ps) and 27.7 ps at FF. On the extracted wires of run 46
 the hierarchy spreads over 68.1 ps at SS (468.8 to 536.9 ps) and 44.6 ps at
-FF (``make clock-hierarchy``).
+FF, and on those of run 49 over 67.6 ps at SS (468.6 to 536.2 ps) and 44.4 ps
+at FF (``make clock-hierarchy``).
 
 rx_clk
 ~~~~~~
@@ -746,7 +747,7 @@ As built, ``rx_clk`` reaches its flops in 190.1 to 220.2 ps at SS (skew
 the partition in run 36). From the pins of the top, x lies between -15.8 and
 +7.8 ps with a spread of at most 1.2 ps over the lanes of a port, and every
 capture flop keeps at least 66.9 ps of setup and 57.9 ps of hold slack
-(``runs/lane_report.txt``, run 36; run 46 gives the same figures).
+(``runs/lane_report.txt``, run 49; runs 36 and 46 gave the same figures).
 
 Power grid
 ----------
@@ -784,6 +785,6 @@ dropped 2.84% there (sign-off run 42). A probe that set the sheet resistance
 of one layer at a time to nearly zero showed M7, M6 and M5 carrying most of
 that drop, and wider M7 straps helped little. Doubling the M7 straps and
 tripling the M6 straps took the same layout to 1.41% (VDD) and 1.32% (VSS).
-Run 43 and run 46 are built with M6 straps every 1.8 um and M7 straps every
-5.4 um, and sign-off measured 1.47% (VDD) and 1.44% (VSS) on both (sign-off
-runs 44 and 47).
+Runs 43, 46 and 49 are built with M6 straps every 1.8 um and M7 straps every
+5.4 um, and sign-off measured 1.47% (VDD) and 1.44% (VSS) on each (sign-off
+runs 44, 47 and 50).

@@ -65,6 +65,11 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 47r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_rebuild_46`
 48   sgu_top sign-off     SIGNOFF OPEN    +11.6    0         -102.8   0         0       31,683      :doc:`top_rebuild_46`
 48r  sgu_top release      SIGNOFF FAIL    +11.6    0         -102.8   0         0       31,683      :doc:`top_rebuild_46`
+49   sgu_top              final           +11.5    0         +3.1     0         0       31,686      :doc:`top_hold_49`
+49p  rx_port sign-off     SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_hold_49`
+50   sgu_top sign-off     SIGNOFF FAIL    +11.5    0         +2.7     0         1       31,686      :doc:`top_hold_49`
+51   sgu_top sign-off     SIGNOFF OPEN    +11.5    0         +2.7     0         1       31,686      :doc:`top_hold_49`
+51r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_hold_49`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -124,3 +129,13 @@ DRC failed only on stale pending rows and slack on hold in ``shift``, and row
 sign-off at 79c33e3 with the pending rows of run 47's misses, and row 48r
 is the top's release run at 8de18fd. The area of
 run 46 is that after the repair of the timing ECO, before fill.
+
+Runs 49 to 51 are recorded in :doc:`top_hold_49`. Run 49 is the rebuild of
+the top from routing at commit 1be394d, with hold at the reset pins repaired
+in the timing ECO, and row 49p the partition's sign-off in it. Run 50 is the
+top's sign-off, in which slack and flat timing pass and routing and DRC fail
+on two corner-spacing markers that the routing ECO left. Run 51 repeats it at
+590d774 with those markers in ``signoff/pending``, and row 51r is the release
+run of the partition at 590d774. The DRC column of runs 50 and 51 counts deck
+markers, beside 2 markers of the routing check. The area of run 49 is that
+after the repair of the timing ECO, before fill.
