@@ -138,4 +138,6 @@ on two corner-spacing markers that the routing ECO left. Run 51 repeats it at
 590d774 with those markers in ``signoff/pending``, and row 51r is the release
 run of the partition at 590d774. The DRC column of runs 50 and 51 counts deck
 markers, beside 2 markers of the routing check. The area of run 49 is that
-after the repair of the timing ECO, before fill.
+after the repair of the timing ECO, before fill. Run 52, the clean run of
+commit 67bbe12, had not finished when the table was last written and has no
+row yet.

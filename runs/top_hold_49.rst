@@ -129,12 +129,33 @@ at the same commit (run 51r, ``-j 4``, 14 minutes) gave SIGNOFF PASS with 27
 checks passed, on the GDS of run 49. No release run of the top was made at
 this commit, since its open items fail ``--release``.
 
+Clean run 52 (started)
+----------------------
+
+Commit 67bbe12 rephrased comments in the RTL, flow and constraints and
+changed no code line, checked by comparing each file with its comments
+stripped. It changes the stamps of every stage, so run 52 is
+``make -j2 signoff THREADS=14`` in a new clone of 67bbe12 with an empty
+build folder, started at 23:17. At 00:13 it was routing the partition. Its
+synthesized netlists and the partition's databases up to placement are the
+same byte for byte as those of run 36, and the clock tree stage gives the
+same figures (+90.4 ps and +4.7 ps) in a database that differs in its bytes.
+From global routing on the partition differs from run 36 (hold -2.9 ps
+against +0.1 ps before repair, 13,594 cells against 13,585 after it, and 43
+router markers after the fifth iteration against 10). Run 52 had not
+finished when this record was written, and its results are not recorded
+here.
+
 Not done
 --------
 
 The trials of run 45 (held-net reroute of the nets at checked markers, twice
 the spacing for the rerouted nets, an incremental reroute with all nets
-regular) did not converge on 27 markers, and no new repair of the routing
-ECO was tried in this run. Run 49 is not a clean run from an empty build
-folder: the partition and the top up to the clock tree were kept by their
-stamps.
+regular) did not converge on 27 markers. A check of the final top of run 49
+with the router's checker on two grids, to be followed by a reroute of the
+two markers' nets alone, was started in a scratch folder beside the clean
+run 52. Its checking session reached 35 GB within four minutes and was
+stopped before it reported, to keep the clean run within the 47 GB of the
+host. No repair of the routing ECO was tried. Run 49 is not a clean run
+from an empty build folder, since the partition and the top up to the clock
+tree were kept by their stamps.

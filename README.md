@@ -82,8 +82,10 @@ again and gave the same database. The top ran again from routing, and its
 stages up to the clock tree were kept from run 46. Run 49 is therefore not
 the clean run from an empty build folder that closure asks for. Commit
 67bbe12 rephrased comments in the RTL, flow and constraints and changed no
-code line, but it changes the stamps of every stage. The clean run on it has
-not been recorded.
+code line, but it changes the stamps of every stage. Its clean run (run 52)
+was started and had not finished when this was written. From the partition's
+global routing on it already differs from run 36, whose databases it
+repeated up to placement.
 
 The RTL is frozen. Its last change, commit 4a26ba7, takes the enables of
 the completion clock gates from the registered grant of the top, after the
