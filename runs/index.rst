@@ -70,6 +70,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 50   sgu_top sign-off     SIGNOFF FAIL    +11.5    0         +2.7     0         1       31,686      :doc:`top_hold_49`
 51   sgu_top sign-off     SIGNOFF OPEN    +11.5    0         +2.7     0         1       31,686      :doc:`top_hold_49`
 51r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_hold_49`
+52p  rx_port sign-off     SIGNOFF FAIL    +88.0    0         +4.3     0         10      3,087       :doc:`top_hold_49`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -138,6 +139,7 @@ on two corner-spacing markers that the routing ECO left. Run 51 repeats it at
 590d774 with those markers in ``signoff/pending``, and row 51r is the release
 run of the partition at 590d774. The DRC column of runs 50 and 51 counts deck
 markers, beside 2 markers of the routing check. The area of run 49 is that
-after the repair of the timing ECO, before fill. Run 52, the clean run of
-commit 67bbe12, had not finished when the table was last written and has no
-row yet.
+after the repair of the timing ECO, before fill. Row 52p is the
+partition's sign-off in the clean run of commit 67bbe12, which was stopped
+at the top's clock tree; its DRC column counts deck markers, beside 30
+markers of the routing check.

@@ -129,22 +129,41 @@ at the same commit (run 51r, ``-j 4``, 14 minutes) gave SIGNOFF PASS with 27
 checks passed, on the GDS of run 49. No release run of the top was made at
 this commit, since its open items fail ``--release``.
 
-Clean run 52 (started)
-----------------------
+Clean run 52
+------------
 
 Commit 67bbe12 rephrased comments in the RTL, flow and constraints and
 changed no code line, checked by comparing each file with its comments
 stripped. It changes the stamps of every stage, so run 52 is
 ``make -j2 signoff THREADS=14`` in a new clone of 67bbe12 with an empty
-build folder, started at 23:17. At 00:13 it was routing the partition. Its
-synthesized netlists and the partition's databases up to placement are the
-same byte for byte as those of run 36, and the clock tree stage gives the
-same figures (+90.4 ps and +4.7 ps) in a database that differs in its bytes.
-From global routing on the partition differs from run 36 (hold -2.9 ps
-against +0.1 ps before repair, 13,594 cells against 13,585 after it, and 43
-router markers after the fifth iteration against 10). Run 52 had not
-finished when this record was written, and its results are not recorded
-here.
+build folder, started at 23:17. Its synthesized netlists and the partition's
+databases up to placement are the same byte for byte as those of run 36, and
+the clock tree stage gives the same figures (+90.4 ps and +4.7 ps) in a
+database that differs in its bytes. From global routing on the partition
+differs from run 36:
+
+.. code-block:: text
+
+   partition                              run 36          run 52
+   global route hold before repair        +0.1 ps         -2.9 ps
+   cells after the repair                 13,585          13,594
+   router markers, iterations 4 to 6      10, 5, 5        43, 6, 6
+   routing ECO                            3 nets, 0 left  7, 43 and 14 nets, 8 left
+   setup and hold after the final stage   +88.6, +1.1 ps  +88.0, +3.2 ps
+   sign-off setup and hold                +88.6, +2.8 ps  +88.0, +4.3 ps
+
+The partition's sign-off in run 52 gave SIGNOFF FAIL with 24 checks passed:
+routing fails on 30 checker markers (corner spacing on M2, M3 and M4 and
+end-of-line keep-out on M4), DRC on 5 M2.S.6
+and 5 M3.S.6 markers, and LVS on one short between two entry clock nets and
+two signal nets. Slack, scan shift and the model check pass. The routing
+ECO's held-net rounds did not converge here. Run 52 was stopped at
+00:43 in the top's clock tree stage, since the top's sign-off needs a
+passing partition.
+
+The cause of the difference from the clock tree on is not known. The flow
+files differ from those of run 36 in comments only, the thread count is the
+same, and run 36 ran on another host.
 
 Not done
 --------

@@ -83,9 +83,10 @@ stages up to the clock tree were kept from run 46. Run 49 is therefore not
 the clean run from an empty build folder that closure asks for. Commit
 67bbe12 rephrased comments in the RTL, flow and constraints and changed no
 code line, but it changes the stamps of every stage. Its clean run (run 52)
-was started and had not finished when this was written. From the partition's
-global routing on it already differs from run 36, whose databases it
-repeated up to placement.
+repeated the databases of run 36 up to placement and differed from the
+partition's global routing on. Its routing ECO did not converge, and the
+partition failed routing, DRC and LVS there (see the record of run 49). The
+routing ECO is therefore the main open item of the flow.
 
 The RTL is frozen. Its last change, commit 4a26ba7, takes the enables of
 the completion clock gates from the registered grant of the top, after the
