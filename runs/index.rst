@@ -141,5 +141,5 @@ run of the partition at 590d774. The DRC column of runs 50 and 51 counts deck
 markers, beside 2 markers of the routing check. The area of run 49 is that
 after the repair of the timing ECO, before fill. Row 52p is the
 partition's sign-off in the clean run of commit 67bbe12, which was stopped
-at the top's clock tree; its DRC column counts deck markers, beside 30
+at the top's clock tree; its DRC column counts deck markers, beside 33
 markers of the routing check.

@@ -153,10 +153,11 @@ differs from run 36:
    sign-off setup and hold                +88.6, +2.8 ps  +88.0, +4.3 ps
 
 The partition's sign-off in run 52 gave SIGNOFF FAIL with 24 checks passed:
-routing fails on 30 checker markers (corner spacing on M2, M3 and M4 and
-end-of-line keep-out on M4), DRC on 5 M2.S.6
+routing fails on 33 checker markers (corner spacing on M2, M3 and M4,
+end-of-line rules on M4 and two shorts on M4), DRC on 5 M2.S.6
 and 5 M3.S.6 markers, and LVS on one short between two entry clock nets and
-two signal nets. Slack, scan shift and the model check pass. The routing
+two signal nets at the two shorts. Slack, scan shift and the model check
+pass. These items are listed in ``signoff/pending`` for the partition. The routing
 ECO's held-net rounds did not converge here. Run 52 was stopped at
 00:43 in the top's clock tree stage, since the top's sign-off needs a
 passing partition.

@@ -16,9 +16,11 @@ stacked on the west edge, the column of 16 SRAMs lies beside them, and the
 logic of the top is to the east. The partition alone after routing is
 `runs/rx_port_final.png`.
 
-**The design is not signed off.** The partition `rx_port` signs off: SIGNOFF
-PASS in its sign-off run 49p and in `signoff run --release` at commit 590d774
-(run 51r, 27 checks passed). The top `sgu_top` does not. Its sign-off run 50
+**The design is not signed off.** The partition `rx_port` of run 36 signs
+off: SIGNOFF PASS in its sign-off run 49p and in `signoff run --release` at
+commit 590d774 (run 51r, 27 checks passed). Its clean build at commit
+67bbe12 (run 52) does not. There the routing ECO did not converge, and
+routing, DRC and LVS fail (row 52p, listed in `signoff/pending`). The top `sgu_top` does not. Its sign-off run 50
 (commit 1be394d, on run 49) passes setup and hold in both modes at every
 corner and fails routing and DRC on two corner-spacing markers on one net
 that the routing ECO rerouted. With those markers listed in
@@ -105,9 +107,11 @@ the project checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test.
 
-Open: the items in `signoff/pending`, which are the two corner-spacing
-markers of the routing check and the one deck marker at the same place, all
-on one net that the routing ECO rerouted with the other nets held. The
+Open: the items in `signoff/pending`. At the top these are the two
+corner-spacing markers of the routing check and the one deck marker at the
+same place, all on one net that the routing ECO rerouted with the other nets
+held. At the partition they are the routing, DRC and LVS misses of the clean
+run 52, where the routing ECO did not converge. The
 routing ECO has no repair for this fault yet (see the records of runs 46 and
 49). A clean `make -j2 signoff THREADS=14` of both levels last ran as run 36
 and took 4 hours 42 minutes on its host. The top alone from routing to views
