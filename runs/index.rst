@@ -71,6 +71,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 51   sgu_top sign-off     SIGNOFF OPEN    +11.5    0         +2.7     0         1       31,686      :doc:`top_hold_49`
 51r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_hold_49`
 52p  rx_port sign-off     SIGNOFF FAIL    +88.0    0         +4.3     0         10      3,087       :doc:`top_hold_49`
+53   rx_port trial        detail route    n/a      n/a       n/a      0         0       3,087       :doc:`top_hold_49`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -142,4 +143,7 @@ markers, beside 2 markers of the routing check. The area of run 49 is that
 after the repair of the timing ECO, before fill. Row 52p is the
 partition's sign-off in the clean run of commit 67bbe12, which was stopped
 at the top's clock tree; its DRC column counts deck markers, beside 33
-markers of the routing check.
+markers of the routing check. Run 53 is a trial of the partition's
+detailed routing without the stop after the seventh iteration, on the clock
+tree database of run 52 in a scratch folder; its DRC column gives the
+router's markers.

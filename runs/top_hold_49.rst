@@ -166,6 +166,27 @@ The cause of the difference from the clock tree on is not known. The flow
 files differ from those of run 36 in comments only, the thread count is the
 same, and run 36 ran on another host.
 
+Run 53: the partition's detailed routing without the stop
+----------------------------------------------------------
+
+Run 53 ran the partition's routing stage of 67bbe12 again on the clock tree
+database of run 52, in a scratch folder at ``THREADS=14``, with the router
+allowed up to 64 iterations in place of 7. The first seven iterations
+repeated run 52 exactly. The stubborn-tile iterations then converged:
+
+.. code-block:: text
+
+   iteration  0      1      2      3    4    5    6    7     8    9     10   11
+   markers    8,672  1,746  1,343  133  43   6    6    1     1    1     1    0
+   minutes    (39 in all for 0 to 6)          9.5   0.6  5.6   0.6  5.3
+
+Detailed routing took 60.5 minutes and ended with no marker (``STAGE rx_port
+route drc 0``), so the routing ECO has nothing to reroute. The commit that
+records this run takes the partition's limit to 64 iterations. The rest of
+the partition's flow and its sign-off were not run on this database, and the
+top keeps its limit of 7 iterations, since its stubborn-tile iterations have
+not been timed.
+
 Not done
 --------
 

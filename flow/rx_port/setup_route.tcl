@@ -9,10 +9,11 @@ set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15}
 set route_slack_floor -20
 
 # Detailed routing
-# The router's stubborn-tile iterations, from the eighth on, took 38 minutes to bring 6 markers to
-# 1 and then held that one through four more (run 26). It stops after the seventh iteration,
-# and the ECO stage reroutes the nets at the markers that remain.
-set route_end_iteration 6
+# Let the router converge instead of stopping it after the seventh iteration. The routing ECO then
+# rerouted the nets at the last 6 markers with all other nets held, did not converge, and left 33
+# markers that sign-off found in clean run 52. Without the stop, the stubborn-tile iterations took
+# the same partition from 6 markers to none in 22 more minutes (run 53).
+set route_end_iteration 64
 set eco_rounds 3
 
 # Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each

@@ -111,7 +111,12 @@ Open: the items in `signoff/pending`. At the top these are the two
 corner-spacing markers of the routing check and the one deck marker at the
 same place, all on one net that the routing ECO rerouted with the other nets
 held. At the partition they are the routing, DRC and LVS misses of the clean
-run 52, where the routing ECO did not converge. The
+run 52, where the routing ECO did not converge. Without the stop after the
+seventh iteration the partition's detailed router converged to no marker in
+60.5 minutes (run 53), and the partition's settings now let it run so. The
+next build must rebuild the partition from routing and the top from its
+floorplan, since the partition's views will change, and then show whether
+the top needs the same change. The
 routing ECO has no repair for this fault yet (see the records of runs 46 and
 49). A clean `make -j2 signoff THREADS=14` of both levels last ran as run 36
 and took 4 hours 42 minutes on its host. The top alone from routing to views
