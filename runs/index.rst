@@ -72,6 +72,8 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 51r  rx_port release      SIGNOFF PASS    +88.6    0         +2.8     0         0       3,086       :doc:`top_hold_49`
 52p  rx_port sign-off     SIGNOFF FAIL    +88.0    0         +4.3     0         10      3,087       :doc:`top_hold_49`
 53   rx_port trial        detail route    n/a      n/a       n/a      0         0       3,087       :doc:`top_hold_49`
+53s  rx_port sign-off     SIGNOFF FAIL    +88.0    0         +4.1     0         0       3,087       :doc:`top_hold_49`
+54   rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`top_hold_49`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -146,4 +148,6 @@ at the top's clock tree; its DRC column counts deck markers, beside 33
 markers of the routing check. Run 53 is a trial of the partition's
 detailed routing without the stop after the seventh iteration, on the clock
 tree database of run 52 in a scratch folder; its DRC column gives the
-router's markers.
+router's markers. Row 53s is the partition's sign-off after the rest of
+its flow at 04223a6 ran on that database, which failed only on stale pending
+rows, and run 54 the same sign-off with those rows removed.

@@ -181,11 +181,23 @@ repeated run 52 exactly. The stubborn-tile iterations then converged:
    minutes    (39 in all for 0 to 6)          9.5   0.6  5.6   0.6  5.3
 
 Detailed routing took 60.5 minutes and ended with no marker (``STAGE rx_port
-route drc 0``), so the routing ECO has nothing to reroute. The commit that
-records this run takes the partition's limit to 64 iterations. The rest of
-the partition's flow and its sign-off were not run on this database, and the
-top keeps its limit of 7 iterations, since its stubborn-tile iterations have
-not been timed.
+route drc 0``), so the routing ECO has nothing to reroute. Commit 04223a6
+takes the partition's limit to 64 iterations. The top keeps its limit of 7
+iterations, since its stubborn-tile iterations have not been timed.
+
+Run 53s carried this database through the rest of the partition's flow at
+04223a6 (``make rx_port-views THREADS=14 -o build/rx_port/7_route.odb`` in a
+new clone, with the stages up to the clock tree taken from run 52, whose
+stamps held). The routing ECO found no marker, and fill and the final stage
+gave setup +88.0 ps and hold +3.2 ps. The partition part of
+``scripts/signoff.sh`` then gave SIGNOFF FAIL with 24 checks passed, where
+routing, DRC and LVS failed only on the partition rows of
+``signoff/pending``, under which nothing failed any more. Scan shift and the
+model check (largest difference 1.2 ps) pass. With the rows removed
+(commit a089a72), sign-off run 54 on the same database (``-j 12``, 9 minutes) gave SIGNOFF
+PASS with 27 checks passed.
+Runs 53 and 53s are not clean runs: the route stage ran in a scratch folder
+and was passed to make with ``-o``.
 
 Not done
 --------

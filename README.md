@@ -19,8 +19,11 @@ logic of the top is to the east. The partition alone after routing is
 **The design is not signed off.** The partition `rx_port` of run 36 signs
 off: SIGNOFF PASS in its sign-off run 49p and in `signoff run --release` at
 commit 590d774 (run 51r, 27 checks passed). Its clean build at commit
-67bbe12 (run 52) does not. There the routing ECO did not converge, and
-routing, DRC and LVS fail (row 52p, listed in `signoff/pending`). The top `sgu_top` does not. Its sign-off run 50
+67bbe12 (run 52) did not, because the routing ECO did not converge there and
+routing, DRC and LVS failed (row 52p). With the detailed router allowed to
+converge (commit 04223a6), the same partition routed with no marker and
+gives SIGNOFF PASS with 27 checks passed (runs 53 and 54, not a clean run,
+see the record of run 49). The top `sgu_top` does not. Its sign-off run 50
 (commit 1be394d, on run 49) passes setup and hold in both modes at every
 corner and fails routing and DRC on two corner-spacing markers on one net
 that the routing ECO rerouted. With those markers listed in
@@ -110,13 +113,11 @@ simulation, latency), each with a bad-input test.
 Open: the items in `signoff/pending`. At the top these are the two
 corner-spacing markers of the routing check and the one deck marker at the
 same place, all on one net that the routing ECO rerouted with the other nets
-held. At the partition they are the routing, DRC and LVS misses of the clean
-run 52, where the routing ECO did not converge. Without the stop after the
-seventh iteration the partition's detailed router converged to no marker in
-60.5 minutes (run 53), and the partition's settings now let it run so. The
-next build must rebuild the partition from routing and the top from its
-floorplan, since the partition's views will change, and then show whether
-the top needs the same change. The
+held. Without the stop after the seventh iteration the partition's detailed
+router converged to no marker in 60.5 minutes (run 53), and the partition's
+settings now let it run so. The next build must rebuild the partition from
+routing and the top from its floorplan, since the partition's views change,
+and then show whether the top needs the same change. The
 routing ECO has no repair for this fault yet (see the records of runs 46 and
 49). A clean `make -j2 signoff THREADS=14` of both levels last ran as run 36
 and took 4 hours 42 minutes on its host. The top alone from routing to views
