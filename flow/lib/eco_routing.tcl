@@ -118,3 +118,111 @@ proc reroute_nets {nets report tag router_options} {
   puts "STAGE $::level $tag leaves [marker_count $report] markers on [llength $left] nets"
   return $left
 }
+
+# The bounding box of a wire's shapes, in database units
+proc wire_box {wire} {
+  set box {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {$box eq ""} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
+          [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+      }
+    }
+  }
+  if {$box eq ""} {
+    error "wire without shapes"
+  }
+  return $box
+}
+
+# Check the rerouted nets against every other net, held ones included, and append the markers to
+# the report
+# The detailed router does not check corner spacing or end-of-line rules between the nets that it
+# routes and held (special) wiring. On the top of run 49 the ECO ended with no router marker, and
+# sign-off found 2 corner-spacing markers and 1 M3.S.6 marker between a rerouted net and two held
+# nets. The check runs in a session whose nets are all regular again, once for each merged box
+# around the rerouted wires, and keeps the markers between a rerouted net and another net, since
+# the router checks each rerouted net alone and the rerouted nets among themselves. A single-net
+# marker that the check reports there is an artifact of the box: on the top of run 49 a box of
+# 20 um gave 26 of them on nets that sign-off found clean.
+proc check_rerouted {nets report tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Keep the rerouted wires 1 um inside each box, away from the markers at its edges
+  set margin [expr {1 * $dbu}]
+  set boxes {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "rerouted net $name has no wire to check"
+    }
+    lassign [wire_box [$net getWire]] x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  # Merge overlapping boxes until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set kept {}
+      foreach other $result {
+        lassign $other u1 v1 u2 v2
+        if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
+          set x1 [expr {min($x1, $u1)}]
+          set y1 [expr {min($y1, $v1)}]
+          set x2 [expr {max($x2, $u2)}]
+          set y2 [expr {max($y2, $v2)}]
+          set merged 1
+        } else {
+          lappend kept $other
+        }
+      }
+      set result [concat $kept [list [list $x1 $y1 $x2 $y2]]]
+    }
+    set boxes $result
+  }
+  set found 0
+  set output [open $report a]
+  set index 0
+  foreach box $boxes {
+    set part [file rootname $report].box[incr index].rpt
+    drt::check_drc -box $box -output_file $part
+    set channel [open $part]
+    set text [read $channel]
+    close $channel
+    file delete $part
+    # Each marker is a line with its type, a line with its sources and a line with its box
+    foreach {- marker sources} [regexp -all -inline -line {^(violation type:.*\n\s*srcs:([^\n]*)\n.*)$} $text] {
+      set names {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+          lappend names $name
+        }
+      }
+      set rerouted 0
+      foreach name $names {
+        if {$name in $nets} {
+          set rerouted 1
+        }
+      }
+      if {$rerouted && [llength $names] > 1} {
+        puts $output $marker
+        incr found
+      }
+    }
+  }
+  close $output
+  puts "STAGE $::level $tag checks [llength $nets] rerouted nets in [llength $boxes] boxes: $found markers against other nets"
+  return $found
+}

@@ -107,6 +107,6 @@ puts "STAGE $level timing eco: $new new cells, $moved moved or resized, $dropped
 # router while it wrote back the new cells' pin access (signal 11 in dbITerm::setAccessPoint, in
 # run 36 and in a trial on the partition).
 global_route -congestion_iterations 100 -congestion_report_file $out/7_2_timing.congestion.rpt -verbose
-detailed_route -output_drc $out/7_2_timing.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $out/7_2_timing.drc.rpt -droute_end_iter $timing_eco_end_iteration -verbose 1
 puts "STAGE $level timing eco drc [marker_count $out/7_2_timing.drc.rpt]"
 write_db $out/7_2_timing.odb

@@ -7,10 +7,18 @@ set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slack_floor -20
 
 # Detailed routing
-# The router's stubborn-tile iterations, from the eighth on, took 38 minutes to bring 6 markers to
-# 1 and then held that one through four more (run 26). It stops after the seventh iteration,
-# and the ECO stage reroutes the nets at the markers that remain.
+# The first route stops after its seventh iteration, since the timing ECO drops all its wires and
+# routes the top again: only its extracted timing is used. The router's stubborn-tile iterations
+# on an earlier partition took 38 minutes to bring 6 markers to 1 and then held that one through
+# four more (run 26). The same cap bounds each reroute of the routing ECO.
 set route_end_iteration 6
+# The timing ECO's route gives the top its wires, and runs on into the stubborn-tile iterations.
+# The routing ECO, which holds all other nets, left markers between its rerouted nets and held nets
+# that its router does not check (2 corner-spacing markers in sign-off run 50, 16 after a second
+# round in a trial on the top of run 49). Routed to convergence, the partition went from 6 markers
+# to none in five stubborn-tile iterations (run 53). A stop after the 16th iteration gives the top
+# nine of them, and bounds the stage's time.
+set timing_eco_end_iteration 16
 set eco_rounds 3
 
 # Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each
