@@ -83,32 +83,5 @@ if {[llength $nets]} {
   exit
 }
 
-# Retrace the block where markers remain after the rounds: drop the wires of the nets at the
-# markers, keep all other wires as regular nets, and let the detailed router go over the whole
-# block, so that it checks every net against every other. After the held rounds had left 2
-# corner-spacing markers on the top of clean run 55, a trial of the retrace on that top's timing
-# ECO began from its kept wires (263 markers at 30% of the first iteration, where a route from
-# scratch had 18,478 at its end) and took 25 GB. The stop after the 16th iteration matches the
-# timing ECO's route of the top.
-set retrace_end_iteration 16
-if {$round > $eco_rounds && [marker_count $out/7_2_eco.drc.rpt]} {
-  set block [ord::get_db_block]
-  set retrace [marker_nets $out/7_2_eco.drc.rpt]
-  global_route -start_incremental
-  foreach name $retrace {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "net $name to retrace not found"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "STAGE $level eco retrace drops the wires of [llength $retrace] nets and keeps all others"
-  detailed_route -output_drc $out/7_2_eco.drc.rpt -droute_end_iter $retrace_end_iteration -verbose 1 \
-    -no_pin_access
-}
-
 puts "STAGE $level eco drc [marker_count $out/7_2_eco.drc.rpt]"
 write_db $out/7_2_eco.odb
