@@ -74,13 +74,19 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 53   rx_port trial        detail route    n/a      n/a       n/a      0         0       3,087       :doc:`top_hold_49`
 53s  rx_port sign-off     SIGNOFF FAIL    +88.0    0         +4.1     0         0       3,087       :doc:`top_hold_49`
 54   rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`top_hold_49`
+55   rx_port, clean       final           +88.0    0         +3.2     0         0       3,087       :doc:`clean_run_55`
+55p  rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_55`
+55   sgu_top, clean       final           +10.8    0         +3.2     0         2       31,698      :doc:`clean_run_55`
+55t  sgu_top sign-off     SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
+56   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       98      31,686      :doc:`clean_run_55`
+57   sgu_top ECO trial    stopped         n/a      n/a       n/a      n/a       n/a     31,698      :doc:`clean_run_55`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
 partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
 views and on timing models of the placed partition, so they are estimates.
 The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
-5, ``rx_port_final.png`` run 32. Runs 10 to 12 and 15 used commits 5b07987,
+5, ``rx_port_final.png`` and ``sgu_top_final.png`` run 55. Runs 10 to 12 and 15 used commits 5b07987,
 f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
 leaves out fillers and decaps, and its timing is the flow's, printed without
 wire parasitics (see its record). Sign-off's figures for run 15 (setup
@@ -151,3 +157,15 @@ tree database of run 52 in a scratch folder; its DRC column gives the
 router's markers. Row 53s is the partition's sign-off after the rest of
 its flow at 04223a6 ran on that database, which failed only on stale pending
 rows, and run 54 the same sign-off with those rows removed.
+
+Runs 55 to 57 are recorded in :doc:`clean_run_55`. Run 55 is the clean
+``make -j2 signoff THREADS=14`` of both levels on the content of commit
+424594d, row 55p the partition's sign-off in it and row 55t the top's. The
+DRC column of the top's flow row gives the markers that the routing ECO's
+check reported, and that of row 55t the deck's markers, beside 2 markers of
+the routing check. Run 56 is a trial of that check on the timing ECO
+database of run 49, in a scratch folder; its DRC column gives the check's
+markers after the third round. Run 57 is a trial of the retrace on the timing
+ECO database of run 55, which the kernel stopped for lack of memory while the
+sign-off of run 55 ran. The areas of the top are those after the repair of
+the timing ECO, before fill.
