@@ -26,6 +26,13 @@ a net that the routing ECO rerouted. Each open item is listed in
 hand-off views of this section come from run 49, with the partition of run
 36, whose stages that run kept.
 
+The latest build, clean run 55 (the flow of commit 424594d from an empty
+build folder), is not the one this section describes. In it the partition
+signs off again (row 55p), and the top misses hold at FF by 0.95 ps on one
+input path (``dec_ready0`` to ``dec_valid0_reg``) besides two corner-spacing
+markers of the routing check and one deck marker (row 55t). The figures
+below stay those of run 49 until a top signs off.
+
 Pins
 ----
 
