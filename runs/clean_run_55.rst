@@ -194,3 +194,23 @@ rounds' sessions, which wait for their children. Make stopped with exit 2 at
 06:49, and the build folder kept the results of run 55 from the routing ECO
 on. Commit 0f742c6 takes the retrace out, so that the flow is again that of
 run 55.
+
+Trial 58: the retrace with pin access
+-------------------------------------
+
+Trial 58 repeated the retrace of restart 55r on the same database (the held
+rounds' output of run 55) in a scratch folder at 14 threads, with the
+router's pin access instead of ``-no_pin_access``. Pin access took under a
+minute, and the router then gave the same figures as restart 55r (636
+markers after the first iteration, 608 after the second) and stopped at the
+same point with the same error, after 23.5 minutes and 30 GB:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_scheduler.slot_previous\[18\]_reg/SI does not have access point
+
+The database holds one preferred access point for that pin. Its cell stands
+at 31.1 54.5 um, about 140 um from the two markers, and its net
+``_07547_`` was not touched. The error therefore does not come from skipping
+pin access. Dropping that net's wire as well and routing again is the next
+form to try; it was not run.

@@ -80,6 +80,8 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 55t  sgu_top sign-off     SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
 56   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       98      31,686      :doc:`clean_run_55`
 57   sgu_top ECO trial    stopped         n/a      n/a       n/a      n/a       n/a     31,698      :doc:`clean_run_55`
+55r  sgu_top, restart    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
+58   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -167,5 +169,8 @@ the routing check. Run 56 is a trial of that check on the timing ECO
 database of run 49, in a scratch folder; its DRC column gives the check's
 markers after the third round. Run 57 is a trial of the retrace on the timing
 ECO database of run 55, which the kernel stopped for lack of memory while the
-sign-off of run 55 ran. The areas of the top are those after the repair of
+sign-off of run 55 ran. Row 55r is the restart of run 55 from the top's
+routing ECO at fd56f97, with the retrace, and trial 58 the retrace with pin
+access on the same database; both stopped with DRT-1231, and their DRC
+column gives the router's markers after its last full iteration. The areas of the top are those after the repair of
 the timing ECO, before fill.
