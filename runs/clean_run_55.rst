@@ -214,3 +214,14 @@ at 31.1 54.5 um, about 140 um from the two markers, and its net
 ``_07547_`` was not touched. The error therefore does not come from skipping
 pin access. Dropping that net's wire as well and routing again is the next
 form to try; it was not run.
+
+Record runs 59 and 60
+---------------------
+
+``signoff run --record`` ran on the results of run 55 in the folder of run
+55, each level with an output folder of its own, and wrote
+``runs/signoff.csv``: the partition (run 59, ``-j 6``, 07:05 to 07:13) with
+SIGNOFF PASS and 26 checks passed (``record`` does not apply while it
+writes), and the top (run 60, ``-j 10``, 07:14 to 07:39) with SIGNOFF FAIL,
+25 passed, failing slack and open on routing and DRC, with the figures of
+row 55t.

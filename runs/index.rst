@@ -82,6 +82,8 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 57   sgu_top ECO trial    stopped         n/a      n/a       n/a      n/a       n/a     31,698      :doc:`clean_run_55`
 55r  sgu_top, restart    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 58   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
+59   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_55`
+60   sgu_top record       SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -172,5 +174,7 @@ ECO database of run 55, which the kernel stopped for lack of memory while the
 sign-off of run 55 ran. Row 55r is the restart of run 55 from the top's
 routing ECO at fd56f97, with the retrace, and trial 58 the retrace with pin
 access on the same database; both stopped with DRT-1231, and their DRC
-column gives the router's markers after its last full iteration. The areas of the top are those after the repair of
+column gives the router's markers after its last full iteration. Runs 59
+and 60 are ``signoff run --record`` on the results of run 55 at both levels,
+with their own output folders, which wrote ``runs/signoff.csv``. The areas of the top are those after the repair of
 the timing ECO, before fill.

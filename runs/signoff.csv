@@ -1,31 +1,31 @@
 name,figure,value
 rx_port,bench_syndrome_interval_cycles,1.896
-rx_port,cell_area_um2,3086.12
+rx_port,cell_area_um2,3086.78
 rx_port,core_area_um2,4791.57
 rx_port,die_area_um2,5101.83
 rx_port,die_aspect_ratio,1.5
 rx_port,excepted_endpoints,850
 rx_port,exceptions,6
-rx_port,hold_slack_ns,0.002822
+rx_port,hold_slack_ns,0.00406
 rx_port,max_delays_ns,1
 rx_port,period_ns,1
-rx_port,power_mw,2.94934
-rx_port,setup_slack_ns,0.088582
+rx_port,power_mw,2.94428
+rx_port,setup_slack_ns,0.088001
 rx_port,synth_cells,11870
 rx_port,timed_endpoints,22903
-rx_port,wire_length_um,108976
+rx_port,wire_length_um,108559
 sgu_top,bench_syndrome_interval_cycles,1.896
-sgu_top,cell_area_um2,6792.87
+sgu_top,cell_area_um2,6805.19
 sgu_top,core_area_um2,59009.1
 sgu_top,die_area_um2,60085.2
 sgu_top,die_aspect_ratio,1.50027
 sgu_top,excepted_endpoints,292
 sgu_top,exceptions,7
-sgu_top,hold_slack_ns,0.002741
+sgu_top,hold_slack_ns,-0.000951
 sgu_top,max_delays_ns,1
 sgu_top,period_ns,1
-sgu_top,power_mw,93.6297
-sgu_top,setup_slack_ns,0.011482
+sgu_top,power_mw,94.0441
+sgu_top,setup_slack_ns,0.010835
 sgu_top,synth_cells,38085
 sgu_top,timed_endpoints,30326
-sgu_top,wire_length_um,644354
+sgu_top,wire_length_um,641442
