@@ -176,5 +176,5 @@ routing ECO at fd56f97, with the retrace, and trial 58 the retrace with pin
 access on the same database; both stopped with DRT-1231, and their DRC
 column gives the router's markers after its last full iteration. Runs 59
 and 60 are ``signoff run --record`` on the results of run 55 at both levels,
-with their own output folders, which wrote ``runs/signoff.csv``. The areas of the top are those after the repair of
-the timing ECO, before fill.
+with their own output folders, which wrote ``runs/signoff.csv``. The areas
+of the top are those after the repair of the timing ECO, before fill.
