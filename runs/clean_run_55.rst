@@ -225,3 +225,24 @@ SIGNOFF PASS and 26 checks passed (``record`` does not apply while it
 writes), and the top (run 60, ``-j 10``, 07:14 to 07:39) with SIGNOFF FAIL,
 25 passed, failing slack and open on routing and DRC, with the figures of
 row 55t.
+
+Trial 61: the retrace with that net dropped too
+-----------------------------------------------
+
+Trial 61 repeated restart 55r's retrace on the same database at six threads,
+with ``-no_pin_access`` as in the flow, and dropped the wire of ``_07547_``,
+the net of the pin that DRT-1231 named, beside those of the 4 marker nets.
+The router gave 636 markers after its first iteration and 608 after its
+second, and stopped in its third on another pin of an untouched net after
+43.6 minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_completion.g_slot\[0\].g_bank\[9\].column\[23\]_reg/SE does not have access point
+
+Dropping the named nets one at a time does not reach the end of the
+retrace within a session. The retrace's first two iterations also leave
+about 600 markers over the whole block, where the held rounds began from 1;
+a retrace confined to the marker region, or one in which the router's
+access points are computed afresh for every cell, are the forms left to
+try.

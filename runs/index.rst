@@ -84,6 +84,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 58   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 59   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_55`
 60   sgu_top record       SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
+61   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -176,5 +177,7 @@ routing ECO at fd56f97, with the retrace, and trial 58 the retrace with pin
 access on the same database; both stopped with DRT-1231, and their DRC
 column gives the router's markers after its last full iteration. Runs 59
 and 60 are ``signoff run --record`` on the results of run 55 at both levels,
-with their own output folders, which wrote ``runs/signoff.csv``. The areas
+with their own output folders, which wrote ``runs/signoff.csv``. Trial 61
+is the retrace of row 55r with the net of the pin that DRT-1231 named
+dropped as well; it stopped with DRT-1231 on another pin. The areas
 of the top are those after the repair of the timing ECO, before fill.

@@ -119,7 +119,8 @@ Open at the top, each with its cause in the record of run 55:
   converge, because their router does not check corner spacing against held
   nets. The ECO now reports those markers. A retrace of the block with all
   wires kept (restart 55r) stopped with DRT-1231 on a pin of an untouched
-  net, and so did trial 58 with the router's pin access (see the record).
+  net, and so did trial 58 with the router's pin access and trial 61 with
+  that net dropped as well, on another pin (see the record).
 - The ECO's chained sessions keep each round's database in memory while the
   next runs: 16 GB beside the retrace's 30 GB in restart 55r.
 
