@@ -234,7 +234,7 @@ with ``-no_pin_access`` as in the flow, and dropped the wire of ``_07547_``,
 the net of the pin that DRT-1231 named, beside those of the 4 marker nets.
 The router gave 636 markers after its first iteration and 608 after its
 second, and stopped in its third on another pin of an untouched net after
-43.6 minutes:
+42.3 minutes:
 
 .. code-block:: text
 
