@@ -240,8 +240,8 @@ second, and stopped in its third on another pin of an untouched net after
 
    [ERROR DRT-1231] Pin u_completion.g_slot\[0\].g_bank\[9\].column\[23\]_reg/SE does not have access point
 
-Dropping the named nets one at a time does not reach the end of the
-retrace within a session. The retrace's first two iterations also leave
+Dropping the named nets one at a time gives no bound: each try took 23 to
+42 minutes, and the next pin is not known before the router stops on it. The retrace's first two iterations also leave
 about 600 markers over the whole block, where the held rounds began from 1;
 a retrace confined to the marker region, or one in which the router's
 access points are computed afresh for every cell, are the forms left to
