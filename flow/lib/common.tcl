@@ -39,6 +39,17 @@ proc open_stage {database} {
   set_placement_padding -global -right $::cell_padding
 }
 
+# Read a SPEF for each corner. Read once without a corner, the parasitics gave the fast corner
+# other delays than a session with the fast corner alone: on the final top of run 55, core_clk
+# reached dec_valid0_reg at FF 5.3 ps earlier (339.4 ps against 344.7 ps, the arrival in sign-off
+# too), and the flow read hold there at +3.5 ps where sign-off read -0.95 ps. Read for each corner,
+# the flow's delays on that path equal those of the session with the fast corner alone.
+proc read_corner_spef {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
 # Legalize with the fixed cells unpadded, since the lanes' delay lines and the clock spines abut
 # by design
 proc legalize {} {

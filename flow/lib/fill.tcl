@@ -42,7 +42,7 @@ write_verilog $out/7_3_fill.v
 # timing reads it back from the SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/7_3_fill.spef
-read_spef $out/7_3_fill.spef
+read_corner_spef $out/7_3_fill.spef
 report_clocks fill
 report_stage fill
 

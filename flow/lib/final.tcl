@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 set ::clock_tree_built 1
 open_stage $out/7_3_fill.odb
-read_spef $out/7_3_fill.spef
+read_corner_spef $out/7_3_fill.spef
 set db [ord::get_db]
 set block [ord::get_db_block]
 report_stage swap_start

@@ -33,10 +33,12 @@ unset ::env(ECO_EXTRACT)
 
 open_stage $input
 rename_cells
-read_spef $spef
-if {[info exists eco_input_hold]} {
-  dict for {port options} $eco_input_hold {
-    eval set_input_delay $options [list [get_ports $port]]
+read_corner_spef $spef
+foreach budgets {eco_input_hold eco_input_setup} {
+  if {[info exists $budgets]} {
+    dict for {port options} [set $budgets] {
+      eval set_input_delay $options [list [get_ports $port]]
+    }
   }
 }
 if {[info exists eco_reset_hold]} {

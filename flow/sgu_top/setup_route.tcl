@@ -12,13 +12,15 @@ set route_slack_floor -20
 # on an earlier partition took 38 minutes to bring 6 markers to 1 and then held that one through
 # four more (run 26). The same cap bounds each reroute of the routing ECO.
 set route_end_iteration 6
-# The timing ECO's route gives the top its wires, and runs on into the stubborn-tile iterations.
-# The routing ECO, which holds all other nets, left markers between its rerouted nets and held nets
-# that its router does not check (2 corner-spacing markers in sign-off run 50, 16 after a second
-# round in a trial on the top of run 49). Routed to convergence, the partition went from 6 markers
-# to none in five stubborn-tile iterations (run 53). A stop after the 16th iteration gives the top
-# nine of them, and bounds the stage's time.
-set timing_eco_end_iteration 16
+# The timing ECO's route gives the top its wires, and runs to the router's last iteration (64)
+# instead of stopping early. The routing ECO, which holds all other nets, left markers between its
+# rerouted nets and held nets that its router does not check (2 corner-spacing markers in sign-off
+# runs 50 and 55). Routed to convergence, the partition went from 6 markers to none in five
+# stubborn-tile iterations (run 53). In run 55 the stop after the 16th iteration left the top 1
+# marker, which it had held from the iteration that the router calls the 6th on, at about 6
+# seconds an iteration, so the iterations that the stop cut off cost minutes once few markers
+# are left.
+set timing_eco_end_iteration 64
 set eco_rounds 3
 
 # Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each
@@ -46,6 +48,28 @@ foreach {port clock} {scan_in[3] rx_clk0 scan_in[5] rx_clk1 scan_in[7] rx_clk2 s
 }
 foreach port {scan_in[2] scan_in[4] scan_in[6] scan_in[8]} {
   dict set eco_input_hold $port {{*}[at_mean_arrival core_clk] -min -60}
+}
+# Repair hold at the decoder, round strobe and register inputs as if they came 30 ps (core_clk)
+# and 10 ps (cfg_clk) before the register that the constraints time them from. The constraints
+# take the register nearest the mean clock arrival in the session that reads them, and sessions
+# pick different ones: on the final top of run 55, the flow took bank_select[10]_reg (318.4 ps at
+# FF), sign-off g_link[2].u_link.skid[47]_reg (312.1 ps, 21 ps before the mean of the top's
+# registers) and a session with the fast corner alone dec_valid2_reg (308.8 ps). Sign-off missed
+# hold at dec_ready0 by 0.95 ps. The cfg_clk registers lie within 5.1 ps of each other (run 55).
+foreach port {dec_ready0 dec_ready1 dec_ready2 dec_ready3 round_strobe} {
+  dict set eco_input_hold $port {{*}[at_mean_arrival core_clk] -min -30}
+}
+foreach port {reg_req reg_write reg_addr[*] reg_wdata[*]} {
+  dict set eco_input_hold $port {{*}[at_mean_arrival cfg_clk] -min -10}
+}
+# Repair setup at the partitions' core_clk scan inputs as if they came 70 ps later than the
+# constraints' 500 ps. The partition model gives a scan input one setup time for a sharp edge, but
+# the top's net to the pin had a 195 ps slew and slowed the partition's first buffer by about
+# 90 ps: flat timing of run 55 read scan_in[4] into u_port1 at -1.5 ps where the top had +61.2 ps
+# with the model.
+set eco_input_setup {}
+foreach port {scan_in[2] scan_in[4] scan_in[6] scan_in[8]} {
+  dict set eco_input_setup $port {{*}[at_mean_arrival core_clk] -max 570}
 }
 
 # Repair hold at the resets as shift times them, each entry substituted after the constraints are
