@@ -70,6 +70,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Buffer the partition input pins that the level names, each next to its pin, so that the
+# partition model's setup, which holds for a sharp edge at the pin, also holds on the routed top
+if {[info exists partition_pin_buffers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $partition_pin_buffers {
+    set slash [string first / $name]
+    set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm \
+      [string range $name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # Without names the command crashed (signal 11 in dbBlock::makeNewInstName, trial 64)
+    insert_buffer -buffer_cell $partition_pin_buffer_cell -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name partition_pin_buffer -net_name partition_pin_net
+    puts [format "STAGE %s timing eco: buffer at %s (%.2f, %.2f um)" $level $name $x $y]
+  }
+}
+
 # Repair on the extracted wires of the nets that the repair leaves alone. The placement's padding
 # still holds, so the legalizer finds room for new and larger cells as it did after global routing.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin

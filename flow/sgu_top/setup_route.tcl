@@ -67,6 +67,14 @@ foreach port {reg_req reg_write reg_addr[*] reg_wdata[*]} {
 # the top's net to the pin had a 195 ps slew and slowed the partition's first buffer by about
 # 90 ps: flat timing of run 55 read scan_in[4] into u_port1 at -1.5 ps where the top had +61.2 ps
 # with the model.
+# The timing ECO also buffers each of these partition pins next to the pin, so that the top's
+# long scan net ends in a top buffer, whose delay the top times with its input slew, and a short
+# net with a sharp edge reaches the partition. The buffer costs a cell delay in the top's view.
+set partition_pin_buffers {}
+for {set port 0} {$port < 4} {incr port} {
+  lappend partition_pin_buffers "u_port$port/scan_in\[0\]"
+}
+set partition_pin_buffer_cell BUFx4_ASAP7_75t_L
 set eco_input_setup {}
 foreach port {scan_in[2] scan_in[4] scan_in[6] scan_in[8]} {
   dict set eco_input_setup $port {{*}[at_mean_arrival core_clk] -max 570}
