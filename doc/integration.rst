@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``sgu_top`` is placed in the controller as one hard block, 200.12 um wide and
-300.24 um tall (runs 36 and 46). It holds four placed copies of the
+300.24 um tall (run 62). It holds four placed copies of the
 receive-port partition ``rx_port`` along its west edge, 16 SRAMs and the
 logic of the top, and it routes on M1 to M7. Records enter on the west edge and patch
 syndromes leave on the east edge. The ports, formats, registers and reset
@@ -16,22 +16,37 @@ so.
 Status
 ------
 
-The block is not signed off. The partition signs off (sign-off run 49p and
-release run 51r). The top of run 49 (commit 1be394d) is LVS clean and within
-the electrical rules, and meets setup with +11.5 ps and hold with +2.7 ps in
-both modes (sign-off run 50). It misses the routing check by two
-corner-spacing markers and the DRC deck by one marker at the same place, on
-a net that the routing ECO rerouted. Each open item is listed in
-``signoff/pending`` with its figure and the run that measured it. The
-hand-off views of this section come from run 49, with the partition of run
-36, whose stages that run kept.
+Clean run 62 built both levels with ``make -j2 signoff THREADS=14`` in a
+fresh clone, from an empty build folder, in 229.2 minutes. It started on
+commit 05ef9a5 and pulled commit 8dac102 during the routing of the
+partition, before any stage that reads the files that 8dac102 changes, so
+every stage ran on the flow of 8dac102.
 
-The latest build, clean run 55 (the flow of commit 424594d from an empty
-build folder), is not the one this section describes. In it the partition
-signs off again (row 55p), and the top misses hold at FF by 0.95 ps on one
-input path (``dec_ready0`` to ``dec_valid0_reg``) besides two corner-spacing
-markers of the routing check and one deck marker (row 55t). The figures
-below stay those of run 49 until a top signs off.
+The partition gives SIGNOFF PASS with 27 checks passed (row 62p). It meets
+setup with +88.0 ps at SS and hold with +4.1 ps at FF, drops 0.16% of the
+supply and draws 2.94 mW. It is LVS clean and has no routing or deck marker.
+
+In the sign-off of the top (row 62t) every check passed except routing and
+DRC. Both failed only because ``signoff/pending`` still listed the markers of
+run 55, which run 62 no longer has, and commit 7f92c81 has removed those
+rows. The route of the timing ECO converged and the routing ECO had nothing
+to reroute, so the router left no marker. The top is LVS clean and meets
+setup with +12.5 ps at SS and hold with +3.2 ps at FF in both modes. Its IR
+drop is 1.47% and it draws 94.1 mW (both estimates), and the ``core_clk``
+skew over its own flops is 66.2 ps at SS.
+
+On the build of run 62, ``signoff run --release`` at commit 7f92c81 gives
+SIGNOFF PASS at the top with 29 checks passed (run 69) and at the partition
+with 27 (run 68). That commit is release 1.0, and the hand-off views below
+are the set that ``make views`` builds there.
+
+Every project check passed on run 62: flat timing, clock insertion and skew
+through the hierarchy, the lane report, scan shift through every chain, the
+SLVT share (5.1% of the cells of the top and 2.8% overall), utilization and
+outline, the partition timing models against the routed partition, the
+latency from the FIFO output to the link, and the four-state reset
+simulation. The hand-off views (``make views``) of both levels come from
+run 62.
 
 Pins
 ----
@@ -94,7 +109,7 @@ You deliver it together with its lanes and do not balance it against the
 insertion inside. The Liberty models count the insertion in their arcs from
 the clock pins, and a chip timed on them sees it directly.
 
-The table gives the figures of ``make clock-hierarchy`` on run 49 with its
+The table gives the figures of ``make clock-hierarchy`` on run 62 with its
 SPEF. All of them are estimates.
 
 .. list-table::
@@ -105,27 +120,27 @@ SPEF. All of them are estimates.
      - Insertion at FF, mean (range), ps
      - Skew SS / FF, ps
    * - ``core_clk``, the 6,798 flops of the top (reference of the port budgets)
-     - 509.8 (486.8 to 536.2)
-     - 331.3 (314.0 to 352.7)
-     - 49.5 / 38.7
+     - 522.5 (502.5 to 568.8)
+     - 336.6 (321.7 to 363.8)
+     - 66.2 / 42.1
    * - ``core_clk``, all 22,778 sinks through the hierarchy, the 16 SRAM
        clock pins included
-     - 505.6 (468.6 to 536.2)
-     - 332.3 (308.3 to 352.7)
-     - 67.6 / 44.4
+     - 523.0 (485.0 to 568.8)
+     - 341.6 (316.3 to 368.1)
+     - 83.8 / 51.8
    * - ``cfg_clk``, 71 flops
-     - 135.9 (133.8 to 138.8)
-     - 78.9 (78.0 to 79.7)
-     - 5.0 / 1.7
+     - 135.3 (133.3 to 138.1)
+     - 78.7 (77.6 to 80.0)
+     - 4.8 / 2.4
    * - ``rx_clk0``, 1,643 flops of its port (the other ports within 0.1 ps)
-     - 203.6 (190.1 to 220.2)
-     - 117.8 (108.5 to 131.3)
-     - 30.1 / 22.8
+     - 204.2 (189.3 to 215.6)
+     - 118.4 (108.0 to 127.4)
+     - 26.3 / 19.4
 
 The specification limits ``core_clk`` to 600 ps of insertion and 100 ps of
 skew through the hierarchy, and ``rx_clk`` to 350 ps and 80 ps. All are met.
-The partition flops lie between 468.6 and 527.9 ps at SS, the SRAM clock
-pins between 483.7 and 519.9 ps.
+The partition flops lie between 485.0 and 554.9 ps at SS, the SRAM clock
+pins between 505.8 and 547.3 ps.
 
 Port budgets
 ------------
@@ -275,12 +290,12 @@ of the top and 1% in a partition, because the drops of the levels add. Your
 grid must leave the whole 3% to the block. Count the drop of your grid up to
 the feed points outside that 3%.
 
-Sign-off measured 0.16% in the partition (runs 49p and 51r) and, at the
-top, 1.47% on VDD and 1.44% on VSS (10.3 mV) at the time-difference SRAM
-``u_difference.g_reference[1]`` (sign-off run 50, estimates), within the 2%
-of the top. Both take the supplies at the 133 specified feed points of each
-net. The top with its four partitions draws 93.6 mW on the workload
-(sign-off run 50, estimate), with 2.0 mW assumed for each bank SRAM and 1.0
+Sign-off measured 0.16% in the partition (row 62p), with the supplies taken
+at its M5 pins. At the top it measured 1.47% on VDD (10.3 mV) and 1.44% on
+VSS at the time-difference SRAM ``u_difference.g_reference[1]`` (row 62t,
+estimates), within the 2% of the top, with the supplies taken at the 133
+specified feed points of each net. The top with its four partitions draws 94.1 mW on the workload
+(row 62t, estimate), with 2.0 mW assumed for each bank SRAM and 1.0
 mW for each time-difference SRAM.
 
 Scan chains
@@ -292,7 +307,7 @@ all six clocks with ``scan_en`` and ``test_mode`` at 1. Capture runs with
 functional mode except that each reset pin acts on its domain at once. In
 functional mode both are held at 0.
 
-The lengths come from ``scripts/scan_shift`` on run 49, which shifted all
+The lengths come from ``scripts/scan_shift`` on run 62, which shifted all
 chains through the final netlists of both levels.
 
 .. list-table::
@@ -332,12 +347,12 @@ hand-off netlist.
 In sign-off run 24 hold from ``scan_in[3]`` and ``scan_in[5]`` missed by
 23.4 ps at SS and 15.3 ps at FF, against a budget that then let a scan input
 arrive no earlier than the mean clock arrival. The partition now adds the
-hold delay itself for an input 50 ps early. In sign-off run 50 all scan
-inputs and the reset pins, which act as scan inputs in ``shift``, meet hold.
-The reset pins keep at least 15.0 ps at FF.
+hold delay itself for an input 50 ps early. In the sign-off of run 62 (row
+62t) all scan inputs and the reset pins, which act as scan inputs in
+``shift``, meet hold. The reset pins keep at least 14.6 ps at FF.
 
-Flat timing of run 49 meets setup and hold in both modes at SS and FF, with
-at least +5.5 ps of setup and +2.7 ps of hold.
+Flat timing of run 62 meets setup and hold in both modes at SS and FF, with
+at least +5.2 ps of setup and +3.1 ps of hold.
 
 Resets
 ------
@@ -420,16 +435,23 @@ arrival lies nearest the mean as its reference pin. Use the SDC with the
 netlist and SPEF, therefore, and not with the Liberty models. The models
 carry no OCV, and you apply your derate to their arcs.
 
+The setup and hold of each input in a model are single values for a sharp
+edge at the pin. A slow edge slows the first cell inside: on the top of run
+55 a 195 ps edge at a partition's ``scan_in[0]`` cost about 90 ps, which the
+top's model view did not see and flat timing did (trial 63). Drive the inputs
+of the block with sharp edges, or time such paths flat with the netlist and
+SPEF.
+
 Two project checks cover the views:
 
 * The timing-model check (``make model-check``, ``scripts/model_check``)
   times the SS, TT and FF models of the partition against its routed netlist
   with its SPEF, each corner in a separate session, and fails on any arc more
-  than 5 ps apart or missing on one side. On the partition of run 49 (run
-  49p) the largest difference was 1.2 ps at SS and TT and 1.1 ps at FF, over
-  160 arcs. The derates add up to 29.7 ps at SS inside the partition (setup
+  than 5 ps apart or missing on one side. On the partition of run 62 (row
+  62p) the largest difference was 1.2 ps at SS and TT and 1.1 ps at FF, over
+  160 arcs. The derates add up to 29.1 ps at SS inside the partition (setup
   at ``wq_grant``), which the model does not carry. Only flat timing
-  (``make flat-timing``) covers them, and it meets setup and hold on run 49.
+  (``make flat-timing``) covers them, and it meets setup and hold on run 62.
 * The lane report (``make lane-report``, ``scripts/lane_report``) times each
   of the 17 lanes of each port to both capture flops at SS and FF, for the
   partition alone and flat through the top. It holds pin-to-D minus
@@ -448,8 +470,8 @@ the row of its pin just behind the end cap of the row, which gives each lane
 the same cell at the same distance. ``rx_clkN`` stays a bare wire from its pin to
 ``u_portN``, marked do-not-touch in the flow, because a buffer on the
 clock alone would move the lane window of the partition. The buffers add delay to
-the lanes and not to the clock. On the routed top of run 49 they put x at
--15.8 to +7.8 ps from the pins of the top, with a spread of at most 1.2 ps
+the lanes and not to the clock. On the routed top of run 62 they put x at
+-15.3 to +8.4 ps from the pins of the top, with a spread of at most 1.1 ps
 over the lanes of a port (``runs/lane_report.txt``).
 
 Inside the partition each lane has a delay line sized so that its pin-to-D

@@ -603,12 +603,12 @@ The planned sizes are therefore corrected from the first synthesis with
 top's own. The sign-off limits on cell count are twice these, 24,000 and
 76,000, since synthesis settings alone move the count by half.
 
-As built, the partition has 11,870 cells at synthesis and 13,585 routed, on
-a die of 87.48 x 58.32 um (5,101.8 um2) at 64.9% routed utilization. The top
-has 38,105 cells at synthesis outside the partitions, on a die of 200.12 x
-300.24 um (60,085 um2, 1.50:1) with a core of 197.96 x 298.08 um at 52.0%
-utilization at the floorplan and 53.6% routed (run 36). Both dies lie within
-2% of the outlines above, as the sign-off goals require.
+As built, the partition has 11,870 cells at synthesis and 13,594 routed, on
+a die of 87.48 x 58.32 um (5,101.8 um2) at 64.9% routed utilization (row
+62p). The top has 38,105 cells at synthesis outside the partitions, on a die
+of 200.12 x 300.24 um (60,085 um2, 1.50:1) with a core of 197.96 x 298.08 um
+at 52.0% utilization at the floorplan and 53.7% routed (run 62). Both dies
+lie within 2% of the outlines above, as the sign-off goals require.
 
 Floorplan
 ---------
@@ -705,19 +705,18 @@ After the tree is built, the flow balances it in three steps.
    column, with a repeater at least every 200 um and a ``BUFx12`` beside each
    partition pin. Delay stages at the head of the trunk or of the tree bring
    each partition pin ahead of the top flops by the ``core_clk`` insertion of
-   the partition timing view (201.2 ps at SS, 119.2 ps at FF).
+   the partition timing view (201.7 ps at SS and 119.1 ps at FF in run 62).
 
 The target is an insertion of at most 600 ps and a skew of at most 100 ps
 over all flops and SRAM clock pins of the hierarchy, each partition counted
 as its pin arrival plus the insertion of its view. In run 36 the branches of
 the tree were balanced at the root, which delayed the clock gates with the
 ungated flops. Its flops spread over 90.2 ps after the tree and over 121.0 ps
-on extracted wires (insertion 462.3 to 583.3 ps at SS). With the leaf
-balancing of run 43, the tree estimate spreads the hierarchy over 42.0 ps at
-SS (468.8 to 510.8 ps) and 27.7 ps at FF. On the extracted wires of run 46
-the hierarchy spreads over 68.1 ps at SS (468.8 to 536.9 ps) and 44.6 ps at
-FF, and on those of run 49 over 67.6 ps at SS (468.6 to 536.2 ps) and 44.4 ps
-at FF (``make clock-hierarchy``).
+on extracted wires (insertion 462.3 to 583.3 ps at SS). The flow has
+balanced at the leaves since run 43. In run 62 the tree estimate spreads
+the hierarchy over 57.1 ps at SS (485.7 to 542.9 ps) and 33.6 ps at FF, and
+the extracted wires over 83.8 ps at SS (485.0 to 568.8 ps) and 51.8 ps at FF
+(``make clock-hierarchy``).
 
 rx_clk
 ~~~~~~
@@ -741,13 +740,13 @@ limit, the same lane has -0.5 ps (R9 in :doc:`design_review`), which is why
 the budget is 250 ps. The lane report gives, for each capture flop, x and its
 setup and hold slack with OCV, and each port's spread.
 
-As built, ``rx_clk`` reaches its flops in 190.1 to 220.2 ps at SS (skew
-30.1 ps) and in 108.5 to 131.3 ps at FF (skew 22.8 ps), and the spine in
+As built, ``rx_clk`` reaches its flops in 189.3 to 215.6 ps at SS (skew
+26.3 ps) and in 108.0 to 127.4 ps at FF (skew 19.4 ps), and the spine in
 191.2 to 211.4 ps at SS (``make clock-hierarchy`` and the clock tree stage of
-the partition in run 36). From the pins of the top, x lies between -15.8 and
-+7.8 ps with a spread of at most 1.2 ps over the lanes of a port, and every
-capture flop keeps at least 66.9 ps of setup and 57.9 ps of hold slack
-(``runs/lane_report.txt``, run 49; runs 36 and 46 gave the same figures).
+the partition in run 62). From the pins of the top, x lies between -15.3 and
++8.4 ps with a spread of at most 1.1 ps over the lanes of a port, and every
+capture flop keeps at least 66.4 ps of setup and 58.5 ps of hold slack
+(``runs/lane_report.txt``, run 62).
 
 Power grid
 ----------
@@ -785,6 +784,6 @@ dropped 2.84% there (sign-off run 42). A probe that set the sheet resistance
 of one layer at a time to nearly zero showed M7, M6 and M5 carrying most of
 that drop, and wider M7 straps helped little. Doubling the M7 straps and
 tripling the M6 straps took the same layout to 1.41% (VDD) and 1.32% (VSS).
-Runs 43, 46 and 49 are built with M6 straps every 1.8 um and M7 straps every
-5.4 um, and sign-off measured 1.47% (VDD) and 1.44% (VSS) on each (sign-off
-runs 44, 47 and 50).
+Runs 43, 46, 49 and 62 are built with M6 straps every 1.8 um and M7 straps
+every 5.4 um. The sign-off of run 62 (row 62t) measured 1.47% (VDD) and
+1.44% (VSS), as sign-off runs 44, 47 and 50 did on the earlier three.

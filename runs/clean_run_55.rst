@@ -139,6 +139,9 @@ failed:
   reference and the data path differ by about 1 ps. The three cells of the
   data path are RVT already, so the final swap, which slows a path only by
   a threshold step, cannot slow it. Setup passes at +10.8 ps (func, SS).
+  Trial 63 (see :doc:`clean_run_62`) later found that the extraction is
+  not the cause: the flow's session read its SPEF once for two corners,
+  and sign-off's reference register for the input differs from the flow's.
 - Routing and DRC: the 2 corner-spacing markers that the routing ECO's check
   had reported, and 1 deck marker (M3.S.6) at the first of them. The
   pending rows name the markers of run 50, so both items stay open.

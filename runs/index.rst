@@ -85,6 +85,17 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 59   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_55`
 60   sgu_top record       SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
 61   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
+62   rx_port, clean       final           +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
+62p  rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
+62   sgu_top, clean       final           +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
+62t  sgu_top sign-off     SIGNOFF FAIL    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
+63   sgu_top STA trial    final           n/a      n/a       -4.3     n/a       n/a     31,698      :doc:`clean_run_62`
+64   sgu_top ECO trial    timing repair   +5.1     0         +2.0     n/a       n/a     31,703      :doc:`clean_run_62`
+65   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
+66   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
+67   sgu_top record       SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
+68   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
+69   sgu_top release      SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -181,3 +192,18 @@ with their own output folders, which wrote ``runs/signoff.csv``. Trial 61
 is the retrace of row 55r with the net of the pin that DRT-1231 named
 dropped as well; it stopped with DRT-1231 on another pin. The areas
 of the top are those after the repair of the timing ECO, before fill.
+
+Runs 62 to 69 are recorded in :doc:`clean_run_62`. Run 62 is the clean
+``make -j2 signoff THREADS=14`` of both levels on the content of commit
+8dac102, row 62p the partition's sign-off in it and row 62t the top's, which
+failed only on two stale rows of ``signoff/pending``. Trial 63 is the timing
+of run 55's final top in sessions that read the SPEF in different ways and
+load one or two corners; its hold column gives the session with the fast
+corner alone. Trial 64 is the timing ECO's repair on run 55's routed top in
+a scratch folder, without its route. Runs 65 and 66 are ``signoff run
+--record`` and ``--release`` of run 62's partition at 8dac102, each with its
+own output folder. Runs 67 to 69 ran on run 62's build at commit 7f92c81,
+which removes the stale rows: the top's ``--record`` (run 67) and the
+``--release`` runs of the partition (run 68) and the top (run 69). The areas
+of the top are those after the repair of the timing ECO, before fill.
+
