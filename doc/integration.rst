@@ -48,6 +48,14 @@ latency from the FIFO output to the link, and the four-state reset
 simulation. The hand-off views (``make views``) of both levels come from
 run 62.
 
+Clean run 70 repeated run 62 at commit 8aacf19, whose flow files equal those
+of 7f92c81, with the same command from an empty build folder, in 189.4
+minutes. Its ``make signoff`` ends with SIGNOFF PASS at both levels (rows
+70p and 70t) and every project check passing. Its final netlists and DEF
+files are the same as run 62's byte for byte, and its SPEF and GDS files
+differ only in their dates, so the views and figures of this note hold for
+both runs.
+
 Pins
 ----
 

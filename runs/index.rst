@@ -96,13 +96,22 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 67   sgu_top record       SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
 68   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_62`
 69   sgu_top release      SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_62`
+70   rx_port, clean       final           +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
+70p  rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
+70   sgu_top, clean       final           +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
+70t  sgu_top sign-off     SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
+71   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
+72   sgu_top record       SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
+73   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
+74   sgu_top release      SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
 partition outlines. The figures of ``sgu_top`` rest on typical-only SRAM
 views and on timing models of the placed partition, so they are estimates.
 The pictures ``rx_port_place.png`` and ``sgu_top_place.png`` show runs 3 and
-5, ``rx_port_final.png`` and ``sgu_top_final.png`` run 55. Runs 10 to 12 and 15 used commits 5b07987,
+5, ``rx_port_final.png`` and ``sgu_top_final.png`` runs 62 and 70 (the same
+files; the partition's picture of run 55 is the same as well). Runs 10 to 12 and 15 used commits 5b07987,
 f13f790 and e299b44, runs 13, 14 and 16 commit 9ea03ca. The area of run 15
 leaves out fillers and decaps, and its timing is the flow's, printed without
 wire parasitics (see its record). Sign-off's figures for run 15 (setup
@@ -207,3 +216,12 @@ which removes the stale rows: the top's ``--record`` (run 67) and the
 ``--release`` runs of the partition (run 68) and the top (run 69). The areas
 of the top are those after the repair of the timing ECO, before fill.
 
+Runs 70 to 74 are recorded in :doc:`clean_run_70`. Run 70 is the clean
+``make -j2 signoff THREADS=14`` of both levels at commit 8aacf19, whose flow
+files equal those of 8dac102, and its make ended with SIGNOFF PASS at both
+levels: row 70p is the partition's sign-off in it and row 70t the top's.
+Its final netlists, DEF files and views are the same as run 62's byte for
+byte. Runs 71 and 72 are ``signoff run --record`` of the partition and the
+top on run 70's build, runs 73 and 74 ``--release`` of both, each with its
+own output folder. The areas of the top are those after the repair of the
+timing ECO, before fill.

@@ -11,16 +11,26 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 ![sgu_top after routing](runs/sgu_top_final.png)
 
 The picture shows the top `sgu_top` after routing, fill and the threshold
-swap (clean run 62 of [runs](runs/index.rst)). The four partitions are
+swap (clean runs 62 and 70 of [runs](runs/index.rst), which give the same
+picture). The four partitions are
 stacked on the west edge, the column of 16 SRAMs lies beside them, and the
-logic of the top is to the east. The partition alone after routing in run
-62 is `runs/rx_port_final.png`.
+logic of the top is to the east. The partition alone after routing in runs
+62 and 70 is `runs/rx_port_final.png`.
 
-**The design is signed off.** Release 1.0 is commit 7f92c81. On the build
-of clean run 62, `signoff run --release` at that commit gives SIGNOFF PASS at
-`rx_port` with 27 checks passed (run 68) and at `sgu_top` with 29 passed
-(run 69), and every project check passes on the same build.
+**The design is signed off.** Clean run 70 (`make -j2 signoff THREADS=14`
+in a fresh clone of commit 8aacf19 with an empty build folder, 189.4
+minutes, see [its record](runs/clean_run_70.rst)) ends with SIGNOFF PASS at
+`rx_port` (27 checks passed, row 70p) and at `sgu_top` (29 passed, row
+70t), and every project check passes. Release 1.0 is commit 7f92c81, whose
+flow files equal those of 8aacf19. On the build of clean run 62,
+`signoff run --release` at that commit gives SIGNOFF PASS at both levels
+(runs 68 and 69).
+On run 70's build, `signoff run --release` at 8aacf19 gives SIGNOFF PASS at
+both levels as well (runs 73 and 74), and `--record` left
+`runs/signoff.csv` unchanged (runs 71 and 72).
 
+Run 70 repeated clean run 62 exactly: the final netlists and DEF files of
+both levels are the same byte for byte, and so is every figure below.
 Clean run 62 (`make -j2 signoff THREADS=14` from an empty build folder in a
 fresh clone, 229.2 minutes, see [its record](runs/clean_run_62.rst)) built
 both levels to GDS and views and ran every sign-off and project check on
@@ -71,7 +81,8 @@ What run 62 changed against run 55:
 
 Run numbers refer to the [run table](runs/index.rst). Every figure above
 comes from clean run 62, whose stages all ran on the flow of commit 8dac102
-from an empty build folder. The figures of `sgu_top` rest on typical-only
+from an empty build folder, and clean run 70 at commit 8aacf19 gave each of
+them again. The figures of `sgu_top` rest on typical-only
 SRAM views and on the partition's timing models, so they are estimates. The
 FIFO latency and the four-state reset check are project checks that
 `scripts/signoff.sh` runs on the RTL.
@@ -92,21 +103,18 @@ clock domain at both levels, the flows of both levels to GDS with their views,
 the project checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency), each with a bad-input test, and the closure of both
-levels in clean run 62.
+levels in clean runs 62 and 70, the second of which ends with SIGNOFF PASS at
+both levels from one `make signoff`.
 
 Open and weak:
 
-- Run 62's own `make signoff` ended with SIGNOFF FAIL at the top on the two
-  stale rows of `signoff/pending` alone. The verdicts without them come from
-  the release runs on run 62's build at commit 7f92c81, not from a second
-  clean run at that commit.
 - The routing ECO's held rounds still do not converge where the router
-  leaves markers (runs 46, 49 and 55). Run 62 did not need them, because the
+  leaves markers (runs 46, 49 and 55). Runs 62 and 70 did not need them, because the
   timing ECO's route converged.
 - The ECO's chained sessions keep each round's database in memory while the
   next runs (16 GB beside 30 GB in restart 55r).
 - The top's first detailed route still stops after its seventh iteration.
-  It converged there in runs 55 and 62, and only its extracted timing is
+  It converged there in runs 55, 62 and 70, and only its extracted timing is
   used.
 - The input delays that the constraints count from the register nearest the
   mean clock arrival move by several picoseconds between sessions, which
@@ -117,9 +125,11 @@ Open and weak:
   other partition inputs reach up to 262 ps of slew (run 55) and pass in
   flat timing.
 
-Clean run 62 took 229.2 minutes on this host at 14 threads, the partition's
-detailed routing 53 minutes of it and the top's two detailed routes 50 and
-48 minutes.
+Clean run 70 took 189.4 minutes on this host at 14 threads with no other
+run beside it: the partition to its detailed route 56 minutes, the top's
+global and detailed route 42 minutes and its timing ECO with its route 45
+minutes. Clean run 62 took 229.2 minutes, with the partition's record and
+release runs beside the top's first route.
 
 ## Tools
 
