@@ -3,8 +3,10 @@ Design review
 
 Each finding below was shown with a concrete failing case, worked through the
 plan step by step. R1 to R16 come from the review of the plan, S1 to S6
-from a second review of the design, and P1 to P8 from the closure of the
-layout, where sign-off or the project checks showed them. All fixes are part of :doc:`plan` and
+from a second review of the design, P1 to P8 from the closure of the
+layout, where sign-off or the project checks showed them, and E1 to E6 from
+the review of the saturating counters of release 1.1 before their RTL was
+written. All fixes are part of :doc:`plan` and
 :doc:`interface`.
 
 .. list-table::
@@ -253,3 +255,57 @@ layout, where sign-off or the project checks showed them. All fixes are part of 
        times it as ``shift`` does, with the arrival 10 to 40 ps early.
        Sign-off run 50 meets it with 15.0 ps at FF.
      - sign-off slack in ``shift``, flat timing
+   * - E1
+     - The ECO routes its nets on the final database with the other nets
+       held, the form that crashed the router on new cells' access points
+       (signal 11 in ``dbITerm::setAccessPoint``, run 36). With the other
+       wires kept and not held, the router stopped on DRT-1231 at pins of
+       untouched flops, a new pin on each try (restart 55r, trials 58 and 61).
+     - serious
+     - The ECO routes in a session that reads the patched block from its
+       DEF, so that every access point is computed afresh, with the other
+       nets held as special wiring. Its wires are checked against the held
+       ones after the route.
+     - ECO route stage, sign-off routing and DRC of the ECO
+   * - E2
+     - The frozen placement of the ECO fails, because the old cones (about
+       820 cells) and the fillers around the new cells are removed start
+       cells.
+     - serious
+     - The patch stage writes the removed cells, and the ECO configuration
+       lists them under ``except`` with the reason. Only new cells are
+       placed, with every other cell locked.
+     - sign-off frozen check of the ECO
+   * - E3
+     - The final database has no free site, since fill closed every gap,
+       and the new cones need about 150 cells more than the old ones free.
+     - serious
+     - Fillers and decaps are removed in a window around each new cell's
+       first position, and the ECO fills again after routing.
+     - ECO patch stage, sign-off placement
+   * - E4
+     - A structural comparison of the cones finds 345 of 390 registers of
+       ``event_counters`` changed when the module is synthesized alone,
+       because ABC maps the logic anew, and copied names such as
+       ``_09917_`` collide with names in the database.
+     - serious
+     - Registers are compared before mapping, on the generic netlists of
+       both RTL versions, and those that differ in form only are proved
+       equal with z3. New cells and nets take the prefix ``eco1_``.
+     - ECO cone script (256 registers changed, 57 proved equal)
+   * - E5
+     - The interface said that ``STALE_RECORDS`` and ``DUPLICATE_RECORDS``
+       can grow by 12 in a cycle. Each port is granted at most one bank in a
+       write slot, so together they grow by at most 4.
+     - minor
+     - The interface and the plan give 4 in total, and 32 for
+       ``LOST_PATCHES``.
+     - testbench saturation case
+   * - E6
+     - The clear window was given as the cycle of the clearing write, which
+       is not visible at the pins. An event up to two cycles before the
+       clear is dropped with it.
+     - minor
+     - The interface gives the window from the rise of ``reg_req`` to the
+       rise of ``reg_ack`` of the clearing write.
+     - testbench counting and saturation cases

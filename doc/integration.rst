@@ -489,3 +489,22 @@ other way round, takes margin out of the 150 ps on either side of each edge.
 Place the I/O driver next to the pins, and route the 17 lanes and
 ``rx_clkN`` of each port together, on the same layers and with matched
 lengths. Do not buffer ``rx_clkN`` apart from its lanes.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 only in the counters of the register
+map: the 16 error and drop counters stop at 0xFFFF, as *Interface of
+hailstone-sgu*, section Registers, gives for both releases. Software that
+reads these counters can take 0xFFFF as "at least 65,535 events since the
+last clear", and needs to clear them to count again. ``FRAMES_OK``\ N and
+``SYNDROMES`` still wrap, so differences of two reads work as before.
+
+The block keeps the outline, pins, pin order, clock trees and partitions of
+release 1.0, and the ECO moves no cell of release 1.0 other than those it
+removes, which the ECO's sign-off configuration checks against the final
+database of release 1.0. Its hand-off views are built by ``make
+eco1-handoff`` into ``build/handoff/release_1.1``, with the partition's views
+of release 1.0 beside them. Release 1.1 has not yet passed sign-off, and its
+views have not yet been built from the final database of release 1.0 (see
+the README).

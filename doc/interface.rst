@@ -412,9 +412,38 @@ Registers
      - 0
      - syndromes released
 
-An ``rc`` register is a read-only count, cleared to 0 by a write of any value. Counters
-wrap from 0xFFFF to 0. Unused bits read as 0. An event in the same cycle as
-the write that clears its counter may or may not be counted.
+An ``rc`` register is a read-only count, cleared to 0 by a write of any value,
+at 0xFFFF too. Unused bits read as 0. An event that occurs while the write that
+clears its counter is in progress, from the rise of ``reg_req`` to the rise of
+``reg_ack``, may or may not be counted. Earlier events are cleared, and later
+events are counted.
+
+What a counter does past 0xFFFF depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Release 1.0
+     - Release 1.1
+   * - ``FRAMES_OK``\ N, ``SYNDROMES``
+     - wrap from 0xFFFF to 0
+     - wrap from 0xFFFF to 0
+   * - ``CRC_ERRORS``\ N, ``FORMAT_ERRORS``\ N, ``OVERFLOW_DROPS``\ N,
+       ``STALE_RECORDS``, ``DUPLICATE_RECORDS``, ``LOST_PATCHES``,
+       ``PARTIAL_RELEASES``
+     - wrap from 0xFFFF to 0
+     - stop at 0xFFFF
+
+In release 1.1 a saturating counter that would pass 0xFFFF reads 0xFFFF and
+stays there until it is cleared or the core is reset. This also holds where one
+cycle adds more than one event and the sum passes 0xFFFF. ``LOST_PATCHES`` can
+grow by up to 32 in a cycle, when a slot with 32 unreleased patches is reopened
+or closed. ``STALE_RECORDS`` and ``DUPLICATE_RECORDS`` together grow by at most
+4 in a cycle, one record for each port. The wrapping counters are meant for
+differences between two reads, so they keep wrapping. An error counter that
+reads 0xFFFF tells you that at least that many events occurred since the last
+clear.
 
 Writing ``TIMEOUT`` changes the timeout of rounds opened after the write. An
 open round keeps the value that it opened with.

@@ -787,3 +787,108 @@ tripling the M6 straps took the same layout to 1.41% (VDD) and 1.32% (VSS).
 Runs 43, 46, 49 and 62 are built with M6 straps every 1.8 um and M7 straps
 every 5.4 um. The sign-off of run 62 (row 62t) measured 1.47% (VDD) and
 1.44% (VSS), as sign-off runs 44, 47 and 50 did on the earlier three.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behavior of release 1.0. Sixteen of the 21 event
+counters, those that count errors and drops, stop at 0xFFFF instead of
+wrapping to 0, because software reads them seldom and a wrap hides a burst of
+errors. ``FRAMES_OK``\ N and ``SYNDROMES`` keep wrapping, since software takes
+differences of them. The interface document gives the counters of both
+releases. The change is made as an engineering change order (ECO) on the
+routed top of release 1.0, so that the partitions, the floorplan, the clock
+trees and almost every wire stay as signed off.
+
+Logic change
+~~~~~~~~~~~~
+
+The counters sit in ``event_counters`` at the top. A port event is
+registered once before it is counted, a stale or duplicate record is
+registered and then summed over the banks in a second register, and the lost
+patches of a slot are summed in one register. ``PARTIAL_RELEASES`` and
+``SYNDROMES`` count the release directly. The increment of a cycle is at most 1
+for a port counter and ``PARTIAL_RELEASES``, 32 for ``LOST_PATCHES``, and 4 for
+``STALE_RECORDS`` and ``DUPLICATE_RECORDS`` together, because each port is
+granted at most one bank in a write slot. Their sum registers are 4 bits wide
+and could hold 12.
+
+For a saturating counter the next value is the 17-bit sum of the count and the
+increment, replaced by 0xFFFF where bit 16 of the sum is set. The widest
+increment register has 6 bits, so the sum cannot pass bit 16. A clear still
+takes priority and loads 0. Only the next-state logic of the 256 count flops of
+the 16 saturating counters changes. Their names, the event pipeline, the
+clears and the read path stay as they are.
+
+ECO steps
+~~~~~~~~~
+
+Release 1.0 stays buildable. Its RTL, testbench and flow scripts are not
+edited. The RTL and test changes are one patch, which make applies to a copy
+of the sources in the build folder. The ECO is a scripted stage on the final
+top database of release 1.0, and it leaves the partitions and their views as
+they are:
+
+#. Synthesize the patched RTL with the synthesis script of release 1.0.
+#. Compare the registers of both RTL versions before technology mapping,
+   since ABC maps the flat top as a whole and a local change reshapes its
+   mapping of unrelated logic. A register whose next-state logic differs in
+   form is proved equal with z3 or counted as changed.
+#. Copy the changed registers' cones from the mapped netlist into the
+   database. The cones end at register outputs, ports and macro pins, which
+   are matched by name, and the new cells and nets take the prefix ``eco1_``.
+#. Remove the gates of the old cones that no longer drive anything.
+#. Remove the fillers and decaps around each new cell's first position, at
+   the mean of its placed neighbours, and legalize the new cells with every
+   other cell locked.
+#. Repair the new logic alone, with every other cell held: slew and
+   capacitance, then setup by sizing and threshold swaps, then hold by a
+   buffer in front of each changed register that needs it. The new nets are
+   timed on the placement estimate and all others on the extraction of the
+   start database.
+#. Route the new and changed nets in a session that reads the patched block
+   from its DEF, with all other nets held as special wiring, and check the
+   new wires against the held ones.
+#. Time the result on its own extraction, fill, and write the GDS and the
+   hand-off views as a release 1.1 build in a folder of its own.
+
+The ECO has its own sign-off configuration with the limits of the top. Its
+frozen set, taken from the final database of release 1.0, holds the ports,
+pins, pin order, outline, clock tree and the placement of every cell that the
+ECO did not remove.
+
+ECO targets
+~~~~~~~~~~~
+
+The synthesized patch copies 944 cells and 944 nets, reaches 305 existing
+nets at the cones' inputs and moves the D pins of 256 registers. The bounds
+on the ECO's size follow from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - Cells added
+     - 4,000
+     - the 944 cone cells, up to 30% more from the repair, and the fillers
+       and decaps that close the gaps around them
+   * - Cells removed
+     - 4,000
+     - the old cones, about 760 cells on the clock-tree database, plus their
+       repair buffers and the fillers and decaps removed around the new cells
+   * - Cells resized
+     - 0
+     - the repair changes only new cells
+   * - Nets rerouted
+     - 5,000
+     - the 944 new nets, the 305 input nets, the old D nets and the held nets
+       that cross a new cell on M1 or M2, about three for each new cell in
+       the trial on the partition
+
+The fill is the uncertain part. In the trial on the partition, 20 new cells
+that stood apart freed 278 fillers and decaps, 14 for each cell, while the
+counters' cones lie close together, so their windows overlap. The bounds on
+added and removed cells are therefore first estimates, to be set again from
+the first ECO run on the final database of release 1.0.

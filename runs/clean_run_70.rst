@@ -63,9 +63,13 @@ gives the same figures, and so does each router iteration:
 .. code-block:: text
 
    route                        markers after each iteration
-   rx_port detailed route       43, 6, 6, 1, 1, 1, 1, 0
+   rx_port detailed route       8,672, 1,746, 1,343, 133, 43, 6, 6, 1, 1, 1, 1, 0
    sgu_top first route          18,155, 2,831, 2,219, 128, 6, 6, 0
    sgu_top timing-ECO route     17,706, 2,653, 1,925, 70, 6, 6, 0
+
+The partition's line first gave only its last eight iterations (4 to 11).
+The full list is that of run 55, whose first three iterations run 75 gave
+again.
 
 The timing ECO inserted the same four pin buffers and made the same repair
 (137 new cells, 552 moved or resized, setup +5.1 ps and hold +2.0 ps), the

@@ -104,6 +104,12 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 72   sgu_top record       SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
 73   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
 74   sgu_top release      SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
+75   rx_port, rebuild     final           +88.0    0         +4.1     0         0       3,087       :doc:`eco1`
+75p  rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`eco1`
+75c  sgu_top_eco1 cones   cone script     n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
+75f  sgu_top_eco1         function        n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
+75e  rx_port ECO trial    final           +88.4    0         +3.6     n/a       0       n/a         :doc:`eco1`
+76   sgu_top ECO trial    ECO placement   n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -225,3 +231,14 @@ byte. Runs 71 and 72 are ``signoff run --record`` of the partition and the
 top on run 70's build, runs 73 and 74 ``--release`` of both, each with its
 own output folder. The areas of the top are those after the repair of the
 timing ECO, before fill.
+
+Runs 75 and 76 are recorded in :doc:`eco1`. Run 75 is the rebuild of
+release 1.0 on a new host of the same kind (``make -j2 signoff THREADS=14``
+in the main checkout at a0a3d95, whose flow files equal those of 8dac102),
+which had reached the top's detailed route when the work landed. Row 75p is
+the partition's sign-off in it. Rows 75c and 75f are the cone comparison of
+ECO 1 and ``signoff run --only lock,design,bench,coverage,mutants`` of
+``signoff/sgu_top_eco1.toml``, and row 75e the ECO stages with a synthetic
+patch of 20 cells on the partition of run 75, in a scratch folder. Run 76 is
+the ECO's patch stage with the real cones on the top's clock-tree database of
+run 75, which tested the copy, the sweep and the placement.

@@ -1,0 +1,106 @@
+# Functional ECO: routing of the new and changed nets
+
+source flow/lib/common.tcl
+source flow/lib/eco_routing.tcl
+source flow/$level/eco1.tcl
+set ::clock_tree_built 1
+
+# Read the patched block from its DEF
+# On the routed database the router crashed while it wrote the access points of new cells beside
+# those stored for the routed ones (signal 11 in dbITerm::setAccessPoint, run 36). Read from the
+# DEF, the block gets every access point afresh.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [dict get $macro_views lef]] {
+  read_lef $lef
+}
+read_def $out/9_1_patch.def
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+read_sdc $sdc_file
+
+# Restore the dont-touch marks, which DEF does not carry
+set channel [open $out/9_1_patch.held]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name ne ""} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+close $channel
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Read the ECO's nets
+set channel [open $out/9_1_patch.nets]
+set nets [split [string trim [read $channel]] \n]
+close $channel
+
+# Add the nets whose wires cross a new cell on the pin layers, since a held wire there would cover
+# the cell's pins. The new cells are binned on a grid of bin_size um to keep the search short.
+set prefix $::env(ECO_PREFIX)
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {round($eco_bin_size * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${prefix}_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend bins "$i,$j" $cell
+    }
+  }
+}
+set crossing {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $nets} continue
+  set found 0
+  $paths begin [$net getWire]
+  while {!$found && [$paths getNextPath $path]} {
+    while {!$found && [$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $eco_pin_layers} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / $bin}]} {!$found && $i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {!$found && $j <= $y2 / $bin} {incr j} {
+          if {![dict exists $bins "$i,$j"]} continue
+          foreach cell [dict get $bins "$i,$j"] {
+            lassign $cell u1 v1 u2 v2
+            if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$found} {
+    lappend crossing [$net getName]
+  }
+}
+puts "ECO nets crossing new cells [llength $crossing]"
+set nets [concat $nets $crossing]
+
+# Route the ECO's nets with all other nets held, then check them against the held wires
+set left [reroute_nets $nets $out/9_2_route.drc.rpt "eco1 route" {}]
+set found [check_rerouted $nets $out/9_2_route.drc.rpt "eco1 route"]
+puts "STAGE $level eco1 route drc [marker_count $out/9_2_route.drc.rpt]"
+write_db $out/9_2_route.odb

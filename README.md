@@ -93,6 +93,45 @@ setup miss of sign-off run 24. Coverage is checked in CI
 (`signoff run --only ...,coverage,...`). After the freeze an RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
+## Release 1.1 (ECO 1): saturating error counters
+
+Release 1.1 stops the 16 error and drop counters at 0xFFFF instead of
+wrapping (see the [interface](doc/interface.rst), section Registers). It is
+made as an ECO on the final top database of release 1.0, which stays as it
+is: its RTL, testbench and flow scripts are unchanged, and `make` still
+rebuilds it. The RTL and test changes are one patch,
+`eco/eco1_saturating_counters.patch`, that make applies to a copy of the
+sources under `build/eco1/src`. The ECO's stages (`flow/lib/eco_*.tcl` and
+`flow/lib/eco_cones.py`, settings in `flow/sgu_top/eco1.tcl`) build
+release 1.1 in `build/sgu_top_eco1`, and `signoff/sgu_top_eco1.toml` is its
+sign-off configuration, with the limits of the top, a `[frozen]` table
+against release 1.0's final database, bounds on the size of the patch, and a
+planted fault. The [plan](doc/plan.rst), section Release 1.1, gives the
+steps, and [its record](runs/eco1.rst) what ran.
+
+**Release 1.1 is not signed off yet.** The ECO's stages have not run on the
+final top database of release 1.0, because this host took about 1.6 times as
+long as the host of run 70 for each router iteration, and release 1.0's
+rebuild (run 75) had not reached its final top when the work landed. What
+ran:
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Testbench, coverage, mutants on the patched RTL | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 of 12 runs pass, coverage passes, mutants 93.3% and 100% | row 75f |
+| Saturation of the 16 counters, full length | each reaches 0xFFFF and stays, clears at 0xFFFF, `FRAMES_OK` and `SYNDROMES` wrap | pass, 833,177 cycles; release 1.0's RTL fails on all 16 | `scripts/saturation` (row 75f) |
+| Registers changed by the patch | the 256 count flops of the 16 counters | 256, and 57 others proved equal with z3 | `flow/lib/eco_cones.py` (row 75c) |
+| ECO stages on a routed block | no router marker, no marker against held wires | 0 and 0, on the partition with a synthetic patch of 20 cells | trial 75e |
+| Setup, hold, frozen figures, DRC, LVS, project checks of release 1.1 | as release 1.0 | not run | |
+
+The full saturation case takes about 50 seconds of simulation, so CI runs it
+(`make saturation`). The bench's own `counting` run takes only
+`LOST_PATCHES` to 0xFFFF, at a length that gate-level runs and mutants can
+repeat.
+
+A clean run of release 1.0 (commit a0a3d95) took 375 minutes on another
+host of the same kind, with the results of run 70. Clean run 70 took 189.4
+minutes on its host.
+
 ## What is closed and what is open
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
