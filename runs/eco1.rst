@@ -118,6 +118,49 @@ The router reached 0 markers in its seventh iteration (833, 88, 80, 13, 10,
 10, 0), the check of the rerouted nets against the held ones found none,
 and the block read from its DEF gave the router no crash and no DRT-1231.
 
+``signoff run --only frozen,placement,routing,antenna`` on the trial's
+database (a scratch configuration of the partition with a ``[frozen]``
+table against the final partition of run 75) then gave:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  frozen       6 of 6 items passed, 91 s
+   FAIL  routing      5 of 11 items passed, 297 s
+           fail rules/Min_Area/M2: 8011 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The final stage had extracted before it wrote the database, which drops the
+router's patches, as the fill stage of the flow already notes. The final
+stage now chooses its swaps in one session and writes the database in a
+second one, before extraction. Run again with the repair of the patch stage
+(no cell needed one), the trial gave the same route (121 nets, 0 markers),
+and sign-off then found no Min_Area marker, but 68 corner-spacing markers on
+M2 to M4 and 9 end-of-line and spacing markers on M3 and M4, each between a
+rerouted net and a held one:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 51 ...: _00275_ and _04712_ at 12.519 48.667 um, ...
+   fail rules/Lef58EolKeepOut/M4: 3 ...: _04618_ and eco1_net17 at 17.756 28.992 um, ...
+
+The router checks neither rule against held wiring, which the routing ECO of
+release 1.0 met too (runs 49 and 55). The check of the rerouted nets, which
+ran in the routing session, found none of them. The route stage now runs
+that check in a session of its own, as the routing ECO does, and stops with
+an error where it finds a marker. Run so on the same patch, it routed the
+121 nets to 0 router markers again and then stopped:
+
+.. code-block:: text
+
+   STAGE rx_port eco1 route checks 121 rerouted nets in 1 boxes: 77 markers against other nets
+   STAGE rx_port eco1 route drc 77
+   Error: eco_route.tcl, 127 the ECO's route leaves 77 markers
+
+The 77 are the 68 corner-spacing and 9 end-of-line and spacing markers that
+sign-off found. How the route gets clear of them is still open: the held
+rounds of the routing ECO did not converge on such markers.
+
 Run 76: the patch stage with the real cones on the top
 ------------------------------------------------------
 
@@ -158,6 +201,9 @@ and has not yet run on the top.
 What failed or went unchecked
 -----------------------------
 
+- The ECO's route leaves corner-spacing and end-of-line markers between
+  rerouted and held nets (trial 75e), so the route stage does not yet give a
+  clean route.
 - The ECO has not run on the final top database of release 1.0. Its route
   of about 1,300 nets plus the held nets that cross new cells, its timing on
   its own extraction, the swap, the frozen figures and the sign-off of

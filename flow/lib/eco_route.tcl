@@ -5,6 +5,18 @@ source flow/lib/eco_routing.tcl
 source flow/$level/eco1.tcl
 set ::clock_tree_built 1
 
+# Check the rerouted nets against the held ones in a session of their own
+# The router checks neither corner spacing nor end-of-line rules against held wiring. A check in
+# the routing session found no marker where sign-off found 68 on the partition trial (75e).
+if {[info exists ::env(ECO_CHECK)]} {
+  open_stage $out/9_2_route.odb
+  set channel [open $out/9_2_route.nets]
+  set nets [split [string trim [read $channel]] \n]
+  close $channel
+  set found [check_rerouted $nets $out/9_2_route.drc.rpt "eco1 route"]
+  exit
+}
+
 # Read the patched block from its DEF
 # On the routed database the router crashed while it wrote the access points of new cells beside
 # those stored for the routed ones (signal 11 in dbITerm::setAccessPoint, run 36). Read from the
@@ -101,6 +113,15 @@ set nets [concat $nets $crossing]
 
 # Route the ECO's nets with all other nets held, then check them against the held wires
 set left [reroute_nets $nets $out/9_2_route.drc.rpt "eco1 route" {}]
-set found [check_rerouted $nets $out/9_2_route.drc.rpt "eco1 route"]
-puts "STAGE $level eco1 route drc [marker_count $out/9_2_route.drc.rpt]"
 write_db $out/9_2_route.odb
+set channel [open $out/9_2_route.nets w]
+puts $channel [join $nets \n]
+close $channel
+set ::env(ECO_CHECK) 1
+exec openroad -no_init -no_splash -exit flow/lib/eco_route.tcl >@ stdout 2>@ stderr
+set markers [marker_count $out/9_2_route.drc.rpt]
+puts "STAGE $level eco1 route drc $markers"
+if {$markers} {
+  file rename -force $out/9_2_route.odb $out/9_2_route.failed.odb
+  error "the ECO's route leaves $markers markers (see $out/9_2_route.drc.rpt)"
+}

@@ -92,6 +92,8 @@ the completion clock gates from the registered grant of the top, after the
 setup miss of sign-off run 24. Coverage is checked in CI
 (`signoff run --only ...,coverage,...`). After the freeze an RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
+Release 1.1 changes the RTL only through its patch in `eco/`, and `rtl/` and
+`tb/` stay those of release 1.0.
 
 ## Release 1.1 (ECO 1): saturating error counters
 
@@ -147,6 +149,14 @@ both levels from one `make signoff`.
 
 Open and weak:
 
+- Release 1.1 is not signed off: the ECO has not run on the final top
+  database of release 1.0, so its route, timing, frozen figures, views and
+  sign-off are not known (see [its record](runs/eco1.rst)). The bounds on
+  the cells that it adds and removes are first estimates, since the fill
+  around clustered new cells is not measured.
+- The ECO's setup swap and layout picture repeat a few lines of the final
+  stage and of `flow/lib/picture.py`, which were left alone so that the flow
+  files of release 1.0 stay as they are.
 - The routing ECO's held rounds still do not converge where the router
   leaves markers (runs 46, 49 and 55). Runs 62 and 70 did not need them, because the
   timing ECO's route converged.
@@ -185,8 +195,9 @@ You run the tests with:
     make ci
 
 It runs the tests of the reference model, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition through global
-placement with its floorplan check, `signoff run --early` at both
+lock,design,bench,coverage,mutants` at both levels and on the patched sources
+of release 1.1, the full saturation case of release 1.1, the partition through
+global placement with its floorplan check, `signoff run --early` at both
 levels, the four-state reset simulation, the latency check and the proof of
 the completion clock gates, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 
@@ -197,7 +208,10 @@ Other targets:
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
 | `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top` |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
-| `make -j2 signoff` | both levels to GDS and views, then `signoff run` on both and the project checks (`scripts/signoff.sh`), with the sign-off and checks of the partition beside the top flow under `-j2` |
+| `make -j2 signoff` | both levels to GDS and views, release 1.1 by its ECO, then `signoff run` on both levels and on `sgu_top_eco1`, and the project checks (`scripts/signoff.sh`), with the sign-off and checks of the partition beside the top flow under `-j2` |
+| `make eco1-src`, `eco1-synth`, `eco1-patch`, `eco1-route`, `eco1-final`, `eco1-views`, `eco1-handoff` | release 1.1: the patched sources, their synthesis, the ECO's stages on the final top of release 1.0, its views, and its hand-off views under `build/handoff/release_1.1/` |
+| `make eco1-frozen` | writes the cells that the ECO removed into the frozen exceptions of `signoff/sgu_top_eco1.toml`, to be committed after a change to the patch |
+| `make saturation`, `test-saturation` | the full saturation case of release 1.1 on its patched RTL, and its bad-input test |
 | `make scan-shift`, `lane-report`, `model-check`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project checks on the final layouts, each with a `test-` target that shows it failing on a bad input |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
@@ -214,6 +228,7 @@ when the content of its inputs changes.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the Murphi models |
 | `tests/cases/` | generated testbench cases with their generator |
+| `eco/` | the patch of release 1.1 (RTL, testbench, reference model, cases) |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the Tcl flow: `lib/` stages, per-level setup and floorplan |
 | `scripts/` | CI, sign-off and the project checks |
