@@ -264,8 +264,10 @@ written. All fixes are part of :doc:`plan` and
      - serious
      - The ECO routes in a session that reads the patched block from its
        DEF, so that every access point is computed afresh, with the other
-       nets held as special wiring. Its wires are checked against the held
-       ones after the route.
+       nets held as special wiring, and checks its wires against the held
+       ones in a session of its own. On the partition this route left 77
+       corner-spacing and end-of-line markers against held wires, so the
+       fault is still open.
      - ECO route stage, sign-off routing and DRC of the ECO
    * - E2
      - The frozen placement of the ECO fails, because the old cones (about

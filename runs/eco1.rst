@@ -19,6 +19,30 @@ in the final database have crashed the router (run 36) or stopped it on
 DRT-1231 at untouched pins (restart 55r, trials 58 and 61). The ECO
 therefore routes in a session that reads the patched block from its DEF.
 
+Run 75: release 1.0 again
+-------------------------
+
+Release 1.0 is rebuilt on this host from an empty build folder by ``make
+-j2 signoff THREADS=14`` in the main checkout (run 75), since the ECO starts
+from its final top database. The partition repeated run 70: the same router
+iterations (8,672, 1,746, 1,343, 133, 43, 6, 6, 1, 1, 1, 1, 0), setup
++88.0 ps and hold +4.1 ps after fill, and SIGNOFF PASS with 28 checks passed
+(row 75p; the lock check of ``rtl/`` and ``tb/`` is new). Each router
+iteration took about 1.6 times as long as in run 55 (12.0, 15.5 and 15.9
+minutes for the first three, against 7.6, 10.5 and 9.1).
+
+The top repeated run 70 up to its detailed route (global route after repair:
+setup +4.6 ps, hold +0.6 ps, 46,341 cells; router markers 18,155 and 2,831
+after the first two iterations). At 03:52 the out-of-memory killer stopped
+the router in its third iteration, at 29.6 GB, while a CI rehearsal and two
+ECO route trials on the partition ran beside it:
+
+.. code-block:: text
+
+   Out of memory: Killed process 11513 (openroad.bin) total-vm:30937604kB, anon-rss:29607464kB
+
+Run 75b starts again from the top's route with nothing else beside it.
+
 Patch and tests
 ---------------
 
@@ -60,6 +84,15 @@ lock,design,bench,coverage,mutants -j 4`` on the patched copy:
    PASS  bench        20 of 20 items passed, 77 s
    PASS  coverage     3 of 3 items passed, 88 s
    PASS  mutants      2 of 2 items passed, 513 s
+
+The planted fault of the configuration (``tests/faults/eco1_counter_wraps.patch``,
+which makes ``LOST_PATCHES`` wrap again) is caught by the bench in
+``signoff run --only faults`` (row 75f):
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 146 s
+   caught by bench:run/test=counting,seed=12,verilator+quiet,cases=cases: BENCH FAIL 3 errors
 
 Mutants: 28 of 30 caught (93.3%) and 20 of 20 in control logic. The two
 survivors, 5 (the reset of the FIFO clear count) and 9 (the round-robin

@@ -105,10 +105,11 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 73   rx_port release      SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_70`
 74   sgu_top release      SIGNOFF PASS    +12.5    0         +3.2     0         0       31,703      :doc:`clean_run_70`
 75   rx_port, rebuild     final           +88.0    0         +4.1     0         0       3,087       :doc:`eco1`
+75   sgu_top, rebuild     stopped, OOM    +4.6     0         +0.6     0         2,212   31,685      :doc:`eco1`
 75p  rx_port sign-off     SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`eco1`
 75c  sgu_top_eco1 cones   cone script     n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
 75f  sgu_top_eco1         function        n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
-75e  rx_port ECO trial    final           +88.4    0         +3.6     n/a       0       n/a         :doc:`eco1`
+75e  rx_port ECO trial    route, checked  +88.2    0         +4.1     n/a       77      n/a         :doc:`eco1`
 76   sgu_top ECO trial    ECO placement   n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
@@ -235,8 +236,13 @@ timing ECO, before fill.
 Runs 75 and 76 are recorded in :doc:`eco1`. Run 75 is the rebuild of
 release 1.0 on a new host of the same kind (``make -j2 signoff THREADS=14``
 in the main checkout at a0a3d95, whose flow files equal those of 8dac102),
-which had reached the top's detailed route when the work landed. Row 75p is
-the partition's sign-off in it. Rows 75c and 75f are the cone comparison of
+whose top's detailed route the out-of-memory killer stopped at 03:52, in
+the third router iteration at 29.6 GB, while a CI rehearsal and two ECO route
+trials ran beside it. Run 75b starts again from that stage. Row 75p is the
+partition's sign-off in run 75. The top's row gives the flow's figures at
+global route after repair, and the router's markers at 90% of the stopped
+iteration. The DRC column of row 75e counts the markers that the route
+stage's own check found against held wires, which sign-off found as well. Rows 75c and 75f are the cone comparison of
 ECO 1 and ``signoff run --only lock,design,bench,coverage,mutants`` of
 ``signoff/sgu_top_eco1.toml``, and row 75e the ECO stages with a synthetic
 patch of 20 cells on the partition of run 75, in a scratch folder. Run 76 is

@@ -114,15 +114,21 @@ steps, and [its record](runs/eco1.rst) what ran.
 **Release 1.1 is not signed off yet.** The ECO's stages have not run on the
 final top database of release 1.0, because this host took about 1.6 times as
 long as the host of run 70 for each router iteration, and release 1.0's
-rebuild (run 75) had not reached its final top when the work landed. What
-ran:
+rebuild (run 75) did not reach its final top: the out-of-memory killer
+stopped its detailed route of the top at 29.6 GB, with a CI rehearsal and
+two ECO trials running beside it, and the stage was started again (run 75b).
+On the
+partition, the ECO's route with the other nets held leaves corner-spacing and
+end-of-line markers against the held wires, which its router does not check,
+so its route stage now stops with an error there. What ran:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Testbench, coverage, mutants on the patched RTL | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | 12 of 12 runs pass, coverage passes, mutants 93.3% and 100% | row 75f |
+| Planted fault: `LOST_PATCHES` wraps again | the bench fails | caught by the `counting` run, BENCH FAIL 3 errors | `signoff run --only faults` (row 75f) |
 | Saturation of the 16 counters, full length | each reaches 0xFFFF and stays, clears at 0xFFFF, `FRAMES_OK` and `SYNDROMES` wrap | pass, 833,177 cycles; release 1.0's RTL fails on all 16 | `scripts/saturation` (row 75f) |
 | Registers changed by the patch | the 256 count flops of the 16 counters | 256, and 57 others proved equal with z3 | `flow/lib/eco_cones.py` (row 75c) |
-| ECO stages on a routed block | no router marker, no marker against held wires | 0 and 0, on the partition with a synthetic patch of 20 cells | trial 75e |
+| ECO stages on a routed block | no router marker, and none against the held wires | 0 router markers, but 77 corner-spacing and end-of-line markers against held wires, which sign-off and the flow's own check both find; on the partition with a synthetic patch of 20 cells | trial 75e |
 | Setup, hold, frozen figures, DRC, LVS, project checks of release 1.1 | as release 1.0 | not run | |
 
 The full saturation case takes about 50 seconds of simulation, so CI runs it
@@ -151,7 +157,9 @@ Open and weak:
 
 - Release 1.1 is not signed off: the ECO has not run on the final top
   database of release 1.0, so its route, timing, frozen figures, views and
-  sign-off are not known (see [its record](runs/eco1.rst)). The bounds on
+  sign-off are not known (see [its record](runs/eco1.rst)). Its route with
+  the other nets held leaves markers against the held wires (77 in the trial
+  on the partition), which is still to be solved. The bounds on
   the cells that it adds and removes are first estimates, since the fill
   around clustered new cells is not measured.
 - The ECO's setup swap and layout picture repeat a few lines of the final
