@@ -847,8 +847,11 @@ they are:
    timed on the placement estimate and all others on the extraction of the
    start database.
 #. Route the new and changed nets in a session that reads the patched block
-   from its DEF, with all other nets held as special wiring, and check the
-   new wires against the held ones.
+   from its DEF, with all other nets held as special wiring. The held nets
+   whose wires cross a new cell on M1 or M2 are routed again too. Check the
+   new wires against the held ones in a session of its own, since the
+   router checks no corner spacing or end-of-line rule against held wiring,
+   and reroute the nets at any marker in the same way, up to three rounds.
 #. Time the result on its own extraction, fill, and write the GDS and the
    hand-off views as a release 1.1 build in a folder of its own.
 

@@ -191,8 +191,21 @@ an error where it finds a marker. Run so on the same patch, it routed the
    Error: eco_route.tcl, 127 the ECO's route leaves 77 markers
 
 The 77 are the 68 corner-spacing and 9 end-of-line and spacing markers that
-sign-off found. How the route gets clear of them is still open: the held
-rounds of the routing ECO did not converge on such markers.
+sign-off found. The route stage now reroutes the nets at such markers, with
+all others held, for up to three rounds. A first form of the round, on the
+routed database with its stored access points (``-no_pin_access``, as the
+routing ECO of release 1.0 does), crashed the router:
+
+.. code-block:: text
+
+   [ERROR DRT-0218] Guide is not connected to design for net _00277_
+   drt::io::GuideProcessor::coverPins ... Assertion '__n < this->size()' failed.
+
+Each round therefore reads the block from its DEF as the first route does.
+Run so, round 2 rerouted the 110 nets at the 77 markers. The router went
+from 971 markers to 2 (971, 150, ..., 21, 12, 12, 2, 2, 2) and was still in
+its stubborn-tile iterations with 2 markers when the work landed, so whether
+the rounds clear the markers is not known.
 
 Run 76: the patch stage with the real cones on the top
 ------------------------------------------------------
@@ -236,7 +249,8 @@ What failed or went unchecked
 
 - The ECO's route leaves corner-spacing and end-of-line markers between
   rerouted and held nets (trial 75e), so the route stage does not yet give a
-  clean route.
+  clean route. Its rounds at the markers ran once, on the partition, and had
+  not ended.
 - The ECO has not run on the final top database of release 1.0. Its route
   of about 1,300 nets plus the held nets that cross new cells, its timing on
   its own extraction, the swap, the frozen figures and the sign-off of

@@ -5,6 +5,33 @@ source flow/lib/eco_routing.tcl
 source flow/$level/eco1.tcl
 set ::clock_tree_built 1
 
+# Read a block from its DEF, with the dont-touch marks that DEF does not carry, and set up routing
+# On the routed database the router crashed while it wrote the access points of new cells beside
+# those stored for the routed ones (signal 11 in dbITerm::setAccessPoint, run 36), and a reroute
+# there with the stored access points stopped on a pin without one (trial 75e). Read from the
+# DEF, the block gets every access point afresh.
+proc open_def {definition} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs [dict get $::macro_views lef]] {
+    read_lef $lef
+  }
+  read_def $definition
+  source $::platform_dir/setRC.tcl
+  read_sdc $::sdc_file
+  set block [ord::get_db_block]
+  set channel [open $::out/9_1_patch.held]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne ""} {
+      [$block findInst $name] setDoNotTouch 1
+    }
+  }
+  close $channel
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+  dict for {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Check the rerouted nets against the held ones in a session of their own
 # The router checks neither corner spacing nor end-of-line rules against held wiring. A check in
 # the routing session found no marker where sign-off found 68 on the partition trial (75e).
@@ -17,32 +44,26 @@ if {[info exists ::env(ECO_CHECK)]} {
   exit
 }
 
+# Reroute the nets at the markers, with all other nets held, in a session of its own
+if {[info exists ::env(ECO_ROUND)]} {
+  open_def $out/9_2_route.def
+  set nets [marker_nets $out/9_2_route.drc.rpt]
+  puts "STAGE $level eco1 round $::env(ECO_ROUND) reroutes [llength $nets] nets at the markers"
+  reroute_nets $nets $out/9_2_route.drc.rpt "eco1 round $::env(ECO_ROUND)" {}
+  write_db $out/9_2_route.odb
+  write_def $out/9_2_route.def
+  set channel [open $out/9_2_route.nets]
+  set rerouted [split [string trim [read $channel]] \n]
+  close $channel
+  set channel [open $out/9_2_route.nets w]
+  puts $channel [join [lsort -unique [concat $rerouted $nets]] \n]
+  close $channel
+  exit
+}
+
 # Read the patched block from its DEF
-# On the routed database the router crashed while it wrote the access points of new cells beside
-# those stored for the routed ones (signal 11 in dbITerm::setAccessPoint, run 36). Read from the
-# DEF, the block gets every access point afresh.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs [dict get $macro_views lef]] {
-  read_lef $lef
-}
-read_def $out/9_1_patch.def
+open_def $out/9_1_patch.def
 set block [ord::get_db_block]
-source $platform_dir/setRC.tcl
-read_sdc $sdc_file
-
-# Restore the dont-touch marks, which DEF does not carry
-set channel [open $out/9_1_patch.held]
-foreach name [split [string trim [read $channel]] \n] {
-  if {$name ne ""} {
-    [$block findInst $name] setDoNotTouch 1
-  }
-}
-close $channel
-
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-dict for {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Read the ECO's nets
 set channel [open $out/9_1_patch.nets]
@@ -114,13 +135,23 @@ set nets [concat $nets $crossing]
 # Route the ECO's nets with all other nets held, then check them against the held wires
 set left [reroute_nets $nets $out/9_2_route.drc.rpt "eco1 route" {}]
 write_db $out/9_2_route.odb
+write_def $out/9_2_route.def
 set channel [open $out/9_2_route.nets w]
 puts $channel [join $nets \n]
 close $channel
-set ::env(ECO_CHECK) 1
-exec openroad -no_init -no_splash -exit flow/lib/eco_route.tcl >@ stdout 2>@ stderr
-set markers [marker_count $out/9_2_route.drc.rpt]
-puts "STAGE $level eco1 route drc $markers"
+
+# Check, and reroute the nets at the markers while any are left, up to eco_route_rounds times
+for {set round 1} {1} {incr round} {
+  set ::env(ECO_CHECK) 1
+  exec openroad -no_init -no_splash -exit flow/lib/eco_route.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_CHECK)
+  set markers [marker_count $out/9_2_route.drc.rpt]
+  puts "STAGE $level eco1 route drc $markers after round $round"
+  if {!$markers || $round > $eco_route_rounds} break
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  exec openroad -no_init -no_splash -exit flow/lib/eco_route.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_ROUND)
+}
 if {$markers} {
   file rename -force $out/9_2_route.odb $out/9_2_route.failed.odb
   error "the ECO's route leaves $markers markers (see $out/9_2_route.drc.rpt)"

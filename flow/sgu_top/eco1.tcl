@@ -21,6 +21,9 @@ set eco_hold_passes 4
 set route_end_iteration 64
 set eco_pin_layers {M1 M2}
 set eco_bin_size 2.0
+# The router checks no corner spacing or end-of-line rule against held wires (77 markers in trial
+# 75e), so the nets at the markers that the check finds are rerouted, up to this many rounds
+set eco_route_rounds 3
 
 # Timing on the ECO's extraction
 # New cells of setup paths under this slack, in ps, are swapped to SLVT. Release 1.0's final swap

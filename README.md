@@ -119,8 +119,10 @@ stopped its detailed route of the top at 29.6 GB, with a CI rehearsal and
 two ECO trials running beside it, and the stage was started again (run 75b).
 On the
 partition, the ECO's route with the other nets held leaves corner-spacing and
-end-of-line markers against the held wires, which its router does not check,
-so its route stage now stops with an error there. What ran:
+end-of-line markers against the held wires, which its router does not check.
+Its route stage now reroutes the nets at such markers for up to three rounds
+and stops with an error if any remain; the first such round on the partition
+had not ended when the work landed. What ran:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
