@@ -842,16 +842,19 @@ they are:
    the mean of its placed neighbours, and legalize the new cells with every
    other cell locked.
 #. Repair the new logic alone, with every other cell held: slew and
-   capacitance, then setup by sizing and threshold swaps, then hold by a
-   buffer in front of each changed register that needs it. The new nets are
-   timed on the placement estimate and all others on the extraction of the
-   start database.
-#. Route the new and changed nets in a session that reads the patched block
-   from its DEF, with all other nets held as special wiring. The held nets
-   whose wires cross a new cell on M1 or M2 are routed again too. Check the
-   new wires against the held ones in a session of its own, since the
-   router checks no corner spacing or end-of-line rule against held wiring,
-   and reroute the nets at any marker in the same way, up to three rounds.
+   capacitance on the nets among new cells, with every net that reaches a
+   held cell held too, and a buffer in front of the new loads of a held net
+   that then breaks a limit; then setup by sizing and threshold swaps; then
+   hold by a buffer in front of each changed register that needs it. The
+   new nets are timed on the placement estimate and all others on the
+   extraction of the start database.
+#. Route the new and changed nets on the patched database, beside the
+   wires and stored guides of all other nets, so that the detailed router
+   checks every rule against them. The nets whose wires cross a new cell on
+   M1 or M2 are routed again too, and so is the net of any pin at which the
+   router stops without an access point (DRT-1231). Check the new wires
+   against all others in a session of its own, and route the nets at any
+   marker again in the same way, up to three rounds.
 #. Time the result on its own extraction, fill, and write the GDS and the
    hand-off views as a release 1.1 build in a folder of its own.
 
@@ -874,24 +877,26 @@ on the ECO's size follow from these figures:
      - Bound
      - Reason
    * - Cells added
-     - 4,000
+     - 5,500
      - the 944 cone cells, up to 30% more from the repair, and the fillers
-       and decaps that close the gaps around them
+       and decaps that close the gaps around them, where run 79 freed 3,752
    * - Cells removed
-     - 4,000
-     - the old cones, about 760 cells on the clock-tree database, plus their
-       repair buffers and the fillers and decaps removed around the new cells
+     - 5,000
+     - the 756 gates of the old cones and the 3,752 fillers and decaps that
+       run 79 removed around the new cells on the final top, 4,508 in all,
+       with a margin of about 10%
    * - Cells resized
      - 0
      - the repair changes only new cells
    * - Nets rerouted
      - 5,000
-     - the 944 new nets, the 305 input nets, the old D nets and the held nets
-       that cross a new cell on M1 or M2, about three for each new cell in
-       the trial on the partition
+     - the 944 new nets, the 305 input nets, the old D nets, the nets that
+       cross a new cell on M1 or M2, about three for each new cell in the
+       trial on the partition, and the neighbours that the router moves
 
 The fill is the uncertain part. In the trial on the partition, 20 new cells
-that stood apart freed 278 fillers and decaps, 14 for each cell, while the
-counters' cones lie close together, so their windows overlap. The bounds on
-added and removed cells are therefore first estimates, to be set again from
-the first ECO run on the final database of release 1.0.
+that stood apart freed 278 fillers and decaps, 14 for each cell; on the
+final top the 944 cells freed 3,752, about 4 for each (run 79), since their
+windows overlap. The bound on removed cells follows from that run. The
+bounds on added cells and rerouted nets are still estimates, since the
+ECO's fill and route had not ended there.

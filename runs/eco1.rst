@@ -202,10 +202,83 @@ routing ECO of release 1.0 does), crashed the router:
    drt::io::GuideProcessor::coverPins ... Assertion '__n < this->size()' failed.
 
 Each round therefore reads the block from its DEF as the first route does.
-Run so, round 2 rerouted the 110 nets at the 77 markers. The router went
-from 971 markers to 2 (971, 150, ..., 21, 12, 12, 2, 2, 2) and was still in
-its stubborn-tile iterations with 2 markers when the work landed, so whether
-the rounds clear the markers is not known.
+Run so, round 2 rerouted the 110 nets at the 77 markers, with all others
+held. The router went from 971 markers to 2 (971, 150, 102, 21, 12, 12, 4,
+4, 2, 2, 2, 2, ...) and then rose to 10 in its seventeenth iteration; it
+ended with 5 markers on 4 nets, and the check then found 83 markers against
+held nets, more than the 77 that the round set out to clear:
+
+.. code-block:: text
+
+   STAGE rx_port eco1 round 2 reroutes 110 nets and holds 13122
+   STAGE rx_port eco1 round 2 leaves 5 markers on 4 nets
+   STAGE rx_port eco1 route checks 188 rerouted nets in 1 boxes: 83 markers against other nets
+
+Each net that a round frees meets new held neighbours that the router does
+not check, so holding does not converge. The routing ECO of release 1.0
+found the same on the top of run 49 (3, 16 and 98 markers after three
+rounds). Round 3 was stopped.
+
+Trial 78r: routes that check every neighbour
+--------------------------------------------
+
+Three forms were tried next on the patch of trial 75e, each at six threads
+beside the top's route of run 78, which slowed both.
+
+*All other nets regular, read from the DEF.* The global router gave guides
+only to the nets without a wire (121 here), and the detailed router kept
+the others' wires and checked every rule against them. Its first iteration
+covered the whole partition (26 minutes, against 2 minutes with the others
+held) and then stopped:
+
+.. code-block:: text
+
+   STAGE rx_port eco1 route routes 121 nets beside 13111 routed ones
+   [INFO GRT-0014] Routed nets: 121
+   [ERROR DRT-1231] Pin u_queues.g_bank\[8\].u_queue.read_select\[6\]_reg/SE does not have access point
+
+That pin's net, the scan enable ``net1744``, was not touched by the ECO, and
+the nearest new cell lies more than 5 um away. The ECO notes of the sign-off
+tool's closing guide describe this stop. The route stage therefore runs each
+route in a child session, and where the child stops on DRT-1231 it frees the
+wire of that pin's net too and starts again, up to four tries. The second
+try got past the first iteration (1,834 markers) and was stopped 13 minutes
+into the second, which also covers the whole partition.
+
+*Regular near the ECO, held elsewhere.* Only the nets with a wire within 3 um
+of the new guides stayed regular (3,942), and the other 9,169 were held. The
+first iteration took 15 minutes, and the router kept most of its markers
+(1,393, 447, 410, 370, 368 after five iterations of 10 to 16 minutes). It was
+stopped. Read from the DEF, the regular nets have wires but no guides, and
+the router rips them up and routes them again without any.
+
+*The stored guides of the patched database.* The route now opens the patched
+database itself, where every routed net keeps the guides of release 1.0's
+route, takes the wires and guides off the ECO's nets, and runs the global
+router, which routes only the nets without a wire (61, the ECO's) and gives
+them guides, before the detailed router:
+
+.. code-block:: text
+
+   TRIAL nets with guides 13212, with wires 13212
+   TRIAL ECO nets without guides before 61: 20
+   [INFO GRT-0014] Routed nets: 61
+   TRIAL ECO nets with guides 61
+
+Its first iteration also covers the whole partition, and it stopped on
+DRT-1231 at the same scan-enable pin, after 30 minutes (trial 78d). The
+route stage in this form, with its tries, was then started on the same patch:
+its first try stopped there again, and its second try, with ``net1744``
+freed, was still running when the work landed.
+
+.. code-block:: text
+
+   STAGE rx_port eco1 route routes 121 nets beside 13111 routed ones
+   STAGE rx_port eco1 route stopped on pin u_queues.g_bank\[8\].u_queue.read_select\[6\]_reg/SE without an access point; net net1744 is routed again too
+
+So no form of the route has yet ended clean on the partition: the held form
+leaves markers that it cannot see, and the forms that see them have not
+been run to their end on this host.
 
 Run 76: the patch stage with the real cones on the top
 ------------------------------------------------------
@@ -244,19 +317,128 @@ nets on the extraction of the start database so that only what the patch
 changed is repaired. That form ran on the partition (no buffer was needed)
 and has not yet run on the top.
 
+Run 78: release 1.0 again, from the top's route
+-----------------------------------------------
+
+Run 75b had not ended when its session ended, so the top was routed again
+from its clock-tree database of run 75 by ``make -j2 THREADS=14 views``, with
+nothing else of the project beside it until the ECO trials below. The
+router repeated run 70 iteration for iteration:
+
+.. code-block:: text
+
+   route                        markers after each iteration
+   sgu_top first route          18,155, 2,831, 2,219, 128, 6, 6, 0
+   sgu_top timing-ECO route     17,706, 2,653, 1,925, 70, 6, 6, 0
+
+   STAGE sgu_top grepair wns_ps 4.6 tns_ps 0.0 hold_wns_ps 0.6 cells 46341 area_um2 31685.3 slvt_pct 1.4
+   STAGE sgu_top timing_repair wns_ps 5.1 tns_ps 0.0 hold_wns_ps 2.0 cells 46478 area_um2 31702.6 slvt_pct 2.1
+   STAGE sgu_top timing eco: 137 new cells, 552 moved or resized, 46540 nets to route again
+
+The global route ended at 05:28 and the detailed route at 07:21, 113
+minutes, with ECO trials of four to ten threads beside it; the timing ECO
+started at 07:21 and its route ended at 10:01 (17,706, 2,653, 1,925, 70, 6,
+6, 0, as in run 70). Fill, the final stage and the views followed by 10:10.
+The final top repeats run 70's figures: after fill setup -41.9 ps and hold
+-3.7 ps, then 1,412 cells swapped to SLVT and 17 slowed for hold, for setup
++12.5 ps and hold +3.2 ps, with the same clock insertion (core_clk at SS
+502.5 to 568.8 ps, skew 66.2 ps).
+
+.. code-block:: text
+
+   STAGE sgu_top fill wns_ps -41.9 tns_ps -2051.9 hold_wns_ps -3.7 cells 187687 area_um2 56091.3 slvt_pct 1.5
+   SWAP cells swapped 1412
+   SWAP hold pass 1, guard 25 ps: 12 failing endpoints, 17 cells slowed, hold 3.2 ps, setup 12.5 ps
+   STAGE sgu_top final wns_ps 12.5 tns_ps 0.0 hold_wns_ps 3.2 cells 187687 area_um2 56091.3 slvt_pct 2.3
+
+Release 1.0's sign-off was not run on this build in this session.
+
+Trial 78t: the patch stage on the routed top
+--------------------------------------------
+
+The patch stage ran on the top's detailed route of run 78 (before its timing
+ECO), in a scratch folder at four threads, with the start SPEF extracted
+from that database. It first stopped in ``repair_design``:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_41944_/B1' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _15869_
+
+A net from a held cell into the new cones has held loads too, and
+``repair_design`` buffers such a net as a whole. The patch stage now holds
+every net that reaches a held cell while ``repair_design`` runs, and puts a
+buffer in front of the new loads of any such net that then breaks a slew or
+load limit. It also reports the worst paths through the new cells, which the
+stage figures, taken over the whole block, do not show. Run so:
+
+.. code-block:: text
+
+   ECO cells created 944
+   ECO cells removed 756
+   ECO eco1_placed through new cells: setup 301.2 ps hold 19.2 ps
+   ECO electrical violation at place12223/A on a net without new loads, as in the start database
+   ECO hold pass 1: 0 buffers
+   ECO cells added by repair 2
+   ECO nets to route 1272
+
+The new cones end at the count flops, which take their increments from
+registers (``u_counters.increment``), so every path through them has more
+than 300 ps of setup slack at SS on the placement estimate; the -90.2 ps
+path of run 76 is no longer among them. The one slew violation lies on a
+net without new loads. The stage figures of this database (setup -59.5 ps,
+hold -37.8 ps) are those of the route before the timing ECO, outside the
+patch.
+
+Run 79: ECO 1 on the final top of run 78
+----------------------------------------
+
+The patch stage first stopped on the final top in legalization (DPL-0036),
+twice on two cells of the reset bypass, ``eco1_cell5`` and ``eco1_cell6``.
+A new cell starts at the mean of its placed neighbours, and the test-mode
+net reaches the four partitions, whose locations are their lower-left
+corners: the cells landed over ``u_port1``, with no free site within 500
+sites once fill holds every free site. Neighbours that are macros no longer
+count, nets of more than 16 pins count only for a cell that has no other
+placed neighbour, and a cell's fill window widens until its spacers are three
+times its width. Run so:
+
+.. code-block:: text
+
+   ECO cells created 944
+   ECO cells removed 756
+   ECO fill windows widened for 2 new cells
+   ECO fillers and decaps removed 3752
+   STAGE sgu_top eco1_placed wns_ps 12.5 tns_ps 0.0 hold_wns_ps 3.2 cells 184123 area_um2 55704.4 slvt_pct 2.3
+   ECO eco1_placed through new cells: setup 278.1 ps hold 17.2 ps
+   ECO electrical violations after repair_design 0, new loads isolated on 0 nets
+   ECO hold pass 1: 0 buffers
+   ECO cells added by repair 2
+   ECO nets to route 1273
+
+The cells removed (756 gates and 3,752 fillers and decaps, 4,508 in all)
+exceed the first bound of 4,000, which did not count enough fill. The route
+stage, with the stored guides, started at about 10:45 and was still running
+when the work landed; nothing after the patch is reported here.
+
 What failed or went unchecked
 -----------------------------
 
-- The ECO's route leaves corner-spacing and end-of-line markers between
-  rerouted and held nets (trial 75e), so the route stage does not yet give a
-  clean route. Its rounds at the markers ran once, on the partition, and had
-  not ended.
-- The ECO has not run on the final top database of release 1.0. Its route
-  of about 1,300 nets plus the held nets that cross new cells, its timing on
-  its own extraction, the swap, the frozen figures and the sign-off of
-  ``signoff/sgu_top_eco1.toml`` are therefore not known.
-- The bounds on added and removed cells rest on the trials, and the fill
-  around clustered new cells is not measured.
+- No form of the ECO's route has ended clean. Held nets leave
+  corner-spacing and end-of-line markers that the router does not check,
+  and rounds at them do not converge (77, then 83; trial 75e). The forms that
+  keep the other wires regular cover the whole block in each of the router's
+  first iterations and stop on DRT-1231 at a pin of a net that the ECO did
+  not touch (trials 78r and 78d); the stage now frees such a net and tries
+  again, which has not yet been seen to end.
+- On the final top, only the patch stage is reported (run 79). Its route,
+  its timing on its own extraction, the swap, the frozen figures, the views
+  and the sign-off of ``signoff/sgu_top_eco1.toml`` are not known.
+- The bound on removed cells (4,000) is exceeded by the patch on the final
+  top (4,508, most of them fillers and decaps), and the bounds on added
+  cells and rerouted nets are still first estimates.
+- Release 1.0's sign-off of the top on run 78's build was started beside the
+  ECO and had not ended when the work landed.
 - The hold repair at the changed registers has not met a failing path yet.
 - The short saturation run takes only ``LOST_PATCHES`` to 0xFFFF at gate
   level; the other 15 counters reach 0xFFFF only in the full case on the

@@ -111,6 +111,10 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 75f  sgu_top_eco1         function        n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
 75e  rx_port ECO trial    route, checked  +88.2    0         +4.1     n/a       77      n/a         :doc:`eco1`
 76   sgu_top ECO trial    ECO placement   n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
+78   sgu_top, rebuild     final           +12.5    0         +3.2     0         0       31,703      :doc:`eco1`
+78r  rx_port ECO trial    route, stopped  n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
+78t  sgu_top ECO trial    ECO patch       +301.2   n/a       +19.2    n/a       n/a     n/a         :doc:`eco1`
+79   sgu_top_eco1         ECO patch       +278.1   n/a       +17.2    n/a       n/a     n/a         :doc:`eco1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -247,4 +251,12 @@ ECO 1 and ``signoff run --only lock,design,bench,coverage,mutants`` of
 ``signoff/sgu_top_eco1.toml``, and row 75e the ECO stages with a synthetic
 patch of 20 cells on the partition of run 75, in a scratch folder. Run 76 is
 the ECO's patch stage with the real cones on the top's clock-tree database of
-run 75, which tested the copy, the sweep and the placement.
+run 75, which tested the copy, the sweep and the placement. Run 78 is release
+1.0's top routed again from run 75's clock-tree database, to its final
+database and views, with the figures of run 70. Row 78r holds the route
+trials on the partition's patch of trial 75e (all other nets regular, regular
+near the ECO, and the stored guides), none of which was run to its end.
+Rows 78t and 79 are the patch stage on the top's detailed route of run 78
+and on its final database; their setup and hold columns give the worst
+paths through the new cells on the placement estimate, at SS and FF, not
+the block's worst. Run 79's route was still running when the work landed.

@@ -109,6 +109,21 @@ proc legalize_new {new_cells} {
   }
 }
 
+# Report the worst setup and hold slack of the paths through the new cells, which the stage
+# figures, taken over the whole block, do not show
+proc report_new {stage} {
+  set pins [get_pins -of_objects [get_cells ${::prefix}_*]]
+  set line "ECO $stage through new cells:"
+  foreach {delay check} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -through $pins -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no $check path through the new cells"
+    }
+    append line [format " %s %.1f ps" $check [get_property $path slack]]
+  }
+  puts $line
+}
+
 # Copy the new cones
 set swept_nets {}
 set changed_registers {}
@@ -181,19 +196,30 @@ foreach inst $created {
   dict set new_cells $inst 1
 }
 set placed [dict create]
-for {set round 0} {$round < 20} {incr round} {
+set phase 0
+for {set round 0} {$round < 60} {incr round} {
   set progress 0
   foreach inst $created {
     if {[dict exists $placed $inst]} continue
+    # Nets of many pins, such as the reset, would pull a cell to the middle of the die, over a
+    # macro: on the final top the legalizer found no site within 500 sites for two cells of the
+    # reset bypass, which see only such nets (run 79). Once a round places no cell by the other
+    # nets, such a net counts with its new cells alone, and after that with all its cells.
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wide [expr {[llength [$net getITerms]] > $::eco_place_fanout}]
+      if {$wide && $phase == 0} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[dict exists $new_cells $neighbour] && ![dict exists $placed $neighbour]} continue
+        # A macro's location is its corner, far from its pin (the test mode net reaches the
+        # partitions' corners: run 79)
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+        set new [dict exists $new_cells $neighbour]
+        if {$new && ![dict exists $placed $neighbour]} continue
+        if {$wide && $phase == 1 && !$new} continue
         lassign [$neighbour getLocation] x y
         lappend xs $x
         lappend ys $y
@@ -207,17 +233,27 @@ for {set round 0} {$round < 20} {incr round} {
     dict set placed $inst 1
     incr progress
   }
-  if {!$progress} break
+  if {[dict size $placed] == [llength $created]} break
+  if {$progress} {
+    set phase 0
+  } elseif {$phase < 2} {
+    incr phase
+  } else {
+    break
+  }
 }
 if {[dict size $placed] != [llength $created]} {
   error "[expr {[llength $created] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
 # Free the fillers and decaps around each new cell, found through a grid of bins
+# The window starts at eco_fill_window um around the cell's first position and widens, up to
+# eco_fill_steps times, until the spacers in it are eco_fill_share times as wide as the cell:
+# after fill every free site holds a spacer, so the legalizer finds room only where they go. On
+# the final top two cells of the reset bypass, beside the reset synchronizer, found none within
+# 500 sites of a fixed window (run 79).
 set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round($eco_fill_window_x * $dbu)}]
-set reach_y [expr {round($eco_fill_window_y * $dbu)}]
-set bin [expr {2 * $reach_x}]
+set bin [expr {round(2 * $eco_fill_window_x * $dbu)}]
 set spacers [dict create]
 foreach other [$block getInsts] {
   if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
@@ -225,24 +261,40 @@ foreach other [$block getInsts] {
   dict lappend spacers "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $other
 }
 set freed [dict create]
+set widened 0
 foreach inst $created {
   lassign [$inst getLocation] x y
-  set x1 [expr {$x - $reach_x}]
-  set x2 [expr {$x + $reach_x}]
-  set y1 [expr {$y - $reach_y}]
-  set y2 [expr {$y + $reach_y}]
-  for {set i [expr {$x1 / $bin - 1}]} {$i <= $x2 / $bin} {incr i} {
-    for {set j [expr {$y1 / $bin - 1}]} {$j <= $y2 / $bin} {incr j} {
-      if {![dict exists $spacers "$i,$j"]} continue
-      foreach other [dict get $spacers "$i,$j"] {
-        if {[dict exists $freed $other]} continue
-        set box [$other getBBox]
-        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
-        dict set freed $other 1
+  set need [expr {$eco_fill_share * [[$inst getMaster] getWidth]}]
+  for {set step 0} {$step <= $eco_fill_steps} {incr step} {
+    set reach_x [expr {round($eco_fill_window_x * $dbu * (1 << $step))}]
+    set reach_y [expr {round($eco_fill_window_y * $dbu * ($step + 1))}]
+    set x1 [expr {$x - $reach_x}]
+    set x2 [expr {$x + $reach_x}]
+    set y1 [expr {$y - $reach_y}]
+    set y2 [expr {$y + $reach_y}]
+    set window {}
+    set width 0
+    for {set i [expr {$x1 / $bin - 1}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin - 1}]} {$j <= $y2 / $bin} {incr j} {
+        if {![dict exists $spacers "$i,$j"]} continue
+        foreach other [dict get $spacers "$i,$j"] {
+          set box [$other getBBox]
+          if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+          lappend window $other
+          incr width [$box getDX]
+        }
       }
     }
+    if {$width >= $need} break
+  }
+  if {$step > 0} {
+    incr widened
+  }
+  foreach other $window {
+    dict set freed $other 1
   }
 }
+puts "ECO fill windows widened for $widened new cells"
 foreach other [dict keys $freed] {
   lappend removed [list [$other getName] [[$other getMaster] getName]]
   odb::dbInst_destroy $other
@@ -261,6 +313,7 @@ foreach inst $created {
 estimate_parasitics -placement
 read_corner_spef $::env(ECO_START_SPEF)
 report_stage eco1_placed
+report_new eco1_placed
 write_db $out/9_1_placed.odb
 
 # Repair the new logic alone on the placement estimate, with every other cell held
@@ -278,12 +331,63 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# Nets that reach a held cell are held too, since repair_design would buffer them in front of held
+# loads (RSZ-3006 on the routed top in trial 78t). It repairs the nets among new cells alone.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      break
+    }
+  }
+}
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/9_1_patch.electrical.rpt
+# A held net that breaks a slew or load limit and has new loads gets a buffer in front of its new
+# loads, so that the held driver sees its old load again
+set channel [open $out/9_1_patch.electrical.rpt]
+set text [read $channel]
+close $channel
+set isolated 0
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [lsearch $held_nets $net] < 0} continue
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_cells [$iterm getInst]] && [$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $loads]} {
+    puts "ECO electrical violation at $name on a net without new loads, as in the start database"
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell $eco_isolation_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name ${prefix}_isolate$isolated -net_name ${prefix}_isolate_net$isolated
+  incr isolated
+}
+puts "ECO electrical violations after repair_design [regexp -all {\(VIOLATED\)} $text], new loads isolated on $isolated nets"
 # Setup is repaired by sizing and threshold swaps alone, since buffering, cloning and pin swaps
 # reconnect pins of held cells (ODB-0370).
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 report_stage eco1_setup
+report_new eco1_setup
 
 # Delay the D pin of each changed register whose hold slack is under the margin, with a hold
 # buffer beside the pin, as long as setup keeps its margin
@@ -314,6 +418,7 @@ for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
   if {!$added} break
 }
 report_stage eco1_hold
+report_new eco1_hold
 foreach inst $old_cells {
   $inst setDoNotTouch 0
 }

@@ -111,18 +111,23 @@ against release 1.0's final database, bounds on the size of the patch, and a
 planted fault. The [plan](doc/plan.rst), section Release 1.1, gives the
 steps, and [its record](runs/eco1.rst) what ran.
 
-**Release 1.1 is not signed off yet.** The ECO's stages have not run on the
-final top database of release 1.0, because this host took about 1.6 times as
-long as the host of run 70 for each router iteration, and release 1.0's
-rebuild (run 75) did not reach its final top: the out-of-memory killer
-stopped its detailed route of the top at 29.6 GB, with a CI rehearsal and
-two ECO trials running beside it, and the stage was started again (run 75b).
-On the
-partition, the ECO's route with the other nets held leaves corner-spacing and
-end-of-line markers against the held wires, which its router does not check.
-Its route stage now reroutes the nets at such markers for up to three rounds
-and stops with an error if any remain; the first such round on the partition
-had not ended when the work landed. What ran:
+**Release 1.1 is not signed off yet.** Release 1.0 was rebuilt on this
+host up to its final top (run 78, the same router iterations as run 70),
+and the ECO then started on it (run 79). The ECO's route is the open part.
+On the partition (trials 75e and 78r), holding the other nets as special
+wiring leaves corner-spacing and end-of-line markers that the router does
+not check against held wires, and rounds at those markers do not converge
+(77, then 83). Routing beside the other nets' regular wires checks every
+rule, but the router then works through the whole block in its first
+iterations (15 to 26 minutes each for the partition on this loaded host) and
+stops on pins without an access point (DRT-1231) of nets that the ECO did not
+touch. The route stage now routes on the patched database with the stored
+guides of all other nets, frees the net of such a pin and starts again, and
+checks the result in a session of its own. On the final top the patch stage
+ran (run 79: 944 cells created, 756 gates and 3,752 fillers and decaps
+removed, every path through the new cells with setup +278.1 ps and hold
++17.2 ps on the placement estimate), and its route was still running when
+the work landed. What ran:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -130,7 +135,9 @@ had not ended when the work landed. What ran:
 | Planted fault: `LOST_PATCHES` wraps again | the bench fails | caught by the `counting` run, BENCH FAIL 3 errors | `signoff run --only faults` (row 75f) |
 | Saturation of the 16 counters, full length | each reaches 0xFFFF and stays, clears at 0xFFFF, `FRAMES_OK` and `SYNDROMES` wrap | pass, 833,177 cycles; release 1.0's RTL fails on all 16 | `scripts/saturation` (row 75f) |
 | Registers changed by the patch | the 256 count flops of the 16 counters | 256, and 57 others proved equal with z3 | `flow/lib/eco_cones.py` (row 75c) |
-| ECO stages on a routed block | no router marker, and none against the held wires | 0 router markers, but 77 corner-spacing and end-of-line markers against held wires, which sign-off and the flow's own check both find; on the partition with a synthetic patch of 20 cells | trial 75e |
+| ECO stages on a routed block | no router marker, and none against the other wires | held nets: 0 router markers, but 77 corner-spacing and end-of-line markers against held wires (sign-off and the flow's check both find them), 83 after a round; on the partition with a synthetic patch of 20 cells | trials 75e and 78r |
+| ECO patch stage on the routed top | every new cell placed, no new electrical violation | 944 cells created, 756 removed, setup +301.2 ps and hold +19.2 ps through the new cells on the placement estimate, one slew violation on a net without new loads | trial 78t |
+| ECO patch stage on the final top | every new cell placed, no new electrical violation | 944 created, 756 gates and 3,752 fillers and decaps removed, 4,508 in all (over the first bound of 4,000; the bound is now 5,000 from this run), setup +278.1 ps and hold +17.2 ps through the new cells, no electrical violation | run 79 |
 | Setup, hold, frozen figures, DRC, LVS, project checks of release 1.1 | as release 1.0 | not run | |
 
 The full saturation case takes about 50 seconds of simulation, so CI runs it
@@ -157,13 +164,15 @@ both levels from one `make signoff`.
 
 Open and weak:
 
-- Release 1.1 is not signed off: the ECO has not run on the final top
-  database of release 1.0, so its route, timing, frozen figures, views and
-  sign-off are not known (see [its record](runs/eco1.rst)). Its route with
-  the other nets held leaves markers against the held wires (77 in the trial
-  on the partition), which is still to be solved. The bounds on
-  the cells that it adds and removes are first estimates, since the fill
-  around clustered new cells is not measured.
+- Release 1.1 is not signed off: the ECO's route on the final top, its
+  timing on its own extraction, frozen figures, views and sign-off are not
+  reported (see [its record](runs/eco1.rst)). The route with the stored
+  guides has run only into its first iteration on the partition, where it
+  stopped on DRT-1231 as the other forms did. The bounds on the cells that it
+  adds and removes and on the nets that it reroutes are first estimates.
+- A clean `make signoff` with the ECO has not been run. On this host the
+  rebuild of release 1.0 alone took longer than a session allows (the top's
+  first detailed route took 113 minutes in run 78, with trials beside it).
 - The ECO's setup swap and layout picture repeat a few lines of the final
   stage and of `flow/lib/picture.py`, which were left alone so that the flow
   files of release 1.0 stay as they are.
