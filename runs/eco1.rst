@@ -269,7 +269,8 @@ Its first iteration also covers the whole partition, and it stopped on
 DRT-1231 at the same scan-enable pin, after 30 minutes (trial 78d). The
 route stage in this form, with its tries, was then started on the same patch:
 its first try stopped there again, and its second try, with ``net1744``
-freed, was still running when the work landed.
+freed, was stopped before it ended, to free memory for the ECO's route on
+the top (run 79), which had reached 30 GB beside it and a sign-off.
 
 .. code-block:: text
 
