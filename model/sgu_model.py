@@ -18,6 +18,10 @@ ADDR_PARTIAL = 0x023
 ADDR_SYNDROMES = 0x024
 PORT_COUNTERS = ("frames_ok", "crc_errors", "format_errors", "overflow_drops")
 
+# Counters that wrap from 0xFFFF to 0. All others stop at 0xFFFF until cleared.
+WRAPPING_COUNTERS = ("frames_ok", "syndromes")
+COUNTER_MAX = 0xFFFF
+
 RESET_TIMEOUT = 0x400
 RESET_SHARD_TABLE = 0xFEA540
 
@@ -109,6 +113,16 @@ class Range:
 
     def __repr__(self):
         return f"Range({self.lo}, {self.hi})"
+
+
+def counter_value(name, count):
+    """Register value of a counter after count events since its last clear."""
+    if name in WRAPPING_COUNTERS:
+        # A range across a wrap allows every value, since a register check is one span
+        if count.lo >> 16 != count.hi >> 16:
+            return Range(0, COUNTER_MAX)
+        return Range(count.lo & COUNTER_MAX, count.hi & COUNTER_MAX)
+    return Range(min(count.lo, COUNTER_MAX), min(count.hi, COUNTER_MAX))
 
 
 # Receive port
@@ -446,8 +460,8 @@ class Gatherer:
         names = {ADDR_STALE: "stale", ADDR_DUPLICATE: "duplicate", ADDR_LOST: "lost",
                  ADDR_PARTIAL: "partial", ADDR_SYNDROMES: "syndromes"}
         if address in names:
-            count = self.counters[names[address]]
-            return Range(count.lo & 0xFFFF, count.hi & 0xFFFF)
+            name = names[address]
+            return counter_value(name, self.counters[name])
         return None
 
     def stall(self, low, high):

@@ -100,5 +100,74 @@ class GathererTest(unittest.TestCase):
         self.assertEqual(gatherer.shard_table, model.RESET_SHARD_TABLE)
 
 
+class CounterTest(unittest.TestCase):
+    def test_lost_saturates_by_32(self):
+        # Reuse each slot at every strobe, so that each strobe loses 32 patches
+        gatherer = Gatherer()
+        gatherer.write(0, model.ADDR_TIMEOUT, 0xFFF)
+        time = 10
+        for _ in range(8 + 2047):
+            gatherer.strobe(time)
+            time += 2
+        self.assertEqual(gatherer.read(time, model.ADDR_LOST).lo, 0xFFE0)
+        gatherer.strobe(time)
+        self.assertEqual(gatherer.read(time + 1, model.ADDR_LOST).lo, 0xFFFF)
+        self.assertEqual(gatherer.counters["lost"].lo, 0x10000)
+        gatherer.strobe(time + 2)
+        self.assertEqual(gatherer.read(time + 3, model.ADDR_LOST).lo, 0xFFFF)
+
+        # Clear at 0xFFFF, then count again
+        gatherer.write(time + 4, model.ADDR_LOST, 0xFFFFFFFF)
+        self.assertEqual(gatherer.read(time + 5, model.ADDR_LOST).lo, 0)
+        gatherer.strobe(time + 6)
+        self.assertEqual(gatherer.read(time + 7, model.ADDR_LOST).lo, 32)
+
+    def test_releases(self):
+        # Start both counters 16 short of the wrap, then time out a round with no blocks
+        gatherer = Gatherer()
+        gatherer.write(0, model.ADDR_TIMEOUT, 20)
+        gatherer.counters["partial"] = model.Range(0xFFF0)
+        gatherer.counters["syndromes"] = model.Range(0xFFF0)
+        gatherer.strobe(10)
+        gatherer.finish(200)
+        self.assertEqual(len(gatherer.syndromes), 32)
+        self.assertEqual(gatherer.read(200, model.ADDR_PARTIAL).lo, 0xFFFF)
+        self.assertEqual(gatherer.read(200, model.ADDR_SYNDROMES).lo, 0x10)
+
+    def test_records_saturate(self):
+        # Add four stale and four duplicate records from 0xFFFD
+        gatherer = Gatherer()
+        gatherer.strobe(10)
+        gatherer.counters["stale"] = model.Range(0xFFFD)
+        gatherer.counters["duplicate"] = model.Range(0xFFFD)
+        for port in range(4):
+            gatherer.record(20, Record(0, 8 * port, 0, port, 1, 1))
+        for port in range(4):
+            self.assertEqual(gatherer.record(30, Record(1, 8 * port, 0, port, 1, 1)), "stale")
+            self.assertEqual(gatherer.record(30, Record(0, 8 * port, 0, port, 1, 1)), "duplicate")
+        self.assertEqual(gatherer.read(40, model.ADDR_STALE).lo, 0xFFFF)
+        self.assertEqual(gatherer.read(40, model.ADDR_DUPLICATE).lo, 0xFFFF)
+        gatherer.write(50, model.ADDR_STALE, 0)
+        self.assertEqual(gatherer.read(60, model.ADDR_STALE).lo, 0)
+        self.assertEqual(gatherer.read(60, model.ADDR_DUPLICATE).lo, 0xFFFF)
+
+    def test_port_counters(self):
+        frames = [model.Frame(0, 10 + 3 * index, 12 + 3 * index, [], "crc") for index in range(0x10004)]
+        frames += [model.Frame(0, 0x40000 + 3 * index, 0x40002 + 3 * index, [Record(0, 0, 0, 0, 0, 0)], "ok")
+                   for index in range(0x10004)]
+        counts = model.port_counters(frames, 0x80000, [], {})
+        self.assertEqual(counts["crc_errors"].lo, 0x10004)
+        self.assertEqual(model.counter_value("crc_errors", counts["crc_errors"]).lo, 0xFFFF)
+        self.assertEqual(model.counter_value("frames_ok", counts["frames_ok"]).lo, 4)
+
+    def test_ranges(self):
+        value = model.counter_value("overflow_drops", model.Range(0xFFFE, 0x10003))
+        self.assertEqual((value.lo, value.hi), (0xFFFE, 0xFFFF))
+        value = model.counter_value("frames_ok", model.Range(0x1FFFE, 0x20001))
+        self.assertEqual((value.lo, value.hi), (0, 0xFFFF))
+        value = model.counter_value("syndromes", model.Range(0x10002, 0x10005))
+        self.assertEqual((value.lo, value.hi), (2, 5))
+
+
 if __name__ == "__main__":
     unittest.main()

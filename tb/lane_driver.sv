@@ -3,10 +3,16 @@
 `timescale 1ns / 1ps
 
 module lane_driver #(
-    parameter int PORT = 0
+    parameter int PORT = 0,
+    parameter int PATTERN_BEATS = 256
 ) (
     input  logic        rx_clk,
     input  int          quarter_ps,
+    input  logic [16:0] pattern [PATTERN_BEATS],
+    input  int          pattern_length,
+    input  int          pattern_repeat,
+    input  int          pattern_request,
+    output int          pattern_done,
     output logic [15:0] rx_data,
     output logic        rx_frame,
     output logic        idle
@@ -22,7 +28,10 @@ module lane_driver #(
     int          burst_index;
     int          beat_index;
     int          remaining;
+    int          pattern_index;
+    int          pattern_left;
     string       test;
+    string       cases;
     logic        next_rising;
     logic [47:0] start_ps;
 
@@ -30,12 +39,16 @@ module lane_driver #(
         rx_data = '0;
         rx_frame = 1'b0;
         idle = 1'b0;
+        pattern_done = 0;
+        pattern_index = 0;
+        pattern_left = 0;
         if (!$value$plusargs("test=%s", test)) test = "workload";
+        if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
 
         // Load this port's bursts
-        $readmemh($sformatf("tests/cases/%s/sizes.hex", test), sizes);
-        $readmemh($sformatf("tests/cases/%s/bursts%0d.hex", test, PORT), bursts);
-        $readmemh($sformatf("tests/cases/%s/beats%0d.hex", test, PORT), beats);
+        $readmemh($sformatf("%s/%s/sizes.hex", cases, test), sizes);
+        $readmemh($sformatf("%s/%s/bursts%0d.hex", cases, test, PORT), bursts);
+        $readmemh($sformatf("%s/%s/beats%0d.hex", cases, test, PORT), beats);
         burst_count = int'(sizes[2 * PORT]);
         burst_index = 0;
         remaining = 0;
@@ -53,15 +66,30 @@ module lane_driver #(
                 burst_index++;
             end
         end
+
+        // Start a requested pattern once the case's bursts are sent
+        if (remaining == 0 && pattern_left == 0 && next_rising && burst_index >= burst_count
+                && pattern_done != pattern_request) begin
+            pattern_index = 0;
+            pattern_left = pattern_length * pattern_repeat;
+            if (pattern_left == 0) pattern_done = pattern_request;
+        end
+
         if (remaining > 0) begin
             {rx_frame, rx_data} <= beats[beat_index];
             beat_index++;
             remaining--;
+        end else if (pattern_left > 0) begin
+            {rx_frame, rx_data} <= pattern[pattern_index];
+            pattern_index = (pattern_index + 1 == pattern_length) ? 0 : pattern_index + 1;
+            pattern_left--;
+            if (pattern_left == 0) pattern_done = pattern_request;
         end else begin
             rx_frame <= 1'b0;
             rx_data <= 16'($urandom);
         end
-        idle <= (remaining == 0 && burst_index >= burst_count);
+        idle <= (remaining == 0 && burst_index >= burst_count && pattern_left == 0
+                 && pattern_done == pattern_request);
     end
 
 endmodule

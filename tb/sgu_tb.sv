@@ -20,6 +20,7 @@ module sgu_tb;
     localparam int OP_PHASE_END = 9;
     localparam int OP_END = 10;
     localparam int OP_TEST_MODE = 11;
+    localparam int OP_SATURATION = 12;
 
     localparam int CHECK_NONE = 0;
     localparam int CHECK_RANGE = 1;
@@ -106,18 +107,32 @@ module sgu_tb;
         .scan_out    (scan_out)
     );
 
+    // Lane patterns that the saturation program repeats
+    localparam int PATTERN_BEATS = 256;
+    logic [16:0] pattern_beats [4][PATTERN_BEATS];
+    int          pattern_length [4] = '{0, 0, 0, 0};
+    int          pattern_repeat [4] = '{0, 0, 0, 0};
+    int          pattern_request [4] = '{0, 0, 0, 0};
+    int          pattern_done [4];
+
     for (genvar port = 0; port < 4; port++) begin : g_lanes
-        lane_driver #(.PORT(port)) u_driver (
-            .rx_clk    (rx_clk[port]),
-            .quarter_ps(rx_quarter_ps[port]),
-            .rx_data   (rx_data[port]),
-            .rx_frame  (rx_frame[port]),
-            .idle      (lanes_idle[port])
+        lane_driver #(.PORT(port), .PATTERN_BEATS(PATTERN_BEATS)) u_driver (
+            .rx_clk         (rx_clk[port]),
+            .quarter_ps     (rx_quarter_ps[port]),
+            .pattern        (pattern_beats[port]),
+            .pattern_length (pattern_length[port]),
+            .pattern_repeat (pattern_repeat[port]),
+            .pattern_request(pattern_request[port]),
+            .pattern_done   (pattern_done[port]),
+            .rx_data        (rx_data[port]),
+            .rx_frame       (rx_frame[port]),
+            .idle           (lanes_idle[port])
         );
     end
 
     // Case files
     string        test;
+    string        cases;
     int           seed;
     logic [31:0]  sizes [0:15];
     logic [31:0]  clock_file [0:3];
@@ -157,6 +172,55 @@ module sgu_tb;
     int           cfg_reset_high_cfg = -1000;
     int           cfg_reset_low_cfg = 0;
 
+    // Saturation program state
+    typedef struct packed {
+        logic [7:0]  op;
+        logic [7:0]  port;
+        logic [15:0] address;
+        logic [31:0] mask;
+        logic [63:0] value;
+        logic [31:0] count;
+    } step_t;
+
+    step_t       saturation_steps [2][$];
+    string       saturation_messages [$];
+    int          saturation_length = 0;
+    bit          saturation_active = 1'b0;
+    bit          saturation_started = 1'b0;
+    int          saturation_threads_done = 0;
+    int          saturation_syncs [2] = '{0, 0};
+    int          saturation_reads = 0;
+    int          saturation_syndromes = 0;
+    int          program_round = 0;
+    bit          register_busy = 1'b0;
+    longint      counter_events [16:36];
+
+    // Rounds as the saturation program opens them
+    int          round_next_now;
+    int          timeout_now;
+    bit          slot_open [8];
+    int          slot_round [8];
+    logic [31:0] slot_pending [8];
+    longint      slot_opened [8];
+    int          slot_timeout [8];
+    logic [31:0] round_expected [2048];
+    logic [31:0] round_complete [2048];
+    logic [31:0] round_seen [2048];
+    bit          previous_valid [32];
+    int          previous_round [32];
+
+    // Frames that one pass of each port's pattern adds to its counters
+    int          pattern_ok [4];
+    int          pattern_crc [4];
+    int          pattern_format [4];
+
+    // Frames of the overflow floods
+    longint      flood_sent [4];
+    longint      flood_passed [4];
+    logic [15:0] flood_read [4];
+    int          flood_repeats;
+    int          flood_chunks;
+
     // Per-patch history within a phase
     bit           last_valid [32];
     int           last_seq [32];
@@ -179,14 +243,14 @@ module sgu_tb;
     longint       interval_sum = 0;
     int           interval_count = 0;
 
-    task automatic fail(input string message);
+    function automatic void fail(input string message);
         errors++;
         if (errors <= 30) $display("ERROR %0.1f ns: %s", $realtime, message);
         if (errors == 60) begin
             $display("BENCH FAIL (too many errors)");
             $finish(0);
         end
-    endtask
+    endfunction
 
     function automatic bit table_valid(input logic [23:0] table_value);
         int counts [4] = '{0, 0, 0, 0};
@@ -202,11 +266,12 @@ module sgu_tb;
     // Load the case
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "workload";
+        if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
         void'($urandom(seed));
-        $readmemh($sformatf("tests/cases/%s/sizes.hex", test), sizes);
-        $readmemh($sformatf("tests/cases/%s/clocks.hex", test), clock_file);
+        $readmemh($sformatf("%s/%s/sizes.hex", cases, test), sizes);
+        $readmemh($sformatf("%s/%s/clocks.hex", cases, test), clock_file);
         control_count = int'(sizes[8]);
         reg_count = int'(sizes[9]);
         expect_count = int'(sizes[10]);
@@ -216,10 +281,10 @@ module sgu_tb;
             $display("BENCH FAIL case %s is missing or too large", test);
             $finish(0);
         end
-        $readmemh($sformatf("tests/cases/%s/control.hex", test), control);
-        if (reg_count > 0) $readmemh($sformatf("tests/cases/%s/regs.hex", test), regs);
-        if (expect_count > 0) $readmemh($sformatf("tests/cases/%s/expect.hex", test), expect_entries);
-        if (due_count > 0) $readmemh($sformatf("tests/cases/%s/due.hex", test), due);
+        $readmemh($sformatf("%s/%s/control.hex", cases, test), control);
+        if (reg_count > 0) $readmemh($sformatf("%s/%s/regs.hex", cases, test), regs);
+        if (expect_count > 0) $readmemh($sformatf("%s/%s/expect.hex", cases, test), expect_entries);
+        if (due_count > 0) $readmemh($sformatf("%s/%s/due.hex", cases, test), due);
         for (int index = 0; index < expect_count; index++) begin
             logic [415:0] entry;
             int key;
@@ -321,6 +386,7 @@ module sgu_tb;
                     test_mode = argument[0];
                     $display("%0.1f ns: test_mode %0d", $realtime, test_mode);
                 end
+                OP_SATURATION: run_saturation(saturation_length);
                 OP_END: begin
                     finish_test();
                     wait (1'b0);
@@ -337,6 +403,15 @@ module sgu_tb;
         longint limit_ps;
         #0.01;
         limit_ps = longint'(control[control_count - 1][95:48]) + 40_000_000;
+
+        // Give the saturation program 60 ns for each event of its length
+        for (int index = 0; index < control_count; index++) begin
+            if (int'(control[index][47:40]) == OP_SATURATION) begin
+                saturation_length = int'(control[index][39:0]);
+                void'($value$plusargs("saturation_length=%d", saturation_length));
+                limit_ps += 200_000_000 + 60_000 * longint'(saturation_length);
+            end
+        end
         #(real'(limit_ps) / 1000.0);
         fail("watchdog expired");
         $display("BENCH FAIL watchdog");
@@ -515,6 +590,10 @@ module sgu_tb;
         else if (!new_table_ok && (appear >= table_cycle + 8) && table_ready_held)
             fail($sformatf("%s: old shard table used %0d cycles after the write was acknowledged",
                            name, appear - table_cycle));
+        if (saturation_active) begin
+            check_saturation_syndrome(name, patch, round_number, npr, erased, events, flags);
+            return;
+        end
 
         // Find the expected syndrome
         key = key_of(phase, 0, patch, round_number);
@@ -790,6 +869,735 @@ module sgu_tb;
             end
             default: ;
         endcase
+    endtask
+
+    // Counter saturation
+
+    localparam int TIMEOUT_LONG = 'hFFF;
+    localparam int TIMEOUT_SHORT = 20;
+    localparam int RELEASE_SPACING = 80;
+    localparam int SETTLE_CYCLES = 150;
+    localparam int FLOOD_SETTLE_CYCLES = 600;
+    localparam int BULK_REPEATS = 176;
+    localparam int FLOOD_CHUNK = 30000;
+    localparam int FLOOD_CHUNKS = 40;
+    localparam int ADDR_STALE = 'h020;
+    localparam int ADDR_DUPLICATE = 'h021;
+    localparam int ADDR_LOST = 'h022;
+    localparam int ADDR_PARTIAL = 'h023;
+    localparam int ADDR_SYNDROMES = 'h024;
+
+    localparam int STEP_WRITE = 1;
+    localparam int STEP_CHECK = 2;
+    localparam int STEP_FLOOD_READ = 3;
+    localparam int STEP_STROBES = 4;
+    localparam int STEP_PATTERN = 5;
+    localparam int STEP_PLAY = 6;
+    localparam int STEP_WAIT_LANES = 7;
+    localparam int STEP_WAIT_RELEASES = 8;
+    localparam int STEP_EVENTS = 9;
+    localparam int STEP_FLOOD_START = 10;
+    localparam int STEP_FLOOD = 11;
+    localparam int STEP_FLOOD_CHUNK = 12;
+    localparam int STEP_WRAP = 13;
+    localparam int STEP_SYNC = 14;
+    localparam int STEP_MESSAGE = 15;
+    localparam int STEP_DONE = 16;
+
+    localparam int PATTERN_RECORDS = 1;
+    localparam int PATTERN_MIXED = 2;
+    localparam int PATTERN_SINGLE = 3;
+    localparam int PATTERN_BAD_CRC = 4;
+    localparam int PATTERN_LENGTH_ERROR = 5;
+
+    function automatic bit saturates(input int address);
+        if (address >= 'h10 && address < 'h20) return (address & 3) != 0;
+        return address >= 'h20 && address <= 'h23;
+    endfunction
+
+    function automatic logic [31:0] counter_view(input int address);
+        longint count = counter_events[address];
+        if (saturates(address)) return count > 'hFFFF ? 32'hFFFF : 32'(count);
+        return 32'(count % 65536);
+    endfunction
+
+    function automatic string counter_name(input int address);
+        string port_names [4] = '{"FRAMES_OK", "CRC_ERRORS", "FORMAT_ERRORS", "OVERFLOW_DROPS"};
+        string names [5] = '{"STALE_RECORDS", "DUPLICATE_RECORDS", "LOST_PATCHES", "PARTIAL_RELEASES",
+                             "SYNDROMES"};
+        if (address < 'h20) return $sformatf("%s%0d", port_names[address & 3], (address - 'h10) / 4);
+        return names[address - 'h20];
+    endfunction
+
+    function automatic logic [11:0] record_outcomes(input int patch, input int bank);
+        return 12'((patch * 149 + bank * 37 + 5) ^ (bank << 8));
+    endfunction
+
+    function automatic logic [11:0] record_flags(input int patch, input int bank);
+        return 12'((patch * 53 + bank * 291) ^ 'hA5A);
+    endfunction
+
+    function automatic logic [63:0] record_word(input int tag, input int patch, input int bank);
+        return {8'(tag), 5'(patch), 1'(bank / 6), 3'(bank % 6), 23'h0, record_flags(patch, bank),
+                record_outcomes(patch, bank)};
+    endfunction
+
+    function automatic logic [15:0] crc_next(input logic [15:0] crc, input logic [15:0] beat);
+        for (int index = 15; index >= 0; index--) begin
+            bit feedback = crc[15] ^ beat[index];
+            crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+        end
+        return crc;
+    endfunction
+
+    // Program steps
+    function automatic void emit(input int thread, input int op, input int port = 0, input int address = 0,
+                                 input longint value = 0, input longint count = 0,
+                                 input logic [31:0] mask = '0);
+        step_t step;
+        step.op = 8'(op);
+        step.port = 8'(port);
+        step.address = 16'(address);
+        step.mask = mask;
+        step.value = 64'(value);
+        step.count = 32'(count);
+        saturation_steps[thread].push_back(step);
+    endfunction
+
+    function automatic void emit_message(input int thread, input string text);
+        saturation_messages.push_back(text);
+        emit(thread, STEP_MESSAGE, 0, 0, saturation_messages.size() - 1);
+    endfunction
+
+    function automatic void emit_check(input int thread, input int address);
+        emit(thread, STEP_CHECK, 0, address);
+    endfunction
+
+    function automatic void emit_ports(input int thread, input int op, input int offset,
+                                       input longint data = 0);
+        for (int port = 0; port < 4; port++) emit(thread, op, 0, 'h10 + 4 * port + offset, data);
+    endfunction
+
+    function automatic void emit_round_next(input int thread, input int value);
+        emit(thread, STEP_WRITE, 0, 'h001, value);
+        program_round = value & 'h7FF;
+    endfunction
+
+    function automatic void emit_strobes(input int thread, input int count, input int spacing,
+                                         input bit released, input logic [31:0] complete = '0);
+        emit(thread, STEP_STROBES, int'(released), spacing, 0, count, complete);
+        program_round = (program_round + count) & 'h7FF;
+    endfunction
+
+    function automatic void emit_single(input int thread, input int port, input int tag, input int patch,
+                                        input int bank);
+        emit(thread, STEP_PATTERN, port, PATTERN_SINGLE, tag, patch, 32'(bank));
+    endfunction
+
+    function automatic void emit_play(input int thread, input longint repeats [4]);
+        for (int port = 0; port < 4; port++) emit(thread, STEP_PLAY, port, 1, repeats[port]);
+    endfunction
+
+    function automatic void emit_play_all(input int thread, input longint repeats);
+        emit_play(thread, '{repeats, repeats, repeats, repeats});
+    endfunction
+
+    function automatic longint share(input longint total, input int port);
+        return total / 4 + (port < total % 4 ? 1 : 0);
+    endfunction
+
+    // Flood every port once, then split its frames
+    function automatic void emit_flood(input int thread, input int repeats);
+        emit(thread, STEP_FLOOD_CHUNK, 0, 0, repeats);
+        emit(thread, STEP_WAIT_LANES, 0, 0, 0, FLOOD_SETTLE_CYCLES);
+        for (int port = 0; port < 4; port++) begin
+            emit(thread, STEP_FLOOD_READ, port, 'h10 + 4 * port);
+            emit_check(thread, 'h13 + 4 * port);
+        end
+        emit_check(thread, ADDR_STALE);
+    endfunction
+
+    // Lose 32 patches at each strobe
+    function automatic void program_lost(input int thread);
+        emit_message(thread, "lost patches, 32 at each strobe from 0");
+        emit(thread, STEP_WRITE, 0, ADDR_LOST, 0);
+        emit_strobes(thread, 8 + 2047, 2, 1'b0);
+        emit_check(thread, ADDR_LOST);
+        for (int step = 0; step < 2; step++) begin
+            emit_strobes(thread, 1, 2, 1'b0);
+            emit_check(thread, ADDR_LOST);
+        end
+        emit(thread, STEP_WRITE, 0, ADDR_LOST, 'hFFFF_FFFF);
+        emit_check(thread, ADDR_LOST);
+        emit_strobes(thread, 1, 2, 1'b0);
+        emit_check(thread, ADDR_LOST);
+        emit_round_next(thread, 'h100);
+        emit_check(thread, ADDR_LOST);
+
+        // Release patches 0 to 15 of one round, so that the count then steps from 16 by 32
+        emit_message(thread, "lost patches, 32 at each strobe from 16");
+        emit(thread, STEP_WRITE, 0, ADDR_LOST, 'h22);
+        for (int port = 0; port < 4; port++) emit(thread, STEP_PATTERN, port, PATTERN_RECORDS, program_round);
+        emit_strobes(thread, 1, 2, 1'b0, 32'h0000_FFFF);
+        emit_play_all(thread, 1);
+        emit(thread, STEP_WAIT_LANES);
+        emit(thread, STEP_WAIT_RELEASES);
+        emit_strobes(thread, 7 + 1 + 2047, 2, 1'b0);
+        emit_check(thread, ADDR_LOST);
+        emit_strobes(thread, 1, 2, 1'b0);
+        emit_check(thread, ADDR_LOST);
+        emit(thread, STEP_WRITE, 0, ADDR_LOST, 'h1234_5678);
+        emit_check(thread, ADDR_LOST);
+        emit_strobes(thread, 1, 2, 1'b0);
+        emit_check(thread, ADDR_LOST);
+        emit_round_next(thread, 'h200);
+        emit_check(thread, ADDR_LOST);
+    endfunction
+
+    // Each port writes at most one record every two cycles, so STALE_RECORDS and DUPLICATE_RECORDS
+    // grow by at most four in a cycle, not twelve.
+    function automatic void program_records(input int thread, input int length);
+        longint stale_left = length < 8 ? 5 : length - 3;
+        longint duplicate_left = stale_left;
+        longint repeats;
+        longint counts [4];
+        int round_number;
+        emit_message(thread, "stale and duplicate records");
+        emit(thread, STEP_WRITE, 0, ADDR_STALE, 0);
+        emit(thread, STEP_WRITE, 0, ADDR_DUPLICATE, 0);
+        emit_check(thread, ADDR_STALE);
+        emit_check(thread, ADDR_DUPLICATE);
+
+        // Send frames of four duplicates and four stale records in rounds that close early
+        while (stale_left > 600 && duplicate_left > 600) begin
+            repeats = ((stale_left < duplicate_left ? stale_left : duplicate_left) - 300) / 16;
+            if (repeats > BULK_REPEATS) repeats = BULK_REPEATS;
+            for (int port = 0; port < 4; port++) emit(thread, STEP_PATTERN, port, PATTERN_MIXED, program_round);
+            emit_strobes(thread, 1, 2, 1'b0);
+            emit_play_all(thread, repeats);
+            emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+            emit(thread, STEP_EVENTS, 0, ADDR_STALE, 16 * repeats);
+            emit(thread, STEP_EVENTS, 0, ADDR_DUPLICATE, 16 * repeats - 16);
+            stale_left -= 16 * repeats;
+            duplicate_left -= 16 * repeats - 16;
+            emit_round_next(thread, program_round);
+        end
+        emit_check(thread, ADDR_STALE);
+        emit_check(thread, ADDR_DUPLICATE);
+
+        // Fill up to three below the target with single records, the first duplicate of each
+        // port being accepted
+        round_number = program_round;
+        emit_strobes(thread, 1, 2, 1'b0);
+        for (int port = 0; port < 4; port++) begin
+            emit_single(thread, port, round_number + 1, 8 * port + 4, 3 * port + 1);
+            counts[port] = share(stale_left, port);
+        end
+        emit_play(thread, counts);
+        emit(thread, STEP_WAIT_LANES);
+        for (int port = 0; port < 4; port++) begin
+            emit_single(thread, port, round_number, 8 * port, 3 * port);
+            counts[port] = share(duplicate_left, port) + 1;
+        end
+        emit_play(thread, counts);
+        emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+        emit(thread, STEP_EVENTS, 0, ADDR_STALE, stale_left);
+        emit(thread, STEP_EVENTS, 0, ADDR_DUPLICATE, duplicate_left);
+        emit_check(thread, ADDR_STALE);
+        emit_check(thread, ADDR_DUPLICATE);
+
+        // Send one duplicate from every port at once, to banks 0, 3, 6 and 9
+        emit_message(thread, "four duplicates at once");
+        for (int step = 0; step < 3; step++) begin
+            if (step == 2) begin
+                emit(thread, STEP_WRITE, 0, ADDR_DUPLICATE, 'hFFFF_0021);
+                emit_check(thread, ADDR_DUPLICATE);
+            end
+            emit_play_all(thread, 1);
+            emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+            emit(thread, STEP_EVENTS, 0, ADDR_DUPLICATE, 4);
+            emit_check(thread, ADDR_DUPLICATE);
+        end
+        emit_round_next(thread, program_round);
+
+        // Send one stale record from every port at once, to banks 1, 4, 7 and 10
+        emit_message(thread, "four stale records at once");
+        for (int port = 0; port < 4; port++)
+            emit_single(thread, port, round_number + 1, 8 * port + 4, 3 * port + 1);
+        for (int step = 0; step < 3; step++) begin
+            if (step == 2) begin
+                emit(thread, STEP_WRITE, 0, ADDR_STALE, 'h20);
+                emit_check(thread, ADDR_STALE);
+            end
+            emit_play_all(thread, 1);
+            emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+            emit(thread, STEP_EVENTS, 0, ADDR_STALE, 4);
+            emit_check(thread, ADDR_STALE);
+        end
+        emit_ports(thread, STEP_CHECK, 0);
+        emit_ports(thread, STEP_CHECK, 3);
+    endfunction
+
+    // Count CRC and length errors on every port
+    function automatic void program_frame_errors(input int thread, input int length);
+        longint bulk = length < 4 ? 1 : length - 2;
+        emit_message(thread, "CRC and length errors on every port");
+        emit_ports(thread, STEP_WRITE, 1, 0);
+        emit_ports(thread, STEP_WRITE, 2, 'hFFFF_FFFF);
+        emit_ports(thread, STEP_CHECK, 1);
+        emit_ports(thread, STEP_CHECK, 2);
+        for (int offset = 1; offset <= 2; offset++) begin
+            for (int port = 0; port < 4; port++)
+                emit(thread, STEP_PATTERN, port, offset == 1 ? PATTERN_BAD_CRC : PATTERN_LENGTH_ERROR);
+            for (int step = 0; step < 4; step++) begin
+                if (step == 3) begin
+                    emit_ports(thread, STEP_WRITE, offset, 'h10 + offset);
+                    emit_ports(thread, STEP_CHECK, offset);
+                end
+                emit_play_all(thread, step == 0 ? bulk : step == 2 ? 2 : 1);
+                emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+                emit_ports(thread, STEP_CHECK, offset);
+            end
+        end
+        emit_ports(thread, STEP_CHECK, 0);
+        emit_ports(thread, STEP_CHECK, 3);
+    endfunction
+
+    // Time out rounds without blocks
+    function automatic void program_releases(input int thread, input int length);
+        int rounds = length < 64 ? 1 : length / 32 - 1;
+        emit_message(thread, "partial releases, 32 a round");
+        emit(thread, STEP_WRITE, 0, 'h000, TIMEOUT_SHORT);
+        emit_round_next(thread, 'h300);
+        emit(thread, STEP_WRITE, 0, ADDR_PARTIAL, 0);
+        emit(thread, STEP_WRITE, 0, ADDR_SYNDROMES, 0);
+        emit_check(thread, ADDR_PARTIAL);
+        emit_check(thread, ADDR_SYNDROMES);
+        for (int step = 0; step < 4; step++) begin
+            if (step == 3) begin
+                emit(thread, STEP_WRITE, 0, ADDR_PARTIAL, 'hFFFF_FFFF);
+                emit_check(thread, ADDR_PARTIAL);
+            end
+            emit_strobes(thread, step == 0 ? rounds : 1, RELEASE_SPACING, 1'b1);
+            emit(thread, STEP_WAIT_RELEASES);
+            emit_check(thread, ADDR_PARTIAL);
+            emit_check(thread, ADDR_SYNDROMES);
+        end
+        emit(thread, STEP_WRITE, 0, 'h000, TIMEOUT_LONG);
+    endfunction
+
+    // Flood bank 0 from every port
+    function automatic void program_overflow(input int thread, input int length);
+        emit_message(thread, "FIFO overflow on every port");
+        emit_round_next(thread, program_round);
+        emit_ports(thread, STEP_WRITE, 0, 0);
+        emit_ports(thread, STEP_WRITE, 3, 0);
+        emit(thread, STEP_WRITE, 0, ADDR_STALE, 0);
+        emit_ports(thread, STEP_CHECK, 0);
+        emit_ports(thread, STEP_CHECK, 3);
+        emit_check(thread, ADDR_STALE);
+        for (int port = 0; port < 4; port++) emit_single(thread, port, 'h80, 8 * port + 5, 0);
+        emit(thread, STEP_FLOOD_START);
+        emit(thread, STEP_FLOOD, 0, 0, length + 16);
+        emit_ports(thread, STEP_WRITE, 3, 'hFFFF_FFFF);
+        emit_ports(thread, STEP_CHECK, 3);
+        emit_flood(thread, 64);
+    endfunction
+
+    // Pass frames to each port's own banks
+    function automatic void program_frames(input int thread, input int length);
+        emit_message(thread, "passed frames on every port");
+        for (int port = 0; port < 4; port++) emit_single(thread, port, 'h81, 8 * port + 6, 3 * port + 2);
+        emit(thread, STEP_WRAP, 0, 0, length + 16);
+        emit(thread, STEP_WAIT_LANES, 0, 0, 0, SETTLE_CYCLES);
+        emit_ports(thread, STEP_CHECK, 0);
+        emit_ports(thread, STEP_CHECK, 3);
+        emit_check(thread, ADDR_STALE);
+    endfunction
+
+    // Build the steps. The second thread times out rounds while the first sends frame errors.
+    function automatic void program_saturation(input int length);
+        emit_message(0, $sformatf("saturation program, length %0d", length));
+        emit(0, STEP_WRITE, 0, 'h000, TIMEOUT_LONG);
+        emit_round_next(0, 'h000);
+        for (int address = 'h10; address <= 'h24; address++)
+            emit(0, STEP_WRITE, 0, address, address[0] ? 'hFFFF_FFFF : 0);
+        program_lost(0);
+        program_records(0, length);
+        emit(0, STEP_SYNC);
+        emit(1, STEP_SYNC);
+        program_releases(1, length);
+        program_frame_errors(0, length);
+        emit(0, STEP_SYNC);
+        emit(1, STEP_SYNC);
+        emit(1, STEP_DONE);
+        program_overflow(0, length);
+        program_frames(0, length);
+        for (int address = 'h10; address <= 'h24; address++) emit_check(0, address);
+        emit(0, STEP_DONE);
+    endfunction
+
+    // Round bookkeeping
+    function automatic void close_slot(input int slot);
+        logic [31:0] lost;
+        int round_number;
+        if (!slot_open[slot]) return;
+        round_number = slot_round[slot];
+        lost = slot_pending[slot];
+        if ((lost & round_expected[round_number]) != 0)
+            fail($sformatf("round %0d: patches %08h not released before the slot closed", round_number,
+                           lost & round_expected[round_number]));
+        if (lost != 0 && core_cycle > slot_opened[slot] + slot_timeout[slot] - 40)
+            fail($sformatf("round %0d stayed open into its timeout, so its lost patches are not known",
+                           round_number));
+        counter_events[ADDR_LOST] += $countones(lost);
+        round_expected[round_number] &= ~lost;
+        for (int patch = 0; patch < 32; patch++) if (lost[patch]) previous_valid[patch] = 1'b0;
+        slot_open[slot] = 1'b0;
+    endfunction
+
+    function automatic void open_round(input bit released, input logic [31:0] complete);
+        int slot = round_next_now & 7;
+        close_slot(slot);
+        slot_open[slot] = 1'b1;
+        slot_round[slot] = round_next_now;
+        slot_pending[slot] = '1;
+        slot_opened[slot] = core_cycle;
+        slot_timeout[slot] = timeout_now;
+        round_expected[round_next_now] = released ? '1 : complete;
+        round_complete[round_next_now] = complete;
+        round_seen[round_next_now] = '0;
+        round_next_now = (round_next_now + 1) & 'h7FF;
+    endfunction
+
+    function automatic bit releases_pending();
+        for (int slot = 0; slot < 8; slot++)
+            if (slot_open[slot] && (slot_pending[slot] & round_expected[slot_round[slot]]) != 0) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic check_saturation_syndrome(input string name, input int patch, input int round_number,
+                                             input bit npr, input bit [11:0] erased,
+                                             input logic [11:0] events [12], input logic [11:0] flags [12]);
+        int slot = round_number & 7;
+        bit expected_npr;
+        if (!round_expected[round_number][patch] || round_seen[round_number][patch]) begin
+            fail($sformatf("%s: not expected from the saturation program", name));
+            return;
+        end
+        round_seen[round_number][patch] = 1'b1;
+        if (slot_open[slot] && slot_round[slot] == round_number) slot_pending[slot][patch] = 1'b0;
+        expected_npr = !(previous_valid[patch] && previous_round[patch] == ((round_number - 1) & 'h7FF));
+        if (npr != expected_npr)
+            fail($sformatf("%s: no-previous-round flag %0d, expected %0d", name, npr, expected_npr));
+        previous_valid[patch] = 1'b1;
+        previous_round[patch] = round_number;
+        for (int bank = 0; bank < 12; bank++) begin
+            if (round_complete[round_number][patch]) begin
+                if (erased[bank])
+                    fail($sformatf("%s: bank %0d erased", name, bank));
+                else if (events[bank] != record_outcomes(patch, bank)
+                         || flags[bank] != record_flags(patch, bank))
+                    fail($sformatf("%s: bank %0d events %03h flags %03h, expected %03h %03h", name, bank,
+                                   events[bank], flags[bank], record_outcomes(patch, bank),
+                                   record_flags(patch, bank)));
+            end else if (!erased[bank] || events[bank] != 0 || flags[bank] != 0) begin
+                fail($sformatf("%s: bank %0d not erased", name, bank));
+            end
+        end
+        counter_events[ADDR_SYNDROMES]++;
+        if (erased != 0) counter_events[ADDR_PARTIAL]++;
+        syndromes_total++;
+        if (erased != 0) partial_total++;
+        saturation_syndromes++;
+    endtask
+
+    // Lane patterns
+    function automatic void pattern_beat(input int port, input logic [16:0] beat);
+        if (pattern_length[port] >= PATTERN_BEATS) begin
+            fail($sformatf("port %0d pattern longer than %0d beats", port, PATTERN_BEATS));
+            return;
+        end
+        pattern_beats[port][pattern_length[port]] = beat;
+        pattern_length[port]++;
+    endfunction
+
+    function automatic void pattern_frame(input int port, input logic [63:0] words [$], input bit bad_crc);
+        logic [15:0] crc = 16'hFFFF;
+        foreach (words[index]) begin
+            for (int beat = 3; beat >= 0; beat--) begin
+                crc = crc_next(crc, words[index][16 * beat +: 16]);
+                pattern_beat(port, {1'b1, words[index][16 * beat +: 16]});
+            end
+        end
+        pattern_beat(port, {1'b0, crc ^ (bad_crc ? 16'h0001 : 16'h0000)});
+        pattern_beat(port, 17'h0_0000);
+        if (bad_crc) pattern_crc[port]++;
+        else pattern_ok[port]++;
+    endfunction
+
+    function automatic void build_pattern(input step_t step);
+        int port = int'(step.port);
+        int round_number = int'(step.value);
+        logic [63:0] words [$];
+        if (pattern_done[port] != pattern_request[port])
+            fail($sformatf("port %0d pattern changed while sent", port));
+        pattern_length[port] = 0;
+        pattern_ok[port] = 0;
+        pattern_crc[port] = 0;
+        pattern_format[port] = 0;
+        case (int'(step.address))
+            // Every block of patches 4N to 4N + 3, eight records a frame
+            PATTERN_RECORDS: begin
+                for (int patch = 4 * port; patch < 4 * port + 4; patch++) begin
+                    for (int bank = 0; bank < 12; bank++) begin
+                        words.push_back(record_word(round_number, patch, bank));
+                        if (words.size() == 8) begin
+                            pattern_frame(port, words, 1'b0);
+                            words.delete();
+                        end
+                    end
+                end
+            end
+            // Four blocks of the open round and four records of a closed slot
+            PATTERN_MIXED: begin
+                for (int index = 0; index < 4; index++) begin
+                    words.push_back(record_word(round_number, 8 * port + index, 3 * port + index % 3));
+                    words.push_back(record_word(round_number + 1, 8 * port + 4 + index, 3 * port + index % 3));
+                end
+                pattern_frame(port, words, 1'b0);
+            end
+            PATTERN_SINGLE:
+                pattern_frame(port, {record_word(round_number, int'(step.count), int'(step.mask))}, 1'b0);
+            PATTERN_BAD_CRC: pattern_frame(port, {record_word('hFF, 31, 11)}, 1'b1);
+            // Two record beats, then the frame lane low on a rising edge
+            PATTERN_LENGTH_ERROR: begin
+                pattern_beat(port, 17'h1_5A5A);
+                pattern_beat(port, 17'h1_A5A5);
+                pattern_beat(port, 17'h0_0000);
+                pattern_beat(port, 17'h0_0000);
+                pattern_format[port]++;
+            end
+            default: fail($sformatf("unknown pattern %0d", step.address));
+        endcase
+    endfunction
+
+    // Send a pattern, counting its frames unless a flood may drop them
+    function automatic void play(input int port, input longint repeats, input bit counted);
+        pattern_repeat[port] = int'(repeats);
+        pattern_request[port]++;
+        if (counted) begin
+            counter_events['h10 + 4 * port] += repeats * pattern_ok[port];
+            counter_events['h11 + 4 * port] += repeats * pattern_crc[port];
+            counter_events['h12 + 4 * port] += repeats * pattern_format[port];
+        end
+    endfunction
+
+    // Flood again until every port has dropped the target. Each flood first fills the FIFO and
+    // then drops about five frames of eight, so it sends twice what is missing and 64 more.
+    function automatic void flood_next(input int thread, input longint target);
+        longint least = flood_sent[0] - flood_passed[0];
+        longint repeats;
+        step_t saved [$];
+        for (int port = 1; port < 4; port++)
+            if (flood_sent[port] - flood_passed[port] < least) least = flood_sent[port] - flood_passed[port];
+        if (least >= target) return;
+        if (flood_chunks == FLOOD_CHUNKS) begin
+            fail($sformatf("OVERFLOW_DROPS reached only %0d after %0d floods", least, FLOOD_CHUNKS));
+            return;
+        end
+        flood_chunks++;
+        repeats = 2 * (target - least) + 64;
+        if (repeats > FLOOD_CHUNK) repeats = FLOOD_CHUNK;
+        saved = saturation_steps[thread];
+        saturation_steps[thread].delete();
+        emit_flood(thread, int'(repeats));
+        emit(thread, STEP_FLOOD, 0, 0, target);
+        saturation_steps[thread] = {saturation_steps[thread], saved};
+    endfunction
+
+    // Split the frames of the last flood by the growth of FRAMES_OKN
+    function automatic void flood_split(input int port, input logic [31:0] value);
+        longint delta = longint'(16'(value[15:0] - flood_read[port]));
+        if (delta > flood_repeats)
+            fail($sformatf("FRAMES_OK%0d grew by %0d for %0d frames", port, delta, flood_repeats));
+        flood_read[port] = value[15:0];
+        flood_passed[port] += delta;
+        counter_events['h10 + 4 * port] += delta;
+        counter_events['h13 + 4 * port] += flood_repeats - delta;
+        counter_events[ADDR_STALE] += delta;
+        $display("%0.1f ns: port %0d: %0d frames flooded, %0d passed", $realtime, port, flood_sent[port],
+                 flood_passed[port]);
+    endfunction
+
+    // Complete a register access of the program
+    function automatic void finish_access(input step_t step, input logic [31:0] value);
+        int address = int'(step.address);
+        case (int'(step.op))
+            STEP_WRITE: begin
+                if (address == 'h000) timeout_now = int'(step.value[11:0]);
+                if (address == 'h001) begin
+                    for (int slot = 0; slot < 8; slot++) close_slot(slot);
+                    for (int patch = 0; patch < 32; patch++) previous_valid[patch] = 1'b0;
+                    round_next_now = int'(step.value[10:0]);
+                end
+                if (address >= 'h10 && address <= 'h24) counter_events[address] = 0;
+            end
+            STEP_CHECK: begin
+                saturation_reads++;
+                if (value !== counter_view(address))
+                    fail($sformatf("%s read %08h after %0d events, expected %08h", counter_name(address), value,
+                                   counter_events[address], counter_view(address)));
+                else
+                    $display("%0.1f ns: %s %04h after %0d events", $realtime, counter_name(address), value,
+                             counter_events[address]);
+            end
+            STEP_FLOOD_READ: flood_split(int'(step.port), value);
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void run_step(input int thread, input step_t step);
+        case (int'(step.op))
+            STEP_PATTERN: build_pattern(step);
+            STEP_PLAY: play(int'(step.port), longint'(step.value), step.address[0]);
+            STEP_EVENTS: counter_events[int'(step.address)] += longint'(step.value);
+            STEP_FLOOD_START: begin
+                flood_chunks = 0;
+                for (int port = 0; port < 4; port++) begin
+                    flood_sent[port] = 0;
+                    flood_passed[port] = 0;
+                    flood_read[port] = 16'h0000;
+                end
+            end
+            STEP_FLOOD: flood_next(thread, longint'(step.value));
+            STEP_FLOOD_CHUNK: begin
+                flood_repeats = int'(step.value);
+                for (int port = 0; port < 4; port++) begin
+                    play(port, flood_repeats, 1'b0);
+                    flood_sent[port] += flood_repeats;
+                end
+            end
+            STEP_WRAP: begin
+                for (int port = 0; port < 4; port++) begin
+                    longint extra = longint'(step.value) - counter_events['h10 + 4 * port];
+                    if (extra < 16) extra = 16;
+                    play(port, extra, 1'b1);
+                    counter_events[ADDR_STALE] += extra;
+                end
+            end
+            STEP_MESSAGE: $display("%0.1f ns: saturation: %s", $realtime, saturation_messages[step.value]);
+            default: fail($sformatf("unknown saturation step %0d", step.op));
+        endcase
+    endfunction
+
+    // Run the steps, one interpreter for each thread. Verilator inlines every call of a task that
+    // waits, so the program is a list of steps and each wait appears here once.
+    for (genvar thread = 0; thread < 2; thread++) begin : g_saturation
+        initial begin
+            step_t step;
+            logic [31:0] value;
+            int waited;
+            bit done = 1'b0;
+            wait (saturation_started);
+            while (!done) begin
+                if (saturation_steps[thread].size() == 0) begin
+                    fail($sformatf("saturation thread %0d ran out of steps", thread));
+                    break;
+                end
+                step = saturation_steps[thread].pop_front();
+                case (int'(step.op))
+                    STEP_WRITE, STEP_CHECK, STEP_FLOOD_READ: begin
+                        while (register_busy) @(posedge cfg_clk);
+                        register_busy = 1'b1;
+                        @(negedge cfg_clk);
+                        reg_write = step.op == STEP_WRITE;
+                        reg_addr = step.address;
+                        reg_wdata = step.value[31:0];
+                        reg_req = 1'b1;
+                        waited = 0;
+                        do begin
+                            @(posedge cfg_clk);
+                            waited++;
+                        end while (!reg_ack && waited < 17);
+                        if (!reg_ack)
+                            fail($sformatf("register access to %04h not acknowledged in 17 cfg_clk cycles",
+                                           step.address));
+                        value = reg_rdata;
+                        if (step.op != STEP_WRITE) begin
+                            rdata_held = 1'b1;
+                            rdata_value = value;
+                        end
+                        @(negedge cfg_clk);
+                        reg_req = 1'b0;
+                        waited = 0;
+                        while (reg_ack === 1'b1 && waited < 40) begin
+                            @(posedge cfg_clk);
+                            waited++;
+                        end
+                        if (reg_ack === 1'b1)
+                            fail($sformatf("reg_ack stays high after the access to %04h", step.address));
+                        register_busy = 1'b0;
+                        finish_access(step, value);
+                    end
+                    STEP_STROBES: begin
+                        for (int index = 0; index < int'(step.count); index++) begin
+                            @(negedge core_clk);
+                            round_strobe = 1'b1;
+                            open_round(step.port[0], step.mask);
+                            @(negedge core_clk);
+                            round_strobe = 1'b0;
+                            repeat (int'(step.address) - 2) @(negedge core_clk);
+                        end
+                    end
+                    STEP_WAIT_LANES: begin
+                        for (int port = 0; port < 4; port++)
+                            while (pattern_done[port] != pattern_request[port]) @(posedge core_clk);
+                        repeat (int'(step.count)) @(posedge core_clk);
+                    end
+                    STEP_WAIT_RELEASES: begin
+                        waited = 0;
+                        while (releases_pending() && waited < 2000) begin
+                            @(posedge core_clk);
+                            waited++;
+                        end
+                        if (releases_pending())
+                            fail("saturation program syndromes missing 2000 cycles after their release was due");
+                        repeat (SETTLE_CYCLES) @(posedge core_clk);
+                    end
+                    STEP_SYNC: begin
+                        saturation_syncs[thread]++;
+                        while (saturation_syncs[0] != saturation_syncs[1]) @(posedge core_clk);
+                    end
+                    STEP_DONE: begin
+                        saturation_threads_done++;
+                        done = 1'b1;
+                    end
+                    default: run_step(thread, step);
+                endcase
+            end
+        end
+    end
+
+    task automatic run_saturation(input int length);
+        longint start_cycle;
+        while (!regs_done) @(posedge cfg_clk);
+        repeat (100) @(posedge core_clk);
+        finish_phase(1'b0);
+        saturation_active = 1'b1;
+        start_cycle = core_cycle;
+        for (int link = 0; link < 4; link++) ready_mode[link] = 1;
+        for (int slot = 0; slot < 8; slot++) slot_open[slot] = 1'b0;
+        for (int round_number = 0; round_number < 2048; round_number++) begin
+            round_expected[round_number] = '0;
+            round_complete[round_number] = '0;
+            round_seen[round_number] = '0;
+        end
+        program_saturation(length);
+        saturation_started = 1'b1;
+        wait (saturation_threads_done == 2);
+        $display("%0.1f ns: saturation program done in %0d cycles, %0d reads, %0d syndromes", $realtime,
+                 core_cycle - start_cycle, saturation_reads, saturation_syndromes);
     endtask
 
     // End of the case

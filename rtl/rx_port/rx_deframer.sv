@@ -6,6 +6,7 @@ module rx_deframer (
   input  logic [31:0] word,
   input  logic [1:0]  word_frame,
   input  logic        space_ok,
+  input  logic        space_after_fail,
   output logic        record_valid,
   output logic [40:0] record_data,
   output logic        frame_pass,
@@ -19,6 +20,7 @@ module rx_deframer (
   logic        receiving;
   logic [4:0]  word_count;
   logic        start;
+  logic        space;
   logic        active;
   logic        record_word;
   logic        crc_word;
@@ -38,9 +40,12 @@ module rx_deframer (
   assign rise_frame = word_frame[1];
   assign fall_frame = word_frame[0];
 
+  // Check space without the records of a frame that fails now
+  assign space = frame_fail ? space_after_fail : space_ok;
+
   // Classify the word
   assign start = lanes_open & ~receiving & rise_frame & ~last_fall_frame;
-  assign active = lanes_open & (receiving | (start & space_ok));
+  assign active = lanes_open & (receiving | (start & space));
   assign record_word = active & rise_frame & fall_frame & (word_count != 5'd16);
   assign crc_word = active & ~rise_frame & ~word_count[0];
   assign length_error = active & ~record_word & ~crc_word;
@@ -66,7 +71,7 @@ module rx_deframer (
       word_count <= record_word ? (word_count + 5'd1) : 5'd0;
       frame_end <= crc_word;
       length_fail <= length_error;
-      overflow_drop <= start & ~space_ok;
+      overflow_drop <= start & ~space;
       if (crc_word) begin
         crc_beat <= word[31:16];
       end

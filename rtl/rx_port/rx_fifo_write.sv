@@ -12,7 +12,8 @@ module rx_fifo_write (
   output logic [31:0] write_enable,
   output logic [40:0] write_data,
   output logic [5:0]  publish_gray,
-  output logic        space_ok
+  output logic        space_ok,
+  output logic        space_after_fail
 );
 
   localparam logic [5:0] MAX_USED = 6'd24;
@@ -20,6 +21,7 @@ module rx_fifo_write (
   logic [5:0] write_pointer;
   logic [5:0] write_next;
   logic [5:0] commit_pointer;
+  logic [5:0] commit_next;
   logic [5:0] publish_pointer;
   logic [5:0] publish_next;
   logic       publish_step;
@@ -27,6 +29,7 @@ module rx_fifo_write (
   logic [5:0] read_binary;
   logic [5:0] used;
   logic [5:0] used_next;
+  logic [5:0] used_committed;
 
   // Read pointer from the core side
   for (genvar i = 0; i < 6; i++) begin : g_read_sync
@@ -40,18 +43,24 @@ module rx_fifo_write (
 
   // Space check against the synchronized read pointer. It counts the record
   // being written now, because a frame can start in the cycle after it.
+  // A frame fails a cycle after its last word, while the next frame may
+  // start, so the space behind its rewind is checked as well.
   assign used = write_pointer - read_binary;
   assign used_next = write_next - read_binary;
+  assign commit_next = frame_pass ? write_pointer : commit_pointer;
+  assign used_committed = commit_next - read_binary;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_reset_n) begin
       read_binary <= '0;
       space_ok <= 1'b0;
+      space_after_fail <= 1'b0;
     end else begin
       for (int i = 0; i < 6; i++) begin
         read_binary[i] <= ^(read_gray_sync >> i);
       end
       space_ok <= used_next <= MAX_USED;
+      space_after_fail <= used_committed <= MAX_USED;
     end
   end
 
@@ -93,9 +102,7 @@ module rx_fifo_write (
       publish_gray <= '0;
     end else begin
       write_pointer <= write_next;
-      if (frame_pass) begin
-        commit_pointer <= write_pointer;
-      end
+      commit_pointer <= commit_next;
       if (publish_step) begin
         publish_pointer <= publish_next;
         publish_gray <= publish_next ^ (publish_next >> 1);

@@ -34,6 +34,7 @@ module rx_port #(
   logic        read_clear;
   logic        event_mask;
   logic        space_ok;
+  logic        space_after_fail;
   logic        record_valid;
   logic [40:0] record_data;
   logic        frame_pass;
@@ -92,33 +93,35 @@ module rx_port #(
   );
 
   rx_deframer u_deframer (
-    .rx_clk       (rx_clk),
-    .rx_reset_n   (rx_reset_n),
-    .lanes_open   (lanes_open),
-    .word         (word),
-    .word_frame   (word_frame),
-    .space_ok     (space_ok),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .frame_pass   (frame_pass),
-    .frame_fail   (frame_fail),
-    .frame_event  (frame_event)
+    .rx_clk           (rx_clk),
+    .rx_reset_n       (rx_reset_n),
+    .lanes_open       (lanes_open),
+    .word             (word),
+    .word_frame       (word_frame),
+    .space_ok         (space_ok),
+    .space_after_fail (space_after_fail),
+    .record_valid     (record_valid),
+    .record_data      (record_data),
+    .frame_pass       (frame_pass),
+    .frame_fail       (frame_fail),
+    .frame_event      (frame_event)
   );
 
   rx_fifo_write u_fifo_write (
-    .rx_clk         (rx_clk),
-    .rx_reset_n     (rx_reset_n),
-    .fifo_clear     (fifo_clear),
-    .publish_enable (publish_enable),
-    .record_valid   (record_valid),
-    .record_data    (record_data),
-    .frame_pass     (frame_pass),
-    .frame_fail     (frame_fail),
-    .read_gray      (read_gray),
-    .write_enable   (write_enable),
-    .write_data     (write_data),
-    .publish_gray   (publish_gray),
-    .space_ok       (space_ok)
+    .rx_clk           (rx_clk),
+    .rx_reset_n       (rx_reset_n),
+    .fifo_clear       (fifo_clear),
+    .publish_enable   (publish_enable),
+    .record_valid     (record_valid),
+    .record_data      (record_data),
+    .frame_pass       (frame_pass),
+    .frame_fail       (frame_fail),
+    .read_gray        (read_gray),
+    .write_enable     (write_enable),
+    .write_data       (write_data),
+    .publish_gray     (publish_gray),
+    .space_ok         (space_ok),
+    .space_after_fail (space_after_fail)
   );
 
   rx_fifo_storage u_fifo_storage (

@@ -20,6 +20,9 @@ module event_counters (
   localparam int LOST = 18;
   localparam int PARTIAL = 19;
   localparam int SYNDROME = 20;
+  // Counters that stop at 0xFFFF: CRC, format and overflow of each port, stale, duplicate, lost
+  // and partial
+  localparam logic [20:0] SATURATES = 21'h0F_EEEE;
 
   logic [15:0]        port_event_held;
   logic [11:0]        stale;
@@ -30,6 +33,7 @@ module event_counters (
   logic [3:0]         duplicate_total;
   logic [5:0]         lost_total;
   logic [20:0][5:0]   increment;
+  logic [20:0][16:0]  sum;
 
   function automatic logic [5:0] ones32(input logic [31:0] bits);
     logic [15:0][1:0] pairs;
@@ -92,13 +96,22 @@ module event_counters (
     increment[SYNDROME] = 6'(syndrome_valid);
   end
 
-  // Count, wrapping at 16 bits
+  // Add each increment with its carry
+  always_comb begin
+    for (int i = 0; i < 21; i++) begin
+      sum[i] = 17'(count[i]) + 17'(increment[i]);
+    end
+  end
+
+  // Count. The error and drop counters stop at 0xFFFF, and FRAMES_OK and SYNDROMES wrap.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 21; i++) begin
       if (!rst_n || clear[i]) begin
         count[i] <= '0;
+      end else if (SATURATES[i] && sum[i][16]) begin
+        count[i] <= 16'hFFFF;
       end else begin
-        count[i] <= count[i] + 16'(increment[i]);
+        count[i] <= sum[i][15:0];
       end
     end
   end

@@ -26,6 +26,7 @@ OP_READY = 8
 OP_PHASE_END = 9
 OP_END = 10
 OP_TEST_MODE = 11
+OP_SATURATION = 12
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -158,6 +159,10 @@ class Case:
 
     def test_mode(self, time, enabled):
         self.control.append((time, OP_TEST_MODE, int(enabled)))
+
+    def saturation(self, time, length):
+        """Run the testbench's own counter saturation program, after the case's checks."""
+        self.control.append((time, OP_SATURATION, length))
 
     def end(self, time):
         self.end_time = time
@@ -309,7 +314,8 @@ class Case:
                 port, offset = divmod(address - 0x10, 4)
                 counts = model.port_counters(frames_by_port[port], op.time + REG_EFFECT,
                                              self.core_resets, clears[port])
-                count = counts[model.PORT_COUNTERS[offset]]
+                name = model.PORT_COUNTERS[offset]
+                count = model.counter_value(name, counts[name])
                 op.lo, op.hi = count.lo, count.hi
                 continue
             values = [reads[id(op)] for _, reads in runs]

@@ -732,6 +732,7 @@ def registers():
 # Duplicates in every slot, lost patches and timeout values
 
 LOST_SIZES = (1, 7, 21, 32, 13, 27, 3, 19)
+SATURATION_LENGTH = 64
 TIMEOUTS = (0x0D5, 0x32A, 0x4B3)
 
 
@@ -812,7 +813,11 @@ def counting():
     case.read(None, model.ADDR_PARTIAL)
     case.read(None, model.ADDR_SYNDROMES)
     case.read_counters(None, (0, 3))
-    case.end(case.reg_model_next + 200)
+
+    # Run the testbench's saturation program. It takes LOST_PATCHES past 0xFFFF and the other
+    # counters to about SATURATION_LENGTH events, and +saturation_length=65536 takes all 21 past 0xFFFF.
+    case.saturation(case.reg_model_next + 200, SATURATION_LENGTH)
+    case.end(case.reg_model_next + 201)
     return case
 
 
