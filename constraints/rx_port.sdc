@@ -87,7 +87,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
 
 # rx_clk and core_clk are asynchronous. The FIFO pointers cross in Gray code through
 # synchronizers, the FIFO storage is read only behind a synchronized pointer, and the events
-# cross as toggles. Bound each crossing to one period and drop its hold check.
+# cross as two-bit Gray counts. Bound each crossing to one period and drop its hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

@@ -83,7 +83,7 @@ reason = "levels of the FIFO clear handshake, each held until the other side ans
 scheme = "synchroniser"
 from = ["u_events.g_sync[*].u_sync.d_reg"]
 stages = 3
-reason = "event toggles, which change at most once in a record"
+reason = "two-bit Gray counts of the frame events, each stepping at most once an rx_clk cycle, sampled together and bounded to one period"
 
 [[crossing]]
 scheme = "reset"
