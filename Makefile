@@ -184,134 +184,13 @@ views: rx_port-views sgu_top-views
 	done
 	@ls -l $(BUILD)/handoff/*
 
-# Release 1.1: ECO 1, the saturating error counters, on the final top of release 1.0
-# Make applies the patch of RTL and tests to a copy of the sources, synthesizes the copy as the top
-# is synthesized, and copies the new cones of the changed registers into the final top database.
-ECO1 := $(BUILD)/eco1
-ECO1_TOP := $(BUILD)/sgu_top_eco1
-ECO1_PATCH := eco/eco1_saturating_counters.patch
-ECO1_SOURCES := $(sort $(wildcard rtl/*/*.sv tb/*.sv sim/*.sv model/*.py tests/cases/*.py tests/cases/*/*.hex)) design.json
-ECO1_RTL := $(addprefix $(ECO1)/src/,$(RTL_SGU_TOP))
-ECO1_SETTINGS := flow/sgu_top/eco1.tcl constraints/sgu_top.sdc $(call settings,sgu_top,route) $(FLOW_COMMON)
-
-define eco1_openroad
-@echo "== sgu_top eco1 $(1)"
-LEVEL=sgu_top OUT=$(ECO1_TOP) ECO_START=$(BUILD)/sgu_top/8_final.odb ECO_START_SPEF=$(BUILD)/sgu_top/8_final.spef ECO_PREFIX=eco1 THREADS=$(THREADS) \
-  openroad -no_init -no_splash -exit flow/lib/$(1).tcl 2>&1 | tee $(ECO1_TOP)/$(2).log | \
-  { grep -E '^(ECO|STAGE|CLOCK|LANES|\[ERROR)' || true; }
-endef
-
-.PHONY: eco1-src eco1-synth eco1-patch eco1-route eco1-final eco1-views
-eco1-src: $(ECO1)/design.json
-eco1-synth: $(ECO1_TOP)/1_synth.v
-eco1-patch: $(ECO1_TOP)/9_1_patch.odb
-eco1-route: $(ECO1_TOP)/9_2_route.odb
-eco1-final: $(ECO1_TOP)/8_final.gds
-eco1-views: $(ECO1_TOP)/views/sgu_top.lef $(foreach corner,ss tt ff,$(ECO1_TOP)/views/sgu_top_$(corner).lib) \
-  $(foreach mode,func shift,$(ECO1_TOP)/views/sgu_top_$(mode).sdc)
-
-# Patched copy of the sources, with its design description
-$(ECO1)/src.stamp: $(ECO1_PATCH) $(ECO1_SOURCES) flow/lib/eco_design.py FORCE
-	$(stamp)
-$(ECO1)/design.json: $(ECO1)/src.stamp
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r rtl tb sim model tests design.json $(ECO1)/src/
-	patch -p1 -s -d $(ECO1)/src < $(ECO1_PATCH)
-	$(PYTHON_EXE) flow/lib/eco_design.py $(ECO1)/src $@
-
-# Synthesis of the patched RTL, with the top's script and settings
-$(ECO1_RTL): $(ECO1)/design.json ;
-$(ECO1_TOP)/synth.stamp: $(ECO1_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/sgu_top/setup.tcl FORCE
-	$(stamp)
-$(ECO1_TOP)/1_synth.v: $(ECO1_TOP)/synth.stamp
-	@echo "== sgu_top eco1 synth"
-	LEVEL=sgu_top OUT=$(ECO1_TOP) THREADS=$(THREADS) RTL_FILES="$(ECO1_RTL)" yosys -c flow/lib/synth.tcl \
-	  2>&1 | tee $(ECO1_TOP)/1_synth.log | { grep -E '^(SYNTH|ERROR)' || true; }
-
-# Registers with new next-state logic, and the script that copies their cones
-$(ECO1_TOP)/cones.stamp: $(ECO1_TOP)/1_synth.v $(ECO1_RTL) $(RTL_SGU_TOP) flow/lib/eco_cones.py \
-    flow/lib/eco_generic.tcl flow/lib/netlist_json.tcl flow/lib/platform.tcl flow/sgu_top/setup.tcl FORCE
-	$(stamp)
-$(ECO1_TOP)/cones.tcl: $(ECO1_TOP)/cones.stamp
-	@echo "== sgu_top eco1 cones"
-	LEVEL=sgu_top THREADS=$(THREADS) RTL_FILES="$(RTL_SGU_TOP)" JSON=$(ECO1_TOP)/old_generic.json TMPDIR=/tmp \
-	  yosys -q -c flow/lib/eco_generic.tcl > $(ECO1_TOP)/old_generic.log 2>&1
-	LEVEL=sgu_top THREADS=$(THREADS) RTL_FILES="$(ECO1_RTL)" JSON=$(ECO1_TOP)/new_generic.json TMPDIR=/tmp \
-	  yosys -q -c flow/lib/eco_generic.tcl > $(ECO1_TOP)/new_generic.log 2>&1
-	NETLIST=$(ECO1_TOP)/1_synth.v JSON=$(ECO1_TOP)/1_synth.json yosys -q -c flow/lib/netlist_json.tcl \
-	  > $(ECO1_TOP)/1_synth_json.log 2>&1
-	$(PYTHON_EXE) flow/lib/eco_cones.py $(ECO1_TOP)/old_generic.json $(ECO1_TOP)/new_generic.json \
-	  $(ECO1_TOP)/1_synth.json $@ --prefix eco1 --report $(ECO1_TOP)/cones.rpt
-
-# The final top database of release 1.0 comes with its GDS
-$(BUILD)/sgu_top/8_final.odb: $(BUILD)/sgu_top/8_final.gds ;
-
-# Copy of the cones, removal of the dead gates and placement of the new cells
-$(ECO1_TOP)/patch.stamp: $(ECO1_TOP)/cones.tcl $(BUILD)/sgu_top/8_final.odb flow/lib/eco_patch.tcl $(ECO1_SETTINGS) FORCE
-	$(stamp)
-$(ECO1_TOP)/9_1_patch.odb: $(ECO1_TOP)/patch.stamp
-	$(call eco1_openroad,eco_patch,9_1_patch)
-
-# Write the cells that the patch removed into the ECO configuration's frozen exceptions, after a
-# change to the patch; commit the configuration afterwards
-.PHONY: eco1-frozen
-eco1-frozen: $(ECO1_TOP)/9_1_patch.odb
-	$(PYTHON_EXE) flow/lib/eco_frozen.py $(ECO1_TOP)/9_1_patch.removed signoff/sgu_top_eco1.toml
-
-# Routing of the new and changed nets, with all other nets held
-$(ECO1_TOP)/route.stamp: $(ECO1_TOP)/9_1_patch.odb flow/lib/eco_route.tcl flow/lib/eco_routing.tcl \
-    $(RX_PORT_VIEWS) $(ECO1_SETTINGS) FORCE
-	$(stamp)
-$(ECO1_TOP)/9_2_route.odb: $(ECO1_TOP)/route.stamp
-	$(call eco1_openroad,eco_route,9_2_route)
-
-# Timing on the extracted patch, fill, GDS and the layout picture
-$(ECO1_TOP)/final.stamp: $(ECO1_TOP)/9_2_route.odb flow/lib/eco_final.tcl flow/lib/eco_picture.py $(ECO1_SETTINGS) FORCE
-	$(stamp)
-$(ECO1_TOP)/8_final.gds: $(ECO1_TOP)/final.stamp $(BUILD)/rx_port/8_final.gds
-	$(call eco1_openroad,eco_final,8_final)
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,<lef-files>$(abspath $(lef))</lef-files>)|' \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ECO1_TOP)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sgu_top -rd in_def=$(ECO1_TOP)/8_final.def \
-	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(BUILD)/rx_port/8_final.gds" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO1_TOP)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO1_TOP)/8_gds.log | { grep -E '^\[ERROR' || true; }
-	$(PYTHON_EXE) flow/lib/eco_picture.py $(ECO1_TOP)/8_final.def $(ECO1_TOP)/9_1_patch.added $(ECO1_TOP)/8_final.png \
-	  $(KIT_LEFS) $(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef
-
-# Views of release 1.1, each in an OpenROAD session of its own
-$(ECO1_TOP)/views.stamp: $(ECO1_TOP)/8_final.gds flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/sdc_view.tcl \
-    constraints/sgu_top.sdc $(call settings,sgu_top,route) $(FLOW_COMMON) FORCE
-	$(stamp)
-$(ECO1_TOP)/views/sgu_top.lef: $(ECO1_TOP)/views.stamp
-	@echo "== sgu_top eco1 views"
-	LEVEL=sgu_top OUT=$(ECO1_TOP) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/lib/views.tcl \
-	  2>&1 | tee $(ECO1_TOP)/views_lef.log | { grep -E '^(VIEW|\[ERROR)' || true; }
-$(ECO1_TOP)/views/sgu_top_%.lib: $(ECO1_TOP)/views.stamp
-	LEVEL=sgu_top OUT=$(ECO1_TOP) THREADS=$(THREADS) VIEW_CORNER=$* openroad -no_init -no_splash -exit \
-	  flow/lib/timing_model.tcl 2>&1 | tee $(ECO1_TOP)/views_$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
-$(ECO1_TOP)/views/sgu_top_%.sdc: $(ECO1_TOP)/views.stamp
-	LEVEL=sgu_top OUT=$(ECO1_TOP) THREADS=$(THREADS) VIEW_MODE=$* openroad -no_init -no_splash -exit \
-	  flow/lib/sdc_view.tcl 2>&1 | tee $(ECO1_TOP)/views_$*.log | { grep -E '^(VIEW|\[ERROR)' || true; }
-
-# Hand-off views of release 1.1, with the partition of release 1.0
-.PHONY: eco1-handoff
-eco1-handoff: eco1-views
-	mkdir -p $(BUILD)/handoff/release_1.1/sgu_top $(BUILD)/handoff/release_1.1/rx_port
-	cp $(ECO1_TOP)/8_final.gds $(ECO1_TOP)/8_final.v $(ECO1_TOP)/8_final.spef $(ECO1_TOP)/views/* \
-	  $(BUILD)/handoff/release_1.1/sgu_top/
-	cp $(BUILD)/rx_port/8_final.gds $(BUILD)/rx_port/8_final.v $(BUILD)/rx_port/8_final.spef $(BUILD)/rx_port/views/* \
-	  $(BUILD)/handoff/release_1.1/rx_port/
-	@ls -l $(BUILD)/handoff/release_1.1/*
-
 # Both levels from the RTL to GDS and their views, then sign-off and the project's checks on them. The
 # sign-off command's verdicts stay open while signoff/pending lists misses, and the summary counts
 # them as failed. Under make -j2 the partition's sign-off runs beside the top's flow.
 .PHONY: signoff signoff-rx_port
 signoff-rx_port: rx_port-views
 	SIGNOFF_JOBS=$${SIGNOFF_JOBS:-6} scripts/signoff.sh rx_port
-signoff: views eco1-handoff signoff-rx_port
+signoff: views signoff-rx_port
 	SIGNOFF_JOBS=$${SIGNOFF_JOBS:-6} scripts/signoff.sh sgu_top
 
 # Partition through global placement, with its constraints, macros and supplies checked, then the
@@ -360,13 +239,13 @@ test-reset-xcheck:
 test-latency:
 	tests/latency/run.sh
 
-# Full saturation case of release 1.1 on its patched RTL, with its bad-input test
+# Full saturation case of the event counters, with its bad-input test
 .PHONY: saturation test-saturation
-saturation: eco1-src
-	scripts/saturation $(ECO1)/src
+saturation:
+	scripts/saturation
 
-test-saturation: eco1-src
-	tests/saturation/run.sh $(ECO1)/src
+test-saturation:
+	tests/saturation/run.sh
 
 # Own checks on the final layouts, each with its bad-input test
 .PHONY: slvt-share utilization lane-report test-slvt-share test-utilization test-lane-report

@@ -396,9 +396,12 @@ After ``core_rst_n`` rises, the block ignores ``round_strobe`` and holds
 all ``dec_validN`` at 0 for 4 cycles. After ``core_rst_n`` or
 ``rx_rst_nN`` rises, port N ignores the lanes for about 24 ``rx_clkN``
 cycles. A frame that starts 22 or fewer cycles after the release is ignored
-whole, and the first frame that starts 24 or more cycles after it is
-received. A register request that is open during a core reset is carried out
-and acknowledged when the reset ends. A request open at a ``cfg_rst_n`` may
+whole, and the first frame that starts 24 or more cycles after ``rx_rst_nN``
+rises, or 26 or more cycles after ``core_rst_n`` rises, is received. A
+register request raised while ``core_rst_n`` is low is carried out once the
+reset ends, and is acknowledged then. A request raised before the reset that
+is still open when it comes may have been carried out before it, and the
+reset then clears its effect. A request open at a ``cfg_rst_n`` may
 or may not be carried out, at most once. *Interface of hailstone-sgu*,
 section Resets, gives what each reset leaves untouched.
 

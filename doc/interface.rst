@@ -238,8 +238,9 @@ whole and counted once:
      - fewer than 8 of the 32 port FIFO entries free
      - ``OVERFLOW_DROPS``
    * - length
-     - the frame lane falls on a falling-edge beat, after a number of record
-       beats that is not a multiple of 4, or stays 1 for more than 32 beats
+     - the frame lane falls on a falling-edge beat, falls on a rising-edge
+       beat after a number of record beats that is not a multiple of 4, or
+       stays 1 for more than 32 beats
      - ``FORMAT_ERRORS``
    * - CRC
      - CRC beat differs from the CRC of the record beats
@@ -250,7 +251,8 @@ whole and counted once:
 
 A frame that passes all checks counts in ``FRAMES_OK`` and its records enter
 the port FIFO in order. After a length failure the port waits for a beat with
-the frame lane at 0 and then looks for the next start. A frame whose first
+the frame lane at 0, which can be the beat at which the frame failed, and then
+looks for the next start. A frame whose first
 beat was not seen (its start fell in reset or in the FIFO clear after a
 reset) is ignored and not counted.
 
@@ -405,7 +407,8 @@ Registers
      - ``PARTIAL_RELEASES``
      - rc [15:0]
      - 0
-     - syndromes released with at least one block erased
+     - syndromes released with at least one block erased, also where the
+       block is erased because it was missing from the previous round
    * - 0x024
      - ``SYNDROMES``
      - rc [15:0]
@@ -583,9 +586,10 @@ a transfer while the logic behind it is in reset.
      - all registers and counters
 
 After ``core_rst_n`` rises, the gatherer ignores ``round_strobe`` and holds
-``dec_validN`` at 0 for the next 4 cycles. A register request that is open
-during a core reset is carried out once the reset ends, and is acknowledged
-then.
+``dec_validN`` at 0 for the next 4 cycles. A register request raised while
+``core_rst_n`` is low is carried out once the reset ends, and is acknowledged
+then. A request raised before the reset that is still open when it comes may
+have been carried out before it, and the reset then clears its effect.
 
 A reset of either side of a port FIFO empties it (the FIFO clear). Records that
 were published before the reset may be delivered or discarded, each whole,
@@ -593,7 +597,8 @@ but are not corrupted or delivered twice. A frame being received is dropped
 without being counted. After ``rx_rst_nN`` or ``core_rst_n`` rises, port N
 ignores the lanes for about 24 ``rx_clkN`` cycles. A frame that starts 22 or
 fewer cycles after the reset rises is ignored whole and not counted, and the
-first frame that starts 24 or more cycles after it is received. The cycle
+first frame that starts 24 or more cycles after ``rx_rst_nN`` rises, or 26 or
+more cycles after ``core_rst_n`` rises, is received. The cycle
 between depends on the phase of the clocks, because the count crosses from
 ``core_clk`` after a core reset.
 

@@ -313,7 +313,7 @@ Crossing                 Into                    Stages  Bits
 =======================  ======================  ======  ====================
 published write pointer  ``core_clk``            3       6 per port, Gray
 read pointer             ``rx_clk``              3       6 per port, Gray
-event toggles            ``core_clk``            3       4 per port
+event counts             ``core_clk``            3       8 per port, Gray
 FIFO clear handshake     ``core_clk``,           3       3 per port
                          ``rx_clk``
 register request         ``core_clk``            3       1
@@ -363,8 +363,9 @@ and 50 ps of wire delay to the next stage, which also covers the synchronous
 reset gate in front of it. The stages of a chain must be placed next to each
 other. A hop is therefore 1000 - 50 - 45 = 905 ps at 1 GHz and
 8000 - 95 = 7905 ps on ``cfg_clk``. The data rates are upper bounds: a
-pointer steps at most once per two cycles on average, a port sends at most
-one event per frame of at least 3 cycles, a register access changes each
+pointer steps at most once per two cycles on average, the event counts of a
+port step at most once a cycle, one bit of the eight at a time, a register
+access changes each
 handshake signal at most once per two ``cfg_clk`` cycles, and resets are
 taken as at most one a microsecond.
 
@@ -373,7 +374,7 @@ Crossing                   Stages,      Chains  Data rate  Settle   MTBF of one 
                            clock                per chain  time     chain (years)  (years)
 =========================  ===========  ======  =========  =======  =============  ===========
 FIFO pointers (6 bits)     3, 1 GHz     8       500 MHz    1810 ps  1e19.9         1e19.0
-event toggles (4 bits)     3, 1 GHz     4       333 MHz    1810 ps  1e20.1         1e19.5
+event counts (8 bits)      3, 1 GHz     4       1 GHz      1810 ps  1e19.6         1e19.0
 register request           3, 1 GHz     1       62.5 MHz   1810 ps  1e20.8         1e20.8
 FIFO clear (3 bits)        3, 1 GHz     4       4 MHz      1810 ps  1e22.0         1e21.4
 resets                     3, 1 GHz     9       2 MHz      1810 ps  1e22.3         1e21.4
@@ -381,7 +382,7 @@ register acknowledge       2, cfg_clk   1       62.5 MHz   7905 ps  1e142       
 ``cfg_rst_n``              2, cfg_clk   1       2 MHz      7905 ps  1e144          1e144
 =========================  ===========  ======  =========  =======  =============  ===========
 
-Together the crossings of the block fail about once in 7e18 years. If you
+Together the crossings of the block fail about once in 5e18 years. If you
 place the stages of a chain apart, you lose about one decade of MTBF for each
 50 ps added to one of its hops.
 
@@ -417,9 +418,9 @@ flag, the clear request and the acknowledge.
    request, and the core side drops the acknowledge.
 5. The receive side publishes nothing until it sees the acknowledge low.
 
-The core side masks the event toggles from two cycles after it sees the
+The core side masks the event counts from two cycles after it sees the
 request until two cycles after it drops the acknowledge, which hides the
-toggles' own clear but passes events sent before the request.
+counts' own clear but passes events sent before the request.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -456,13 +457,14 @@ flag falls (core)                                 none       5
 request falls                                     5          10
 acknowledge falls                                 10         15
 receive side may publish again                    14         19
-lanes open                                        24         24
+lanes open                                        24         25 or 26
 ================================================  =========  ============
 
 Lane receive is counted from the receive side's synchronized release after
 ``rx_rst_nN``, and from the reset flag seen through its synchronizer after
-``core_rst_n``, so after a core reset the lanes open within one cycle of
-cycle 24. When you test that edge, start no frame in cycles 23 to 25. A
+``core_rst_n``, so after a core reset the lanes open in cycle 25 or 26,
+depending on the phase of the clocks. When you test that edge, start no frame
+in cycles 23 to 25. A
 frame that starts at cycle 24 publishes its first record no earlier than its
 CRC beat, 3 cycles later, which leaves at least 8 cycles of
 margin over the handshake. The core side ignores ``round_strobe`` and holds
@@ -485,9 +487,14 @@ Port                                 While the logic behind it is in reset
                                      for 4 cycles after it, a waiting beat is
                                      withdrawn
 ``dec_readyN``                       ignored during ``core_rst_n``
-``reg_req`` and its data             during ``cfg_rst_n`` ignored, during
-                                     ``core_rst_n`` held open and carried out
-                                     once the reset ends
+``reg_req`` and its data             ignored during ``cfg_rst_n``. A register
+                                     request raised while ``core_rst_n`` is
+                                     low is carried out once the reset ends,
+                                     and is acknowledged then. A request
+                                     raised before the reset that is still
+                                     open when it comes may have been carried
+                                     out before it, and the reset then clears
+                                     its effect.
 ``reg_ack``, ``reg_rdata``           0 during ``cfg_rst_n``
 ``wq_req``, ``wq_valid``, ``ev_*``   0 while the partition's core side is in
                                      reset
@@ -791,17 +798,18 @@ every 5.4 um. The sign-off of run 62 (row 62t) measured 1.47% (VDD) and
 Release 1.1
 -----------
 
-Release 1.1 changes one behavior of release 1.0. Sixteen of the 21 event
-counters, those that count errors and drops, stop at 0xFFFF instead of
-wrapping to 0, because software reads them seldom and a wrap hides a burst of
-errors. ``FRAMES_OK``\ N and ``SYNDROMES`` keep wrapping, since software takes
-differences of them. The interface document gives the counters of both
-releases. The change is made as an engineering change order (ECO) on the
-routed top of release 1.0, so that the partitions, the floorplan, the clock
-trees and almost every wire stay as signed off.
+Release 1.1 changes one behavior of release 1.0 and repairs two faults of
+the receive port. Both levels are built again from the sources, with the
+flow of release 1.0.
 
-Logic change
-~~~~~~~~~~~~
+Sixteen of the 21 event counters, those that count errors and drops, stop at
+0xFFFF instead of wrapping to 0, because software reads them seldom and a
+wrap hides a burst of errors. ``FRAMES_OK``\ N and ``SYNDROMES`` keep
+wrapping, since software takes differences of them. The interface document
+gives the counters of both releases.
+
+Saturating counters
+~~~~~~~~~~~~~~~~~~~
 
 The counters sit in ``event_counters`` at the top. A port event is
 registered once before it is counted, a stale or duplicate record is
@@ -817,86 +825,31 @@ For a saturating counter the next value is the 17-bit sum of the count and the
 increment, replaced by 0xFFFF where bit 16 of the sum is set. The widest
 increment register has 6 bits, so the sum cannot pass bit 16. A clear still
 takes priority and loads 0. Only the next-state logic of the 256 count flops of
-the 16 saturating counters changes. Their names, the event pipeline, the
-clears and the read path stay as they are.
+the 16 saturating counters changes. The event pipeline, the clears and the
+read path stay as they are.
 
-ECO steps
-~~~~~~~~~
+Space after a failed frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 stays buildable. Its RTL, testbench and flow scripts are not
-edited. The RTL and test changes are one patch, which make applies to a copy
-of the sources in the build folder. The ECO is a scripted stage on the final
-top database of release 1.0, and it leaves the partitions and their views as
-they are:
+The verdict on a frame is formed in the cycle after its last beat, which is
+also the cycle in which the next frame's first beat can arrive. Until the
+verdict, the failed frame's records sit in the FIFO ahead of the committed
+pointer. The write side therefore registers two space checks in every cycle:
+one behind the write pointer, which counts the records of the frame being
+received, and one behind the committed pointer, which also takes a pass of
+the same cycle. The deframer uses the second while ``frame_fail`` is set, so
+a frame that fails never takes space from the frame after it.
 
-#. Synthesize the patched RTL with the synthesis script of release 1.0.
-#. Compare the registers of both RTL versions before technology mapping,
-   since ABC maps the flat top as a whole and a local change reshapes its
-   mapping of unrelated logic. A register whose next-state logic differs in
-   form is proved equal with z3 or counted as changed.
-#. Copy the changed registers' cones from the mapped netlist into the
-   database. The cones end at register outputs, ports and macro pins, which
-   are matched by name, and the new cells and nets take the prefix ``eco1_``.
-#. Remove the gates of the old cones that no longer drive anything.
-#. Remove the fillers and decaps around each new cell's first position, at
-   the mean of its placed neighbours, and legalize the new cells with every
-   other cell locked.
-#. Repair the new logic alone, with every other cell held: slew and
-   capacitance on the nets among new cells, with every net that reaches a
-   held cell held too, and a buffer in front of the new loads of a held net
-   that then breaks a limit; then setup by sizing and threshold swaps; then
-   hold by a buffer in front of each changed register that needs it. The
-   new nets are timed on the placement estimate and all others on the
-   extraction of the start database.
-#. Route the new and changed nets on the patched database, beside the
-   wires and stored guides of all other nets, so that the detailed router
-   checks every rule against them. The nets whose wires cross a new cell on
-   M1 or M2 are routed again too, and so is the net of any pin at which the
-   router stops without an access point (DRT-1231). Check the new wires
-   against all others in a session of its own, and route the nets at any
-   marker again in the same way, up to three rounds.
-#. Time the result on its own extraction, fill, and write the GDS and the
-   hand-off views as a release 1.1 build in a folder of its own.
+Event crossing
+~~~~~~~~~~~~~~
 
-The ECO has its own sign-off configuration with the limits of the top. Its
-frozen set, taken from the final database of release 1.0, holds the ports,
-pins, pin order, outline, clock tree and the placement of every cell that the
-ECO did not remove.
-
-ECO targets
-~~~~~~~~~~~
-
-The synthesized patch copies 944 cells and 944 nets, reaches 305 existing
-nets at the cones' inputs and moves the D pins of 256 registers. The bounds
-on the ECO's size follow from these figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bound
-     - Reason
-   * - Cells added
-     - 5,500
-     - the 944 cone cells, up to 30% more from the repair, and the fillers
-       and decaps that close the gaps around them, where run 79 freed 3,752
-   * - Cells removed
-     - 5,000
-     - the 756 gates of the old cones and the 3,752 fillers and decaps that
-       run 79 removed around the new cells on the final top, 4,508 in all,
-       with a margin of about 10%
-   * - Cells resized
-     - 0
-     - the repair changes only new cells
-   * - Nets rerouted
-     - 5,000
-     - the 944 new nets, the 305 input nets, the old D nets, the nets that
-       cross a new cell on M1 or M2, about three for each new cell in the
-       trial on the partition, and the neighbours that the router moves
-
-The fill is the uncertain part. In the trial on the partition, 20 new cells
-that stood apart freed 278 fillers and decaps, 14 for each cell; on the
-final top the 944 cells freed 3,752, about 4 for each (run 79), since their
-windows overlap. The bound on removed cells follows from that run. The
-bounds on added cells and rerouted nets are still estimates, since the
-ECO's fill and route had not ended there.
+The receive side counts each of the four frame events in a two-bit Gray
+count, and the three-stage synchronizers carry the eight bits to
+``core_clk``. One-beat frames that fail in consecutive cycles step a count in
+every ``rx_clk`` cycle, and a Gray count that is sampled just before or just
+after a step still gives a valid value. The core side adds the steps since its last sample to a pending
+count and sends one pulse a cycle on the ``ev_*`` port. The two clocks have
+one frequency, so at most two steps arrive between two samples and the
+pending count stays below 4. An assertion checks that bound. The maximum
+delay of one period on each crossing path keeps the bits of a count within
+one step of each other at every sample.

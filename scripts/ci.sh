@@ -26,10 +26,7 @@ check() {
 check "reference model" python3 model/test_sgu_model.py
 check "rx_port function" signoff run signoff/rx_port.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/rx_port
 check "sgu_top function" signoff run signoff/sgu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/sgu_top
-check "release 1.1 sources" make eco1-src
-check "sgu_top_eco1 function" signoff run signoff/sgu_top_eco1.toml --only lock,design,bench,coverage,mutants -j "$jobs" \
-  --out build/ci/sgu_top_eco1
-check "release 1.1 full saturation case" make saturation
+check "full saturation case" make saturation
 check "rx_port flow through global placement" make ci-flow
 check "rx_port early sign-off" signoff run signoff/rx_port.toml --early build/rx_port/4_global.odb --out build/ci/rx_port_early
 check "sgu_top synthesis" make sgu_top-synth

@@ -53,6 +53,7 @@ sgu_top_part() {
   check "$verdicts" "sgu_top scan shift" env LEVEL=sgu_top scripts/scan_shift
   check "$verdicts" "four-state reset simulation" scripts/reset_xcheck
   check "$verdicts" "FIFO output to link latency" scripts/latency
+  check "$verdicts" "full saturation case" scripts/saturation
   check "$verdicts" "lane report" scripts/lane_report
   check "$verdicts" "flat timing" scripts/flat_timing
   check "$verdicts" "clock insertion and skew through the hierarchy" scripts/clock_hierarchy
@@ -63,42 +64,10 @@ sgu_top_part() {
   cat "$verdicts.signoff" >> "$verdicts" 2>/dev/null || echo "FAIL sgu_top sign-off left no verdict" >> "$verdicts"
 }
 
-# Release 1.1: the ECO's sign-off, and the project checks that its change can move, on its layout
-# and its patched RTL
-# Its sign-off starts first, to run beside that of release 1.0.
-sgu_top_eco1_start() {
-  rm -f build/signoff_sgu_top_eco1.verdicts build/signoff_sgu_top_eco1.verdicts.signoff
-  check build/signoff_sgu_top_eco1.verdicts.signoff "sgu_top_eco1 sign-off" signoff_level sgu_top_eco1 \
-    > build/checks_sgu_top_eco1_signoff.out &
-  eco1_signoff_pid=$!
-}
-
-sgu_top_eco1_part() {
-  local verdicts=build/signoff_sgu_top_eco1.verdicts
-  local top=build/sgu_top_eco1
-  check "$verdicts" "release 1.1 scan shift" env LEVEL=sgu_top NETLIST=$top/8_final.v \
-    SCAN_SHIFT_DIR=build/scan/sgu_top_eco1 scripts/scan_shift
-  check "$verdicts" "release 1.1 four-state reset simulation" env SOURCE_ROOT=build/eco1/src \
-    RESET_XCHECK_DIR=build/checks/reset_xcheck_eco1 scripts/reset_xcheck
-  check "$verdicts" "release 1.1 FIFO output to link latency" env SOURCE_ROOT=build/eco1/src \
-    LATENCY_DIR=build/checks/latency_eco1 scripts/latency
-  check "$verdicts" "release 1.1 full saturation case" scripts/saturation build/eco1/src
-  check "$verdicts" "release 1.1 lane report" env SGU_TOP_NETLIST=$top/8_final.v SGU_TOP_SPEF=$top/8_final.spef \
-    LANE_DIR=build/figures/lane_report_eco1 scripts/lane_report
-  check "$verdicts" "release 1.1 flat timing" env FLAT_TOP_NETLIST=$top/8_final.v FLAT_TOP_SPEF=$top/8_final.spef \
-    FLAT_DIR=build/flat_eco1 scripts/flat_timing
-  check "$verdicts" "release 1.1 clock insertion and skew through the hierarchy" env FLAT_TOP_NETLIST=$top/8_final.v \
-    FLAT_TOP_SPEF=$top/8_final.spef FLAT_DIR=build/flat_eco1 scripts/clock_hierarchy
-  check "$verdicts" "release 1.1 SLVT share" env SGU_TOP_ODB=$top/8_final.odb scripts/slvt_share
-  wait "$eco1_signoff_pid"
-  cat build/checks_sgu_top_eco1_signoff.out
-  cat "$verdicts.signoff" >> "$verdicts" 2>/dev/null || echo "FAIL sgu_top_eco1 sign-off left no verdict" >> "$verdicts"
-}
-
 # Count a part that left no verdicts as failed
 summary() {
   local passed=0 failed=0 part verdict name
-  for part in rx_port sgu_top sgu_top_eco1; do
+  for part in rx_port sgu_top; do
     if [ ! -s "build/signoff_$part.verdicts" ]; then
       echo "missed: the $part part left no verdicts"
       failed=$((failed + 1))
@@ -119,11 +88,11 @@ summary() {
 
 # Run one part or all, one after the other
 # Under make, the rx_port part runs beside the top flow as soon as its views exist. It leaves its
-# verdicts to the summary, which follows the parts of both top releases.
+# verdicts to the summary, which follows the top's part.
 part=${1:-all}
 case $part in
   rx_port) rx_port_part ;;
-  sgu_top) sgu_top_eco1_start; sgu_top_part; sgu_top_eco1_part; summary ;;
-  all) rx_port_part; sgu_top_eco1_start; sgu_top_part; sgu_top_eco1_part; summary ;;
+  sgu_top) sgu_top_part; summary ;;
+  all) rx_port_part; sgu_top_part; summary ;;
   *) echo "unknown part $part" >&2; exit 2 ;;
 esac

@@ -6,3 +6,8 @@ patience = 4
 synth = "build/sgu_top/1_synth.v"
 odb = "build/sgu_top/8_final.odb"
 gds = "build/sgu_top/8_final.gds"
+
+# A counter that wraps again
+[[fault]]
+patch = "tests/faults/counter_wraps.patch"
+fails = "bench"

@@ -16,9 +16,8 @@ module rx_events (
   logic [3:0][1:0] arrived;
   logic [3:0][2:0] due;
 
-  // Count each event in a two-bit Gray code. A toggle can change in every
-  // rx_clk cycle and lose two events when a core_clk sample skips one of its
-  // levels; a Gray count that is sampled late still shows every step.
+  // Count each event in a two-bit Gray code, since events can come in every
+  // rx_clk cycle and a core_clk sample can fall on either side of a step.
   // The counts are cleared only in the FIFO clear, while the core side masks
   // its pulses. A plain receive reset would show up as events.
   always_ff @(posedge rx_clk) begin

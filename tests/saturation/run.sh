@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Saturation check on a copy of the sources whose event counters wrap
+# Saturation check on a copy of the sources with a counter that wraps
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,22 +14,13 @@ failed() {
   exit 1
 }
 
-# Find the repository from the logical path, since build/ may be a link out of it
-repository=$PWD
-while [ "$repository" != / ] && [ ! -e "$repository/.git" ]; do
-  repository=$(dirname "$repository")
-done
-[ -e "$repository/.git" ] || failed "no git repository holds $PWD"
-
-# Copy the sources and put back the committed counters, which wrap at 0xFFFF
-echo "== writing the case: event_counters of the last commit in $source_root"
+# Copy the sources and plant the fault of a counter that wraps at 0xFFFF
+echo "== writing the case: LOST_PATCHES wraps in a copy of $source_root"
 for item in design.json rtl sim tb; do
   cp -r "$source_root/$item" "$case_dir/source/" || failed "cannot copy $source_root/$item"
 done
 cp -r "$source_root/tests/cases" "$case_dir/source/tests/" || failed "cannot copy $source_root/tests/cases"
-if ! git -C "$repository" show HEAD:rtl/top/event_counters.sv > "$case_dir/source/rtl/top/event_counters.sv"; then
-  failed "cannot read rtl/top/event_counters.sv of the last commit"
-fi
+patch -s -p1 -d "$case_dir/source" < tests/faults/counter_wraps.patch || failed "cannot apply tests/faults/counter_wraps.patch"
 
 # Run the check on the copy at a short length, which must fail on LOST_PATCHES past 0xFFFF
 echo "== checking the case"
