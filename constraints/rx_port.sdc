@@ -92,3 +92,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_cloc
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# Hold every bit of a Gray bundle (both FIFO pointers and the event counts) to half a period, so
+# that its bits reach their first stages within one period of each other even with both clocks'
+# skew. A bundle whose bits arrive a period apart can be sampled as a value that it never held.
+set_max_delay 500 -ignore_clock_latency -to [get_pins {u_fifo_write.g_read_sync[*].u_sync.stage[0]_reg/D
+  u_fifo_read.g_publish_sync[*].u_sync.stage[0]_reg/D u_events.g_sync[*].u_sync.stage[0]_reg/D}]

@@ -401,7 +401,9 @@ rises, or 26 or more cycles after ``core_rst_n`` rises, is received. A
 register request raised while ``core_rst_n`` is low is carried out once the
 reset ends, and is acknowledged then. A request raised before the reset that
 is still open when it comes may have been carried out before it, and the
-reset then clears its effect. A request open at a ``cfg_rst_n`` may
+reset then clears its effect. If its acknowledge has not reached ``reg_ack``
+when the reset clears it, the request is carried out again once the reset
+ends, and is acknowledged once. A request open at a ``cfg_rst_n`` may
 or may not be carried out, at most once. *Interface of hailstone-sgu*,
 section Resets, gives what each reset leaves untouched.
 

@@ -41,7 +41,8 @@ of their ``rx_clk``.
      - in
      - 1
      -
-     - forwarded clock of port 0 to 3, 1.0 GHz
+     - forwarded clock of port 0 to 3, 1.0 GHz, from the reference of
+       ``core_clk`` (the same frequency, any phase)
    * - ``rx_rst_n0`` .. ``rx_rst_n3``
      - in
      - 1
@@ -589,7 +590,9 @@ After ``core_rst_n`` rises, the gatherer ignores ``round_strobe`` and holds
 ``dec_validN`` at 0 for the next 4 cycles. A register request raised while
 ``core_rst_n`` is low is carried out once the reset ends, and is acknowledged
 then. A request raised before the reset that is still open when it comes may
-have been carried out before it, and the reset then clears its effect.
+have been carried out before it, and the reset then clears its effect. If its
+acknowledge has not reached ``reg_ack`` when the reset clears it, the request
+is carried out again once the reset ends, and is acknowledged once.
 
 A reset of either side of a port FIFO empties it (the FIFO clear). Records that
 were published before the reset may be delivered or discarded, each whole,

@@ -306,7 +306,8 @@ Clock              Period, func   Uncertainty, setup /  Source              Pin
 All six clocks are asynchronous to one another. Every crossing into a 1 GHz
 domain has three synchronizer stages, and every crossing into ``cfg_clk``
 two. Each crossing path is held to one period of 1.0 ns by a maximum delay
-that ignores clock latency, with its hold check removed.
+that ignores clock latency, with its hold check removed, and each bit of a
+Gray bundle to half a period.
 
 =======================  ======================  ======  ====================
 Crossing                 Into                    Stages  Bits
@@ -364,7 +365,8 @@ reset gate in front of it. The stages of a chain must be placed next to each
 other. A hop is therefore 1000 - 50 - 45 = 905 ps at 1 GHz and
 8000 - 95 = 7905 ps on ``cfg_clk``. The data rates are upper bounds: a
 pointer steps at most once per two cycles on average, the event counts of a
-port step at most once a cycle, one bit of the eight at a time, a register
+port step at most once a cycle in all (outside the FIFO clear, which is
+masked), a register
 access changes each
 handshake signal at most once per two ``cfg_clk`` cycles, and resets are
 taken as at most one a microsecond.
@@ -411,8 +413,9 @@ flag, the clear request and the acknowledge.
 2. The core side acknowledges the request, and holds the acknowledge high
    while it is in reset. Until it sees the request it may still pop
    published records, each whole.
-3. With the acknowledge seen, the receive side sets both pointers to zero and
-   holds them there for two cycles. The pointers change while the other side
+3. With the acknowledge seen, the receive side sets both pointers and the
+   event counts to zero and holds them there for two cycles. A reset alone
+   clears none of them. The pointers change while the other side
    ignores them, so a Gray pointer never jumps under a live synchronizer.
 4. Once its own reset and the core reset are over, the receive side drops the
    request, and the core side drops the acknowledge.
@@ -420,7 +423,10 @@ flag, the clear request and the acknowledge.
 
 The core side masks the event counts from two cycles after it sees the
 request until two cycles after it drops the acknowledge, which hides the
-counts' own clear but passes events sent before the request.
+counts' own clear but passes events sent before the request. It holds the
+mask through its own reset, and its last sample of each count follows the
+synchronized count in every cycle, masked or not, so the first unmasked
+cycle finds no stale step.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -494,7 +500,11 @@ Port                                 While the logic behind it is in reset
                                      raised before the reset that is still
                                      open when it comes may have been carried
                                      out before it, and the reset then clears
-                                     its effect.
+                                     its effect. If its acknowledge has not
+                                     reached ``reg_ack`` when the reset clears
+                                     it, the request is carried out again
+                                     once the reset ends, and is acknowledged
+                                     once.
 ``reg_ack``, ``reg_rdata``           0 during ``cfg_rst_n``
 ``wq_req``, ``wq_valid``, ``ev_*``   0 while the partition's core side is in
                                      reset
@@ -837,8 +847,10 @@ verdict, the failed frame's records sit in the FIFO ahead of the committed
 pointer. The write side therefore registers two space checks in every cycle:
 one behind the write pointer, which counts the records of the frame being
 received, and one behind the committed pointer, which also takes a pass of
-the same cycle. The deframer uses the second while ``frame_fail`` is set, so
-a frame that fails never takes space from the frame after it.
+the same cycle. The deframer uses the second while ``frame_fail`` is set,
+which is the cycle of the verdict alone. From the next cycle on, the check
+behind the write pointer already counts the rewind. A frame that fails
+therefore never takes space from a frame that starts after its last beat.
 
 Event crossing
 ~~~~~~~~~~~~~~
@@ -850,6 +862,12 @@ every ``rx_clk`` cycle, and a Gray count that is sampled just before or just
 after a step still gives a valid value. The core side adds the steps since its last sample to a pending
 count and sends one pulse a cycle on the ``ev_*`` port. The two clocks have
 one frequency, so at most two steps arrive between two samples and the
-pending count stays below 4. An assertion checks that bound. The maximum
-delay of one period on each crossing path keeps the bits of a count within
-one step of each other at every sample.
+pending count stays below 4. An assertion checks that bound. The interface
+requires ``rx_clkN`` to come from the reference of ``core_clk``, since with a
+frequency offset the pending count would grow without bound.
+
+The bits of a Gray bundle (both FIFO pointers and the four event counts) must
+reach their first stages within one period of each other, or a sample can
+read a value that the bundle never held. A maximum delay of one period per
+bit does not ensure that once the skew of both clocks is added, so the
+constraints hold each bit of a bundle to 500 ps.
