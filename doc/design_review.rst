@@ -4,9 +4,10 @@ Design review
 Each finding below was shown with a concrete failing case, worked through the
 plan step by step. R1 to R16 come from the review of the plan, S1 to S6
 from a second review of the design, P1 to P8 from the closure of the
-layout, where sign-off or the project checks showed them, and E1 to E6 from
+layout, where sign-off or the project checks showed them, E1 to E6 from
 the review of the saturating counters of release 1.1 before their RTL was
-written. All fixes are part of :doc:`plan` and
+written, and F1 to F6 from the review of the two receive-port repairs of
+release 1.1. All fixes are part of :doc:`plan` and
 :doc:`interface`.
 
 .. list-table::
@@ -311,3 +312,57 @@ written. All fixes are part of :doc:`plan` and
      - The interface gives the window from the rise of ``reg_req`` to the
        rise of ``reg_ack`` of the clearing write.
      - testbench counting and saturation cases
+   * - F1
+     - A port reset with idle lanes while an event count reads 1 would add
+       3 format errors if the reset cleared the count, because the core
+       side sees the clear two cycles before its mask starts. After a core
+       reset alone, a count left on the receive side would add its value
+       unless the mask covers the first cycles after the release.
+     - serious
+     - None needed in the RTL: the counts clear only in the FIFO clear,
+       under the mask, the mask is set through the core reset, and the core
+       side's last sample follows the count in every cycle. The plan now
+       says so.
+     - testbench runs test=reset_rx and test=reset_core (counts are not
+       first brought to each value)
+   * - F2
+     - A one-period maximum delay allows Gray bits that arrive 990 ps and
+       30 ps after their launches. With 20 ps of ``rx_clk`` skew and 40 ps
+       of ``core_clk`` skew a sample reads 10 between 00, 01 and 11, two
+       events counted as six. The FIFO pointers have the same exposure.
+     - serious
+     - Every bit of a Gray bundle has a 500 ps maximum delay to its first
+       stage.
+     - sign-off slack check on the 500 ps bound
+   * - F3
+     - The plan did not say which space check a good frame sees when it
+       starts 0, 1 or 2 cycles after a failed frame's last beat.
+     - minor
+     - The check behind the committed pointer serves the verdict cycle, and
+       the check behind the write pointer counts the rewind from the next
+       cycle. The plan says so.
+     - testbench run for a good frame right after a failed one
+   * - F4
+     - The plan's cycle table gives no count that ends at cycle 25 or 26
+       after a core reset, so the lanes' opening there cannot be derived from
+       it.
+     - minor
+     - None in the design. The lane window starts at 2 after a core reset
+       (``WINDOW_CORE_START``), and the interface gives 26 cycles.
+     - no bench run starts frames 25 and 26 cycles after a core reset
+   * - F5
+     - A request whose acknowledge the core reset clears before it reaches
+       ``cfg_clk`` is carried out again after the reset, so its effect
+       survives. The interface said only that the reset clears it.
+     - minor
+     - The interface, the plan and the integration notes say that such a
+       request is carried out again and acknowledged once.
+     - no bench run asserts the core reset in every cycle of a request
+   * - F6
+     - With ``rx_clk`` 10 ppm faster than ``core_clk``, one-beat failing
+       frames in every cycle raise the pending count past 3 after about
+       200,000 cycles.
+     - minor
+     - The requirements give the clocks a common reference. The interface
+       now requires it, and an assertion checks the pending count.
+     - assertion in ``rx_events``
