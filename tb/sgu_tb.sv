@@ -21,6 +21,7 @@ module sgu_tb;
     localparam int OP_END = 10;
     localparam int OP_TEST_MODE = 11;
     localparam int OP_SATURATION = 12;
+    localparam int OP_JITTER = 13;
 
     localparam int CHECK_NONE = 0;
     localparam int CHECK_RANGE = 1;
@@ -36,6 +37,8 @@ module sgu_tb;
     int          rx_period_ps [4];
     int          rx_quarter_ps [4];
     int          rx_phase_ps [4];
+    int          rx_jitter_ps [4] = '{0, 0, 0, 0};
+    logic [31:0] jitter_state [4] = '{32'h1234_5671, 32'h1234_5672, 32'h1234_5673, 32'h1234_5674};
     int          shared_phase_ps;
     logic        core_clk = 1'b0;
     logic        cfg_clk = 1'b0;
@@ -323,6 +326,19 @@ module sgu_tb;
         forever #4.0 cfg_clk = ~cfg_clk;
     end
 
+    // Draw the jitter from a generator of each port's own, which leaves the $urandom stream alone
+    function automatic int jitter_offset(input int port);
+        logic [31:0] state = jitter_state[port];
+        int span = 2 * rx_jitter_ps[port];
+        int draw;
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        jitter_state[port] = state;
+        draw = int'(state % span);
+        return draw < rx_jitter_ps[port] ? draw - rx_jitter_ps[port] : draw - rx_jitter_ps[port] + 1;
+    endfunction
+
     for (genvar port = 0; port < 4; port++) begin : g_rx_clocks
         initial begin
             real phase_ns;
@@ -330,7 +346,18 @@ module sgu_tb;
             phase_ns = real'(rx_phase_ps[port]) / 1000.0;
             $display("rx_clk%0d: period %0d ps, phase %0.3f ns", port, rx_period_ps[port], phase_ns);
             #(phase_ns);
-            forever #(real'(rx_period_ps[port]) / 2000.0) rx_clk[port] = ~rx_clk[port];
+            forever begin
+                if (rx_jitter_ps[port] == 0) begin
+                    #(real'(rx_period_ps[port]) / 2000.0) rx_clk[port] = ~rx_clk[port];
+                end else begin
+                    // Rise within the jitter of the next core_clk rising edge, on either side of it
+                    // at random, and fall 10 ps before core_clk falls
+                    if (rx_clk[port]) #(real'(rx_period_ps[port]) / 2000.0) rx_clk[port] = 1'b0;
+                    @(negedge core_clk);
+                    #(core_period / 2.0 + real'(jitter_offset(port)) / 1000.0) rx_clk[port] = 1'b1;
+                    #(core_period / 2.0 - 0.01) rx_clk[port] = 1'b0;
+                end
+            end
         end
     end
 
@@ -387,6 +414,15 @@ module sgu_tb;
                     $display("%0.1f ns: test_mode %0d", $realtime, test_mode);
                 end
                 OP_SATURATION: run_saturation(saturation_length);
+                OP_JITTER: begin
+                    for (int port = 0; port < 4; port++) begin
+                        if (argument[port]) begin
+                            rx_jitter_ps[port] = int'(argument[15:8]);
+                            $display("%0.1f ns: rx_clk%0d rises within %0d ps of core_clk", $realtime, port,
+                                     rx_jitter_ps[port]);
+                        end
+                    end
+                end
                 OP_END: begin
                     finish_test();
                     wait (1'b0);

@@ -27,6 +27,7 @@ OP_PHASE_END = 9
 OP_END = 10
 OP_TEST_MODE = 11
 OP_SATURATION = 12
+OP_JITTER = 13
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -163,6 +164,11 @@ class Case:
     def saturation(self, time, length):
         """Run the testbench's own counter saturation program, after the case's checks."""
         self.control.append((time, OP_SATURATION, length))
+
+    def jitter(self, time, ports, jitter_ps):
+        """From time on, let each port's rx_clk rise within jitter_ps of a core_clk rising edge."""
+        mask = sum(1 << port for port in ports)
+        self.control.append((time, OP_JITTER, mask | (jitter_ps << 8)))
 
     def end(self, time):
         self.end_time = time
