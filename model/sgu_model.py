@@ -220,8 +220,7 @@ def apply_port_windows(frames, resets, overflow_windows):
                                  f"after the reset at {high}")
         for low, high in overflow_windows:
             if low <= frame.start < high:
-                if frame.status != "ok":
-                    raise ValueError(f"port {frame.port}: error frame in an overflow window")
+                # The space check comes first, so an error frame may be counted as a drop instead
                 frame.uncertain = True
                 frame.overflow = True
     return frames

@@ -49,6 +49,21 @@ class DeframerTest(unittest.TestCase):
         long = [(1, 0)] * 40 + [(0, 0)] * 2
         self.assertEqual([frame.status for frame in self.frames(long)], ["format"])
 
+    def test_one_beat_frames(self):
+        # A lane at 1 on rising edges and 0 on falling edges fails the length check every cycle
+        lane = [(1, 0x1234), (0, 0x5678)] * 10
+        self.assertEqual([frame.status for frame in self.frames(lane)], ["format"] * 10)
+
+    def test_error_frames_in_overflow(self):
+        # A frame short of space is counted as a drop, whatever its other checks would say
+        lane = [(1, 0), (0, 0)] * 4 + model.frame_beats([Record(1, 2, 0, 3, 0x111, 0x222)])
+        frames = model.apply_port_windows(self.frames(lane), [], [(0.5, 3.5)])
+        self.assertEqual([frame.uncertain for frame in frames], [False, True, True, True, False])
+        counts = model.port_counters(frames, 100, [], {})
+        self.assertEqual((counts["format_errors"].lo, counts["format_errors"].hi), (1, 4))
+        self.assertEqual((counts["overflow_drops"].lo, counts["overflow_drops"].hi), (0, 3))
+        self.assertEqual((counts["frames_ok"].lo, counts["frames_ok"].hi), (1, 1))
+
 
 class GathererTest(unittest.TestCase):
     def test_interface_example(self):

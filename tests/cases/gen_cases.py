@@ -276,12 +276,163 @@ def frame_errors():
     return case
 
 
+def frame_errors_sequel(case):
+    """Check the sums of the first part, then send the pairs and the one-beat frames."""
+    frame_errors_reads(case)
+    time = space_after_failure(case, case.reg_free + 100)
+    event_rate(case, time)
+
+
 def frame_errors_reads(case):
     """Add the checks that sum the frame counters, with the drops that the flood must cause."""
     for port in ALL_PORTS:
         sent = sum(1 for frame in case.frames_by_port[port] if frame.status == "ok")
         case.read(None, 0x10 + 4 * port, CHECK_ADD, 0, sent - FLOOD_DROPS, auto=False)
         case.read(None, 0x13 + 4 * port, CHECK_SUM, sent, sent, auto=False)
+
+
+
+# A good frame in the cycle after a failed one, with the port FIFO near full
+
+# Ports 0 and 1 each send SPACE_PAIRS pairs of a failing frame X and a good frame G that starts on
+# the rising edge after X's last beat. Every record is for bank 0, which ports 2 and 3 flood
+# meanwhile, so ports 0 and 1 empty their FIFOs at one record every eight cycles. Before each X the
+# port sends one-record frames for about 100 cycles, which are passed whenever at most 24 entries
+# are in use, and so leave 24 or 25 in use. After SPACE_GAP idle cycles at least one more record
+# has been taken, and X finds at least 8 entries free. Nothing is written from X's start to G's
+# start, so G must find as many, whereas a check that still counted X's records would find about 2.
+SPACE_ROUNDS = range(3, 7)
+SPACE_PAIRS = 8
+SPACE_LEAD = 50
+SPACE_FILL = 34
+SPACE_GAP = 16
+SPACE_KINDS = ("crc", "block", "long", "late", "crc", "block", "short")
+
+
+def stale_frames(case, count, size):
+    """Beats of back-to-back frames of size records for bank 0 of a slot that is never opened."""
+    beats = []
+    for _ in range(count):
+        beats += model.frame_beats([random_record(case.rng, FLOOD_TAG, case.rng.randrange(32), 0)
+                                    for _ in range(size)])
+    return beats
+
+
+def failing_frame(case, kind):
+    """Beats of a frame X that fails after whole records, up to the beat before G."""
+    records = [random_record(case.rng, FLOOD_TAG, case.rng.randrange(32), 0) for _ in range(8)]
+    if kind == "crc":
+        return model.frame_beats(records, crc_xor=1 << case.rng.randrange(16))
+    if kind == "block":
+        case.rng.choice(records).block = case.rng.choice((6, 7))
+        return model.frame_beats(records)
+    data = bad_beats(records)
+    # The lane stays 1 past 32 beats, falls on a falling edge after 29 beats, or falls after 30
+    ones = {"long": 33, "late": 29, "short": 30}[kind]
+    lane = [(1, data[index % 32]) for index in range(ones)] + [(0, 0)]
+    if len(lane) % 2:
+        lane.append((0, 0))
+    return lane
+
+
+def space_after_failure(case, time):
+    """Send the pairs from time on, and read the counters of ports 0 and 1 once they are done."""
+    rng = case.rng
+    for port in (0, 1):
+        for offset in range(4):
+            case.write(time if port == offset == 0 else None, 0x10 + 4 * port + offset, 0)
+    case.write(None, model.ADDR_TIMEOUT, 3500)
+    opened = case.reg_free + 20
+    for index in range(len(SPACE_ROUNDS)):
+        case.strobe(opened + 4 * index)
+    good = [[random_record(rng, number, patch, 0) for patch in range(first, first + 8)]
+            for number in SPACE_ROUNDS for first in range(0, 32, 8)]
+
+    # Send the pairs on ports 0 and 1
+    begin = opened + 60
+    end = begin
+    for port in (0, 1):
+        start_time = begin + 70 * port
+        beats = stale_frames(case, SPACE_LEAD, 1)
+        windows = [(start_time - 1, start_time + len(beats) / 2)]
+        for pair in range(SPACE_PAIRS):
+            beats += [(0, 0)] * (2 * SPACE_GAP)
+            beats += failing_frame(case, SPACE_KINDS[(pair + 3 * port) % len(SPACE_KINDS)])
+            beats += model.frame_beats(good.pop())
+            fill = start_time + len(beats) / 2
+            beats += stale_frames(case, SPACE_FILL, 1)
+            windows.append((fill - 1, start_time + len(beats) / 2))
+        end = max(end, case.burst(port, start_time, beats))
+        case.overflow[port] += windows
+
+    # Flood bank 0 from ports 2 and 3 until the pairs are done
+    for port in (2, 3):
+        count = int((end - begin) / 17) + 12
+        flood_end = case.burst(port, begin - 40, stale_frames(case, count, 8))
+        case.overflow[port].append((begin - 45, flood_end))
+
+    # Check each X once in its error counter, and each frame once in FRAMES_OK or OVERFLOW_DROPS
+    reads = max(case.port_free) + 400
+    passed = SPACE_LEAD + SPACE_PAIRS * (SPACE_FILL + 1)
+    for port in (0, 1):
+        for offset in range(4):
+            case.read(reads if port == offset == 0 else None, 0x10 + 4 * port + offset)
+        case.read(None, 0x10 + 4 * port, CHECK_ADD, 0, 0xFFFF, auto=False)
+        case.read(None, 0x13 + 4 * port, CHECK_SUM, passed, passed, auto=False)
+    return case.reg_free + 50
+
+
+# One-beat frames, one event in every rx_clk cycle, with rx_clk3 in phase with core_clk
+
+# A frame lane that is 1 on every rising-edge beat and 0 on every falling-edge beat starts a frame
+# in every cycle, and each fails the length check. With the FIFO short of space each is dropped for
+# space instead. The clocks run in phase with 5 ps of jitter, so that rx_clk3's rising edge falls on
+# either side of core_clk's from cycle to cycle, which a fixed phase would never do.
+EVENT_PORT = 3
+EVENT_JITTER_PS = 5
+EVENT_CYCLES = 2000
+EVENT_REPEATS = 8
+EVENT_FILL = 6
+EVENT_BURST = 150
+
+
+def one_beat_frames(case, cycles):
+    return [beat for _ in range(cycles)
+            for beat in ((1, case.rng.getrandbits(16)), (0, case.rng.getrandbits(16)))]
+
+
+def event_rate(case, time):
+    """Send the one-beat frames from time on, and read the counters of port 3 once they are done."""
+    case.jitter(time, (EVENT_PORT,), EVENT_JITTER_PS)
+    for offset in range(4):
+        case.write(time + 10 if offset == 0 else None, 0x10 + 4 * EVENT_PORT + offset, 0)
+
+    # Count a length failure in every cycle
+    begin = case.reg_free + 20
+    beats = one_beat_frames(case, EVENT_CYCLES)
+    beats += [(0, 0)] * 40
+
+    # Fill the FIFO behind bank 0, then let the one-beat frames meet it full
+    contention = begin + len(beats) / 2
+    for _ in range(EVENT_REPEATS):
+        beats += stale_frames(case, EVENT_FILL, 8)
+        beats += one_beat_frames(case, EVENT_BURST)
+    end = case.burst(EVENT_PORT, begin, beats)
+    case.overflow[EVENT_PORT].append((contention - 1, end))
+    for port in range(3):
+        count = int((end - contention) / 17) + 6
+        flood_end = case.burst(port, contention - 40, stale_frames(case, count, 8))
+        case.overflow[port].append((contention - 45, flood_end))
+
+    # Check the events one by one, and every frame once in the sum
+    reads = max(case.port_free) + 400
+    frames = EVENT_CYCLES + EVENT_REPEATS * (EVENT_FILL + EVENT_BURST)
+    for offset in range(4):
+        case.read(reads if offset == 0 else None, 0x10 + 4 * EVENT_PORT + offset)
+    for offset in range(3):
+        case.read(None, 0x10 + 4 * EVENT_PORT + offset, CHECK_ADD, 0, 0xFFFF, auto=False)
+    case.read(None, 0x13 + 4 * EVENT_PORT, CHECK_SUM, frames, frames, auto=False)
+    return case.reg_free + 50
 
 
 # Design review cases R2, R4 and R14
@@ -823,7 +974,7 @@ def counting():
 
 CASES = [workload, back_to_back, frame_errors, review, stall, erasure, reset_core,
          reset_rx, reset_cfg, reset_min, registers, counting]
-EXTRA_READS = {"frame_errors": frame_errors_reads}
+EXTRA_READS = {"frame_errors": frame_errors_sequel}
 
 
 def main(names):
