@@ -102,3 +102,13 @@ scheme = "qualified"
 from = ["u_fifo_storage.entry[*]_reg"]
 to = ["push_data[*]_reg", "u_fifo_read.out_bank[*]_reg"]
 reason = "FIFO words, written a cycle before the write pointer moves and read only when the synchronized write pointer shows them"
+
+# Failed frame still counted
+[[fault]]
+patch = "tests/faults/rx_space_after_failure.patch"
+fails = "bench"
+
+# Events cross as toggles
+[[fault]]
+patch = "tests/faults/rx_event_toggles.patch"
+fails = "bench"
