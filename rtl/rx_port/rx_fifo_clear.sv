@@ -118,8 +118,8 @@ module rx_fifo_clear (
   assign read_clear = clear_request_sync;
 
   // Mask events from two cycles after the request is seen until two cycles after
-  // the acknowledge falls. This hides the toggle clear but passes events sent
-  // before the request.
+  // the acknowledge falls. This hides the clear of the event counts but passes
+  // events sent before the request.
   assign event_mask = clear_ack_delay[1] | clear_ack_delay[2];
 
 endmodule
