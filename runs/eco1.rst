@@ -446,3 +446,14 @@ What failed or went unchecked
   RTL. No gate-level run of the patched netlists has been made.
 - The stale and duplicate counters cross 0xFFFF by 4 in one cycle only if
   the four records meet in one cycle, which the pins do not show.
+
+ECO set aside
+-------------
+
+Run 79's route ended with the host at the end of its session, with nothing
+reported after its global route. Release 1.1 then took two repairs of the
+receive port as well, which change the partition, so it is built from the
+sources as a new layout of both levels (run 80, see :doc:`release_1_1`).
+The ECO's stages (``flow/lib/eco_*``, ``flow/sgu_top/eco1.tcl``), its patch
+in ``eco/``, its fault patch and ``signoff/sgu_top_eco1.toml`` stay in the
+tree. They run at commit 4794881, and neither the build nor CI runs them.

@@ -9,11 +9,12 @@ set route_adjustment {M2 0.5 M3 0.35 M4 0.15 M5 0.15}
 set route_slack_floor -20
 
 # Detailed routing
-# Let the router converge instead of stopping it after the seventh iteration. The routing ECO then
-# rerouted the nets at the last 6 markers with all other nets held, did not converge, and left 33
-# markers that sign-off found in clean run 52. Without the stop, the stubborn-tile iterations took
-# the same partition from 6 markers to none in 22 more minutes (run 53).
-set route_end_iteration 64
+# Stop the router after its ninth iteration and leave the last markers to the routing ECO. Release
+# 1.0's partition needed the stubborn-tile iterations, which took it from 6 markers to none in 22
+# minutes (run 53), where the routing ECO's held rounds had left 33 markers (clean run 52). Release
+# 1.1's partition reached 2 markers in the 7th iteration and kept them through the 32nd, 52 minutes
+# later, at up to 10 minutes an iteration (run 80).
+set route_end_iteration 8
 set eco_rounds 3
 
 # Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each
