@@ -11,6 +11,15 @@ if {[file exists flow/$level/lanes.tcl]} {
   set capture_flops [lane_capture_flops]
 }
 
+# Take the tree's non-default rule off the clock nets where the level routes them without it
+if {!$clock_ndr} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # Route globally. The router stops on overflow that it cannot clear.
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -15,6 +15,12 @@ set route_slack_floor -20
 # 1.1's partition reached 2 markers in the 7th iteration and kept them through the 32nd, 52 minutes
 # later, at up to 10 minutes an iteration (run 80).
 set route_end_iteration 8
+
+# Route the clock nets with default width and spacing. Two root nets of the FIFO entry clocks kept
+# their tree's double spacing against the M4 landings of the M5 straps' vias, in a spacing and a
+# short marker that the router carried from its 7th to its 32nd iteration (run 80). The partition's
+# clock nets are at most about 90 um long, so the wider rule gains little.
+set clock_ndr false
 set eco_rounds 3
 
 # Fillers and decaps of all threshold flavors, because the legalizer fills the implant of each

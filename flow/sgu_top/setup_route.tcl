@@ -101,3 +101,6 @@ set swap_setup_target 10
 # Slow hold paths up to 3 ps of slack, since sign-off run 47 read func hold at FF 0.7 ps lower than
 # the final swap, which had left it at +0.1 ps
 set swap_hold_target 3
+
+# Keep the tree's non-default rule on the clock nets
+set clock_ndr true
