@@ -498,18 +498,23 @@ lengths. Do not buffer ``rx_clkN`` apart from its lanes.
 Release 1.1
 -----------
 
-Release 1.1 differs from release 1.0 only in the counters of the register
-map: the 16 error and drop counters stop at 0xFFFF, as *Interface of
-hailstone-sgu*, section Registers, gives for both releases. Software that
+Release 1.1 changes the counters of the register map: the 16 error and drop
+counters stop at 0xFFFF, as *Interface of hailstone-sgu*, section
+Registers, gives for both releases. Software that
 reads these counters can take 0xFFFF as "at least 65,535 events since the
 last clear", and needs to clear them to count again. ``FRAMES_OK``\ N and
 ``SYNDROMES`` still wrap, so differences of two reads work as before.
 
-The block keeps the outline, pins, pin order, clock trees and partitions of
-release 1.0, and the ECO moves no cell of release 1.0 other than those it
-removes, which the ECO's sign-off configuration checks against the final
-database of release 1.0. Its hand-off views are built by ``make
-eco1-handoff`` into ``build/handoff/release_1.1``, with the partition's views
-of release 1.0 beside them. Release 1.1 has not yet passed sign-off, and its
-views have not yet been built from the final database of release 1.0 (see
+Release 1.1 also repairs two faults of the receive port. A good frame that
+starts right after a failed frame is no longer dropped for space, and frames
+that fail in consecutive ``rx_clkN`` cycles are each counted at any phase of
+``rx_clkN`` against ``core_clk``. ``rx_clkN`` must come from the reference
+of ``core_clk``, with the same frequency. The figures of release 1.1 in this
+section come from run 80.
+
+Release 1.1 is a new layout of both levels. The partition's die grows to
+87.75 by 58.59 um (release 1.0: 87.48 by 58.32 um) and the top's core to
+198.50 by 298.89 um (197.96 by 298.08 um), so the chip takes the new
+abstracts. ``make views`` builds the hand-off views into ``build/handoff/``
+as for release 1.0. Release 1.1 has not yet passed sign-off at the top (see
 the README).

@@ -601,8 +601,8 @@ without being counted. After ``rx_rst_nN`` or ``core_rst_n`` rises, port N
 ignores the lanes for about 24 ``rx_clkN`` cycles. A frame that starts 22 or
 fewer cycles after the reset rises is ignored whole and not counted, and the
 first frame that starts 24 or more cycles after ``rx_rst_nN`` rises, or 26 or
-more cycles after ``core_rst_n`` rises, is received. The cycle
-between depends on the phase of the clocks, because the count crosses from
+more cycles after ``core_rst_n`` rises, is received. The cycles
+between depend on the phase of the clocks, because the count crosses from
 ``core_clk`` after a core reset.
 
 Partition interface

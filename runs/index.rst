@@ -115,6 +115,10 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 78r  rx_port ECO trial    route, stopped  n/a      n/a       n/a      n/a       n/a     n/a         :doc:`eco1`
 78t  sgu_top ECO trial    ECO patch       +301.2   n/a       +19.2    n/a       n/a     n/a         :doc:`eco1`
 79   sgu_top_eco1         ECO patch       +278.1   n/a       +17.2    n/a       n/a     n/a         :doc:`eco1`
+80s  rx_port, 1.1         route, stopped  n/a      n/a       n/a      0         2       n/a         :doc:`release_1_1`
+80a  rx_port sign-off     SIGNOFF FAIL    +88.1    0         +2.7     0         87      3,114       :doc:`release_1_1`
+80   rx_port, 1.1         final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+80p  rx_port sign-off     record failed   +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -260,3 +264,11 @@ Rows 78t and 79 are the patch stage on the top's detailed route of run 78
 and on its final database; their setup and hold columns give the worst
 paths through the new cells on the placement estimate, at SS and FF, not
 the block's worst. Run 79's route was still running when the work landed.
+
+Run 80 is recorded in :doc:`release_1_1`. It builds release 1.1 from the
+sources, both levels anew, in the main checkout on a new host with an empty
+build folder. Row 80s is the partition's first detailed route, stopped in
+its 33rd iteration with 2 markers, and row 80a the sign-off of the layout
+whose routing ECO took those 2 markers to 87. Row 80 is the partition routed
+without the clock tree's non-default rule, and row 80p its sign-off, which
+failed only the record of the moved figures.
