@@ -341,7 +341,8 @@ release 1.1. All fixes are part of :doc:`plan` and
      - The check behind the committed pointer serves the verdict cycle, and
        the check behind the write pointer counts the rewind from the next
        cycle. The plan says so.
-     - testbench run for a good frame right after a failed one
+     - testbench run test=frame_errors, for a good frame that starts in the
+       verdict's cycle (no run starts it one or two cycles later)
    * - F4
      - The plan's cycle table gives no count that ends at cycle 25 or 26
        after a core reset, so the lanes' opening there cannot be derived from
