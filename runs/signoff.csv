@@ -1,19 +1,19 @@
 name,figure,value
 rx_port,bench_syndrome_interval_cycles,1.896
-rx_port,cell_area_um2,3086.78
-rx_port,core_area_um2,4791.57
-rx_port,die_area_um2,5101.83
-rx_port,die_aspect_ratio,1.5
-rx_port,excepted_endpoints,850
-rx_port,exceptions,6
-rx_port,hold_slack_ns,0.00406
-rx_port,max_delays_ns,1
+rx_port,cell_area_um2,3113.92
+rx_port,core_area_um2,4829.84
+rx_port,die_area_um2,5141.27
+rx_port,die_aspect_ratio,1.4977
+rx_port,excepted_endpoints,919
+rx_port,exceptions,7
+rx_port,hold_slack_ns,0.001956
+rx_port,max_delays_ns,1.5
 rx_port,period_ns,1
-rx_port,power_mw,2.94428
-rx_port,setup_slack_ns,0.088001
-rx_port,synth_cells,11870
-rx_port,timed_endpoints,22903
-rx_port,wire_length_um,108559
+rx_port,power_mw,3.05469
+rx_port,setup_slack_ns,0.090747
+rx_port,synth_cells,11992
+rx_port,timed_endpoints,23019
+rx_port,wire_length_um,106889
 sgu_top,bench_syndrome_interval_cycles,1.896
 sgu_top,cell_area_um2,6809.4
 sgu_top,core_area_um2,59009.1
