@@ -119,6 +119,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 80a  rx_port sign-off     SIGNOFF FAIL    +88.1    0         +2.7     0         87      3,114       :doc:`release_1_1`
 80   rx_port, 1.1         final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 80p  rx_port sign-off     record failed   +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+80r  rx_port record       SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -271,4 +272,5 @@ build folder. Row 80s is the partition's first detailed route, stopped in
 its 33rd iteration with 2 markers, and row 80a the sign-off of the layout
 whose routing ECO took those 2 markers to 87. Row 80 is the partition routed
 without the clock tree's non-default rule, and row 80p its sign-off, which
-failed only the record of the moved figures.
+failed only the record of the moved figures. Row 80r is ``signoff run
+--record`` on the same build, which wrote them into ``runs/signoff.csv``.
