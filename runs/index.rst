@@ -120,6 +120,8 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 80   rx_port, 1.1         final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 80p  rx_port sign-off     record failed   +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 80r  rx_port record       SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+80   sgu_top, 1.1         final           +12.4    0         +0.1     0         0       31,925      :doc:`release_1_1`
+80t  sgu_top sign-off     running         n/a      n/a       -0.8     0         n/a     n/a         :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -274,3 +276,6 @@ whose routing ECO took those 2 markers to 87. Row 80 is the partition routed
 without the clock tree's non-default rule, and row 80p its sign-off, which
 failed only the record of the moved figures. Row 80r is ``signoff run
 --record`` on the same build, which wrote them into ``runs/signoff.csv``.
+The top's row 80 gives the flow's final stage, with the area of its cells
+before fill at the timing ECO, and row 80t its sign-off, of which slack
+(hold at ``scan_in[0]``) and electrical had failed when the work landed.

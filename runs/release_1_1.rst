@@ -94,15 +94,78 @@ SS (spread 7.0 ps) and from -26.9 to -21.1 ps at FF (spread 5.8 ps).
 Top
 ---
 
-The top was synthesized (38,128 cells, against 38,085 in release 1.0) and
-placed on the partition of row 80a; its core is 198.50 by 298.89 um. Its
-flow was started again on the clean partition, as far as the session allowed.
+The top was synthesized to 38,128 cells (release 1.0: 38,085) and its
+floorplan gives a core of 198.50 by 298.89 um. Its flow ran on the clean
+partition with the settings of release 1.0, the clock tree's non-default
+rule kept:
+
+.. code-block:: text
+
+   STAGE sgu_top place wns_ps -117.0 tns_ps -8409.7 hold_wns_ps -39.5 cells 41738
+   STAGE sgu_top cts wns_ps -33.3 tns_ps -389.9 hold_wns_ps 3.4 cells 45964
+   STAGE sgu_top grepair wns_ps 0.3 tns_ps 0.0 hold_wns_ps 1.2 cells 46802
+   STAGE sgu_top route drc 0
+   STAGE sgu_top timing_start wns_ps -75.1 tns_ps -8735.5 hold_wns_ps -70.0 cells 46802
+   STAGE sgu_top timing_repair wns_ps 5.0 tns_ps 0.0 hold_wns_ps 2.0 cells 46926
+   STAGE sgu_top timing eco: 124 new cells, 232 moved or resized, 47014 nets to route again
+
+The first detailed route converged in its 7th iteration (13,640, 2,389,
+1,672, 68, 6, 6, 0 markers; release 1.0: 18,155, 2,831, 2,219, 128, 6, 6, 0).
+As in release 1.0, the extracted wires of that route leave setup and hold
+short (-75.1 ps and -70.0 ps), and the timing ECO repairs them on the
+extraction and routes the block again.
+
+The timing ECO's route converged in its 8th iteration (12,852, 2,239, 1,676,
+44, 4, 2, 2, 0), and the routing ECO had nothing to do. After fill, setup
+was -45.0 ps and hold -8.4 ps; the final stage swapped 846 cells to SLVT and
+slowed 19 for hold:
+
+.. code-block:: text
+
+   STAGE sgu_top fill wns_ps -45.0 tns_ps -1109.7 hold_wns_ps -8.4 cells 189444
+   SWAP cells swapped 846
+   SWAP hold cells slowed 19
+   STAGE sgu_top final wns_ps 12.4 tns_ps 0.0 hold_wns_ps 0.1 cells 189444
+
+The project checks on the final top (``scripts/signoff.sh``, run 80):
+
+.. code-block:: text
+
+   sgu_top scan shift            pass, 10 chains, 29,492 flops
+   four-state reset simulation   pass, 0 unknown control outputs
+   FIFO output to link latency   pass, 8 cycles
+   full saturation case          pass
+   lane report                   pass, x -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps
+   flat timing                   FAIL, hold at FF in func -13.1 ps (1 endpoint), scan_in[0] to
+                                 u_completion.g_slot[1].g_bank[5].column[3]_reg/SI
+   clock hierarchy               pass, core_clk 484.5 ps and skew 97.0 ps at SS
+   SLVT share                    pass, 8.7% of the top's cells, 4.4% overall
+   utilization and outline       pass, 52.0% at the floorplan, 53.8% final
+
+The top's sign-off (row 80t) was still running when the work landed. Of the
+checks that had ended, all passed but two:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 2 pins over; worst place9053/A 0.3452 ns (at most 0.32),
+                      place9063/A 0.325 ns (at most 0.32), in both modes
+   FAIL  slack        hold/func/FF: -0.000778 ns, scan_in[0] to
+                      u_completion.g_slot[1].g_bank[5].column[3]_reg/SI, in both modes
+
+The same scan input path misses hold in flat timing by 13.1 ps, where the
+flow's final stage read +0.1 ps as the block's worst hold. It counts
+``scan_in[0]`` from the register that the constraints pick as nearest the
+mean clock arrival, which differs between sessions. Both misses are for an
+ECO on the routed top.
 
 What failed or went unchecked
 -----------------------------
 
 - The hold slack of the partition is +2.0 ps at FF, 2.1 ps less than in
-  release 1.0. Flat timing of the hierarchy has not yet been run on it.
+  release 1.0. Flat timing found the partitions' hold met at +2.0 ps.
+- The top misses hold at ``scan_in[0]`` by 0.8 ps in sign-off and 13.1 ps
+  in flat timing, and slew at two pins of ``place9053`` and ``place9063``.
+  The top's sign-off had not ended at landing.
 - The held rounds of the routing ECO still diverge where they are used
   (2, 24 and 84 markers in the checks of three rounds).
 - The partition's build is not a clean run from a fresh clone: its route

@@ -10,18 +10,22 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 
 ![sgu_top after routing](runs/sgu_top_final.png)
 
-The picture shows the top `sgu_top` of release 1.0 after routing, fill and
-the threshold swap (clean runs 62 and 70 of [runs](runs/index.rst)). The
-four partitions are stacked on the west edge, the column of 16 SRAMs lies
-beside them, and the logic of the top is to the east. The partition of
-release 1.1 after routing (run 80) is `runs/rx_port_final.png`.
+The picture shows the top `sgu_top` of release 1.1 after routing, fill and
+the threshold swap (run 80 of [runs](runs/index.rst)). The four partitions
+are stacked on the west edge, the column of 16 SRAMs lies beside them, and
+the logic of the top is to the east. The partition alone after routing in
+run 80 is `runs/rx_port_final.png`.
 
 **Release 1.1 is not signed off yet.** It is built from the sources of this
 commit as a new layout of both levels (run 80, see
 [its record](runs/release_1_1.rst)). The partition `rx_port` passes every
 sign-off check on it (row 80p), and `signoff run --record` then rewrote its
 figures in `runs/signoff.csv` (row 80r). The top `sgu_top` of release 1.1
-has been synthesized and placed, and its flow is the open part.
+is routed to its final database and views, and its route converged. Its
+sign-off had not ended when the work landed, and two of its checks had
+failed: hold at FF at `scan_in[0]` into the top's first scan flop by 0.8 ps
+(13.1 ps in flat timing), and slew at two buffer inputs (0.345 ns against
+0.32 ns). Every other project check passed on it.
 
 Release 1.0 is signed off. It is commit 7f92c81: clean run 70
 (`make -j2 signoff THREADS=14` in a fresh clone of commit 8aacf19, whose flow
@@ -57,34 +61,35 @@ CI, and run at commit 4794881 (`make eco1-handoff` there).
 
 ## Targets and results
 
-Release 1.1 has figures for the partition alone so far (run 80, sign-off row
-80p). Release 1.0's come from clean run 62, whose stages all ran on the flow
+Release 1.1's figures come from run 80: the partition's sign-off row 80p,
+the top's flow and project checks, and the checks of the top's sign-off that
+had ended at landing (row 80t). Release 1.0's come from clean run 62, whose stages all ran on the flow
 of commit 8dac102 from an empty build folder, and clean run 70 at commit
 8aacf19 gave each of them again.
 
 | Target | Specification | Release 1.1 (run 80) | Release 1.0 (runs 62, 70) |
 | --- | --- | --- | --- |
 | Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 (RTL, row 80p) | 1.896 (rows 62p, 62t) |
-| FIFO output to link latency | at most 8 core cycles | not run | 8 (`scripts/latency`, run 62) |
-| Unknown control outputs after reset (four-state) | none | not run | 0 (`scripts/reset_xcheck`, run 62) |
-| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 80p); sgu_top: not run on netlists | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
+| FIFO output to link latency | at most 8 core cycles | 8 (`scripts/latency`, run 80) | 8 (`scripts/latency`, run 62) |
+| Unknown control outputs after reset (four-state) | none | 0 (`scripts/reset_xcheck`, run 80) | 0 (`scripts/reset_xcheck`, run 62) |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 80p); sgu_top: bench 20 of 20 and coverage pass (row 80t), its gate-level runs and mutants had not ended | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
 | Counter saturation, full length | each of the 16 counters stops at 0xFFFF | pass, 833,177 cycles on the RTL (`make saturation` in CI at commit a8e44a5) | the counters wrap |
 | Setup at SS, rx_port | met | +90.7 ps (row 80p) | +88.0 ps (row 62p) |
 | Hold at FF, rx_port | met | +2.0 ps (row 80p) | +4.1 ps (row 62p) |
-| Setup at SS, sgu_top | met | not run | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
-| Hold, sgu_top | met | not run | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
-| SLVT share | at most 35% of cells | 0.7% (rx_port, flow's final stage) | 0.8% (rx_port), 5.1% (sgu_top cells alone), 2.8% overall (run 62) |
+| Setup at SS, sgu_top | met | +12.4 ps at the flow's final stage; flat timing +13.0 ps (run 80) | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
+| Hold, sgu_top | met | missed: -0.8 ps at FF at `scan_in[0]` (row 80t), -13.1 ps in flat timing at FF in func (run 80) | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
+| SLVT share | at most 35% of cells | 0.8% (rx_port), 8.7% (sgu_top cells alone), 4.4% overall (`scripts/slvt_share`, run 80) | 0.8% (rx_port), 5.1% (sgu_top cells alone), 2.8% overall (run 62) |
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed, die 87.75 x 58.59 um (5,141.3 um2), core 85.59 x 56.43 um (row 80p) | 58.0% at the floorplan, 64.4% routed, die 87.48 x 58.32 um (run 62) |
-| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, core 198.50 x 298.89 um (run 80) | 52.0% at the floorplan, 53.7% routed, core 197.96 x 298.08 um (run 62) |
+| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.8% final, core 198.50 x 298.89 um (run 80) | 52.0% at the floorplan, 53.7% routed, core 197.96 x 298.08 um (run 62) |
 | rx_port cells | 12,000 planned (limit 24,000) | 11,992 at synthesis, 13,725 routed, QUEUE_DEPTH 8 (row 80p) | 11,870 at synthesis, 13,594 routed (row 62p) |
-| sgu_top cells outside the partitions | 38,000 planned (limit 76,000) | 38,128 at synthesis (run 80) | 38,085 at synthesis, 46,458 routed (run 62) |
-| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | in the partition alone, -21.9 to -15.0 ps at SS and -26.9 to -21.1 ps at FF (run 80); from the top's pins not run | -15.3 to +8.4 ps from the top's pins, spread at most 1.1 ps (`scripts/lane_report`, run 62, `runs/lane_report.txt`) |
-| rx_clk insertion and skew | 350 ps, 80 ps | 219.5 ps and 28.4 ps at SS in the partition alone (run 80) | at most 215.7 ps and 26.3 ps at SS through the hierarchy (run 62) |
-| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | not run | at most 568.8 ps, 83.8 ps skew at SS (run 62) |
+| sgu_top cells outside the partitions | 38,000 planned (limit 76,000) | 38,128 at synthesis, 46,906 final (run 80) | 38,085 at synthesis, 46,458 routed (run 62) |
+| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps (`scripts/lane_report`, run 80) | -15.3 to +8.4 ps from the top's pins, spread at most 1.1 ps (`scripts/lane_report`, run 62, `runs/lane_report.txt`) |
+| rx_clk insertion and skew | 350 ps, 80 ps | at most 220.6 ps at SS through the hierarchy (`scripts/clock_hierarchy`, run 80) | at most 215.7 ps and 26.3 ps at SS through the hierarchy (run 62) |
+| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | 484.5 ps, 97.0 ps skew at SS (run 80) | at most 568.8 ps, 83.8 ps skew at SS (run 62) |
 | Static IR drop | 1% partition, 2% top | 0.23% (rx_port, row 80p) | 0.16% (rx_port), 1.47% (sgu_top) (rows 62p, 62t) |
 | Power | | 3.05 mW (rx_port, row 80p) | 2.94 mW (rx_port), 94.1 mW (sgu_top with four partitions) |
-| Scan shift through all chains | passes | rx_port 2 chains, 5,657 flops (run 80) | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops (run 62) |
-| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | rx_port: no router marker, routing check, deck and LVS pass (row 80p) | both levels pass (rows 62p, 62t) |
+| Scan shift through all chains | passes | rx_port 2 chains, 5,657 flops; sgu_top 10 chains, 29,492 flops (run 80) | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops (run 62) |
+| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | no router marker at either level; rx_port passes the routing check, the deck and LVS (row 80p); sgu_top passes the routing check and LVS, its deck had not ended (row 80t) | both levels pass (rows 62p, 62t) |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
@@ -112,9 +117,9 @@ layout of release 1.1's partition (run 80).
 
 Open and weak:
 
-- Release 1.1's top has not been routed, so its timing, routing, views,
-  project checks and sign-off are not known, and neither is flat timing
-  through the new partition. Its flow was running when the work landed.
+- Release 1.1's top misses hold at `scan_in[0]` (-0.8 ps in sign-off,
+  -13.1 ps in flat timing) and slew at two buffer inputs, and its sign-off
+  had not ended at landing. Both misses are for an ECO on the routed top.
 - The partition's hold slack is +2.0 ps at FF (release 1.0: +4.1 ps). Flat
   timing has read hold inside a partition a few picoseconds worse than the
   partition alone.
