@@ -152,6 +152,9 @@ checks that had ended, all passed but two:
    FAIL  slack        hold/func/FF: -0.000778 ns, scan_in[0] to
                       u_completion.g_slot[1].g_bank[5].column[3]_reg/SI, in both modes
 
+Bench, gate-level runs, RTL equivalence, coverage and mutants had passed by
+then too. The deck, the faults and the record had not ended.
+
 The same scan input path misses hold in flat timing by 13.1 ps, where the
 flow's final stage read +0.1 ps as the block's worst hold. It counts
 ``scan_in[0]`` from the register that the constraints pick as nearest the

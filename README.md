@@ -72,7 +72,7 @@ of commit 8dac102 from an empty build folder, and clean run 70 at commit
 | Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 (RTL, row 80p) | 1.896 (rows 62p, 62t) |
 | FIFO output to link latency | at most 8 core cycles | 8 (`scripts/latency`, run 80) | 8 (`scripts/latency`, run 62) |
 | Unknown control outputs after reset (four-state) | none | 0 (`scripts/reset_xcheck`, run 80) | 0 (`scripts/reset_xcheck`, run 62) |
-| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 80p); sgu_top: bench 20 of 20 and coverage pass (row 80t), its gate-level runs and mutants had not ended | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 80p); sgu_top: bench 20 of 20, gate-level runs, coverage and mutants pass (row 80t) | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
 | Counter saturation, full length | each of the 16 counters stops at 0xFFFF | pass, 833,177 cycles on the RTL (`make saturation` in CI at commit a8e44a5) | the counters wrap |
 | Setup at SS, rx_port | met | +90.7 ps (row 80p) | +88.0 ps (row 62p) |
 | Hold at FF, rx_port | met | +2.0 ps (row 80p) | +4.1 ps (row 62p) |
