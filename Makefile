@@ -89,9 +89,10 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/place.stamp
 endef
 
 # Stages from the clock tree to GDS. The timing ECO, where a level has one, repairs timing on the
-# extracted routed block and routes it again in detail. The repair ECO, where a level has one,
-# buffers and repairs hold on the extracted block of the timing ECO and routes the changed nets. The routing ECO reroutes the nets at the
-# router's last markers, and the final stage swaps thresholds on the routed block.
+# extracted routed block and routes it again. The repair ECO, where a level has one, repairs slew,
+# setup and hold on the extracted block of the timing ECO and routes it again in detail along the
+# timing ECO's global-route guides. The routing ECO reroutes the nets at the router's last
+# markers, and the final stage swaps thresholds on the routed block.
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
 $(1)-route: $(BUILD)/$(1)/7_route.odb
@@ -152,9 +153,9 @@ endef
 # argument is the database that the routing ECO starts from. The top's passes through the timing
 # ECO, since its extracted wires left setup at -74.4 ps and hold at -40.3 ps where the global
 # router's estimate had +3.3 ps and +2.0 ps (run 36), and then through the repair ECO, since the
-# timing ECO's new route left slew over the limit on one net and hold at a scan input short of
-# flat timing's margin (run 80). The partition's routed timing meets setup and hold at sign-off
-# (sign-off run 34).
+# timing ECO's new global route moves the delays that it repaired: setup -46.2 ps and hold
+# -12.7 ps on its extracted wires after a repair to +5.2 ps and +2.2 ps (run 83). The partition's
+# routed timing meets setup and hold at sign-off (sign-off run 34).
 $(eval $(call routed_stages,rx_port,,,,7_route.odb))
 $(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_repair.odb))
 

@@ -91,8 +91,9 @@ puts "SWAP cells swapped [expr {$swapped + $drivers}]"
 # the setup slack at its output keeps hold_swap_setup_guard. The launching register counts too,
 # because it is the only cell on a path from one scan flop to the next (8 of 13 hold misses of
 # the top in sign-off run 39). The guard falls from pass to pass (25, 20, 15 and 10 ps), and a pass
-# that leaves setup failing is undone and ends the swap. A single pass at a 15 ps guard took setup
-# of the top of run 36 to -17.3 ps.
+# that takes setup below zero, or below the worst setup slack before it where that is already
+# negative, is undone and ends the swap. A single pass at a 15 ps guard took setup of the top of
+# run 36 to -17.3 ps.
 set hold_swap_setup_guards {25.0 20.0 15.0 10.0}
 proc slower_master {inst} {
   set name [[$inst getMaster] getName]
@@ -144,18 +145,19 @@ for {set pass 1} {$pass <= [llength $hold_swap_setup_guards]} {incr pass} {
     if {$slower eq "" || [get_property $pin slack_max] < $guard} continue
     dict set changes $inst [list [[$inst getMaster] getName] $slower]
   }
-  dict for {inst masters} $changes {
-    replace_cell [$inst getName] [lindex $masters 1]
-  }
   if {![dict size $changes]} {
     continue
   }
+  set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+  dict for {inst masters} $changes {
+    replace_cell [$inst getName] [lindex $masters 1]
+  }
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  if {$setup_wns < 0} {
+  if {$setup_wns < $setup_floor} {
     dict for {inst masters} $changes {
       replace_cell [$inst getName] [lindex $masters 0]
     }
-    puts [format "SWAP hold pass %d undone: setup would fall to %.1f ps" $pass $setup_wns]
+    puts [format "SWAP hold pass %d undone: setup would fall to %.1f ps, below %.1f ps" $pass $setup_wns $setup_floor]
     break
   }
   incr slowed [dict size $changes]

@@ -1,8 +1,10 @@
-# Repair ECO on the routed block: slew and hold on the extracted wires of its last full route
+# Repair ECO on the routed block: slew, setup and hold on the extracted wires of its last route
 #
 # The stage buffers the nets whose extracted slew lies within repair_eco_margin percent of the
-# limit and repairs hold to repair_eco_hold_margin, with the level's input budgets. Only the new
-# and resized cells move, and the block is then routed again.
+# limit, repairs setup to repair_eco_setup_margin and hold to repair_eco_hold_margin, with the
+# level's input budgets. Only the new and resized cells move. The block is then routed again in
+# detail along the input's global-route guides, and only the nets that the repair changed get new
+# guides, so that the new wires run where the extracted ones did.
 
 source flow/lib/common.tcl
 source flow/lib/eco_routing.tcl
@@ -42,6 +44,17 @@ report_stage repair_start
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
 puts "STAGE $level repair eco: [regexp -all -line {VIOLATED} $slew_report] slew violations before repair"
 
+# Drop every routed wire and keep the guides. The global router starts from the guides, marks the
+# nets that the repair changes, and routes only those again when it ends.
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+global_route -start_incremental
+
 # Each cell's place and master before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -50,6 +63,7 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires
 repair_design -slew_margin $repair_eco_margin -cap_margin $repair_eco_margin
+repair_timing -setup -setup_margin $repair_eco_setup_margin -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $repair_eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
@@ -84,20 +98,19 @@ foreach inst [$block getInsts] {
 }
 report_stage repair
 
-# Drop every routed wire and route the block again, as the timing ECO does
-# An incremental route of the changed nets on the routed top, tried first on run 80, kept 639
-# markers between clock nets with the tree's non-default rule and the supplies through all its
-# iterations, on wires that the timing ECO's route had left clean. With the rule taken off those
-# nets it stopped on DRT-1231 at an untouched scan pin (g_link[2].u_link.skid[8]_reg/SI).
-set dropped 0
+# Route the changed nets globally, and the whole block in detail along the guides
+global_route -end_incremental -congestion_report_file $out/7_2_repair.congestion.rpt
+set unguided 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      ![llength [$net getGuides]]} {
+    incr unguided
   }
 }
+if {$unguided} {
+  error "$unguided signal nets have no guide after the incremental global route"
+}
 puts "STAGE $level repair eco: $new new cells, $changed moved or resized, $dropped nets to route again"
-global_route -congestion_iterations 100 -congestion_report_file $out/7_2_repair.congestion.rpt -verbose
 detailed_route -output_drc $out/7_2_repair.drc.rpt -droute_end_iter $timing_eco_end_iteration -verbose 1
 puts "STAGE $level repair eco drc [marker_count $out/7_2_repair.drc.rpt]"
 write_db $out/7_2_repair.odb
