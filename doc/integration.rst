@@ -516,8 +516,10 @@ Release 1.1 is a new layout of both levels. The partition's die grows to
 87.75 by 58.59 um (release 1.0: 87.48 by 58.32 um) and the top's die to
 200.66 by 301.05 um (200.12 by 300.24 um), with a core of 198.50 by
 298.89 um (197.96 by 298.08 um), so the chip takes the new abstracts.
-``make views`` builds the hand-off views into ``build/handoff/`` as for
-release 1.0; take the pin positions from the new LEF.
+Take the pin positions from the new LEF. The signed-off layouts are those
+of runs 80 and 81. At the commit that holds this text, ``make views``
+rebuilds the partition as in run 80 but not that top: its top misses setup
+at SS by 43.8 ps (clean run 83), so its views are not hand-off views.
 
 Release 1.1 passes sign-off at both levels: ``signoff run --release`` gives
 SIGNOFF PASS at the partition (row 81p, 29 checks) and at the top (row

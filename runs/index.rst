@@ -128,7 +128,11 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 81t  sgu_top release      SIGNOFF PASS    +10.4    0         +3.1     0         0       31,926      :doc:`release_1_1`
 82   rx_port, clean       final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 82p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
-82   sgu_top, clean       running         n/a      n/a       n/a      0         n/a     n/a         :doc:`release_1_1`
+82   sgu_top, clean       stopped         n/a      n/a       n/a      0         n/a     n/a         :doc:`release_1_1`
+83   rx_port, clean       final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+83p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+83   sgu_top, clean       final           -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
+83t  sgu_top sign-off     SIGNOFF FAIL    -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -297,4 +301,14 @@ wrote the top's figures into ``runs/signoff.csv`` (commit fda605d), and row
 
 Run 82 is ``make -j2 signoff THREADS=14`` in a fresh clone of commit 66bd927
 from an empty build folder. Rows 82 and 82p are its partition and the
-partition's sign-off; the top was in its repair ECO when the work landed.
+partition's sign-off. Its top stopped in the repair ECO when its host was
+replaced, and its results were lost.
+
+Run 83 is ``make -j2 sgu_top-final signoff-rx_port THREADS=14`` in the main
+checkout on a new host with an empty build folder, then ``make views`` and
+``scripts/signoff.sh sgu_top``. Its stages ran on the flow of commit
+ca4079d, except the top's repair ECO and the final stages of both levels,
+which ran on the flow of the commit that records the run (the repair ECO's
+settings file has only gained comments since). Row 83 of the top gives the flow's final stage,
+with the area of its cells before fill at the repair ECO, and row 83t the
+top's sign-off.

@@ -271,20 +271,29 @@ In flat timing the top's own worst hold at FF is +3.1 ps, from
 where run 80 had -13.1 ps at ``scan_in[0]``. The worst hold of all lies inside
 the partitions (+2.0 ps), as in run 80.
 
-Clean run 82 (running at landing)
----------------------------------
+Clean run 82
+------------
 
 Run 82 is ``make -j2 signoff THREADS=14`` in a fresh clone of commit 66bd927
-with an empty build folder, started at 03:52 UTC. Its partition came out
-the same as run 80's: the final netlist and DEF of ``rx_port`` equal run
-80's byte for byte, and so does the top's synthesized netlist. The
-partition's route was clean in its 5th iteration (6,864, 1,113, 736, 28, 0
-markers), and its sign-off gave SIGNOFF PASS with 28 checks (row 82p; the
-lock is not applicable there, as the clone has no locked limits beside it);
-its scan shift and timing-model checks passed.
+with an empty build folder. Its partition came out the same as run 80's: the
+final netlist and DEF of ``rx_port`` equal run 80's byte for byte, and so
+does the top's synthesized netlist. The partition's route was clean in its
+5th iteration (6,864, 1,113, 736, 28, 0 markers), and its sign-off gave
+SIGNOFF PASS with 28 checks (row 82p; the lock is not applicable there, as
+the clone has no locked limits beside it); its scan shift and timing-model
+checks passed. Its top stopped in the repair ECO when the host was
+replaced.
 
-The top was placed with the partition's final views, unlike run 80 (see
-the README), and its stages differ from run 80's from placement on:
+Clean run 83: the top misses setup
+----------------------------------
+
+Run 83 builds both levels with ``make -j2 sgu_top-final signoff-rx_port
+THREADS=14`` in the main checkout, laid anew on a new host, with an empty
+build folder. The partition came out as in runs 80 and 82 (rx_port's
+figures equal theirs) and passed its sign-off with 29 checks (row 83p). The
+top was placed with the partition's final views, and its stages through
+the timing ECO gave the same figures as run 82's (the last line is the
+repair ECO's reading of the timing ECO's extracted wires):
 
 .. code-block:: text
 
@@ -294,13 +303,116 @@ the README), and its stages differ from run 80's from placement on:
    STAGE sgu_top route drc 4
    STAGE sgu_top timing_start wns_ps -73.3 tns_ps -6395.7 hold_wns_ps -70.0 cells 46346
    STAGE sgu_top timing_repair wns_ps 5.2 tns_ps 0.0 hold_wns_ps 2.2 cells 46448
-   STAGE sgu_top timing eco: 102 new cells, 285 moved or resized, 46558 nets to route again
    STAGE sgu_top timing eco drc 0
+   STAGE sgu_top repair_start wns_ps -46.2 tns_ps -1034.6 hold_wns_ps -12.7 cells 46448
 
-The first route stopped after its 7th iteration with 4 markers, as the
-stage intends, and the timing ECO's route converged in its 8th (16,222,
-2,596, 1,739, 33, 9, 7, 7, 0). The repair ECO was running when the work
-landed; the top's final stages and sign-off had not run.
+The timing ECO repairs on estimates and routes the top with a new global
+route, which moved setup from +5.2 ps to -46.2 ps and hold from +2.2 ps to
+-12.7 ps on its extracted wires (``repair_start``). The worst hold path
+there runs from ``pick_mask[11]_reg`` to
+``u_difference.g_reference[3].u_reference.wdata[38]_reg``. The repair ECO
+of commit ca4079d repaired only slew and hold on those wires and then
+routed the top again with a new global route as well, so the delays it had
+repaired moved again. Sign-off of a clean build of commit ca4079d, outside
+this table, reads setup -30.2 ps at SS (``u_port3/wq_data[24]`` to
+``u_scheduler.candidate[25]_reg``) and hold -12.6 ps at FF on that hold
+path.
+
+The repair ECO now repairs setup to 10 ps as well as hold, to 8 ps, and
+routes the top again in detail along the timing ECO's global-route guides:
+it drops every wire, keeps the guides, runs the global router
+incrementally so that only the nets that the repair changed get new
+guides, and checks that every signal net has one. A trial of the stage on
+run 83's routed partition (setup margin 100 ps, hold margin 10 ps, 4
+threads) found every net guided, routed clean in its 7th iteration (7,234,
+1,093, 846, 35, 4, 4, 0 markers), and came out at hold
++5.4 ps and setup +90.1 ps where the repair had estimated +10.0 ps and
++90.7 ps. On the top of run 83:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 12 buffers in 10 nets.
+   [INFO RSZ-0094] Found 153 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   STAGE sgu_top repair wns_ps -10.0 tns_ps -12.4 hold_wns_ps 8.0 cells 46612
+   STAGE sgu_top repair eco: 164 new cells, 157 moved or resized, 46660 nets to route again
+   STAGE sgu_top repair eco drc 0
+   STAGE sgu_top fill wns_ps -43.8 tns_ps -311.5 hold_wns_ps 7.3 cells 189064
+   SWAP cells swapped 322
+   SWAP hold cells slowed 0
+   STAGE sgu_top final wns_ps -43.8 tns_ps -182.9 hold_wns_ps 7.3 cells 189064
+
+The route was clean in its 7th iteration (16,562, 2,517, 1,635, 77, 8, 8, 0
+markers) in 42.5 minutes at 14 threads, with a peak of 30.4 GB. Hold held:
+repaired to 8.0 ps, it came out at +7.3 ps after fill, and the fill and
+final stages list no slew, capacitance or fanout violation. Setup did not:
+the repair could not bring the worst endpoints past -10.0 ps on its
+estimates, and the extracted route left -43.8 ps, where the threshold swap
+found every cell of the worst path already SLVT.
+
+The worst path runs from ``u_port3/wq_data[24]`` (306.3 ps after the
+partition's clock pin at SS) through about 28 stages of the top to
+``u_counters.duplicate_held[10]_reg``. Read on the repair ECO's input, the
+same path had -24.8 ps; after the stage it has -43.8 ps, and of its stages
+two grew by more than 2 ps: the one after ``place6486``, which the repair
+had sized up (+10.4 ps), and the load ``rebuffer13397`` of the five-load net
+of ``place11097`` (+12.5 ps). The next endpoints of the final stage are
+``u_banks.g_bank[10].u_bank.u_sram/we_in`` (-29.6 ps),
+``u_counters.duplicate_held[11]_reg`` (-23.8 ps) and
+``u_scheduler.candidate[15]_reg`` (-20.8 ps), all from ``u_port3``'s write
+queue outputs.
+
+A second round of the stage on the extracted wires of the first (setup
+-43.8 ps, hold +7.2 ps) repaired setup to -15.2 ps on its estimates, again
+with RSZ-0062, with 9 new cells and 59 moved or resized. It was stopped in
+its route, since even its estimate missed, and the stage runs one round.
+
+Sign-off of run 83
+~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff.sh sgu_top`` on run 83's final top (row 83t) ends with
+``11 passed, 2 failed``: the sign-off command and flat timing.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.043799 ns (at least 0), u_port3/wq_data[24] to
+         u_counters.duplicate_held[10]_reg/D; 16 of 14709 endpoints miss, by 0.1829 ns in all
+   FAIL  record       16 of 17 items passed
+         fail setup_slack_ns: -0.043799, recorded as 0.010356 (within 0.02)
+   SIGNOFF FAIL sgu_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt
+
+Every other check of the command passes, the deck, LVS, the routing check
+and electrical among them; hold is met at +7.3 ps at FF in both modes
+(``hold_slack_ns=0.007308``), so the hold miss of the clean build of
+ca4079d at ``pick_mask[11]_reg`` is gone; its setup miss is not. The
+record fails because its setup figure moved with the miss; it was not
+renewed. Mutants 5 and 9 survive, as before.
+
+The project checks of run 83:
+
+.. code-block:: text
+
+   rx_port sign-off              pass, 29 checks (row 83p)
+   rx_port scan shift            pass
+   timing models                 pass
+   sgu_top scan shift            pass, 10 chains, 29,492 flops
+   four-state reset simulation   pass, 0 unknown control outputs
+   FIFO output to link latency   pass, 8 cycles
+   full saturation case          pass, 833,177 cycles
+   lane report                   pass, x -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps
+   flat timing                   FAIL: func setup at SS -50.7 ps, 23 endpoints, worst
+                                 u_port3/wq_data[24]_reg to u_counters.duplicate_held[10]_reg;
+                                 hold +2.0 ps at FF inside the partitions, +7.3 ps in the top;
+                                 shift met at SS and FF
+   clock hierarchy               pass, core_clk 417.3 to 488.5 ps, skew 71.1 ps at SS
+   SLVT share                    pass, 7.7% of the top's cells, 3.9% overall
+   utilization and outline       pass, 52.0% at the floorplan, 53.8% final
+
+Flat timing starts the worst path at the write queue's register inside
+``u_port3`` and reads it 6.9 ps worse than sign-off does with the partition
+model.
 
 What failed or went unchecked
 -----------------------------
@@ -314,10 +426,15 @@ What failed or went unchecked
   fill stage's report and sign-off checks.
 - Run 81 is not a clean run: it continued run 80's top from its timing ECO
   in the same build folder, after three trials of the repair stage there.
-- Clean run 82 had not reached the top's final stages at landing, so the
-  committed flow has not yet been seen to rebuild a top that passes
-  sign-off from an empty folder.
+- The committed flow does not rebuild a top that passes sign-off from an
+  empty folder: clean run 83's top misses setup at SS by 43.8 ps in the
+  flow's final stage (row 83) and in sign-off (row 83t, 16 endpoints,
+  182.9 ps in all), and by 50.7 ps in flat timing.
+  Release 1.1's signed-off top (runs 80 and 81) is not what ``make``
+  builds at this commit.
+- The repair ECO's setup repair works on estimates for the nets it
+  changes: on run 83 it estimated the worst setup at -10.0 ps, and fill
+  extracted -43.8 ps. A second round on the extracted wires could not
+  reach zero on its estimates either (-15.2 ps).
 - The held rounds of the routing ECO still diverge where they are used
   (2, 24 and 84 markers in the checks of three rounds).
-- The partition's build is not a clean run from a fresh clone: its route
-  stage ran three times in one build folder, and the earlier stages ran once.

@@ -16,20 +16,26 @@ are stacked on the west edge, the column of 16 SRAMs lies beside them, and
 the logic of the top is to the east. The partition alone after routing in
 run 80 is `runs/rx_port_final.png`.
 
-**Release 1.1 is signed off** on the layouts of runs 80 and 81 (see
-[their record](runs/release_1_1.rst)). Both levels are built from the
-sources of this commit. The partition `rx_port` gives SIGNOFF PASS with
-`signoff run --release` (row 81p, 29 checks passed), and the top `sgu_top`
-gives SIGNOFF PASS with `signoff run --record` (row 81r, 30 passed), which
-wrote its figures into `runs/signoff.csv`, and with `--release` (row 81t, 31
-passed).
-Every project check passes on them (`scripts/signoff.sh`, run 81). The top
-reached its final layout through a new repair ECO stage (run 81), which
-buffered a net whose slew the timing ECO's route had taken over the limit
-and gave the top's scan inputs a hold margin for flat timing. Release 1.1
-has no clean run from a fresh clone yet: run 80 built both levels from an
-empty build folder in the main checkout, and run 81 continued the top's
-build from its timing ECO.
+**Release 1.1 is signed off on the layouts of runs 80 and 81, which `make`
+does not rebuild at this commit.** The partition `rx_port` gives SIGNOFF PASS
+with `signoff run --release` (row 81p, 29 checks passed), and the top
+`sgu_top` of run 81 gives SIGNOFF PASS with `signoff run --record` (row 81r,
+30 passed) and with `--release` (row 81t, 31 passed); every project check
+passed on them (`scripts/signoff.sh`, run 81). That top was placed with the
+timing views of an earlier partition layout, and run 81 continued it from
+its timing ECO in the same build folder (see
+[their record](runs/release_1_1.rst)).
+
+**The top that this commit builds misses setup.** Clean run 83 (`make` from
+an empty build folder) gives the partition as before, with SIGNOFF PASS
+(row 83p, 29 passed), and a top whose hold is met (+7.3 ps at FF in the
+flow's final stage) but whose setup at SS misses by 43.8 ps on paths from
+the write-queue outputs of `u_port3` into the top's counters, scheduler and
+bank SRAMs (row 83). Its sign-off (row 83t) gives SIGNOFF FAIL with 29
+checks passed and two failed: slack, on setup at SS (-43.8 ps, 16 of 14,709
+endpoints, 182.9 ps in all), and the record, whose setup figure moved with
+it. Flat timing misses setup too (-50.7 ps at SS, run 83). The misses are
+listed under open items below.
 
 Release 1.0 is signed off. It is commit 7f92c81: clean run 70
 (`make -j2 signoff THREADS=14` in a fresh clone of commit 8aacf19, whose flow
@@ -80,8 +86,8 @@ of commit 8dac102 from an empty build folder, and clean run 70 at commit
 | Counter saturation, full length | each of the 16 counters stops at 0xFFFF | pass, 833,177 cycles on the RTL (`make saturation` in CI at commit a8e44a5) | the counters wrap |
 | Setup at SS, rx_port | met | +90.7 ps (row 81p) | +88.0 ps (row 62p) |
 | Hold at FF, rx_port | met | +2.0 ps (row 81p) | +4.1 ps (row 62p) |
-| Setup at SS, sgu_top | met | +10.4 ps (rows 81r, 81t); flat timing +7.3 ps, on a path from a partition into the top (run 81) | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
-| Hold, sgu_top | met | +3.1 ps at FF in both modes (rows 81r, 81t); flat timing +2.0 ps at FF, inside the partitions (run 81) | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
+| Setup at SS, sgu_top | met | +10.4 ps (rows 81r, 81t); flat timing +7.3 ps, on a path from a partition into the top (run 81). The top that this commit builds: -43.8 ps (run 83, missed) | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
+| Hold, sgu_top | met | +3.1 ps at FF in both modes (rows 81r, 81t); flat timing +2.0 ps at FF, inside the partitions (run 81). The top that this commit builds: +7.3 ps at FF (run 83) | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
 | SLVT share | at most 35% of cells | 0.8% (rx_port), 8.5% (sgu_top cells alone), 4.3% overall (`scripts/slvt_share`, run 81) | 0.8% (rx_port), 5.1% (sgu_top cells alone), 2.8% overall (run 62) |
 | rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed, die 87.75 x 58.59 um (5,141.3 um2), core 85.59 x 56.43 um (row 81p) | 58.0% at the floorplan, 64.4% routed, die 87.48 x 58.32 um (run 62) |
 | sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.8% final, die 200.66 x 301.05 um, core 198.50 x 298.89 um (run 81, row 81t) | 52.0% at the floorplan, 53.7% routed, core 197.96 x 298.08 um (run 62) |
@@ -121,35 +127,38 @@ sign-off of both levels of release 1.1 (runs 80 and 81).
 
 Open and weak:
 
-- The top routes the whole block three times: the first route, the timing
-  ECO's and the repair ECO's. Each full route moves the slew of long nets:
-  the timing ECO's route of run 80 took one 168 um net from 215.8 ps to
-  345.2 ps against the limit of 320 ps. The repair ECO buffers the nets
-  within 20% of the limit before its route, and run 81's final top has no
-  slew miss, but nothing checks the slew after its route except the
-  fill stage's report and sign-off. An incremental route of only the changed
-  nets did not work on the routed top (run 81, see its record).
+- The top that this commit builds misses setup at SS by 43.8 ps (clean run
+  83: the flow's final stage and sign-off row 83t read -43.8 ps, 16 of
+  14,709 endpoints, 182.9 ps in all; flat timing reads -50.7 ps, 23
+  endpoints). The worst endpoints are
+  `u_counters.duplicate_held[10]_reg` (-43.8 ps),
+  `u_banks.g_bank[10].u_bank.u_sram/we_in` (-29.6 ps),
+  `u_counters.duplicate_held[11]_reg` (-23.8 ps) and
+  `u_scheduler.candidate[15]_reg` (-20.8 ps), all reached from
+  `u_port3/wq_data[24]` through about 28 stages of the top, whose cells on
+  the worst path are all SLVT already. The timing ECO's new global route
+  leaves setup at -46.2 ps on its extracted wires; the repair ECO repairs
+  setup on those wires, but its estimates for the nets that it changes
+  were optimistic (-10.0 ps estimated, -43.8 ps extracted after fill), and
+  a second round reached only -15.2 ps on its estimates. Closing it needs
+  a change ahead of routing: the placement of that cone next to
+  `u_port3`, or later clocks at its capture registers.
+- The top is routed in full twice (the first route and the timing ECO's),
+  each time from a new global route, and the repair ECO routes it once more
+  in detail along the timing ECO's guides. Each new global route moves the
+  delays: the timing ECO's took setup from +5.2 ps to -46.2 ps and hold from
+  +2.2 ps to -12.7 ps (run 83). The guided route of the repair ECO kept
+  hold within 0.7 ps of its repair (+8.0 ps repaired, +7.3 ps after fill).
 - The repair ECO stage repeats about ten lines of the timing ECO (the
-  extraction in a child session and the input budgets), which is left as it
-  was so that the top's timing ECO did not have to run again.
+  extraction in a child session and the input budgets).
 - The partition's hold slack is +2.0 ps at FF (release 1.0: +4.1 ps). Flat
   timing has read hold inside a partition a few picoseconds worse than the
   partition alone.
-- Release 1.1 has no complete clean run from a fresh clone yet. Run 80 ran
-  in the main checkout, the partition's route stage ran three times in its
-  build folder, and run 81 continued the top's build from its timing ECO.
-  Clean run 82 (a fresh clone of 66bd927) rebuilt the partition byte for
-  byte as run 80's and passed its sign-off (row 82p); its top was in the
-  repair ECO when the work landed.
-- The signed-off top of runs 80 and 81 was placed (global placement, and
-  detailed placement with its repair, which started before the partition's
-  last views were written) with the timing views of the partition's earlier
-  layout (row 80a), because the stamps of
+- Release 1.1's signed-off top (runs 80 and 81) was placed with the timing
+  views of the partition's earlier layout (row 80a), because the stamps of
   the top's stages from global placement on did not hash the partition's
-  views, and the partition's last layout did not change the top's
-  floorplan database. Every later stage and sign-off read the final views.
-  The stamps now hash them, so a build in a fresh clone places the top with
-  the final views and gives another layout than runs 80 and 81.
+  views then. They hash them now, so `make` places the top with the final
+  views and gives another layout (run 83).
 - The routing ECO's held rounds still do not converge where the router
   leaves markers (runs 46, 49, 55 and 80a). Run 80's partition and runs 62
   and 70 did not need them.
@@ -176,8 +185,9 @@ Open and weak:
 Clean run 70 of release 1.0 took 189.4 minutes on its host at 14 threads
 with no other run beside it. On the host of run 80 the partition's detailed
 route to its 4th iteration took about 10 minutes without the clock tree's
-non-default rule, and the repair ECO of run 81 took about 40 minutes, of
-which the route took 31.7.
+non-default rule. Clean run 83 took 190 minutes from synthesis to the top's
+GDS at 14 threads, with the partition's sign-off beside it; its repair ECO
+took 46.5 minutes, of which the guided route took 42.5.
 
 ## Tools
 
