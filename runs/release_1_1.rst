@@ -363,6 +363,17 @@ of ``place11097`` (+12.5 ps). The next endpoints of the final stage are
 ``u_scheduler.candidate[15]_reg`` (-20.8 ps), all from ``u_port3``'s write
 queue outputs.
 
+The placement of run 83's final top (cell centres, in um) shows why the
+wires are long: the pin ``u_port3/wq_data[24]`` lies at (90.9, 46.8);
+``place12455`` at (99.6, 99.0) and ``place12454`` at (125.9, 181.0) carry
+it north to ``_44974_`` at (159.3, 256.4), placed beside its other load
+``rebuffer13330``; ``place11098`` and ``place11097`` at (127.0, 186.7) bring
+it south again to the gates at (125 to 162, 91 to 135); ``place6486`` at
+(155.6, 107.1) drives ``_51929_`` at (127.1, 156.7), and the capture
+register ``u_counters.duplicate_held[10]_reg`` lies at (128.9, 236.1).
+Repair after placement can buffer and size this path but not move its
+gates, so its closure lies in placement or in the capture clocks.
+
 A second round of the stage on the extracted wires of the first (setup
 -43.8 ps, hold +7.2 ps) repaired setup to -15.2 ps on its estimates, again
 with RSZ-0062, with 9 new cells and 59 moved or resized. It was stopped in

@@ -140,9 +140,13 @@ Open and weak:
   leaves setup at -46.2 ps on its extracted wires; the repair ECO repairs
   setup on those wires, but its estimates for the nets that it changes
   were optimistic (-10.0 ps estimated, -43.8 ps extracted after fill), and
-  a second round reached only -15.2 ps on its estimates. Closing it needs
-  a change ahead of routing: the placement of that cone next to
-  `u_port3`, or later clocks at its capture registers.
+  a second round reached only -15.2 ps on its estimates. The worst path
+  runs across the die three times: from the pin of `u_port3` at y = 47 um
+  north to an inverter at y = 256 um (`_44974_`, whose other load sits
+  there), south to its gates at y = 91 to 135 um and north again to the
+  capture register at y = 236 um, about 560 um of wire (run 83). Closing it
+  needs a change ahead of routing, in the placement of that cone or in the
+  clocks of its capture registers.
 - The top is routed in full twice (the first route and the timing ECO's),
   each time from a new global route, and the repair ECO routes it once more
   in detail along the timing ECO's guides. Each new global route moves the
