@@ -371,8 +371,9 @@ it north to ``_44974_`` at (159.3, 256.4), placed beside its other load
 it south again to the gates at (125 to 162, 91 to 135); ``place6486`` at
 (155.6, 107.1) drives ``_51929_`` at (127.1, 156.7), and the capture
 register ``u_counters.duplicate_held[10]_reg`` lies at (128.9, 236.1).
-Repair after placement can buffer and size this path but not move its
-gates, so its closure lies in placement or in the capture clocks.
+The five worst paths of sign-off's report (row 83t) all pass through
+``_44974_``. Repair after placement can buffer and size this path but not
+move its gates, so its closure lies in placement or in the capture clocks.
 
 A second round of the stage on the extracted wires of the first (setup
 -43.8 ps, hold +7.2 ps) repaired setup to -15.2 ps on its estimates, again
