@@ -133,6 +133,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 83p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 83   sgu_top, clean       final           -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
 83t  sgu_top sign-off     SIGNOFF FAIL    -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
+83m  sgu_top trial        final           +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -311,4 +312,6 @@ ca4079d, except the top's repair ECO and the final stages of both levels,
 which ran on the flow of the commit that records the run (the repair ECO's
 settings file has only gained comments since). Row 83 of the top gives the flow's final stage,
 with the area of its cells before fill at the repair ECO, and row 83t the
-top's sign-off.
+top's sign-off. Row 83m is a trial outside the flow on run 83's repair ECO
+database, which moved two cells of the worst path and routed the top again,
+followed by the flow's fill and final stages; it was not signed off.

@@ -375,6 +375,24 @@ The five worst paths of sign-off's report (row 83t) all pass through
 ``_44974_``. Repair after placement can buffer and size this path but not
 move its gates, so its closure lies in placement or in the capture clocks.
 
+Trial 83m tested that reading on run 83's repair ECO database, outside the
+flow and ``make``: a one-off script moved ``_44974_`` and ``place11098`` to
+2 um and 4 um east of ``place12454`` (to (127.44, 180.90) and (129.44,
+180.90)), legalized them with every other cell locked, and routed the top
+again as the repair ECO does, along the guides (clean in its 7th iteration:
+16,195, 2,592, 1,920, 55, 3, 3, 0 markers); the fill and final stages of
+the flow then ran on it unchanged:
+
+.. code-block:: text
+
+   STAGE sgu_top fill wns_ps -9.7 tns_ps -71.0 hold_wns_ps 6.5 cells 189066
+   SWAP pass 1: 49 endpoints under 10.0 ps, 220 cells swapped, worst 10.3 ps
+   STAGE sgu_top final wns_ps 10.3 tns_ps 0.0 hold_wns_ps 6.5 cells 189066
+
+Setup went from -43.8 ps to +10.3 ps and hold stayed met (+6.5 ps), with no
+slew, capacitance or fanout violation in the final stage's report. The
+trial layout was not signed off, and no flow stage makes that move yet.
+
 A second round of the stage on the extracted wires of the first (setup
 -43.8 ps, hold +7.2 ps) repaired setup to -15.2 ps on its estimates, again
 with RSZ-0062, with 9 new cells and 59 moved or resized. It was stopped in

@@ -144,9 +144,11 @@ Open and weak:
   runs across the die three times: from the pin of `u_port3` at y = 47 um
   north to an inverter at y = 256 um (`_44974_`, whose other load sits
   there), south to its gates at y = 91 to 135 um and north again to the
-  capture register at y = 236 um, about 560 um of wire (run 83). Closing it
-  needs a change ahead of routing, in the placement of that cone or in the
-  clocks of its capture registers.
+  capture register at y = 236 um, about 560 um of wire (run 83). A trial
+  outside the flow moved that inverter and one buffer next to their driver
+  and routed the top again: the final stage then read setup +10.3 ps and
+  hold +6.5 ps (trial 83m, not signed off). No flow stage makes that move
+  yet.
 - The top is routed in full twice (the first route and the timing ECO's),
   each time from a new global route, and the repair ECO routes it once more
   in detail along the timing ECO's guides. Each new global route moves the
