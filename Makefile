@@ -123,6 +123,12 @@ $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/7_2_timing.odb flow/lib/repair_eco.tcl
 $(BUILD)/$(1)/7_2_repair.odb: $(BUILD)/$(1)/repair.stamp
 	$$(call openroad,$(1),repair_eco,7_2_repair)
 
+$(BUILD)/$(1)/move.stamp: $(BUILD)/$(1)/7_2_repair.odb flow/lib/move_eco.tcl flow/lib/eco_routing.tcl \
+    $(wildcard flow/$(1)/setup_move.tcl) constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_2_move.odb: $(BUILD)/$(1)/move.stamp
+	$$(call openroad,$(1),move_eco,7_2_move)
+
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/$(5) flow/lib/route_eco.tcl flow/lib/eco_routing.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
 	$$(stamp)
@@ -157,7 +163,7 @@ endef
 # -12.7 ps on its extracted wires after a repair to +5.2 ps and +2.2 ps (run 83). The partition's
 # routed timing meets setup and hold at sign-off (sign-off run 34).
 $(eval $(call routed_stages,rx_port,,,,7_route.odb))
-$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_repair.odb))
+$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_move.odb))
 
 $(eval $(call level_stages,rx_port,$(RTL_RX_PORT),,))
 $(eval $(call level_stages,sgu_top,$(RTL_SGU_TOP),$(RX_PORT_VIEWS),$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef))
