@@ -510,29 +510,31 @@ starts right after a failed frame is no longer dropped for space, and frames
 that fail in consecutive ``rx_clkN`` cycles are each counted at any phase of
 ``rx_clkN`` against ``core_clk``. ``rx_clkN`` must come from the reference
 of ``core_clk``, with the same frequency. The figures of release 1.1 in this
-section come from runs 80 and 81.
+section come from run 84.
 
 Release 1.1 is a new layout of both levels. The partition's die grows to
 87.75 by 58.59 um (release 1.0: 87.48 by 58.32 um) and the top's die to
 200.66 by 301.05 um (200.12 by 300.24 um), with a core of 198.50 by
 298.89 um (197.96 by 298.08 um), so the chip takes the new abstracts.
-Take the pin positions from the new LEF. The signed-off layouts are those
-of runs 80 and 81. At the commit that holds this text, ``make views``
-rebuilds the partition as in run 80 but not that top: its top misses setup
-at SS by 43.8 ps (clean run 83), so its views are not hand-off views.
+Take the pin positions from the new LEF. The hand-off views are those that
+``make views`` writes at the commit that holds this text (run 84); the
+first signed-off top of release 1.1 (runs 80 and 81) has the same die
+size but another placement inside, and its views cannot be built again.
 
-Release 1.1 passes sign-off at both levels: ``signoff run --release`` gives
-SIGNOFF PASS at the partition (row 81p, 29 checks) and at the top (row
-81t, 31 checks), and every project check passes on the final layouts (run
-81). The top meets setup with +10.4 ps at SS and hold with +3.1 ps at FF in
-both modes, drops 1.52% of the supply (10.6 mV) and draws 93.5 mW with its
-four partitions (row 81t, estimates). Flat timing of both levels meets
-setup with +7.3 ps at SS and hold with +2.0 ps at FF, the latter inside the
-partitions (run 81). ``core_clk`` reaches the 22,874 sinks through the
-hierarchy within 381.9 to 475.9 ps at SS, a skew of 94.1 ps against the
-limit of 100 ps, and the top's own 6,798 flops with 53.8 ps of skew (run 81).
-The port budgets still count from the mean arrival at the top's flops:
-443.5 ps at SS and 284.8 ps at FF on release 1.1 (run 81), against 522.5 ps
-and 336.6 ps on release 1.0. The lanes keep x within -16.3 to +5.7 ps from
-the top's pins (run 81, ``runs/lane_report_1_1.txt``). The other figures of the sections above are those
+Release 1.1 passes sign-off at both levels: ``make -j2 signoff
+THREADS=14`` gives SIGNOFF PASS at the partition (row 84p, 29 checks) and
+at the top (row 84t, 31 checks), ``signoff run --release`` gives SIGNOFF
+PASS at both (rows 84q and 84u), and every project check passes on the
+final layouts (run 84). The top meets setup with +10.3 ps at SS and hold
+with +6.5 ps at FF in both modes, drops 1.52% of the supply (10.6 mV) and
+draws 93.5 mW with its four partitions (row 84t, estimates). Flat timing of
+both levels meets setup with +3.9 ps at SS and hold with +2.0 ps at FF, the
+latter inside the partitions (run 84). ``core_clk`` reaches the 22,874
+sinks through the hierarchy within 419.4 to 490.4 ps at SS, a skew of
+70.9 ps against the limit of 100 ps, and the top's own 6,798 flops with
+58.1 ps of skew (run 84). The port budgets still count from the mean
+arrival at the top's flops: 466.0 ps at SS and 300.7 ps at FF on release
+1.1 (run 84), against 522.5 ps and 336.6 ps on release 1.0. The lanes keep
+x within -16.3 to +5.7 ps from the top's pins (run 84,
+``runs/lane_report_1_1.txt``). The other figures of the sections above are those
 of release 1.0.

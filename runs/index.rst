@@ -80,7 +80,7 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 55t  sgu_top sign-off     SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
 56   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       98      31,686      :doc:`clean_run_55`
 57   sgu_top ECO trial    stopped         n/a      n/a       n/a      n/a       n/a     31,698      :doc:`clean_run_55`
-55r  sgu_top, restart    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
+55r  sgu_top, restart     routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 58   sgu_top ECO trial    routing ECO     n/a      n/a       n/a      n/a       608     31,698      :doc:`clean_run_55`
 59   rx_port record       SIGNOFF PASS    +88.0    0         +4.1     0         0       3,087       :doc:`clean_run_55`
 60   sgu_top record       SIGNOFF FAIL    +10.8    0         -1.0     0         1       31,698      :doc:`clean_run_55`
@@ -134,6 +134,12 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 83   sgu_top, clean       final           -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
 83t  sgu_top sign-off     SIGNOFF FAIL    -43.8    -183      +7.3     0         0       31,915      :doc:`release_1_1`
 83m  sgu_top trial        final           +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
+84   sgu_top, move ECO    final           +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
+84p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+84t  sgu_top sign-off     SIGNOFF PASS    +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
+84q  rx_port release      SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+84r  sgu_top record       SIGNOFF PASS    +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
+84u  sgu_top release      SIGNOFF PASS    +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -315,3 +321,14 @@ with the area of its cells before fill at the repair ECO, and row 83t the
 top's sign-off. Row 83m is a trial outside the flow on run 83's repair ECO
 database, which moved two cells of the worst path and routed the top again,
 followed by the flow's fill and final stages; it was not signed off.
+
+Run 84 is ``make sgu_top-final THREADS=14`` in run 83's build folder on
+the flow of commit 65efdd0, which adds the move ECO stage to the top, then
+``make -j2 signoff THREADS=14``. The stamps kept every stage up to the
+top's timing ECO and reran the top's repair ECO and the stages after it.
+Row 84 gives the flow's final stage, with the area of its cells before
+fill at the repair ECO, rows 84p and 84t the sign-off of both levels in
+``make signoff``, row 84q ``signoff run --release`` of the partition, row
+84r ``signoff run --record`` of the top, which wrote its figures into
+``runs/signoff.csv``, and row 84u ``signoff run --release`` of the top;
+rows 84q, 84r and 84u ran side by side on the same build.

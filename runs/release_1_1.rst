@@ -391,7 +391,8 @@ the flow then ran on it unchanged:
 
 Setup went from -43.8 ps to +10.3 ps and hold stayed met (+6.5 ps), with no
 slew, capacitance or fanout violation in the final stage's report. The
-trial layout was not signed off, and no flow stage makes that move yet.
+trial layout was not signed off; the move ECO stage of run 84 makes the
+same move in the flow.
 
 A second round of the stage on the extracted wires of the first (setup
 -43.8 ps, hold +7.2 ps) repaired setup to -15.2 ps on its estimates, again
@@ -444,6 +445,99 @@ Flat timing starts the worst path at the write queue's register inside
 ``u_port3`` and reads it 6.9 ps worse than sign-off does with the partition
 model.
 
+Run 84: the move ECO
+--------------------
+
+The move ECO is a flow stage of the top between the repair ECO and the
+routing ECO (``flow/lib/move_eco.tcl``, with the moves in
+``flow/sgu_top/setup_move.tcl``). It moves each named cell into the row of
+its named anchor, at an offset east of it, after checking that the cell is
+driven by its anchor or by a cell moved before it; it legalizes the moved
+cells with every other cell locked and routes the top in detail along the
+repair ECO's guides, as the repair ECO does. The top's moves are those of
+trial 83m: ``_44974_`` and ``place11098``, 2 um and 4 um east of
+``place12454``.
+
+Run 84 is ``make sgu_top-final THREADS=14`` in run 83's build folder on the
+flow of commit 65efdd0, then ``make -j2 signoff THREADS=14``. The stamps
+kept every stage of both levels up to the top's timing ECO and reran the
+top's repair ECO, whose settings file had gained comments since run 83;
+the repair ECO gave run 83's figures again, and the stages after it ran
+anew:
+
+.. code-block:: text
+
+   STAGE sgu_top repair wns_ps -10.0 tns_ps -12.4 hold_wns_ps 8.0 cells 46612
+   STAGE sgu_top repair eco: 164 new cells, 157 moved or resized, 46660 nets to route again
+   STAGE sgu_top repair eco drc 0
+   STAGE sgu_top move eco: _44974_ from (159.08, 256.23)
+   STAGE sgu_top move eco: place11098 from (158.81, 255.69)
+   STAGE sgu_top move eco: _44974_ to (127.44, 180.90)
+   STAGE sgu_top move eco: place11098 to (129.44, 180.90)
+   STAGE sgu_top move eco drc 0
+   STAGE sgu_top eco drc 0
+   STAGE sgu_top fill wns_ps -9.7 tns_ps -71.0 hold_wns_ps 6.5 cells 189066
+   SWAP pass 1: 49 endpoints under 10.0 ps, 220 cells swapped, worst 10.3 ps
+   STAGE sgu_top final wns_ps 10.3 tns_ps 0.0 hold_wns_ps 6.5 cells 189066
+
+(The move lines give the cells' origins, in um.) The move ECO's route was
+clean in its 7th iteration (16,195, 2,592, 1,920, 55, 3, 3, 0 markers) in
+46.6 minutes at 14 threads, with a peak of 30.2 GB; the stage took 48
+minutes. Its database equals trial 83m's byte for byte, and so does the
+final DEF.
+
+``make -j2 signoff THREADS=14`` then wrote the views of the top (the
+partition's were kept) and ran ``scripts/signoff.sh`` on both levels:
+SIGNOFF PASS at the partition (row 84p, 29 checks, the figures of row 83p)
+and at the top (row 84t), and 13 project checks passed, 0 failed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... setup_slack_ns=0.010331 hold_slack_ns=0.00651 ...
+   SIGNOFF PASS sgu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The top meets setup at SS with +10.3 ps and hold with +6.5 ps at FF and
++25.4 ps at SS in both modes; it drops 1.52% of the supply (10.6 mV, at
+``u_difference.g_reference[1].u_reference.u_sram``) and draws 93.5 mW with
+its four partitions (estimates). Mutants 5 and 9 survive, as before. The
+record passed within its tolerances against run 81's figures
+(``setup_slack_ns`` 0.010356, ``hold_slack_ns`` 0.003061).
+
+The project checks of run 84:
+
+.. code-block:: text
+
+   rx_port sign-off              pass, 29 checks (row 84p)
+   rx_port scan shift            pass, 2 chains, 5,657 flops
+   timing models                 pass
+   sgu_top scan shift            pass, 10 chains, 29,492 flops
+   four-state reset simulation   pass, 0 unknown control outputs
+   FIFO output to link latency   pass, 8 cycles
+   full saturation case          pass, 833,177 cycles
+   lane report                   pass, x -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps
+   flat timing                   pass: func setup at SS +3.9 ps, u_port2/wq_data[24]_reg to
+                                 u_counters.stale_held[9]_reg; hold +2.0 ps at FF inside the
+                                 partitions, +6.5 ps in the top; shift met at SS and FF
+   clock hierarchy               pass, core_clk 419.4 to 490.4 ps, skew 70.9 ps at SS
+   SLVT share                    pass, 7.4% of the top's cells, 3.8% overall
+   utilization and outline       pass, 52.0% at the floorplan, 53.8% final
+
+Flat timing reads the worst setup path 6.4 ps worse than sign-off does with
+the partition model, as it did on run 83 (6.9 ps). The lane report of run
+84 is ``runs/lane_report_1_1.txt``.
+
+On the same build, ``signoff run --release`` gave SIGNOFF PASS at the
+partition (row 84q, 29 checks) and at the top (row 84u, 31 checks, the
+record among them), and ``signoff run --record`` of the top (row 84r, 30
+checks passed, the record not applicable) wrote the top's figures into
+``runs/signoff.csv``: setup 0.010331 ns, hold 0.00651 ns, cell area
+6,863.74 um2, power 93.5054 mW and wire length 637,484 um, in place of run
+81's. The three ran side by side, each in a folder of its own.
+
 What failed or went unchecked
 -----------------------------
 
@@ -456,15 +550,21 @@ What failed or went unchecked
   fill stage's report and sign-off checks.
 - Run 81 is not a clean run: it continued run 80's top from its timing ECO
   in the same build folder, after three trials of the repair stage there.
-- The committed flow does not rebuild a top that passes sign-off from an
-  empty folder: clean run 83's top misses setup at SS by 43.8 ps in the
-  flow's final stage (row 83) and in sign-off (row 83t, 16 endpoints,
-  182.9 ps in all), and by 50.7 ps in flat timing.
-  Release 1.1's signed-off top (runs 80 and 81) is not what ``make``
-  builds at this commit.
+- The top's setup closure rests on the move ECO, which names two cells of
+  the layout that 14 threads give. Without it the top misses setup at SS
+  by 43.8 ps in the flow's final stage (row 83) and in sign-off (row 83t,
+  16 endpoints, 182.9 ps in all), and by 50.7 ps in flat timing. With it
+  the margin is +10.3 ps in sign-off and +3.9 ps in flat timing (run 84).
+  The placement that pulls the cone of ``u_port3``'s write-queue outputs
+  north is unchanged.
+- Run 84 is not a clean run: it kept run 83's stages up to the top's
+  timing ECO in the same build folder. No fresh clone of the commit that
+  holds the move ECO has been built to GDS.
+- Release 1.1's first signed-off top (runs 80 and 81) is not what ``make``
+  builds: run 84's top is.
 - The repair ECO's setup repair works on estimates for the nets it
-  changes: on run 83 it estimated the worst setup at -10.0 ps, and fill
-  extracted -43.8 ps. A second round on the extracted wires could not
-  reach zero on its estimates either (-15.2 ps).
+  changes: on runs 83 and 84 it estimated the worst setup at -10.0 ps, and
+  without the move fill extracted -43.8 ps. A second round on the
+  extracted wires could not reach zero on its estimates either (-15.2 ps).
 - The held rounds of the routing ECO still diverge where they are used
   (2, 24 and 84 markers in the checks of three rounds).

@@ -15,17 +15,17 @@ rx_port,synth_cells,11992
 rx_port,timed_endpoints,23019
 rx_port,wire_length_um,106889
 sgu_top,bench_syndrome_interval_cycles,1.896
-sgu_top,cell_area_um2,6875.4
+sgu_top,cell_area_um2,6863.74
 sgu_top,core_area_um2,59330.9
 sgu_top,die_area_um2,60409.9
 sgu_top,die_aspect_ratio,1.50027
 sgu_top,excepted_endpoints,292
 sgu_top,exceptions,7
-sgu_top,hold_slack_ns,0.003061
+sgu_top,hold_slack_ns,0.00651
 sgu_top,max_delays_ns,1
 sgu_top,period_ns,1
-sgu_top,power_mw,93.4811
-sgu_top,setup_slack_ns,0.010356
+sgu_top,power_mw,93.5054
+sgu_top,setup_slack_ns,0.010331
 sgu_top,synth_cells,38108
 sgu_top,timed_endpoints,30326
-sgu_top,wire_length_um,643090
+sgu_top,wire_length_um,637484

@@ -11,31 +11,31 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 ![sgu_top after routing](runs/sgu_top_final.png)
 
 The picture shows the top `sgu_top` of release 1.1 after routing, fill and
-the threshold swap (run 81 of [runs](runs/index.rst)). The four partitions
+the threshold swap (run 84 of [runs](runs/index.rst)). The four partitions
 are stacked on the west edge, the column of 16 SRAMs lies beside them, and
 the logic of the top is to the east. The partition alone after routing in
 run 80 is `runs/rx_port_final.png`.
 
-**Release 1.1 is signed off on the layouts of runs 80 and 81, which `make`
-does not rebuild at this commit.** The partition `rx_port` gives SIGNOFF PASS
-with `signoff run --release` (row 81p, 29 checks passed), and the top
-`sgu_top` of run 81 gives SIGNOFF PASS with `signoff run --record` (row 81r,
-30 passed) and with `--release` (row 81t, 31 passed); every project check
-passed on them (`scripts/signoff.sh`, run 81). That top was placed with the
-timing views of an earlier partition layout, and run 81 continued it from
-its timing ECO in the same build folder (see
-[their record](runs/release_1_1.rst)).
+**Release 1.1 is signed off on the layouts that this commit builds.**
+`make -j2 signoff THREADS=14` (run 84) gives SIGNOFF PASS at the partition
+`rx_port` (row 84p, 29 checks passed) and at the top `sgu_top` (row 84t, 31
+passed), and every project check passes (`scripts/signoff.sh`, 13 passed, 0
+failed). `signoff run --release` gives SIGNOFF PASS at both levels (rows 84q
+and 84u), and `signoff run --record` renewed the top's figures in
+`runs/signoff.csv` (row 84r). The top meets setup at SS with +10.3 ps and
+hold at FF with +6.5 ps in both modes, and flat timing of both levels meets
+setup with +3.9 ps and hold with +2.0 ps (run 84). Run 84 ran in the main
+checkout on run 83's build folder: the stamps kept run 83's stages up to
+the top's timing ECO, whose inputs had not changed, and ran the top's repair
+ECO, the new move ECO and the stages after them on the flow of commit
+65efdd0. Since then only the Makefile's comments, its default thread
+count (run 84 gave `THREADS=14`) and the move ECO's bad-input test have
+changed; see [their record](runs/release_1_1.rst).
 
-**The top that this commit builds misses setup.** Clean run 83 (`make` from
-an empty build folder) gives the partition as before, with SIGNOFF PASS
-(row 83p, 29 passed), and a top whose hold is met (+7.3 ps at FF in the
-flow's final stage) but whose setup at SS misses by 43.8 ps on paths from
-the write-queue outputs of `u_port3` into the top's counters, scheduler and
-bank SRAMs (row 83). Its sign-off (row 83t) gives SIGNOFF FAIL with 29
-checks passed and two failed: slack, on setup at SS (-43.8 ps, 16 of 14,709
-endpoints, 182.9 ps in all), and the record, whose setup figure moved with
-it. Flat timing misses setup too (-50.7 ps at SS, run 83). The misses are
-listed under open items below.
+Release 1.1 was first signed off on the layouts of runs 80 and 81 (rows
+81p, 81r and 81t), which `make` does not rebuild: that top was placed with
+the timing views of an earlier partition layout. Their figures are in the
+same record.
 
 Release 1.0 is signed off. It is commit 7f92c81: clean run 70
 (`make -j2 signoff THREADS=14` in a fresh clone of commit 8aacf19, whose flow
@@ -71,35 +71,37 @@ CI, and run at commit 4794881 (`make eco1-handoff` there).
 
 ## Targets and results
 
-Release 1.1's figures come from runs 80 and 81: the partition's release
-sign-off row 81p, the top's sign-off rows 81r and 81t, and the project
-checks of run 81 (`scripts/signoff.sh` on the final layouts of both levels). Release 1.0's come from clean run 62, whose stages all ran on the flow
-of commit 8dac102 from an empty build folder, and clean run 70 at commit
-8aacf19 gave each of them again.
+Release 1.1's figures come from run 84: the sign-off rows 84p and 84t of
+`make -j2 signoff THREADS=14`, the release rows 84q and 84u, and the project
+checks of run 84 (`scripts/signoff.sh` on the final layouts of both
+levels). The partition of run 84 is run 83's, whose figures equal those of
+runs 80 and 82. Release 1.0's come from clean run 62, whose stages all ran
+on the flow of commit 8dac102 from an empty build folder, and clean run 70
+at commit 8aacf19 gave each of them again.
 
-| Target | Specification | Release 1.1 (runs 80, 81) | Release 1.0 (runs 62, 70) |
+| Target | Specification | Release 1.1 (run 84) | Release 1.0 (runs 62, 70) |
 | --- | --- | --- | --- |
-| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 (RTL, rows 81p, 81t) | 1.896 (rows 62p, 62t) |
-| FIFO output to link latency | at most 8 core cycles | 8 (`scripts/latency`, run 81) | 8 (`scripts/latency`, run 62) |
-| Unknown control outputs after reset (four-state) | none | 0 (`scripts/reset_xcheck`, run 81) | 0 (`scripts/reset_xcheck`, run 62) |
-| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 81p); sgu_top: all runs pass, 100% of lines and branches, mutants 93.3% and 100% (row 81t) | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
-| Counter saturation, full length | each of the 16 counters stops at 0xFFFF | pass, 833,177 cycles on the RTL (`make saturation` in CI at commit a8e44a5) | the counters wrap |
-| Setup at SS, rx_port | met | +90.7 ps (row 81p) | +88.0 ps (row 62p) |
-| Hold at FF, rx_port | met | +2.0 ps (row 81p) | +4.1 ps (row 62p) |
-| Setup at SS, sgu_top | met | +10.4 ps (rows 81r, 81t); flat timing +7.3 ps, on a path from a partition into the top (run 81). The top that this commit builds: -43.8 ps (run 83, missed) | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
-| Hold, sgu_top | met | +3.1 ps at FF in both modes (rows 81r, 81t); flat timing +2.0 ps at FF, inside the partitions (run 81). The top that this commit builds: +7.3 ps at FF (run 83) | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
-| SLVT share | at most 35% of cells | 0.8% (rx_port), 8.5% (sgu_top cells alone), 4.3% overall (`scripts/slvt_share`, run 81) | 0.8% (rx_port), 5.1% (sgu_top cells alone), 2.8% overall (run 62) |
-| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 64.9% routed, die 87.75 x 58.59 um (5,141.3 um2), core 85.59 x 56.43 um (row 81p) | 58.0% at the floorplan, 64.4% routed, die 87.48 x 58.32 um (run 62) |
-| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.8% final, die 200.66 x 301.05 um, core 198.50 x 298.89 um (run 81, row 81t) | 52.0% at the floorplan, 53.7% routed, core 197.96 x 298.08 um (run 62) |
-| rx_port cells | 12,000 planned (limit 24,000) | 11,992 at synthesis, 13,725 routed, QUEUE_DEPTH 8 (row 81p) | 11,870 at synthesis, 13,594 routed (row 62p) |
-| sgu_top cells outside the partitions | 38,000 planned (limit 76,000) | 38,128 at synthesis, 46,930 final (runs 80, 81) | 38,085 at synthesis, 46,458 routed (run 62) |
-| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps (`scripts/lane_report`, run 81, `runs/lane_report_1_1.txt`) | -15.3 to +8.4 ps from the top's pins, spread at most 1.1 ps (`scripts/lane_report`, run 62, `runs/lane_report.txt`) |
-| rx_clk insertion and skew | 350 ps, 80 ps | at most 220.6 ps and 28.4 ps at SS through the hierarchy (`scripts/clock_hierarchy`, run 81) | at most 215.7 ps and 26.3 ps at SS through the hierarchy (run 62) |
-| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | at most 475.9 ps, 94.1 ps skew at SS through the hierarchy (run 81) | at most 568.8 ps, 83.8 ps skew at SS (run 62) |
-| Static IR drop | 1% partition, 2% top | 0.23% (rx_port, row 81p), 1.52% (sgu_top, row 81t) | 0.16% (rx_port), 1.47% (sgu_top) (rows 62p, 62t) |
-| Power | | 3.05 mW (rx_port, row 81p), 93.5 mW (sgu_top with four partitions, row 81t) | 2.94 mW (rx_port), 94.1 mW (sgu_top with four partitions) |
-| Scan shift through all chains | passes | rx_port 2 chains, 5,657 flops; sgu_top 10 chains, 29,492 flops (run 81) | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops (run 62) |
-| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | no router marker at either level; both pass the routing check, the deck and LVS (rows 81p, 81t) | both levels pass (rows 62p, 62t) |
+| Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 (RTL, rows 84p, 84t) | 1.896 (rows 62p, 62t) |
+| FIFO output to link latency | at most 8 core cycles | 8 (`scripts/latency`, run 84) | 8 (`scripts/latency`, run 62) |
+| Unknown control outputs after reset (four-state) | none | 0 (`scripts/reset_xcheck`, run 84) | 0 (`scripts/reset_xcheck`, run 62) |
+| Testbench, gate-level runs, coverage, mutants | all runs pass, 90% lines and branches, 85% of 30 and 70% of 20 mutants | rx_port: all runs pass on the RTL and both netlists, 100% of lines and branches, mutants 96.7% and 90% (row 84p); sgu_top: all runs pass, 100% of lines and branches, mutants 93.3% and 100% (row 84t) | all runs pass at both levels, 100% of lines and branches, mutants rx_port 96.7% and 90%, sgu_top 93.3% and 100% (rows 62p, 62t) |
+| Counter saturation, full length | each of the 16 counters stops at 0xFFFF | pass, 833,177 cycles on the RTL (`scripts/saturation`, run 84) | the counters wrap |
+| Setup at SS, rx_port | met | +90.7 ps (row 84p) | +88.0 ps (row 62p) |
+| Hold at FF, rx_port | met | +2.0 ps (row 84p) | +4.1 ps (row 62p) |
+| Setup at SS, sgu_top | met | +10.3 ps (rows 84t, 84u); flat timing +3.9 ps, on a path from a partition into the top (run 84) | +12.5 ps after the threshold swap; flat timing +5.2 ps (row 62t) |
+| Hold, sgu_top | met | +6.5 ps at FF in both modes, +25.4 ps at SS (rows 84t, 84u); flat timing +2.0 ps at FF, inside the partitions, and +6.5 ps in the top (run 84) | +3.2 ps at FF, +12.8 ps at SS; flat timing +3.1 ps at FF (row 62t) |
+| SLVT share | at most 35% of cells | 0.8% (rx_port), 7.4% (sgu_top cells alone), 3.8% overall (`scripts/slvt_share`, run 84) | 0.8% (rx_port), 5.1% (sgu_top cells alone), 2.8% overall (run 62) |
+| rx_port utilization, outline | 58%, 1.5:1 wider than tall | 58.0% at the floorplan, 64.9% routed, die 87.75 x 58.59 um (5,141.3 um2), core 85.59 x 56.43 um (row 84p) | 58.0% at the floorplan, 64.4% routed, die 87.48 x 58.32 um (run 62) |
+| sgu_top utilization, outline | 52%, 1.5:1 taller than wide | 52.0% at the floorplan, 53.8% final, die 200.66 x 301.05 um, core 198.50 x 298.89 um (run 84, row 84t) | 52.0% at the floorplan, 53.7% routed, core 197.96 x 298.08 um (run 62) |
+| rx_port cells | 12,000 planned (limit 24,000) | 11,992 at synthesis, 13,725 routed, QUEUE_DEPTH 8 (row 84p) | 11,870 at synthesis, 13,594 routed (row 62p) |
+| sgu_top cells outside the partitions | 38,000 planned (limit 76,000) | 38,128 at synthesis, 46,592 final (run 84) | 38,085 at synthesis, 46,458 routed (run 62) |
+| Pin-to-D minus pin-to-CK at the capture flops | within +/-50 ps, spread 40 ps | -16.3 to +5.7 ps from the top's pins, spread at most 0.9 ps (`scripts/lane_report`, run 84, `runs/lane_report_1_1.txt`) | -15.3 to +8.4 ps from the top's pins, spread at most 1.1 ps (`scripts/lane_report`, run 62, `runs/lane_report.txt`) |
+| rx_clk insertion and skew | 350 ps, 80 ps | at most 220.6 ps and 28.4 ps at SS through the hierarchy (`scripts/clock_hierarchy`, run 84) | at most 215.7 ps and 26.3 ps at SS through the hierarchy (run 62) |
+| core_clk insertion and skew | 600 ps, 100 ps through the hierarchy | at most 490.4 ps, 70.9 ps skew at SS through the hierarchy (run 84) | at most 568.8 ps, 83.8 ps skew at SS (run 62) |
+| Static IR drop | 1% partition, 2% top | 0.23% (rx_port, row 84p), 1.52% (sgu_top, row 84t) | 0.16% (rx_port), 1.47% (sgu_top) (rows 62p, 62t) |
+| Power | | 3.05 mW (rx_port, row 84p), 93.5 mW (sgu_top with four partitions, row 84t) | 2.94 mW (rx_port), 94.1 mW (sgu_top with four partitions) |
+| Scan shift through all chains | passes | rx_port 2 chains, 5,657 flops; sgu_top 10 chains, 29,492 flops (run 84) | rx_port 2 chains, 5,628 flops; sgu_top 10 chains, 29,376 flops (run 62) |
+| Detailed routing, DRC, LVS | no marker, no class beyond a stock block's | no router marker at either level; both pass the routing check, the deck and LVS (rows 84p, 84t) | both levels pass (rows 62p, 62t) |
 
 Run numbers refer to the [run table](runs/index.rst). The figures of
 `sgu_top` rest on typical-only SRAM views and on the partition's timing
@@ -123,48 +125,52 @@ the project checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency, counter saturation), each with a bad-input test, the
 closure of both levels of release 1.0 in clean runs 62 and 70, and the
-sign-off of both levels of release 1.1 (runs 80 and 81).
+sign-off of both levels of release 1.1 (runs 80 and 81, and run 84 on the
+layouts that this commit builds).
 
 Open and weak:
 
-- The top that this commit builds misses setup at SS by 43.8 ps (clean run
-  83: the flow's final stage and sign-off row 83t read -43.8 ps, 16 of
-  14,709 endpoints, 182.9 ps in all; flat timing reads -50.7 ps, 23
-  endpoints). The worst endpoints are
-  `u_counters.duplicate_held[10]_reg` (-43.8 ps),
-  `u_banks.g_bank[10].u_bank.u_sram/we_in` (-29.6 ps),
-  `u_counters.duplicate_held[11]_reg` (-23.8 ps) and
-  `u_scheduler.candidate[15]_reg` (-20.8 ps), all reached from
-  `u_port3/wq_data[24]` through about 28 stages of the top, whose cells on
-  the worst path are all SLVT already. The timing ECO's new global route
-  leaves setup at -46.2 ps on its extracted wires; the repair ECO repairs
-  setup on those wires, but its estimates for the nets that it changes
-  were optimistic (-10.0 ps estimated, -43.8 ps extracted after fill), and
-  a second round reached only -15.2 ps on its estimates. The worst path
-  runs across the die three times: from the pin of `u_port3` at y = 47 um
-  north to an inverter at y = 256 um (`_44974_`, whose other load sits
-  there), south to its gates at y = 91 to 135 um and north again to the
-  capture register at y = 236 um, about 560 um of wire (run 83). A trial
-  outside the flow moved that inverter and one buffer next to their driver
-  and routed the top again: the final stage then read setup +10.3 ps and
-  hold +6.5 ps (trial 83m, not signed off). No flow stage makes that move
-  yet.
+- The top's setup margin is thin: +10.3 ps at SS in sign-off (row 84t) and
+  +3.9 ps in flat timing (run 84, `u_port2/wq_data[24]_reg` to
+  `u_counters.stale_held[9]_reg`). It rests on the move ECO, which names two
+  cells of the layout that 14 threads give (`_44974_` and `place11098`,
+  moved beside their driver `place12454`). Without it the final top misses
+  setup at SS by 43.8 ps (run 83, row 83t), on paths from the write-queue
+  outputs of `u_port3` whose cells are all SLVT already and whose worst one
+  crosses the die three times (about 560 um of wire). Placement still pulls
+  that cone north; the move mends one stretch of it, not its cause. Any change
+  ahead of the stage (RTL, constraints, settings, thread count) gives other
+  cells and paths: the stage stops when its cells are not driven as it
+  lists them, but where they are, nothing but sign-off tells whether the
+  moves still serve.
+- The repair ECO's setup repair works on estimates for the nets that it
+  changes: on runs 83 and 84 it estimated the worst setup at -10.0 ps, and
+  without the move fill extracted -43.8 ps. A second round reached only
+  -15.2 ps on its estimates.
 - The top is routed in full twice (the first route and the timing ECO's),
-  each time from a new global route, and the repair ECO routes it once more
-  in detail along the timing ECO's guides. Each new global route moves the
-  delays: the timing ECO's took setup from +5.2 ps to -46.2 ps and hold from
-  +2.2 ps to -12.7 ps (run 83). The guided route of the repair ECO kept
-  hold within 0.7 ps of its repair (+8.0 ps repaired, +7.3 ps after fill).
-- The repair ECO stage repeats about ten lines of the timing ECO (the
-  extraction in a child session and the input budgets).
+  each time from a new global route, and in detail twice more along the
+  timing ECO's guides (the repair ECO and the move ECO, 50 and 48 minutes
+  at 14 threads in run 84). Each new global route moves the delays: the
+  timing ECO's took setup from +5.2 ps to -46.2 ps and hold from +2.2 ps to
+  -12.7 ps (runs 83 and 84). The guided routes kept hold within 1.5 ps of
+  the repair (+8.0 ps repaired, +6.5 ps after fill).
+- Run 84 is not a clean run: it kept run 83's stages up to the top's timing
+  ECO in the same build folder, as the stamps allow. Run 83 built those
+  from an empty folder on the flow of commit ca4079d, and the stamps found
+  their inputs unchanged at this commit. No fresh clone of this commit has
+  been built to GDS.
+- The move ECO repeats about ten lines of the repair ECO (dropping the wires
+  and checking the guides), and the repair ECO about ten lines of the timing
+  ECO (the extraction in a child session and the input budgets).
 - The partition's hold slack is +2.0 ps at FF (release 1.0: +4.1 ps). Flat
   timing has read hold inside a partition a few picoseconds worse than the
   partition alone.
-- Release 1.1's signed-off top (runs 80 and 81) was placed with the timing
-  views of the partition's earlier layout (row 80a), because the stamps of
-  the top's stages from global placement on did not hash the partition's
-  views then. They hash them now, so `make` places the top with the final
-  views and gives another layout (run 83).
+- Release 1.1's first signed-off top (runs 80 and 81) was placed with the
+  timing views of the partition's earlier layout (row 80a), because the
+  stamps of the top's stages from global placement on did not hash the
+  partition's views then. They hash them now, so `make` gives another
+  layout (runs 83 and 84), and the hand-off views of run 81 cannot be built
+  again from this commit.
 - The routing ECO's held rounds still do not converge where the router
   leaves markers (runs 46, 49, 55 and 80a). Run 80's partition and runs 62
   and 70 did not need them.
@@ -181,9 +187,11 @@ Open and weak:
   edge. The top keeps the edge sharp only at the four `scan_in[0]` pins;
   other partition inputs reach up to 262 ps of slew (run 55) and pass in
   flat timing.
-- Three mutants of the FIFO clear survive at the partition (row 81p). They
+- Three mutants of the FIFO clear survive at the partition (row 84p). They
   shorten the pointers' hold in the clear or allow one more pop after the
-  request is seen, which the interface allows.
+  request is seen, which the interface allows. At the top, mutants 5 (the
+  FIFO clear of `u_port1`) and 9 (a constant bit of the write allocator's
+  `port_last`) survive (row 84t), within the specification's share.
 - No bench run starts frames 25 and 26 cycles after a core reset, or asserts
   the core reset in every cycle of a register request (design review F4 and
   F5).
@@ -193,7 +201,9 @@ with no other run beside it. On the host of run 80 the partition's detailed
 route to its 4th iteration took about 10 minutes without the clock tree's
 non-default rule. Clean run 83 took 190 minutes from synthesis to the top's
 GDS at 14 threads, with the partition's sign-off beside it; its repair ECO
-took 46.5 minutes, of which the guided route took 42.5.
+took 46.5 minutes, of which the guided route took 42.5. In run 84 the move
+ECO took 48 minutes (its guided route 46.6, at a peak of 30.2 GB), and
+`make -j2 signoff` from the final top to the last verdict took 64 minutes.
 
 ## Tools
 
@@ -221,16 +231,21 @@ Other targets:
 | Target | Result |
 | --- | --- |
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
-| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top`; the top's routing passes through the timing ECO and the repair ECO, which repair on the extracted wires and route the top again |
+| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top`; the top's routing passes through the timing ECO and the repair ECO, which repair on the extracted wires and route the top again, and the move ECO, which moves the cells that `flow/sgu_top/setup_move.tcl` names and routes the top again |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
 | `make -j2 signoff` | both levels to GDS and views, then `signoff run` on both levels and the project checks (`scripts/signoff.sh`), with the sign-off and checks of the partition beside the top flow under `-j2`; levels named in `SIGNOFF_RECORD` run with `--record` and those in `SIGNOFF_RELEASE` with `--release` |
 | `make saturation`, `test-saturation` | the full saturation case of the 16 saturating counters, and its bad-input test |
 | `make scan-shift`, `lane-report`, `model-check`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project checks on the final layouts, each with a `test-` target that shows it failing on a bad input |
+| `make test-move-eco` | the move ECO's netlist check on two bad move lists (a cell that is not driven by its anchor, and a missing cell), on the top's repair ECO database |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
 
 Build results go to `build/`, which is not committed. A stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. The tools run at `THREADS=14`
+unless make is given another count. The records and the top's move ECO,
+which names cells of the layout, rest on runs at 14 threads; at another
+count the layout may differ, and the move ECO stops when its cells are not
+driven as it lists them.
 
 ## Layout of the repository
 
