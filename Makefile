@@ -4,9 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Threads of every tool. The records and the top's move ECO, which names cells of the layout, rest
-# on runs at 14 threads; at another count the layout may differ, and the move ECO stops when its
-# cells are not driven as it lists them.
+# Threads of every tool. The records rest on runs at 14 threads; at another count the layout may
+# differ.
 THREADS ?= 14
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
@@ -77,7 +76,7 @@ $(BUILD)/$(1)/grid.stamp: $(BUILD)/$(1)/2_floorplan.odb flow/lib/power_grid.tcl 
 $(BUILD)/$(1)/3_grid.odb: $(BUILD)/$(1)/grid.stamp
 	$$(call openroad,$(1),power_grid,3_grid)
 
-$(BUILD)/$(1)/global.stamp: $(BUILD)/$(1)/3_grid.odb flow/lib/global_place.tcl constraints/$(1).sdc \
+$(BUILD)/$(1)/global.stamp: $(BUILD)/$(1)/3_grid.odb flow/lib/global_place.tcl $(wildcard flow/$(1)/global_place.tcl) constraints/$(1).sdc \
     $(call settings,$(1),place) $(FLOW_COMMON) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/global.stamp
@@ -94,9 +93,7 @@ endef
 # Stages from the clock tree to GDS. The timing ECO, where a level has one, repairs timing on the
 # extracted routed block and routes it again. The repair ECO, where a level has one, repairs slew,
 # setup and hold on the extracted block of the timing ECO and routes it again in detail along the
-# timing ECO's global-route guides. The move ECO, where a level has one, moves the cells that its
-# setup_move.tcl names beside their drivers and routes the block again along the same guides. The
-# routing ECO reroutes the nets at the router's last markers, and the final stage swaps thresholds
+# timing ECO's global-route guides. The routing ECO reroutes the nets at the router's last markers, and the final stage swaps thresholds
 # on the routed block.
 define routed_stages
 $(1)-cts: $(BUILD)/$(1)/6_cts.odb
@@ -127,12 +124,6 @@ $(BUILD)/$(1)/repair.stamp: $(BUILD)/$(1)/7_2_timing.odb flow/lib/repair_eco.tcl
 	$$(stamp)
 $(BUILD)/$(1)/7_2_repair.odb: $(BUILD)/$(1)/repair.stamp
 	$$(call openroad,$(1),repair_eco,7_2_repair)
-
-$(BUILD)/$(1)/move.stamp: $(BUILD)/$(1)/7_2_repair.odb flow/lib/move_eco.tcl flow/lib/eco_routing.tcl \
-    $(wildcard flow/$(1)/setup_move.tcl) constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
-	$$(stamp)
-$(BUILD)/$(1)/7_2_move.odb: $(BUILD)/$(1)/move.stamp
-	$$(call openroad,$(1),move_eco,7_2_move)
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/$(5) flow/lib/route_eco.tcl flow/lib/eco_routing.tcl \
     constraints/$(1).sdc $(call settings,$(1),route) $(FLOW_COMMON) FORCE
@@ -165,12 +156,10 @@ endef
 # ECO, since its extracted wires left setup at -74.4 ps and hold at -40.3 ps where the global
 # router's estimate had +3.3 ps and +2.0 ps (run 36), and then through the repair ECO, since the
 # timing ECO's new global route moves the delays that it repaired: setup -46.2 ps and hold
-# -12.7 ps on its extracted wires after a repair to +5.2 ps and +2.2 ps (run 83), and then through
-# the move ECO, since two cells of its worst setup path lie 75 um from their driver: the final
-# stage read setup at -43.8 ps without the move and +10.3 ps with it (runs 83 and 84). The
+# -12.7 ps on its extracted wires after a repair to +5.2 ps and +2.2 ps (run 83). The
 # partition's routed timing meets setup and hold at sign-off (sign-off run 34).
 $(eval $(call routed_stages,rx_port,,,,7_route.odb))
-$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_move.odb))
+$(eval $(call routed_stages,sgu_top,$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef,$(BUILD)/rx_port/8_final.gds,fakeram.*,7_2_repair.odb))
 
 $(eval $(call level_stages,rx_port,$(RTL_RX_PORT),,))
 $(eval $(call level_stages,sgu_top,$(RTL_SGU_TOP),$(RX_PORT_VIEWS),$(SRAM_LEFS) $(BUILD)/rx_port/views/rx_port.lef))
@@ -300,11 +289,6 @@ scan-shift: $(BUILD)/rx_port/8_final.gds $(BUILD)/sgu_top/8_final.gds
 
 test-scan-shift: $(BUILD)/rx_port/8_final.gds
 	tests/scan_shift/run.sh
-
-# The move ECO's netlist check on two bad move lists, on the top's repair ECO database
-.PHONY: test-move-eco
-test-move-eco: $(BUILD)/sgu_top/7_2_repair.odb
-	THREADS=$(THREADS) tests/move_eco/run.sh
 
 # Flat timing and clock insertion through the hierarchy, on the final netlists and SPEFs
 .PHONY: flat-timing clock-hierarchy test-flat-timing test-clock-hierarchy

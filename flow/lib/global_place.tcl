@@ -12,6 +12,11 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # Place, timing-driven
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Placement steps of the level, where it has them
+if {[file exists flow/$level/global_place.tcl]} {
+  source flow/$level/global_place.tcl
+}
+
 # Connect the supplies of the buffers added since the grid
 global_connect
 

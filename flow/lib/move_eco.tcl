@@ -6,6 +6,10 @@
 # it, so that a move that no longer fits the netlist stops the stage. The moved cells are
 # legalized around all others, which are locked meanwhile, and the block is routed again in
 # detail along the input's global-route guides, as the repair ECO does.
+#
+# This stage is not part of the flow that make runs. The cells that flow/sgu_top/setup_move.tcl
+# names are those of the top that commit c4e4b24 builds at 14 threads, and the stage and its test
+# (tests/move_eco/run.sh) run at that commit.
 
 source flow/lib/common.tcl
 source flow/lib/eco_routing.tcl

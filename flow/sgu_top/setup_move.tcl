@@ -1,4 +1,5 @@
-# sgu_top move ECO settings, read by the move ECO alone
+# sgu_top move ECO settings, read by the move ECO alone. The move ECO is not part of the flow that
+# make runs: these cells are those of the top that commit c4e4b24 builds at 14 threads.
 
 # The move ECO works on the routed block of the repair ECO
 set move_eco_input 7_2_repair.odb

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The move ECO's netlist check on bad move lists: the stage must stop before it moves or routes
-# anything when a listed cell is missing or is not driven by its anchor or a moved cell
+# anything when a listed cell is missing or is not driven by its anchor or a moved cell. The move
+# ECO is not part of the flow that make runs, and this test runs at commit c4e4b24, whose repair
+# ECO database holds the cells that the cases name.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
