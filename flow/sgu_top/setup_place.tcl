@@ -6,8 +6,8 @@
 # the read logic into a blob in the middle of the read region, where all detailed-routing markers
 # lay (run 18).
 set place_density 0.40
-# Box of each port's own write logic in the write channel (global_place.tcl): utilization of
-# its cells there, and the distance kept from the partition and the bank SRAMs
+# Box of each port's own write logic east of the bank block (global_place.tcl): utilization of
+# its cells there, and the distance kept from the bank and time-difference SRAMs
 set port_region_utilization 0.25
 set port_region_halo 1.0
 set unbuffered_ports {rx_data* rx_frame*}
