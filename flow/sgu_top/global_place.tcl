@@ -4,12 +4,12 @@
 # and that no other partition's outputs reach, are that port's tag compare, slot and patch decode
 # and pending lookup in the write crossbar. The placer draws them to the scheduler's pending flops
 # in the north of the read region, far from the southern partitions. This step gathers each port's
-# cells into a box against the east edge of the bank block, level with its partition and as tall
-# as it, keeping the order in x and in y that the placer gave them, places the rest of the top
-# again around them, and makes each box a region that keeps its cells, and any buffer later added
-# inside it, through legalization and the ECOs. On the read region's side of the bank block, only
-# the port's write-queue bits cross the block, as the plan has them; the pending and tag bits that
-# the lookup reads stay on the side of their flops.
+# cells into a box east of the SRAMs, level with its partition and as tall as it, keeping the
+# order in x and in y that the placer gave them, places the rest of the top again around them,
+# and makes each box a region that keeps its cells, and any buffer later added inside it, through
+# legalization and the ECOs. On the read region's side of the bank block, only the port's
+# write-queue bits cross the block, as the plan has them; the pending and tag bits that the
+# lookup reads stay on the side of their flops.
 
 # Combinational cells in the forward cone of a partition's wq_* outputs, up to flops and macros
 proc write_queue_cone {partition} {
@@ -58,19 +58,15 @@ set site [expr {round($site_width * $dbu)}]
 set row [expr {round($row_height * $dbu)}]
 set core_box [$block getCoreArea]
 
-# Partitions, the east edge of the bank block, and the west edge of the time-difference SRAMs
+# Partitions and SRAMs
 set partitions {}
-set bank_east {}
-set reference_west {}
+set srams {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     rx_port { lappend partitions $inst }
-    fakeram7_256x32 { lappend bank_east [[$inst getBBox] xMax] }
-    fakeram_32x46 { lappend reference_west [[$inst getBBox] xMin] }
+    fakeram7_256x32 - fakeram_32x46 { lappend srams [$inst getBBox] }
   }
 }
-set bank_east [tcl::mathfunc::max {*}$bank_east]
-set reference_west [tcl::mathfunc::min {*}$reference_west]
 
 # Cells reached from one partition alone
 set reached [dict create]
@@ -80,9 +76,11 @@ foreach inst $partitions {
   }
 }
 
-# Box of each port: from the bank block's halo east, wide enough for its cells at
-# port_region_utilization and clear of the time-difference SRAMs' halo, on whole sites and rows
-# within the partition's height
+# Box of each port: east of every SRAM that stands level with the partition, with a halo, wide
+# enough for its cells at port_region_utilization, on whole sites and rows within the
+# partition's height. For the two middle ports this puts the box east of the time-difference
+# SRAMs, out of the 8 um channel between them and the bank block, which carries the east bank
+# column's pins.
 set regions {}
 foreach inst $partitions {
   set cells {}
@@ -95,11 +93,17 @@ foreach inst $partitions {
   }
   set box [$inst getBBox]
   set halo [expr {round($port_region_halo * $dbu)}]
-  set west [expr {[$core_box xMin] + (($bank_east + $halo - [$core_box xMin] + $site - 1) / $site) * $site}]
   set south [expr {[$core_box yMin] + (([$box yMin] - [$core_box yMin] + $row - 1) / $row) * $row}]
   set north [expr {[$core_box yMin] + (([$box yMax] - [$core_box yMin]) / $row) * $row}]
+  set macro_east [$box xMax]
+  foreach sram $srams {
+    if {[$sram yMax] > $south && [$sram yMin] < $north} {
+      set macro_east [expr {max($macro_east, [$sram xMax])}]
+    }
+  }
+  set west [expr {[$core_box xMin] + (($macro_east + $halo - [$core_box xMin] + $site - 1) / $site) * $site}]
   set width [expr {int(ceil($area / $port_region_utilization / ($north - $south) / $site)) * $site}]
-  set east [expr {min($west + $width, $reference_west - $halo)}]
+  set east [expr {min($west + $width, [$core_box xMax])}]
 
   # Gather the cells into the box in the placer's order, and fix them while the rest is placed
   set xs {}
