@@ -516,16 +516,19 @@ Release 1.1 is a new layout of both levels. The partition's die grows to
 87.75 by 58.59 um (release 1.0: 87.48 by 58.32 um) and the top's die to
 200.66 by 301.05 um (200.12 by 300.24 um), with a core of 198.50 by
 298.89 um (197.96 by 298.08 um), so the chip takes the new abstracts.
-Take the pin positions from the new LEF. The hand-off views are those that
-``make views`` writes at the commit that holds this text (run 84); the
-first signed-off top of release 1.1 (runs 80 and 81) has the same die
-size but another placement inside, and its views cannot be built again.
+Take the pin positions from the new LEF. The signed-off hand-off views of
+release 1.1 are those that ``make views`` writes at commit c4e4b24 (run
+84). The commit that holds this text places the top's cells otherwise and
+has no finished, signed-off top yet; its partition equals run 84's (row
+85p). The first signed-off top of release 1.1 (runs 80 and 81) has the
+same die size but another placement inside, and its views cannot be built
+again.
 
-Release 1.1 passes sign-off at both levels: ``make -j2 signoff
-THREADS=14`` gives SIGNOFF PASS at the partition (row 84p, 29 checks) and
-at the top (row 84t, 31 checks), ``signoff run --release`` gives SIGNOFF
-PASS at both (rows 84q and 84u), and every project check passes on the
-final layouts (run 84). The top meets setup with +10.3 ps at SS and hold
+Release 1.1 passed sign-off at both levels on the layouts of commit
+c4e4b24: ``make -j2 signoff THREADS=14`` gave SIGNOFF PASS at the
+partition (row 84p, 29 checks) and at the top (row 84t, 31 checks), ``signoff run --release`` gave SIGNOFF
+PASS at both (rows 84q and 84u), and every project check passed on the
+final layouts (run 84). That top meets setup with +10.3 ps at SS and hold
 with +6.5 ps at FF in both modes, drops 1.52% of the supply (10.6 mV) and
 draws 93.5 mW with its four partitions (row 84t, estimates). Flat timing of
 both levels meets setup with +3.9 ps at SS and hold with +2.0 ps at FF, the

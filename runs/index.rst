@@ -140,6 +140,17 @@ Run  Level                Stage reached   WNS ps   TNS ps    Hold ps  Overflow  
 84q  rx_port release      SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
 84r  sgu_top record       SIGNOFF PASS    +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
 84u  sgu_top release      SIGNOFF PASS    +10.3    0         +6.5     0         0       31,915      :doc:`release_1_1`
+85a  sgu_top, c4e4b24     detail place    -117.0   -8,075    -41.0    n/a       n/a     31,254      :doc:`release_1_1`
+85b  sgu_top trial        global place    n/a      n/a       n/a      GPL-0307  n/a     n/a         :doc:`release_1_1`
+85c  sgu_top trial        detail place    -117.0   -8,283    -59.3    n/a       n/a     31,383      :doc:`release_1_1`
+85   rx_port, clean       final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+85p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+85   sgu_top, clean       global route    -1009    -495,596  -89.0    GRT-0229  n/a     31,935      :doc:`release_1_1`
+86b  sgu_top trial        clock tree      +4.7     0         +4.9     n/a       n/a     31,948      :doc:`release_1_1`
+86   rx_port, clean       final           +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+86p  rx_port sign-off     SIGNOFF PASS    +90.7    0         +2.0     0         0       3,114       :doc:`release_1_1`
+86   sgu_top, clean       global route    -171.9   -15,794   -40.5    GRT-0116  n/a     31,948      :doc:`release_1_1`
+86c  sgu_top trial        global route    -12.1    -98       +3.7     0         n/a     32,027      :doc:`release_1_1`
 ===  ===================  ==============  =======  ========  =======  ========  ======  ==========  ====================
 
 The area of ``sgu_top`` counts its standard cells, its 16 SRAMs and the four
@@ -332,3 +343,19 @@ fill at the repair ECO, rows 84p and 84t the sign-off of both levels in
 84r ``signoff run --record`` of the top, which wrote its figures into
 ``runs/signoff.csv``, and row 84u ``signoff run --release`` of the top;
 rows 84q, 84r and 84u ran side by side on the same build.
+
+Row 85a is ``make sgu_top-place THREADS=14`` on the flow of commit c4e4b24
+in the main checkout on a new host, from an empty build folder. Rows 85b
+and 85c are trials of the top's placement outside the flow in a folder of
+their own, on that run's partition: 85b with a region for each port's own
+write logic from the floorplan on, 85c with the flow of commit 3c00afc.
+Run 85 is ``make -j2 signoff`` in a fresh clone of commit 3c00afc from an
+empty build folder; row 85 of the top is its route stage, where it
+stopped, with the area of its cells at the clock tree. Row 86b is ``make
+sgu_top-cts THREADS=14`` with the flow of commit 2b674f9 in a folder of its
+own on run 85's partition, and run 86 is ``make -j2 signoff`` in a fresh
+clone of commit 2b674f9 from an empty build folder; row 86 of the top is
+its route stage, where it stopped, with the figures of the first global
+route. Row 86c is ``make sgu_top-route THREADS=14`` with the flow of
+commit 88b5f88 in a folder of its own on run 85's partition, with the
+figures of the repair on global routes.

@@ -538,6 +538,163 @@ checks passed, the record not applicable) wrote the top's figures into
 6,863.74 um2, power 93.5054 mW and wire length 637,484 um, in place of run
 81's. The three ran side by side, each in a folder of its own.
 
+Runs 85 and 86: each port's write logic level with its partition
+-----------------------------------------------------------------
+
+The move ECO mends one layout. The cause that it works around lies in
+placement, and any change ahead of it gives other cells. Runs 85 and 86
+look for that cause at placement and mend it there.
+
+Run 85a is ``make sgu_top-place THREADS=14`` on the flow of commit c4e4b24
+in the main checkout, on a new host with an empty build folder; its
+placement gives run 83's figures (``place wns_ps -117.0 tns_ps -8075.4
+hold_wns_ps -41.0``; the worst setup paths at placement are the lane inputs,
+timed with ideal clocks before the tree). A one-off script outside the
+repository walked the netlist of its global placement forward from each
+partition's ``wq_*`` pins through logic up to the first flops and macros
+(the cone lines below), and timed the worst path from each port's pins on
+the estimates of its placement (the path lines):
+
+.. code-block:: text
+
+   cone of each port       18,264 to 18,496 cells, 3,207 flops, shared by all four ports
+   own cells of each port  431 to 516 cells, mean y 204 to 219 um for every port
+   worst path u_port0       +3.6 ps  519 um  to u_counters.duplicate_held[0]_reg
+   worst path u_port1      +41.7 ps  455 um  to u_counters.stale_held[3]_reg
+   worst path u_port2       +2.7 ps  465 um  to u_counters.stale_held[3]_reg
+   worst path u_port3      -36.5 ps  813 um  to u_counters.duplicate_held[11]_reg, y 51 to 256 um
+
+(The length is the sum of the distances between the centres of successive
+cells of the path.) The forward cone is most of the top's write side,
+because the completion masks take the records' slot and patch in the same
+cycle. The cells that one port alone reaches, its tag compare, slot and
+patch decode and pending lookup in the write crossbar, sat in the north
+of the read region beside the scheduler's pending flops for all four
+ports, so a record of ``u_port3`` (y 21 to 80 um) went north first.
+
+Trial 85b made each port's own cells a region in the write channel from
+the floorplan on. Global placement stopped:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                   161.357 um^2
+   [INFO GPL-0017] Fixed instances area:         2889.289 um^2
+   [INFO GPL-0019] Utilization:                    -1.916 %
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+Commit 3c00afc therefore gathers the cells after a first global placement:
+``flow/sgu_top/global_place.tcl`` finds each port's own cells by that walk,
+moves them into a box against the partition's east edge, as tall as the
+partition and wide enough for 25% utilization, in the order in x and y
+that the placer gave them, fixes them while the rest of the top is placed
+again, and then makes each box a region for legalization and the ECOs.
+Trial 85c (that flow at 14 threads, on run 85a's partition) placed the
+top as run 85 later did, byte for byte; its worst write-queue paths were
+-33.8 ps (``u_port0`` to bank 2's write enable), +20.2, +12.5 and +5.7 ps.
+
+Run 85 is ``make -j2 signoff`` in a fresh clone of commit 3c00afc with an
+empty build folder. The partition passed its sign-off with 28 checks (row
+85p; the lock is not applicable in a clone without locked limits beside
+it) with run 84's figures, setup +90.7 ps and hold +2.0 ps. The top's clock
+tree stage read +1.9 ps and +3.1 ps on estimates (run 83: -71.3 ps and
++4.6 ps). Its global route then needed 25 extra iterations (22.8 minutes)
+to clear overflow, and the repair on those routes stopped the run:
+
+.. code-block:: text
+
+   STAGE sgu_top cts wns_ps 1.9 tns_ps 0.0 hold_wns_ps 3.1 cells 46543
+   STAGE sgu_top groute wns_ps -1009.0 tns_ps -495595.9 hold_wns_ps -89.0 cells 46543
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (119, 262) usage=65535 limit=3400
+
+A global route of run 85's clock-tree database outside the flow, with three
+congestion iterations, left 1,264 overflowing edges (570 on M4, 641 on
+M6), and 1,004 of its 1,020 congestion reports were horizontal, over the
+bank block's west column at x 100 to 120 um and y 80 to 200 um. With the
+lookups in the write channel, the scheduler's pending and tag bits (296
+nets) cross the bank SRAMs westward and the lookups' results cross them
+back, where only M6 runs horizontally above the SRAMs.
+
+Commit 2b674f9 puts the boxes against the east edge of the bank block
+instead, level with their partitions and clear of the time-difference
+SRAMs' halo, so that only the write-queue bits cross the block, as the
+plan has them. Trial 86b (that flow at 14 threads on run 85's partition,
+``make sgu_top-cts``):
+
+.. code-block:: text
+
+   REGION u_port0_write: 475 cells, 51.0 um2, 3.51 x 58.32 um
+   REGION u_port1_write: 447 cells, 48.6 um2, 3.35 x 58.32 um
+   REGION u_port2_write: 431 cells, 47.3 um2, 3.29 x 58.32 um
+   REGION u_port3_write: 516 cells, 56.0 um2, 3.89 x 58.32 um
+   STAGE sgu_top place wns_ps -117.0 tns_ps -7970.6 hold_wns_ps -49.5 cells 42570
+   STAGE sgu_top cts wns_ps 4.7 tns_ps 0.0 hold_wns_ps 4.9 cells 46712
+
+   worst path u_port0       -1.0 ps  543 um  to u_banks.g_bank[2].u_bank.u_sram/we_in
+   worst path u_port1      +24.9 ps  462 um  to u_counters.duplicate_held[10]_reg
+   worst path u_port2       +4.4 ps  356 um  to u_counters.stale_held[8]_reg
+   worst path u_port3      -23.0 ps  567 um  to u_banks.g_bank[6].u_bank.u_sram/we_in, y 22 to 260 um
+
+The same global route outside the flow on trial 86b's clock-tree database
+left 125 overflowing edges (69 on M4, 52 on M6), 113 congestion reports,
+mostly beside the bank block's east column and the time-difference SRAMs
+(x 110 to 130 um, y 120 to 200 um). The logic that all ports share still
+spreads over the read region, and a record of ``u_port3`` still has to
+reach the banks in the north.
+
+Run 86 is ``make -j2 signoff`` in a fresh clone of commit 2b674f9 with an
+empty build folder. Its partition passed sign-off again with 28 checks and
+the same figures (row 86p), and its scan shift and timing-model checks
+passed. The top's stages up to the clock tree equal trial 86b's byte for
+byte. The first global route cleared its overflow after 11 extra
+iterations (3.8 minutes, no overflow left, 887,244 um of wire), and repair
+on its routes reached setup +5.1 ps and hold +5.0 ps (244 setup endpoints
+repaired, 146 slew buffers, 111 setup buffers, 38 hold buffers, 1,273 cells
+resized). The incremental global route of the changed nets then stopped the
+run:
+
+.. code-block:: text
+
+   STAGE sgu_top cts wns_ps 4.7 tns_ps 0.0 hold_wns_ps 4.9 cells 46712
+   CLOCK groute core_clk slow insertion mean 562.8 min 510.1 max 600.1 skew 90.0 ps, 6798 sinks
+   STAGE sgu_top groute wns_ps -171.9 tns_ps -15794.0 hold_wns_ps -40.5 cells 46712
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The clock's insertion at SS grew from 466.3 ps (mean, clock tree stage) to
+562.8 ps on the global routes, with 90.0 ps of skew, against 474.5 ps and
+119.5 ps in run 85. The boxes of ``u_port1`` and ``u_port2`` stand in the 8 um
+channel between the bank block and the time-difference SRAMs, which also
+carries the pins of the bank block's east column, where the trial's
+congestion lay.
+
+Commit 88b5f88 starts each box east of every SRAM that stands level with
+its partition: the bank block for ``u_port0`` and ``u_port3``, the
+time-difference SRAMs for ``u_port1`` and ``u_port2``. Trial 86c is that
+flow at 14 threads on run 85's partition (``make sgu_top-route`` in a folder
+of its own):
+
+.. code-block:: text
+
+   STAGE sgu_top place wns_ps -117.0 tns_ps -7938.4 hold_wns_ps -51.2 cells 42487
+   STAGE sgu_top cts wns_ps 5.2 tns_ps 0.0 hold_wns_ps 5.0 cells 46847
+   CLOCK groute core_clk slow insertion mean 531.1 min 484.1 max 566.7 skew 82.6 ps, 6798 sinks
+   STAGE sgu_top groute wns_ps -152.8 tns_ps -18410.9 hold_wns_ps -32.4 cells 46847
+   STAGE sgu_top grepair wns_ps -12.1 tns_ps -97.5 hold_wns_ps 3.7 cells 47456
+
+   worst path u_port0       -1.5 ps  573 um  to u_counters.duplicate_held[5]_reg, y 19 to 279 um
+   worst path u_port1      +20.3 ps  416 um  to u_scheduler.candidate[13]_reg
+   worst path u_port2      +12.9 ps  467 um  to u_scheduler.candidate[22]_reg
+   worst path u_port3       +4.8 ps  438 um  to u_banks.g_bank[7].u_bank.u_sram/we_in
+
+(The path lines are on the placement's estimates.) The first global route
+cleared its overflow after 8 extra iterations (2.0 minutes, 861,337 um of
+wire), and the incremental route after the repair ended without overflow,
+so the route stage went on to detailed routing. Setup after the repair on
+global routes is -12.1 ps, where run 83 had +5.0 ps; the route stage goes
+on to detailed routing down to -20 ps. The detailed route
+went from 20,560 markers after its 0th iteration to 3,159 after its 1st
+(30.5 GB peak); the trial was stopped in its 2nd iteration at
+landing, so it has no routed or extracted figures.
+
 What failed or went unchecked
 -----------------------------
 
@@ -555,13 +712,21 @@ What failed or went unchecked
   by 43.8 ps in the flow's final stage (row 83) and in sign-off (row 83t,
   16 endpoints, 182.9 ps in all), and by 50.7 ps in flat timing. With it
   the margin is +10.3 ps in sign-off and +3.9 ps in flat timing (run 84).
-  The placement that pulls the cone of ``u_port3``'s write-queue outputs
-  north is unchanged.
+  Commits 3c00afc and 2b674f9 change the placement that pulled the cone of
+  ``u_port3``'s write-queue outputs north, and take the move ECO out of the
+  flow (runs 85 and 86).
 - Run 84 is not a clean run: it kept run 83's stages up to the top's
-  timing ECO in the same build folder. No fresh clone of the commit that
-  holds the move ECO has been built to GDS.
+  timing ECO in the same build folder. No fresh clone of commit c4e4b24,
+  which holds the move ECO, has been built to GDS.
 - Release 1.1's first signed-off top (runs 80 and 81) is not what ``make``
-  builds: run 84's top is.
+  builds, and since commit 3c00afc neither is run 84's top.
+- Run 85, the first clean run of the ports' write-logic boxes, stopped in
+  the top's route stage (GRT-0229 after 25 extra global-route iterations).
+- Run 86, the second, stopped in the same stage (GRT-0116 in the
+  incremental global route after repair).
+- No clean run of commit 88b5f88, which holds the boxes of this record's
+  last form, has been made, and no run of it has reached the extracted
+  routes: trial 86c was stopped in its detailed route. The top of that commit is not signed off.
 - The repair ECO's setup repair works on estimates for the nets it
   changes: on runs 83 and 84 it estimated the worst setup at -10.0 ps, and
   without the move fill extracted -43.8 ps. A second round on the

@@ -11,26 +11,39 @@ the hardened receive-port partition `rx_port` and 16 SRAMs.
 ![sgu_top after routing](runs/sgu_top_final.png)
 
 The picture shows the top `sgu_top` of release 1.1 after routing, fill and
-the threshold swap (run 84 of [runs](runs/index.rst)). The four partitions
+the threshold swap (run 84 of [runs](runs/index.rst), the layout of commit
+c4e4b24). The four partitions
 are stacked on the west edge, the column of 16 SRAMs lies beside them, and
 the logic of the top is to the east. The partition alone after routing in
 run 80 is `runs/rx_port_final.png`.
 
-**Release 1.1 is signed off on the layouts that this commit builds.**
-`make -j2 signoff THREADS=14` (run 84) gives SIGNOFF PASS at the partition
-`rx_port` (row 84p, 29 checks passed) and at the top `sgu_top` (row 84t, 31
-passed), and every project check passes (`scripts/signoff.sh`, 13 passed, 0
-failed). `signoff run --release` gives SIGNOFF PASS at both levels (rows 84q
-and 84u), and `signoff run --record` renewed the top's figures in
-`runs/signoff.csv` (row 84r). The top meets setup at SS with +10.3 ps and
-hold at FF with +6.5 ps in both modes, and flat timing of both levels meets
-setup with +3.9 ps and hold with +2.0 ps (run 84). Run 84 ran in the main
-checkout on run 83's build folder: the stamps kept run 83's stages up to
-the top's timing ECO, whose inputs had not changed, and ran the top's repair
-ECO, the new move ECO and the stages after them on the flow of commit
-65efdd0. Since then only the Makefile's comments, its default thread
-count (run 84 gave `THREADS=14`) and the move ECO's bad-input test have
-changed; see [their record](runs/release_1_1.rst).
+**The top of release 1.1 is not signed off at this commit.** This commit
+changes the top's global placement (`flow/sgu_top/global_place.tcl`): it
+finds by query the logic that each partition's write-queue outputs alone
+reach (about 450 cells a port: the tag compare, decode and pending lookup
+of that port) and keeps it in a box level with its partition, just east
+of the SRAMs that stand beside it, where the placer had drawn it to the
+north of the read region for every port. It
+also takes the move ECO out of the flow. The clean sign-off that the
+release needs, `make -j2 signoff` in a fresh clone of this commit with an
+empty build folder, has not been run. The clean runs of the two earlier
+forms of the boxes stopped in the top's route stage on global-route
+congestion: run 85 (boxes in the write channel, commit 3c00afc) and run 86
+(boxes against the bank block, commit 2b674f9). Trial 86c, this commit's
+flow on run 85's partition, passed the route stage's global routes, with
+setup at -12.1 ps and hold at +3.7 ps on their estimates after repair
+(row 86c); its detailed route was stopped at
+landing in its third iteration (20,560 markers after the first, 3,159
+after the second), so it has no routed or extracted figures.
+
+The last finished layout of the top is that of commit c4e4b24 (run 84). It
+passed sign-off: `make -j2 signoff THREADS=14` gave SIGNOFF PASS at
+`rx_port` (row 84p) and `sgu_top` (row 84t), with setup +10.3 ps at SS and
+hold +6.5 ps at FF, and `signoff run --release` passed at both levels (rows
+84q and 84u). Run 84 was not a clean run: it kept run 83's stages up to
+the top's timing ECO in run 83's build folder, and its setup margin rests
+on the move ECO, which names two cells of that layout. See
+[its record](runs/release_1_1.rst).
 
 Release 1.1 was first signed off on the layouts of runs 80 and 81 (rows
 81p, 81r and 81t), which `make` does not rebuild: that top was placed with
@@ -71,15 +84,16 @@ CI, and run at commit 4794881 (`make eco1-handoff` there).
 
 ## Targets and results
 
-Release 1.1's figures come from run 84: the sign-off rows 84p and 84t of
-`make -j2 signoff THREADS=14`, the release rows 84q and 84u, and the project
-checks of run 84 (`scripts/signoff.sh` on the final layouts of both
-levels). The partition of run 84 is run 83's, whose figures equal those of
+Release 1.1's figures come from run 84, the layouts of commit c4e4b24: the
+sign-off rows 84p and 84t of `make -j2 signoff THREADS=14`, the release
+rows 84q and 84u, and the project checks of run 84 (`scripts/signoff.sh` on
+the final layouts of both levels). This commit's top has no finished
+layout; its partition gives the same figures (rows 85p and 86p). The partition of run 84 is run 83's, whose figures equal those of
 runs 80 and 82. Release 1.0's come from clean run 62, whose stages all ran
 on the flow of commit 8dac102 from an empty build folder, and clean run 70
 at commit 8aacf19 gave each of them again.
 
-| Target | Specification | Release 1.1 (run 84) | Release 1.0 (runs 62, 70) |
+| Target | Specification | Release 1.1 (run 84, commit c4e4b24) | Release 1.0 (runs 62, 70) |
 | --- | --- | --- | --- |
 | Syndrome interval, sustained workload | at most 2.0 core cycles | 1.896 (RTL, rows 84p, 84t) | 1.896 (rows 62p, 62t) |
 | FIFO output to link latency | at most 8 core cycles | 8 (`scripts/latency`, run 84) | 8 (`scripts/latency`, run 62) |
@@ -124,44 +138,56 @@ clock domain at both levels, the flows of both levels to GDS with their views,
 the project checks (scan shift simulation, lane report, flat timing, clock
 insertion through the hierarchy, SLVT share, utilization, four-state reset
 simulation, latency, counter saturation), each with a bad-input test, the
-closure of both levels of release 1.0 in clean runs 62 and 70, and the
-sign-off of both levels of release 1.1 (runs 80 and 81, and run 84 on the
-layouts that this commit builds).
+closure of both levels of release 1.0 in clean runs 62 and 70, the
+sign-off of both levels of release 1.1 on the layouts of runs 80 and 81 and
+of run 84 (commit c4e4b24), and the partition of release 1.1 at this commit
+(rows 85p and 86p, whose partition flow equals this commit's).
 
 Open and weak:
 
-- The top's setup margin is thin: +10.3 ps at SS in sign-off (row 84t) and
-  +3.9 ps in flat timing (run 84, `u_port2/wq_data[24]_reg` to
-  `u_counters.stale_held[9]_reg`). It rests on the move ECO, which names two
-  cells of the layout that 14 threads give (`_44974_` and `place11098`,
-  moved beside their driver `place12454`). Without it the final top misses
-  setup at SS by 43.8 ps (run 83, row 83t), on paths from the write-queue
-  outputs of `u_port3` whose cells are all SLVT already and whose worst one
-  crosses the die three times (about 560 um of wire). Placement still pulls
-  that cone north; the move mends one stretch of it, not its cause. Any change
-  ahead of the stage (RTL, constraints, settings, thread count) gives other
-  cells and paths: the stage stops when its cells are not driven as it
-  lists them, but where they are, nothing but sign-off tells whether the
-  moves still serve.
+- The top of this commit has no finished layout and no sign-off. Whether
+  the boxes of the ports' write logic close setup at SS after routing is
+  not known. At placement, on the flow's estimates, they took the worst
+  write-queue path from -36.5 ps (`u_port3`, 813 um from cell to cell, row
+  85a) to -1.5 ps (`u_port0` to `u_counters.duplicate_held[5]_reg`, 573
+  um, row 86c), with the per-port worst paths at -1.5, +20.3, +12.9 and
+  +4.8 ps for `u_port0` to `u_port3`. After the route stage's repair on
+  global routes, setup stood at -12.1 ps (row 86c; run 83 had +5.0 ps
+  there). The logic that all ports share (the crossbar's bank selects, the
+  completion masks and their lookups) is still placed freely over the read
+  region, and a record of `u_port0` still has to reach the banks in the
+  south.
+- The route stage's global routes are near their limit about the bank
+  block: they cleared overflow only after 8 extra iterations in trial 86c,
+  and the two clean runs of the earlier boxes stopped there (runs 85 and
+  86, GRT-0229 and GRT-0116).
+- The clock's insertion at SS grows on the global routes: in trial 86c the
+  core_clk mean went from 455.5 ps at the clock tree to 531.1 ps on the
+  global routes, with 82.6 ps of skew (the limits through the hierarchy
+  are 600 ps and 100 ps). Only the extracted routes, which no run of this
+  commit has reached, give the figure that counts.
+- The last finished top (commit c4e4b24, run 84) passed sign-off with
+  +10.3 ps of setup at SS (row 84t) and +3.9 ps in flat timing, on a margin
+  that rests on the move ECO; without it, the same layout missed setup at SS
+  by 43.8 ps (run 83, row 83t). Run 84 kept run 83's stages up to the top's
+  timing ECO in the same build folder, so it was not a clean run.
 - The repair ECO's setup repair works on estimates for the nets that it
   changes: on runs 83 and 84 it estimated the worst setup at -10.0 ps, and
-  without the move fill extracted -43.8 ps. A second round reached only
+  without the move ECO fill extracted -43.8 ps. A second round reached only
   -15.2 ps on its estimates.
 - The top is routed in full twice (the first route and the timing ECO's),
-  each time from a new global route, and in detail twice more along the
-  timing ECO's guides (the repair ECO and the move ECO, 50 and 48 minutes
-  at 14 threads in run 84). Each new global route moves the delays: the
+  each time from a new global route, and in detail once more along the
+  timing ECO's guides (the repair ECO, 50 minutes at 14 threads in run
+  84). Each new global route moves the delays: the
   timing ECO's took setup from +5.2 ps to -46.2 ps and hold from +2.2 ps to
   -12.7 ps (runs 83 and 84). The guided routes kept hold within 1.5 ps of
   the repair (+8.0 ps repaired, +6.5 ps after fill).
-- Run 84 is not a clean run: it kept run 83's stages up to the top's timing
-  ECO in the same build folder, as the stamps allow. Run 83 built those
-  from an empty folder on the flow of commit ca4079d, and the stamps found
-  their inputs unchanged at this commit. No fresh clone of this commit has
-  been built to GDS.
-- The move ECO repeats about ten lines of the repair ECO (dropping the wires
-  and checking the guides), and the repair ECO about ten lines of the timing
-  ECO (the extraction in a child session and the input budgets).
+- The move ECO, now outside the flow, repeats about ten lines of the repair
+  ECO (dropping the wires and checking the guides), and the repair ECO about
+  ten lines of the timing ECO (the extraction in a child session and the
+  input budgets). The netlist walk of `flow/sgu_top/global_place.tcl` has
+  the shape of six lines of the partition's floorplan script (its read
+  multiplexer region).
 - The partition's hold slack is +2.0 ps at FF (release 1.0: +4.1 ps). Flat
   timing has read hold inside a partition a few picoseconds worse than the
   partition alone.
@@ -231,21 +257,23 @@ Other targets:
 | Target | Result |
 | --- | --- |
 | `make` | both levels through placement (`build/<level>/5_place.odb`) |
-| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top`; the top's routing passes through the timing ECO and the repair ECO, which repair on the extracted wires and route the top again, and the move ECO, which moves the cells that `flow/sgu_top/setup_move.tcl` names and routes the top again |
+| `make <level>-cts`, `<level>-route`, `<level>-final` | clock trees, routing with the ECO stage on the router's last markers, and fill with extraction followed by the threshold swap and GDS, for `rx_port` or `sgu_top`; the top's routing passes through the timing ECO and the repair ECO, which repair on the extracted wires and route the top again |
 | `make <level>-views`, `make views` | abstract LEF, Liberty at SS, TT and FF, and the SDC of each mode; `views` gathers them with GDS, netlist and SPEF under `build/handoff/` |
 | `make -j2 signoff` | both levels to GDS and views, then `signoff run` on both levels and the project checks (`scripts/signoff.sh`), with the sign-off and checks of the partition beside the top flow under `-j2`; levels named in `SIGNOFF_RECORD` run with `--record` and those in `SIGNOFF_RELEASE` with `--release` |
 | `make saturation`, `test-saturation` | the full saturation case of the 16 saturating counters, and its bad-input test |
 | `make scan-shift`, `lane-report`, `model-check`, `flat-timing`, `clock-hierarchy`, `slvt-share`, `utilization` | the project checks on the final layouts, each with a `test-` target that shows it failing on a bad input |
-| `make test-move-eco` | the move ECO's netlist check on two bad move lists (a cell that is not driven by its anchor, and a missing cell), on the top's repair ECO database |
 | `make model` | the two Murphi models (outside CI) |
 | `make check-floorplan-sgu_top` | the floorplan check on the placed top |
 
 Build results go to `build/`, which is not committed. A stage is redone
 when the content of its inputs changes. The tools run at `THREADS=14`
-unless make is given another count. The records and the top's move ECO,
-which names cells of the layout, rest on runs at 14 threads; at another
-count the layout may differ, and the move ECO stops when its cells are not
-driven as it lists them.
+unless make is given another count. The records rest on runs at 14
+threads; at another count the layout may differ.
+
+The move ECO (`flow/lib/move_eco.tcl`, `flow/sgu_top/setup_move.tcl`) and
+its bad-input test (`tests/move_eco/run.sh`) stay in the tree, outside the
+build and CI. They name cells of the top that commit c4e4b24 builds at 14
+threads, and run at that commit (`make test-move-eco` there).
 
 ## Layout of the repository
 
